@@ -1,0 +1,274 @@
+Cannock-PMON specification
+==========================
+
+Cannock-PMON is an eight-lane performance monitor for packet-over-SONET
+traffic between the framers and the switch fabric of an OTN switch. Each lane
+passes its 16-octet words through unchanged at a fixed latency, finds the PPP
+frames in them (HDLC-like framing), checks each frame's FCS-32, classifies it
+and marks the word that closes a bad frame. One record per frame goes to the
+top level, which keeps per-channel counters in SRAM and serves them, with the
+configuration, over a daisy-chained register ring. The block is built in ASAP7
+as a top level, ``pmon_top``, holding one hardened lane, ``pmon_lane``, placed
+eight times. Ports and registers are in the interface note.
+
+Frames
+------
+
+Each lane word carries a 4-bit channel tag. A word whose tag is below
+``CHANNELS`` (10) belongs to that channel's byte stream, and the streams of the
+channels are independent of each other. Words with a higher tag, and words with
+``in_valid`` low, pass through and are not analysed.
+
+Within a channel's stream:
+
+- An octet 0x7E is a flag. Flags delimit frames.
+- An octet 0x7D that is not itself escaped is an escape. It is removed, and
+  the next octet is escaped: it is kept with bit 5 inverted (XOR 0x20). An
+  escape can be the last octet of a word, and then escapes the first octet of
+  the channel's next valid word.
+- A flag that follows an escape is still a flag. It closes the frame as
+  aborted.
+- The octets of a frame are the kept octets between two flags, after escape
+  removal, with the FCS. Their number is the frame's length, which saturates
+  at 16383.
+- A frame of length 0 (two adjacent flags, or a flag, an escape and a flag) is
+  inter-frame fill and counts nowhere.
+- A frame of length 1 to 15 is a runt. It adds 1 to its channel's runt counter,
+  whatever its FCS or abort, and gives no record and no mark.
+- A frame of length 16 or more gives one record and sets the mark.
+- After a lane reset every channel hunts: it ignores octets until its first
+  flag, which opens a frame.
+
+The FCS-32 is that of PPP in HDLC-like framing (RFC 1662, section C.3): the
+reflected polynomial 0xEDB88320, preset to 0xFFFFFFFF, over every octet of the
+frame including the FCS. The frame's FCS is right when the result is 0xDEBB20E3.
+
+A frame's class is, in this order: abort if its closing flag followed an
+escape; giant if its length exceeds ``GIANT_MAX``; FCS error if its FCS is
+wrong; good otherwise. Its length bin is the number of ``BIN_EDGE`` registers
+whose value is at or below its length. The mark has bit 1 for an aborted frame
+and bit 0 for a frame that was not aborted and whose FCS was wrong, so a giant
+with a wrong FCS is marked.
+
+Because a runt is shorter than a word, at most one frame of 16 octets or more
+closes in a word, and a lane gives at most one record per lane cycle. A word
+can close up to eight runts.
+
+Counters
+--------
+
+The top keeps, for every lane and channel, 64-bit counters of frames by class
+and by length bin, and 46-bit counters of the octets of good frames and of all
+other frames of 16 octets or more. A record adds 1 to its class counter, 1 to
+its length-bin counter and its length to one octet counter. Runt counters and
+the record-drop counter are 32 bits and sit in the lane. Every counter wraps.
+
+After ``rst_core_n`` the top clears all counters in SRAM, which takes 64
+core cycles, and then counts. Records wait in the lanes' FIFOs meanwhile, and a
+record that finds its FIFO full is dropped and counted in the lane's drop
+counter.
+
+Lane pipeline
+-------------
+
+The lane is a full-width strip. Words enter on the west edge and leave on the
+east edge. The analysis pipeline runs alongside the pass-through registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Pass-through
+     - Analysis
+   * - L0
+     - input register
+     -
+   * - L1
+     -
+     - flag and escape finder over 16 octets, escape carry per channel with forwarding
+   * - L2
+     -
+     - keep mask, unescape, prefix count of kept octets, frame boundaries
+   * - L3
+     -
+     - compaction of the closing segment and of the opening segment
+   * - L4
+     -
+     - CRC data terms of both segments from a zero state, lengths, advance selects
+   * - L5
+     -
+     - per-channel residue and length update, closing residue registered
+   * - L6
+     -
+     - FCS compare, class, bin, runt count, record into the FIFO, mark
+   * - L7
+     - output register with the mark
+     -
+
+The closing segment of a word holds the kept octets before its first flag,
+which continue the channel's open frame. The opening segment holds the kept
+octets after its last flag, which start a new frame. Frames that lie between
+two flags of one word are runts or fill, so they need no FCS. Both segments are
+packed against the end of a 16-octet vector, with zeros before them, so that
+their CRC data term from a zero state does not depend on their place in the
+word.
+
+The residue loop in L5 is the lane's critical path. For a word that continues
+a frame it computes ``R' = A(n) R xor D``, where ``R`` is the channel's stored
+residue, ``n`` the length of the closing segment (0 to 16), ``A(n)`` the advance
+of the CRC state over ``n`` zero octets and ``D`` the data term. The seventeen
+products ``A(n) R`` are formed in parallel and one is chosen by a one-hot select
+that L4 has computed. A word of the same channel in the next cycle takes ``R'``
+by a forwarding select ahead of the products. When the word opens a frame, the
+stored residue becomes the opening segment's residue, ``A(m) 0xFFFFFFFF xor
+D_open``, whose first term is a constant chosen by ``m``. The closing residue
+is registered and compared with 0xDEBB20E3 in L6.
+
+Per-channel context sits in flops: escape carry, in-frame, residue (32 bits),
+length (14 bits, saturating) and the runt counter.
+
+Records pass through an asynchronous FIFO of 8 entries, written on ``clk_lane``
+and read on ``clk_core``, inside the lane. The read side offers one record per
+core cycle, from a registered output.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - FAB
+     - SONET
+     - Shift
+     - Setup and hold uncertainty
+   * - ``clk_core``
+     - 1.000 ns
+     - 1.000 ns
+     - 10 ns
+     - 30 ps, 10 ps
+   * - ``clk_sonet``
+     - 3.215 ns
+     - 3.215 ns
+     - 10 ns
+     - 100 ps, 10 ps
+   * - ``clk_ring``
+     - 10 ns
+     - 10 ns
+     - 10 ns
+     - 300 ps, 10 ps
+   * - lane clock
+     - ``clk_core``
+     - ``clk_sonet``
+     - ``clk_core``
+     - as its source
+
+Each lane's clock comes from a glitch-free 2:1 mux at the top level
+(``pmon_clock_mux``), placed in the channel above the lane's ``clk_lane`` pin.
+Its select is bit k of ``CLOCK_SELECT``. The select is taken into each source
+clock by two flops on the falling edge, and the two enables are cross-coupled
+so that one branch is off before the other turns on. The gating uses AND2 and
+OR2 cells of the kit, instantiated in the wrapper. ``test_mode`` forces the
+``clk_core`` branch.
+
+A clock-stop detector on ``clk_core`` watches a toggle flop on ``clk_sonet``.
+When it has seen no change for 16 core cycles it reports ``clk_sonet`` stopped
+in ``CLOCK_STATUS`` and clears the SONET branch enables asynchronously. The
+clock is then stopped, so the clear cannot shorten a pulse, and a lane set to
+``clk_core`` can switch even though ``clk_sonet`` has no edges.
+
+The mode SDCs hold only the dead branch's enable at 0: FAB holds the SONET
+branch, SONET the core branch, and shift sets ``test_mode`` and ``scan_en``. No
+clock is generated at the mux output, so lane registers belong to the source
+clock in each mode.
+
+All paths between a lane's own clock and ``clk_core`` or ``clk_ring`` are
+crossings inside the lane (record FIFO, ring station, configuration copy), so
+lanes in mixed settings need no mode of their own.
+
+Clock switching
+---------------
+
+A lane changes clock with its input idle. The framer keeps ``in_valid`` low
+from at least 10 lane cycles before the ring write of ``CLOCK_SELECT`` until
+``CLOCK_STATUS`` shows the new branch enabled. The last valid word has then left
+the east pins, so ``out_valid`` is low while the lane clock stops, which lasts
+up to three cycles of each source clock. Frames open on the lane's channels
+continue across the change, and no word is lost. The other lanes are not
+affected. No lane clock high or low time is shorter than that of its sources.
+
+Resets
+------
+
+Every reset is asserted and released asynchronously at the pins. In each
+clock domain that uses it, it passes two flops of that clock on both edges, so
+that no register sees a reset change inside its setup window. Functional flops
+reset synchronously, because no ASAP7 scan flop has an asynchronous reset. In
+test mode the synchronizers are bypassed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - What it does alone
+   * - ``rst_core_n``
+     - Resets the counter units and the top's core logic, and both sides of every lane's record FIFO, whose records are lost. The counters are cleared after it ends. Configuration, clock selects and runt counters are kept.
+   * - ``rst_lane_n``
+     - Resets every lane's own clock domain: pass-through, analysis, contexts, runt and drop counters, and both sides of the record FIFO. Configuration and clock selects are kept, and so are the counters in SRAM.
+   * - ``rst_sonet_n``
+     - Acts as ``rst_lane_n`` on every lane whose ``CLOCK_SELECT`` bit is set, with its clock running, and resets the top's ``clk_sonet`` logic.
+   * - ``rst_ring_n``
+     - Clears the ring stages and every pending ring handshake (snapshots and counter reads). Configuration, clock selects and all counters are kept.
+   * - all four together
+     - Power-on: as each of them, and every configuration register and clock select takes its default.
+
+Each reset must be held for at least 200 ns with the clocks that it reaches
+running. That covers two synchronizer flops in every clock, the ten ring
+stages that carry the ring's reset and power-on fields, and the record FIFO's
+handshake between its two sides.
+
+No port takes a transfer while the logic behind it is in reset: ``rec_ready``
+is low while the counter unit is in reset or clearing, ``rec_valid`` is low while
+the FIFO's read side is in reset, lane inputs are ignored and ``out_valid`` is low
+while the lane is in reset, and ring words are lost while the ring is in reset.
+
+The record FIFO is reset as one unit. Either of ``rst_lane_n`` and
+``rst_core_n`` clears both pointers, and each side stays in reset until the
+other side's reset has been released, so a reset of one side never replays or
+loses entries unseen.
+
+``rst_ring_n`` is synchronized once, at the top's station, and travels down the
+ring as the registered ``reset`` field, so every station leaves reset in step
+with the first word that can reach it. The top decodes power-on (all four
+resets asserted together) and sends it down the ring as the ``init`` field.
+
+Configuration copy
+------------------
+
+The configuration registers live in each lane's ring station on ``clk_ring``.
+The lane's own clock works from a copy, which a four-phase handshake refreshes
+without end: the ring side loads a transfer register and raises a request, the
+lane side takes the copy and raises an acknowledge, and both then fall. A ring
+write therefore reaches the lane within two rounds, under 400 ns, and a lane or
+ring reset of either side restarts the handshake, after which the full
+configuration is sent again. After a lane reset the lane does not analyse until
+it holds a copy taken after the reset ended. ``SNAP_STATUS`` bit 1 shows that
+the copy equals the registers.
+
+Counter reads
+-------------
+
+A write of ``COUNTER_ADDR`` crosses into ``clk_core``. The named lane's counter
+unit reads the counter in the next cycle without a record, through the same
+forwarding path as a record, so it sees every update in flight. The value lands
+in a snapshot register with a ready bit, which crosses back to ``clk_ring``. The
+ring never waits on ``clk_core``. Each channel closes at most one frame of 16
+octets or more in 17 of its octets, so at most ``16 * CHANNELS`` records arrive
+back to back, and the read waits at most ``16 * CHANNELS + 16`` core cycles.
+
+Latency and throughput
+----------------------
+
+Latency is 8 lane cycles from west pin to east pin in both modes. Each lane
+takes 16 octets per lane cycle and gives up to one record per lane cycle. The
+counter units take one record per core cycle from each lane.
