@@ -418,8 +418,8 @@ Where requests meet
      - The lane's clock uses the new value from a point within 400 ns of the write's ack. A frame is classified with one whole configuration, old or new, and which one is free.
    * - A write of ``COUNTER_ADDR`` or ``SNAP_SELECT`` while an earlier read is pending
      - The earlier read is abandoned. ``ready`` rises only for the last request.
-   * - A ring word in the cycle after ``rst_ring_n`` ends
-     - It is handled normally. Words sampled while the reset is in force are lost.
+   * - A ring word in the first cycle after ``rst_ring_n`` ends
+     - The ring leaves reset at the fourth ``clk_ring`` edge after the pin is released, and a word sampled there is handled normally. Words sampled while the reset is in force are lost.
    * - A clock change of lane k
      - Allowed only with lane k's input idle, as described in the plan's clock-switching section. Other lanes are unaffected. Frames open on the lane continue across the change.
    * - A record when the lane's record FIFO holds 8

@@ -173,9 +173,16 @@ OR2 cells of the kit, instantiated in the wrapper. ``test_mode`` forces the
 
 A clock-stop detector on ``clk_core`` watches a toggle flop on ``clk_sonet``.
 When it has seen no change for 16 core cycles it reports ``clk_sonet`` stopped
-in ``CLOCK_STATUS`` and clears the SONET branch enables asynchronously. The
-clock is then stopped, so the clear cannot shorten a pulse, and a lane set to
-``clk_core`` can switch even though ``clk_sonet`` has no edges.
+in ``CLOCK_STATUS`` and clears both falling-edge flops of every SONET branch
+asynchronously. The clock is then stopped, so the clear cannot shorten a pulse,
+and a lane set to ``clk_core`` can switch even though ``clk_sonet`` has no
+edges. Because both flops are cleared, only the first can go metastable when
+the clear is released with ``clk_sonet`` running again. The detector and the
+toggle flop are reset only at power-on, and the detector powers up in the
+stopped state, so a lane clock cannot stick high through power-on on a board
+whose ``clk_sonet`` is idle. Note that a ``clk_sonet`` that stops for longer
+than 16 ns and restarts inside the detector's latency can give one short pulse
+on SONET lanes, which must then be reset.
 
 The mode SDCs hold only the dead branch's enable at 0: FAB holds the SONET
 branch, SONET the core branch, and shift sets ``test_mode`` and ``scan_en``. No
@@ -195,7 +202,11 @@ from at least 10 lane cycles before the ring write of ``CLOCK_SELECT`` until
 the east pins, so ``out_valid`` is low while the lane clock stops, which lasts
 up to three cycles of each source clock. Frames open on the lane's channels
 continue across the change, and no word is lost. The other lanes are not
-affected. No lane clock high or low time is shorter than that of its sources.
+affected. The enables change only while their own clock is low, so no high
+pulse is cut. The switch test checks in a netlist simulation that no lane clock
+high or low time falls under 500 ps. The steady duty-cycle distortion of the
+AND2 and OR2 cells (about 2 ps at the slow corner) is taken from static timing
+and reported beside it.
 
 Resets
 ------
@@ -216,16 +227,46 @@ test mode the synchronizers are bypassed.
    * - ``rst_lane_n``
      - Resets every lane's own clock domain: pass-through, analysis, contexts, runt and drop counters, and both sides of the record FIFO. Configuration and clock selects are kept, and so are the counters in SRAM.
    * - ``rst_sonet_n``
-     - Acts as ``rst_lane_n`` on every lane whose ``CLOCK_SELECT`` bit is set, with its clock running, and resets the top's ``clk_sonet`` logic.
+     - Acts as ``rst_lane_n`` on every lane whose ``CLOCK_SELECT`` bit is set, with its clock running. It does not reach the clock muxes or the clock-stop detector.
    * - ``rst_ring_n``
      - Clears the ring stages and every pending ring handshake (snapshots and counter reads). Configuration, clock selects and all counters are kept.
    * - all four together
      - Power-on: as each of them, and every configuration register and clock select takes its default.
 
-Each reset must be held for at least 200 ns with the clocks that it reaches
-running. That covers two synchronizer flops in every clock, the ten ring
-stages that carry the ring's reset and power-on fields, and the record FIFO's
-handshake between its two sides.
+Each reset must be held for at least 300 ns with the clocks that it reaches
+running. That covers two synchronizer flops in every clock (30 ns on
+``clk_ring``), the ten ring stages that carry the ring's reset and power-on
+fields (100 ns), the record FIFO's handshake between its two sides, and a
+counter read that was requested just before ``rst_ring_n`` and is answered
+just after the station leaves reset (up to 274 ns with 12 channels). Power-on
+needs all four resets asserted together for the same 300 ns.
+
+The top does not pass ``rst_sonet_n`` to a lane pin directly. For each lane a
+flop on ``clk_ring`` is set while the synchronized ``rst_sonet_n`` is asserted
+and the lane's ``CLOCK_SELECT`` bit is set, and it stays set for at least 30
+ring cycles and until the synchronized reset is released. The lane's
+``rst_lane_n`` pin is the top's ``rst_lane_n`` and the inverse of that flop, so a
+lane never sees a reset pulse shorter than the minimum. A lane that is
+switched to ``clk_sonet`` while ``rst_sonet_n`` is asserted is therefore reset,
+and frames open on it are lost.
+
+Every port starts to take transfers a fixed number of its own cycles after its
+reset pin is released, and the cycle before that is free:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - First cycle that is handled
+   * - ring words after ``rst_ring_n``
+     - the word sampled at the fourth ``clk_ring`` edge after the release; words at the first three may be lost
+   * - lane words after ``rst_lane_n``
+     - analysis starts once the configuration copy has arrived, within 300 ns of the release. The pass-through carries words from the fourth lane edge after the release
+   * - records after ``rst_core_n``
+     - ``rec_ready`` rises after the clear, 64 core cycles after the synchronized release
+
+While a reset is being asserted, the port goes on taking transfers for up to
+three cycles of its clock before it stops.
 
 No port takes a transfer while the logic behind it is in reset: ``rec_ready``
 is low while the counter unit is in reset or clearing, ``rec_valid`` is low while
@@ -235,7 +276,10 @@ while the lane is in reset, and ring words are lost while the ring is in reset.
 The record FIFO is reset as one unit. Either of ``rst_lane_n`` and
 ``rst_core_n`` clears both pointers, and each side stays in reset until the
 other side's reset has been released, so a reset of one side never replays or
-loses entries unseen.
+loses entries unseen. Each side holds on the other side's own synchronized
+reset, never on the other side's held reset, so the two cannot hold each other
+in reset for good. A record that closes within four lane cycles of a FIFO
+reset's assertion may be dropped and counted, or lost, and which is free.
 
 ``rst_ring_n`` is synchronized once, at the top's station, and travels down the
 ring as the registered ``reset`` field, so every station leaves reset in step
@@ -252,8 +296,15 @@ lane side takes the copy and raises an acknowledge, and both then fall. A ring
 write therefore reaches the lane within two rounds, under 400 ns, and a lane or
 ring reset of either side restarts the handshake, after which the full
 configuration is sent again. After a lane reset the lane does not analyse until
-it holds a copy taken after the reset ended. ``SNAP_STATUS`` bit 1 shows that
-the copy equals the registers.
+it holds a copy taken after the reset ended. The lane side leaves reset in the
+acknowledged state, so the ring side drops its request and loads the transfer
+register afresh before the lane takes its first copy. The transfer register is
+loaded only while the request and the synchronized acknowledge are both low,
+and it has no reset. The copy never waits on the host, so ``rst_ring_n`` leaves
+it running, and only power-on restarts its ring side. ``SNAP_STATUS`` bit 1 is
+the lane's own flag that it holds a copy, synchronized into ``clk_ring``. Every
+copy equals the registers at one ``clk_ring`` edge, so a series of writes can
+be seen part-way through.
 
 Counter reads
 -------------
@@ -264,7 +315,11 @@ forwarding path as a record, so it sees every update in flight. The value lands
 in a snapshot register with a ready bit, which crosses back to ``clk_ring``. The
 ring never waits on ``clk_core``. Each channel closes at most one frame of 16
 octets or more in 17 of its octets, so at most ``16 * CHANNELS`` records arrive
-back to back, and the read waits at most ``16 * CHANNELS + 16`` core cycles.
+back to back, and the read waits at most ``16 * CHANNELS + 16`` core cycles,
+plus the 64-cycle clear when it meets ``rst_core_n``. A ring-side handshake
+controller leaves reset waiting for the far acknowledge to be low, so an answer
+to a request made before ``rst_ring_n`` is never taken as the answer to one made
+after it.
 
 Latency and throughput
 ----------------------
