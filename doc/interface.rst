@@ -389,16 +389,19 @@ Lane registers
      - RO
      - [0] ready, [1] configured
      -
-     - ready: ``SNAP_DATA`` holds the snapshot that the last write of ``SNAP_SELECT`` asked for. configured: the lane's own clock holds the configuration registers' present values
+     - ready: ``SNAP_DATA`` holds the snapshot that the last write of ``SNAP_SELECT`` asked for. configured: the lane holds a configuration copy taken since its last reset
    * - 0x008
      - ``SNAP_DATA``
      - RO
      - [31:0]
-     -
+     - 0
      - the snapshot
 
 Runt and drop counters are 32 bits and wrap. A snapshot of a channel number
-from ``CHANNELS`` to 14 reads 0.
+from ``CHANNELS`` to 14 reads 0. The count is taken on the lane's clock between
+the ack of the ``SNAP_SELECT`` write and the rise of ready, which comes within
+200 ns while the lane clock runs. ``rst_ring_n`` abandons a pending snapshot and
+clears ready, and ``SNAP_SELECT`` and ``SNAP_DATA`` keep their values.
 
 Where requests meet
 -------------------
@@ -423,4 +426,4 @@ Where requests meet
    * - A clock change of lane k
      - Allowed only with lane k's input idle, as described in the plan's clock-switching section. Other lanes are unaffected. Frames open on the lane continue across the change.
    * - A record when the lane's record FIFO holds 8
-     - The record is dropped and the drop counter adds 1.
+     - The record is dropped and the drop counter adds 1. The record offered on ``rec_*`` is one of the 8 until it is taken, and its entry is free again for records that reach the FIFO four lane cycles after the transfer.

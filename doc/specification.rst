@@ -85,7 +85,7 @@ east edge. The analysis pipeline runs alongside the pass-through registers.
      -
    * - L1
      -
-     - flag and escape finder over 16 octets, escape carry per channel with forwarding
+     - flag and escape finder over 16 octets, escape carry and in-frame bit per channel
    * - L2
      -
      - keep mask, unescape, prefix count of kept octets, frame boundaries
@@ -124,12 +124,25 @@ stored residue becomes the opening segment's residue, ``A(m) 0xFFFFFFFF xor
 D_open``, whose first term is a constant chosen by ``m``. The closing residue
 is registered and compared with 0xDEBB20E3 in L6.
 
+The escape carry and the in-frame bit are rewritten at the end of L1, so the
+next word of a channel reads them from the context flops in the following
+cycle. The residue and length are read from the contexts in L4. When the word
+ahead, then in L5, belongs to the same channel, the register in front of the
+products takes that word's result instead of the context. The opening residue
+is complete at the end of L4, so the merge in L5 is a two-way select. L6 forms
+the class and the bin from the configuration copy of its own cycle.
+
+A word is analysed only when the lane is enabled as the word enters L1. The
+lane is disabled from a lane reset until it holds a configuration copy. While
+it is disabled, every channel hunts, and words already past L1 finish as usual.
+
 Per-channel context sits in flops: escape carry, in-frame, residue (32 bits),
 length (14 bits, saturating) and the runt counter.
 
 Records pass through an asynchronous FIFO of 8 entries, written on ``clk_lane``
 and read on ``clk_core``, inside the lane. The read side offers one record per
-core cycle, from a registered output.
+core cycle, from a registered output. The offered record keeps its entry until
+the top takes it, so it is one of the 8.
 
 Clocks
 ------
@@ -223,7 +236,7 @@ test mode the synchronizers are bypassed.
    * - Reset
      - What it does alone
    * - ``rst_core_n``
-     - Resets the counter units and the top's core logic, and both sides of every lane's record FIFO, whose records are lost. The counters are cleared after it ends. Configuration, clock selects and runt counters are kept.
+     - Resets the counter units and the top's core logic, and both sides of every lane's record FIFO, whose records are lost. The counters are cleared after it ends. Configuration, clock selects, runt counters and drop counters are kept.
    * - ``rst_lane_n``
      - Resets every lane's own clock domain: pass-through, analysis, contexts, runt and drop counters, and both sides of the record FIFO. Configuration and clock selects are kept, and so are the counters in SRAM.
    * - ``rst_sonet_n``
@@ -280,6 +293,10 @@ loses entries unseen. Each side holds on the other side's own synchronized
 reset, never on the other side's held reset, so the two cannot hold each other
 in reset for good. A record that closes within four lane cycles of a FIFO
 reset's assertion may be dropped and counted, or lost, and which is free.
+Records that close while the write side is in reset are lost and are not
+counted as drops. ``rst_lane_n`` reaches the read side through a synchronizer on
+``clk_core``, so after its assertion ``rec_valid`` can stay high for up to 4 lane
+cycles and 5 core cycles.
 
 ``rst_ring_n`` is synchronized once, at the top's station, and travels down the
 ring as the registered ``reset`` field, so every station leaves reset in step
@@ -293,9 +310,9 @@ The configuration registers live in each lane's ring station on ``clk_ring``.
 The lane's own clock works from a copy, which a four-phase handshake refreshes
 without end: the ring side loads a transfer register and raises a request, the
 lane side takes the copy and raises an acknowledge, and both then fall. A ring
-write therefore reaches the lane within two rounds, under 400 ns, and a lane or
-ring reset of either side restarts the handshake, after which the full
-configuration is sent again. After a lane reset the lane does not analyse until
+write therefore reaches the lane within two rounds, under 400 ns, and a lane
+reset or power-on restarts the handshake, after which the full configuration
+is sent again. After a lane reset the lane does not analyse until
 it holds a copy taken after the reset ended. The lane side leaves reset in the
 acknowledged state, so the ring side drops its request and loads the transfer
 register afresh before the lane takes its first copy. The transfer register is
