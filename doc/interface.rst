@@ -136,7 +136,7 @@ asynchronous inputs.
    * - ``scan_in``, ``scan_out``
      - in, out
      - 26 each
-     - ``clk_core`` in shift
+     - ``clk_core``, and ``clk_ring`` for chains ``3k+2`` and 25
      - chains ``3k`` to ``3k+2`` are lane k's (lane clock, core, ring), 24 and 25 the top's core and ring chains
 
 Lane ports
@@ -207,7 +207,7 @@ record ports to ``clk_core`` and the ring ports to ``clk_ring``. ``in_*``,
    * - ``scan_in``, ``scan_out``
      - in, out
      - 3 each
-     - ``clk_core`` in shift
+     - the chain's clock
      - chains 0 (lane clock), 1 (core) and 2 (ring)
 
 Pass-through

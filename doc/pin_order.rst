@@ -1,0 +1,131 @@
+Lane pin order
+==============
+
+Every pin of ``pmon_lane`` has a fixed edge, layer and place, so that the eight lanes line
+up under each other and the top can place its edge buffers and clock muxes once. The die is
+245 um wide. Its origin is the south-west corner, and heights are measured from the south
+edge. The placed lane is checked against the tables below by ``tests/check_floorplan.tcl``.
+
+Data pins
+---------
+
+Words enter on the west edge and leave on the east edge, on M4. Bit ``i`` of ``out_data``
+leaves at the height at which bit ``i`` of ``in_data`` enters, and the same holds for valid
+and the channel tag, so the pass-through registers and the top's edge buffers sit on straight
+horizontal lines. Valid and the channel tag sit at mid-height between octets 7 and 8, because
+they reach every channel context. The two mark pins have no west partner, and their west slots
+stay empty.
+
+Slot ``n`` lies at height ``y0 + n * p``. The pitch is the widest whole number of M4 tracks at
+which the 135 slots fit the lane with 0.5 um to spare at each end, and the block is centred
+and snapped to an M4 track.
+
+.. list-table:: Edge slot geometry
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Slot 0 height
+     - 2.220 um
+   * - Slot pitch
+     - 0.144 um
+
+.. list-table:: West and east edges
+   :header-rows: 1
+
+   * - Slots
+     - West (M4)
+     - East (M4)
+   * - 0 to 63
+     - ``in_data[0:63]``
+     - ``out_data[0:63]``
+   * - 64
+     - ``in_valid``
+     - ``out_valid``
+   * - 65 to 68
+     - ``in_chan[0:3]``
+     - ``out_chan[0:3]``
+   * - 69 to 70
+     - empty
+     - ``out_mark[0:1]``
+   * - 71 to 134
+     - ``in_data[64:127]``
+     - ``out_data[64:127]``
+
+North pins
+----------
+
+Clocks, resets, records, ring, scan and ``lane_id`` leave the north edge on M5, near the
+lane's centre, where the record FIFO and the ring station sit. The clocks are in the middle,
+right under the top's clock mux for the lane. Ring inputs lie to the west of them, and
+records and ring outputs to the east, so a lane's ``ring_out_*`` and the next lane's
+``ring_in_*`` are the same distance apart for every lane.
+
+The pins take every second M5 track, nearest the centre first, and skip the tracks that
+would come within M5 spacing of a supply strap. The order below runs from west to east.
+
+.. list-table:: North edge
+   :header-rows: 1
+
+   * - Position
+     - Pin
+   * - 0
+     - ``ring_in_valid``
+   * - 1
+     - ``ring_in_write``
+   * - 2 to 17
+     - ``ring_in_addr[0:15]``
+   * - 18 to 49
+     - ``ring_in_data[0:31]``
+   * - 50
+     - ``ring_in_ack``
+   * - 51
+     - ``ring_in_reset``
+   * - 52
+     - ``ring_in_init``
+   * - 53 to 55
+     - ``lane_id[0:2]``
+   * - 56 to 58
+     - ``scan_in[0:2]``
+   * - 59
+     - ``scan_en``
+   * - 60
+     - ``test_mode``
+   * - 61
+     - ``rst_lane_n``
+   * - 62
+     - ``rst_core_n``
+   * - 63
+     - ``clk_ring``
+   * - 64
+     - ``clk_lane``
+   * - 65
+     - ``clk_core``
+   * - 66
+     - ``rec_ready``
+   * - 67
+     - ``rec_valid``
+   * - 68 to 71
+     - ``rec_chan[0:3]``
+   * - 72 to 73
+     - ``rec_class[0:1]``
+   * - 74 to 76
+     - ``rec_bin[0:2]``
+   * - 77 to 90
+     - ``rec_length[0:13]``
+   * - 91 to 93
+     - ``scan_out[0:2]``
+   * - 94
+     - ``ring_out_valid``
+   * - 95
+     - ``ring_out_write``
+   * - 96 to 111
+     - ``ring_out_addr[0:15]``
+   * - 112 to 143
+     - ``ring_out_data[0:31]``
+   * - 144
+     - ``ring_out_ack``
+   * - 145
+     - ``ring_out_reset``
+   * - 146
+     - ``ring_out_init``

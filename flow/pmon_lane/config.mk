@@ -1,0 +1,49 @@
+PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+LANE_FLOW_DIR := $(PROJECT_DIR)/flow/pmon_lane
+
+export DESIGN_NAME = pmon_lane
+export DESIGN_NICKNAME = pmon_lane
+export PLATFORM = asap7
+
+# SOURCES
+export VERILOG_FILES = $(PROJECT_DIR)/rtl/pmon_pkg.sv \
+                       $(sort $(wildcard $(PROJECT_DIR)/rtl/common/*.sv)) \
+                       $(sort $(wildcard $(PROJECT_DIR)/rtl/lane/*.sv))
+export SDC_FILE = $(PROJECT_DIR)/constraints/pmon_lane/flow.sdc
+export SYNTH_HDL_FRONTEND = slang
+
+# SYNTHESIS
+# With the stock adder map (FAx1, HAxp5) and ABC's early pass, the runt counters' 32-bit
+# increments missed FAB by 133 ps at placement. Without them ABC maps the netlist once, for delay.
+# Flat synthesis keeps the module path in every flop name, which the scan scripts match on.
+export CORNER = WC
+export ASAP7_USE_VT = LVT RVT SLVT
+export ADDER_MAP_FILE :=
+export SYNTH_ARGS = -noabc
+export SYNTH_HIERARCHICAL = 0
+
+# CORNERS
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
+
+# FLOORPLAN
+# ORFS needs an initial core, which floorplan.tcl replaces by the designed strip.
+export CORE_UTILIZATION = 52
+export FOOTPRINT_TCL = $(LANE_FLOW_DIR)/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scan/scan_swap.tcl
+export PDN_TCL = $(LANE_FLOW_DIR)/pdn.tcl
+# Pins are placed after the grid, so that the north pins can keep clear of the M5 straps.
+export POST_PDN_TCL = $(LANE_FLOW_DIR)/pins.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+export SETUP_SLACK_MARGIN = 0
+# Flat timing at the top sees hold inside a block a few ps worse than the block alone.
+export HOLD_SLACK_MARGIN = 20
+
+# PLACEMENT
+export PLACE_DENSITY = 0.62
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scan/scan_stitch.tcl
+export SCAN_CHAINS = clk_lane:0 clk_core:1 clk_ring:2
+export SCAN_PORT_BUFFER = BUFx4_ASAP7_75t_R
+export SKIP_REPORT_METRICS = 1

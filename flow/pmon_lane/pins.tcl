@@ -1,0 +1,100 @@
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set die [$block getDieArea]
+set width [ord::dbu_to_microns [$die xMax]]
+set height [ord::dbu_to_microns [$die yMax]]
+
+proc bus {name low high} {
+  set bits {}
+  for {set bit $low} {$bit <= $high} {incr bit} {
+    lappend bits "$name\[$bit\]"
+  }
+  return $bits
+}
+
+# WEST AND EAST SLOTS
+# The order is the lane pin order note's. Bit i of out_data leaves at the height where bit i of
+# in_data enters. The two mark slots are empty on the west edge.
+set west [concat [bus in_data 0 63] in_valid [bus in_chan 0 3] {{} {}} [bus in_data 64 127]]
+set east [concat [bus out_data 0 63] out_valid [bus out_chan 0 3] [bus out_mark 0 1] [bus out_data 64 127]]
+
+# Slots take every n-th M4 track, n as large as fits with 0.5 um spare at each end, centred.
+set tracks [[$block findTrackGrid [$tech findLayer M4]] getGridY]
+set pitch [expr {[lindex $tracks 1] - [lindex $tracks 0]}]
+set slots [llength $west]
+set spare [ord::microns_to_dbu 0.5]
+set step [expr {([$die dy] - 2 * $spare) / (($slots - 1) * $pitch)}]
+if {$step < 1} {
+  utl::error FLW 2 "$slots edge pins do not fit a lane of height $height um"
+}
+set centre [expr {([$die dy] - ($slots - 1) * $step * $pitch) / 2}]
+set first [expr {round(($centre - [lindex $tracks 0]) / double($pitch))}]
+
+set side_pin {0.192 0.024}
+for {set slot 0} {$slot < $slots} {incr slot} {
+  set y [ord::dbu_to_microns [lindex $tracks [expr {$first + $slot * $step}]]]
+  set name [lindex $west $slot]
+  if {$name ne ""} {
+    place_pin -pin_name $name -layer M4 -location [list 0 $y] -pin_size $side_pin -force_to_die_boundary
+  }
+  place_pin -pin_name [lindex $east $slot] -layer M4 -location [list $width $y] -pin_size $side_pin \
+    -force_to_die_boundary
+}
+
+# NORTH SLOTS
+# Ring inputs to the west of the clocks, records and ring outputs to the east.
+set ring_fields {valid write addr data ack reset init}
+set ring_widths {1 1 16 32 1 1 1}
+set ring_in {}
+set ring_out {}
+foreach field $ring_fields bits $ring_widths {
+  if {$bits == 1} {
+    lappend ring_in ring_in_$field
+    lappend ring_out ring_out_$field
+  } else {
+    lappend ring_in {*}[bus ring_in_$field 0 [expr {$bits - 1}]]
+    lappend ring_out {*}[bus ring_out_$field 0 [expr {$bits - 1}]]
+  }
+}
+set north [concat $ring_in [bus lane_id 0 2] [bus scan_in 0 2] scan_en test_mode rst_lane_n rst_core_n \
+  clk_ring clk_lane clk_core rec_ready rec_valid [bus rec_chan 0 3] [bus rec_class 0 1] [bus rec_bin 0 2] \
+  [bus rec_length 0 13] [bus scan_out 0 2] $ring_out]
+
+# Every second M5 track that clears the M5 straps, nearest the centre first
+set m5 [$tech findLayer M5]
+set clearance [expr {[$m5 getSpacing] + [$m5 getWidth] / 2}]
+set straps {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} continue
+  foreach swire [$net getSWires] {
+    foreach wire [$swire getWires] {
+      if {[$wire isVia] || [[$wire getTechLayer] getName] ne "M5"} continue
+      lappend straps [list [$wire xMin] [$wire xMax]]
+    }
+  }
+}
+set middle [expr {[$die dx] / 2}]
+set tracks [[$block findTrackGrid $m5] getGridX]
+set free {}
+for {set index 0} {$index < [llength $tracks]} {incr index 2} {
+  set x [lindex $tracks $index]
+  set blocked 0
+  foreach strap $straps {
+    lassign $strap low high
+    if {$x > $low - $clearance && $x < $high + $clearance} {
+      set blocked 1
+      break
+    }
+  }
+  if {!$blocked} {
+    lappend free [list [expr {abs($x - $middle)}] $x]
+  }
+}
+set nearest [lrange [lsort -integer -index 0 $free] 0 [expr {[llength $north] - 1}]]
+set chosen [lsort -integer [lmap entry $nearest {lindex $entry 1}]]
+
+set top_pin {0.024 0.192}
+foreach name $north x $chosen {
+  place_pin -pin_name $name -layer M5 -location [list [ord::dbu_to_microns $x] $height] -pin_size $top_pin \
+    -force_to_die_boundary
+}

@@ -1,0 +1,146 @@
+include = "signoff/pmon_top.limits.toml"
+design = "designs/pmon_top.json"
+patience = 4
+
+[vars]
+build = "build"
+
+[files]
+synth = "$build/pmon_top/results/asap7/pmon_top/base/1_2_yosys.v"
+odb = "$build/pmon_top/results/asap7/pmon_top/base/6_final.odb"
+gds = "$build/pmon_top/results/asap7/pmon_top/base/6_final.gds"
+
+# MODES
+[[mode]]
+name = "fab"
+sdc = ["constraints/pmon_top/fab.sdc"]
+
+[[mode]]
+name = "sonet"
+sdc = ["constraints/pmon_top/sonet.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/pmon_top/shift.sdc"]
+
+# PORTS BEYOND THE SPECIFICATION'S BUDGETS
+# In the functional modes each chain port is timed on the clock of its chain, at least as tightly
+# as the lane ports.
+[[timing.port]]
+name = "scan_in*"
+modes = ["fab", "sonet"]
+input_ns = [0.0, 0.45]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["fab", "sonet"]
+output_ns = [0.0, 0.50]
+load_ff = 10
+
+# Clocks, resets and the static test inputs have a driver only.
+[[timing.port]]
+name = "clk_*"
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "rst_*"
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "scan_en"
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "test_mode"
+driver = "BUFx4_ASAP7_75t_R"
+
+# MACROS
+# The kit's register file models have other pins than their LEFs, so our own models stand in.
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["rtl/models/fakeregfile_64x64.v"]
+
+[[macro]]
+name = "fakeregfile_32x46"
+model = ["rtl/models/fakeregfile_32x46.v"]
+
+# The lane's views come from its own build, one Liberty file per corner.
+[[macro]]
+name = "pmon_lane"
+lef = "$build/pmon_lane/views/pmon_lane.lef"
+gds = "$build/pmon_lane/results/asap7/pmon_lane/base/6_final.gds"
+lib = { slow = "$build/pmon_lane/views/pmon_lane_slow.lib", typical = "$build/pmon_lane/views/pmon_lane_typical.lib", fast = "$build/pmon_lane/views/pmon_lane_fast.lib" }
+
+# CROSSINGS
+# Two-flop synchronizers for status, handshakes and the clk_sonet toggle.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_sonet_watch.sonet_stopped", "u_sonet_watch.toggle", "u_station.acknowledge_core", "u_station.busy_core",
+        "u_station.request"]
+reason = "clock status, counter read handshake and the clock-stop detector, each through pmon_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_ring_n"]
+to = ["u_sonet_watch.u_reset_sync_power.stage1", "u_station.u_reset_sync_power.stage1", "u_station.u_reset_sync_ring.stage1"]
+reason = "asynchronous ring reset pin into the ring reset and power-on synchronizers"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+to = ["u_reset_sync_core.stage1", "u_sonet_watch.u_reset_sync_power.stage1", "u_station.u_reset_sync_power.stage1"]
+reason = "asynchronous core reset pin into the top's reset and power-on synchronizers"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n"]
+to = ["u_lane*.rst_core_n"]
+reason = "each lane synchronizes the core reset itself, which the lane's own crossing check covers"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_sonet_watch.sonet_stopped"]
+reason = "a stopped clk_sonet clears the SONET enables of every clock mux asynchronously"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_lane_n", "rst_sonet_n"]
+to = ["u_lane*.rst_lane_n", "u_sonet_watch.u_reset_sync_power.stage1", "u_station.u_reset_sync_power.stage1"]
+reason = "a lane's reset is rst_lane_n, joined by rst_sonet_n while the lane runs on clk_sonet, and is synchronized inside the lane; both pins also reach the power-on synchronizers"
+
+# Held data, read only after a synchronized handshake.
+[[crossing]]
+scheme = "qualified"
+from = ["u_counter_unit*.snapshot"]
+to = ["u_station.chain_out_data"]
+reason = "counter snapshot held until the synchronized acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_station.transfer"]
+to = ["u_counter_unit*.pending_bank", "u_counter_unit*.pending_index", "u_counter_unit*.read_pending",
+      "u_counter_unit*.request_seen", "u_counter_unit*.snapshot_ready"]
+reason = "counter address held from the request until the synchronized acknowledge"
+
+# Glitch-free clock muxes.
+[[crossing]]
+scheme = "other"
+from = ["u_station.clock_select", "u_clock_mux*.u_core_enable", "u_clock_mux*.u_sonet_enable"]
+to = ["u_clock_mux*.u_core_first", "u_clock_mux*.u_sonet_first", "u_lane*.rst_lane_n",
+      "u_station.u_sync_clock_status.stage1"]
+reason = "each branch's first falling-edge flop takes the select and the other branch's enable, so that one branch is off before the other turns on; the enables also reach the status synchronizer"
+
+# Scan shift bypasses every reset synchronizer.
+[[crossing]]
+scheme = "other"
+modes = ["shift"]
+from = ["rst_core_n", "rst_lane_n", "rst_ring_n", "rst_sonet_n"]
+reason = "test_mode drives the synchronous resets straight from the pins"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
