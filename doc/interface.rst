@@ -284,7 +284,7 @@ Top registers
      - ``TOP_INFO``
      - RO
      - [3:0] lanes, [11:8] ``CHANNELS``
-     - 8, 10
+     - 8, 12
      - sizes
    * - 0x001
      - ``CLOCK_SELECT``
@@ -346,7 +346,9 @@ Counter banks and indices:
      - 46
 
 A counter wraps at its width. A read of an index that no record can reach
-returns that word of the SRAM, which is zero after the clear.
+returns that word of the SRAM, which is zero after the clear. Bank 3, and bank 2
+at an index of 32 or more, hold no counter and read 0. While ``ready`` is low,
+``COUNTER_LOW`` and ``COUNTER_HIGH`` read 0.
 
 Lane registers
 ~~~~~~~~~~~~~~
@@ -421,6 +423,10 @@ Where requests meet
      - The lane's clock uses the new value from a point within 400 ns of the write's ack. A frame is classified with one whole configuration, old or new, and which one is free.
    * - A write of ``COUNTER_ADDR`` or ``SNAP_SELECT`` while an earlier read is pending
      - The earlier read is abandoned. ``ready`` rises only for the last request.
+   * - A write of ``COUNTER_ADDR`` while ``busy`` is set
+     - The read waits for the clear to end and is then taken like any other read.
+   * - ``rst_core_n`` after ``ready`` has risen
+     - ``ready`` stays set, and ``COUNTER_LOW`` and ``COUNTER_HIGH`` keep the value that was read before the reset.
    * - A ring word in the first cycle after ``rst_ring_n`` ends
      - The ring leaves reset at the fourth ``clk_ring`` edge after the pin is released, and a word sampled there is handled normally. Words sampled while the reset is in force are lost.
    * - A clock change of lane k

@@ -15,7 +15,7 @@ Frames
 ------
 
 Each lane word carries a 4-bit channel tag. A word whose tag is below
-``CHANNELS`` (10) belongs to that channel's byte stream, and the streams of the
+``CHANNELS`` (12) belongs to that channel's byte stream, and the streams of the
 channels are independent of each other. Words with a higher tag, and words with
 ``in_valid`` low, pass through and are not analysed.
 
@@ -135,6 +135,11 @@ the class and the bin from the configuration copy of its own cycle.
 A word is analysed only when the lane is enabled as the word enters L1. The
 lane is disabled from a lane reset until it holds a configuration copy. While
 it is disabled, every channel hunts, and words already past L1 finish as usual.
+
+The number of channel contexts, ``CHANNELS``, was set to 12 after the first
+synthesis. The plan allowed 8 to 12 and sized the lane at about 21,000 cells.
+With 10 contexts the lane synthesized to 17,821 cells, and with 12 to 18,754,
+with the same placed slack (+47 ps at the slow corner), so 12 comes nearest.
 
 Per-channel context sits in flops: escape carry, in-frame, residue (32 bits),
 length (14 bits, saturating) and the runt counter.

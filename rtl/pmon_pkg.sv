@@ -2,7 +2,7 @@
 package pmon_pkg;
 
   // SIZES
-  localparam int CHANNELS = 10;                 // analysed channel contexts per lane
+  localparam int CHANNELS = 12;                 // analysed channel contexts per lane
   localparam int LANES = 8;
   localparam int LENGTH_BITS = 14;              // saturating frame length
   localparam int FRAME_COUNTER_BITS = 64;
