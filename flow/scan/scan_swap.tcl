@@ -15,7 +15,8 @@ foreach inst [$block getInsts] {
   if {![regexp {^DFF([HL])QN(x[0-9]+)_ASAP7_75t_([A-Z]+)$} $master -> edge drive vt]} continue
 
   # Synchronizer stages and the clock-mux flops stay plain, so that no chain passes through them.
-  if {[regexp {(^|[./])(u_sync_|u_reset_sync_|u_clock_mux)} $name]} {
+  # The clk_sonet toggle flop has no chain of its own clock, so it stays plain too.
+  if {[regexp {(^|[./])(u_sync_|u_reset_sync_|u_clock_mux|u_sonet_watch[.]toggle[$])} $name]} {
     incr kept
     continue
   }

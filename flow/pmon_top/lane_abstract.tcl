@@ -1,0 +1,64 @@
+# LIBERTY OF ONE CORNER
+# Each corner runs in a session of its own. With several corners loaded, the fast model takes the
+# slow clock-to-output and hides hold misses at the top.
+set corner $::env(CORNERS)
+if {[llength $corner] != 1} {
+  utl::error FLW 31 "one corner per session, got '$corner'"
+}
+source $::env(PLATFORM_TCL)
+define_corners $corner
+foreach lib $::env([string toupper $corner]_LIB_FILES) {
+  read_liberty -corner $corner $lib
+}
+
+# LANE DATABASE
+read_db $::env(LANE_DB)
+read_sdc $::env(LANE_ABSTRACT_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+set stage [string index [file tail $::env(LANE_DB)] 0]
+set spef [file rootname $::env(LANE_DB)].spef
+if {[file exists $spef]} {
+  read_spef $spef
+} elseif {$stage >= 3} {
+  estimate_parasitics -placement
+}
+if {$stage >= 4} {
+  set_propagated_clock [all_clocks]
+}
+
+# VIEWS
+write_timing_model -scene $corner -library_name pmon_lane_$corner -cell_name pmon_lane \
+  $::env(LANE_VIEWS)/pmon_lane_$corner.lib
+
+if {[info exists ::env(LANE_LEF)]} {
+  set lef $::env(LANE_LEF)
+  write_abstract_lef -bloat_occupied_layers $lef.full
+
+  # The bloated obstructions can reach past the outline (22 nm on the first views) and would cut
+  # the rails of the channel rows that abut the lane, so they are clipped to the outline.
+  set block [ord::get_db_block]
+  set width [ord::dbu_to_microns [[$block getDieArea] dx]]
+  set height [ord::dbu_to_microns [[$block getDieArea] dy]]
+  set source [open $lef.full]
+  set target [open $lef w]
+  set in_obstruction 0
+  while {[gets $source line] >= 0} {
+    if {[regexp {^\s*OBS\s*$} $line]} {
+      set in_obstruction 1
+    } elseif {$in_obstruction && [regexp {^\s*END\s*$} $line]} {
+      set in_obstruction 0
+    }
+    if {$in_obstruction && [regexp {^(\s*RECT\s+)(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> indent x1 y1 x2 y2]} {
+      set x1 [expr {max(0.0, $x1)}]
+      set y1 [expr {max(0.0, $y1)}]
+      set x2 [expr {min($width, $x2)}]
+      set y2 [expr {min($height, $y2)}]
+      set line [format "%s%.3f %.3f %.3f %.3f ;" $indent $x1 $y1 $x2 $y2]
+    }
+    puts $target $line
+  }
+  close $source
+  close $target
+  file delete $lef.full
+}

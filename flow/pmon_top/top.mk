@@ -1,0 +1,69 @@
+TOP_CONFIG := $(CURDIR)/flow/pmon_top/config.mk
+TOP_WORK := $(abspath $(BUILD))/pmon_top
+TOP_RESULTS := $(TOP_WORK)/results/asap7/pmon_top/base
+TOP_STAMPS := $(TOP_WORK)/stamps
+TOP_SDC ?= constraints/pmon_top/flow.sdc
+
+# LANE VIEWS
+# The views follow the lane's latest database, placed until the lane is routed.
+LANE_VIEWS := $(LANE_WORK)/views
+LANE_DB = $(firstword $(wildcard $(addprefix $(LANE_RESULTS)/,6_final.odb 5_route.odb 4_cts.odb 3_place.odb 2_floorplan.odb)))
+LANE_VIEW_FILES := $(LANE_VIEWS)/pmon_lane.lef $(LANE_VIEWS)/pmon_lane_slow.lib \
+  $(LANE_VIEWS)/pmon_lane_typical.lib $(LANE_VIEWS)/pmon_lane_fast.lib
+
+LANE_ABSTRACT = env -u MAKEFLAGS -u MFLAGS LANE_DB=$(LANE_DB) LANE_VIEWS=$(LANE_VIEWS) \
+  LANE_ABSTRACT_SDC=$(LANE_VIEWS)/abstract.sdc \
+  $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(LANE_CONFIG) WORK_HOME=$(LANE_VIEWS)/work \
+  NUM_CORES=$(NUM_CORES) run RUN_SCRIPT=$(CURDIR)/flow/pmon_top/lane_abstract.tcl
+
+TOP_ORFS := env -u MAKEFLAGS -u MFLAGS $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)" \
+  LANE_VIEWS=$(LANE_VIEWS) SDC_FILE=$(abspath $(TOP_SDC))
+
+# STAGE INPUTS
+TOP_SOURCES := rtl/pmon_pkg.sv $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/top/*.sv))
+ABSTRACT_INPUTS = flow/pmon_top/lane_abstract.tcl constraints/pmon_lane/flow.sdc $(LANE_DB)
+TOP_SYNTH_INPUTS := $(TOP_SOURCES) $(TOP_SDC) flow/pmon_top/config.mk
+TOP_FLOORPLAN_INPUTS := flow/pmon_top/config.mk flow/pmon_top/floorplan.tcl flow/pmon_top/clock_muxes.tcl \
+  flow/pmon_top/pdn.tcl flow/pmon_top/pins.tcl flow/scan/scan_swap.tcl
+TOP_PLACE_INPUTS := flow/pmon_top/config.mk flow/scan/scan_stitch.tcl flow/pmon_top/clock_mux_release.tcl
+
+# As for the lane, a stage runs again only when the content of its inputs, of the stage before it
+# or of the settings changes.
+# $(1) stage, $(2) input files, $(3) stamp of the stage before, $(4) file that it writes, $(5) command
+define run_top_stage
+	@mkdir -p $(TOP_STAMPS)
+	@hash=$$( { cat $(2) $(3); echo '$(DONT_USE) $(FLOW_HOME)'; } | sha256sum | cut -d' ' -f1 ); \
+	if [ -f $(4) ] && [ "$$(cat $(TOP_STAMPS)/$(1) 2>/dev/null)" = "$$hash" ]; then \
+	  echo "$(1): inputs unchanged, $(4) kept"; \
+	else \
+	  rm -f $(TOP_STAMPS)/$(1) && $(5) && echo $$hash > $(TOP_STAMPS)/$(1); \
+	fi
+endef
+
+.PHONY: abstract-lane synth-top floorplan-top place-top clean-top
+
+abstract-lane:
+	@test -n "$(LANE_DB)" || { echo "abstract-lane: no lane database in $(LANE_RESULTS)"; exit 1; }
+	@mkdir -p $(LANE_VIEWS)
+	$(call run_top_stage,abstract,$(ABSTRACT_INPUTS),,$(LANE_VIEWS)/pmon_lane_fast.lib,\
+	  grep -v '^set_driving_cell' constraints/pmon_lane/flow.sdc > $(LANE_VIEWS)/abstract.sdc && \
+	  $(LANE_ABSTRACT) CORNERS=slow RUN_LOG_NAME_STEM=abstract_slow LANE_LEF=$(LANE_VIEWS)/pmon_lane.lef && \
+	  $(LANE_ABSTRACT) CORNERS=typical TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES)' RUN_LOG_NAME_STEM=abstract_typical && \
+	  $(LANE_ABSTRACT) CORNERS=fast RUN_LOG_NAME_STEM=abstract_fast && \
+	  ls $(LANE_VIEW_FILES) > /dev/null)
+
+synth-top: abstract-lane
+	$(call run_top_stage,synth,$(TOP_SYNTH_INPUTS),$(TOP_STAMPS)/abstract,$(TOP_RESULTS)/1_synth.odb,\
+	  $(TOP_ORFS) do-yosys-canonicalize do-yosys do-1_synth)
+
+floorplan-top: synth-top
+	$(call run_top_stage,floorplan,$(TOP_FLOORPLAN_INPUTS),$(TOP_STAMPS)/synth,$(TOP_RESULTS)/2_floorplan.odb,\
+	  $(TOP_ORFS) do-floorplan)
+
+place-top: floorplan-top
+	$(call run_top_stage,place,$(TOP_PLACE_INPUTS),$(TOP_STAMPS)/floorplan,$(TOP_RESULTS)/3_place.odb,\
+	  $(TOP_ORFS) do-place)
+
+clean-top:
+	rm -rf $(TOP_WORK) $(LANE_VIEWS)
