@@ -3,7 +3,7 @@ Lane pin order
 
 Every pin of ``pmon_lane`` has a fixed edge, layer and place, so that the eight lanes line
 up under each other and the top can place its edge buffers and clock muxes once. The die is
-245 um wide. Its origin is the south-west corner, and heights are measured from the south
+269.136 um wide. Its origin is the south-west corner, and heights are measured from the south
 edge. The placed lane is checked against the tables below by ``tests/check_floorplan.tcl``.
 
 Data pins
@@ -26,7 +26,7 @@ and snapped to an M4 track.
    * - Figure
      - Value
    * - Slot 0 height
-     - 2.220 um
+     - 1.404 um
    * - Slot pitch
      - 0.144 um
 

@@ -25,8 +25,8 @@ proc microns {dbu} {
 }
 
 # TARGETS
-set lane_width 245.000
-set lane_rows 86
+set lane_width 269.136
+set lane_rows 80
 set placed_utilization_max 0.60
 set slvt_share_max 0.35
 set lane_layers {M1 M2 M3 M4 M5 M6}

@@ -1,8 +1,8 @@
 # DIE
 # The lane is a full-width strip. Its 86 rows give 52% utilization for the first synthesis with
 # every flop at scan-flop area.
-set width 245.000
-set rows 86
+set width 269.136
+set rows 80
 set row_height 0.270
 
 # The core stays one site inside the die at the sides and one row inside at the top and bottom.
