@@ -1,0 +1,61 @@
+Runs
+====
+
+Every run that decided something is listed here, failed ones too. Setup and hold slack are at
+placement with ideal clocks unless the stage says otherwise, at the slow corner for setup and
+the fast corner for hold, in the worst mode (FAB unless noted). Area is standard-cell area
+without taps. A record of each run sits beside this table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - lane-stock-adders
+     - lane
+     - placement
+     - -133.3
+     - not kept
+     - not kept
+     - n/a
+     - n/a
+     - not kept
+     - lane_place.rst
+   * - lane-place-245
+     - lane
+     - placement
+     - +41.2
+     - 0
+     - -2.2
+     - n/a
+     - n/a
+     - 2,916 (50.1%)
+     - lane_place.rst
+   * - lane-place-12ch
+     - lane
+     - placement
+     - +47.3
+     - 0
+     - -2.3
+     - n/a
+     - n/a
+     - not kept
+     - lane_place.rst
+   * - lane-place-square
+     - lane
+     - placement
+     - +54.3
+     - 0
+     - -2.3
+     - n/a
+     - n/a
+     - 2,984 (51.3%)
+     - lane_place.rst
