@@ -83,7 +83,8 @@
       "+test=core_reset",
       "+test=lane_reset",
       "+test=ring_reset",
-      "+test=reset_min"
+      "+test=reset_min",
+      "+test=config"
     ]
   },
   "spec": "doc/specification.rst",

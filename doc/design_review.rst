@@ -23,27 +23,27 @@ fix or the reason for none, and the test or run that covers it. A run named
      - An idle channel sends sixteen flags a word. With runts defined as under 16 octets, every flag pair counted as a zero-octet runt.
      - serious
      - A runt has 1 to 15 octets. An empty frame is fill and counts nowhere.
-     - ``test=frames``: all-flag stream, flag-octet-flag and double flags between frames, exact runt counts
+     - ``test=cases``: all-flag stream, flag-octet-flag and double flags between frames, exact runt counts
    * - R2
      - Ten channels with back-to-back 16-octet frames give 16 x ``CHANNELS`` records in a row, so a counter read could wait without bound and return a stale or torn value.
      - serious
      - Ready bit on the snapshot, the worst case stated in the specification, the read sent through the record forwarding path.
-     - ``test=counters``: reads during the longest record run, checked against the scoreboard, latency against the bound
+     - ``test=counter_reads``: reads during the longest record run, checked against the scoreboard, latency against the bound
    * - R3
      - With both FIFO pointers at 5, ``rst_lane_n`` alone reset the write pointer and the reader saw 11 entries. A stopped ``clk_core`` let the writer lap the FIFO.
      - serious
      - The FIFO is reset as one unit, each side waits for the other's release, and the writer drops and counts records while full.
-     - ``test=resets``: each FIFO-side reset alone and both together in mid-traffic, exact counters after
+     - ``test=core_reset`` and ``test=lane_reset``: each FIFO-side reset alone and both together in mid-traffic, exact counters after
    * - R4
      - ``rst_ring_n`` alone returned every clock select to its default and switched running SONET lanes to ``clk_core``.
      - serious
      - ``rst_ring_n`` clears only the ring and its handshakes. Defaults come only at power-on.
-     - ``test=resets``: ``rst_ring_n`` in mid-traffic with lanes 0 to 3 on SONET and 4 to 7 on FAB
+     - ``test=ring_reset``: ``rst_ring_n`` in mid-traffic with lanes 0 to 3 on SONET and 4 to 7 on FAB
    * - R5
      - Nine stations left ring reset at different cycles, so the first ring access could be lost in one of them.
      - serious
      - One synchronizer at the top's station. The reset travels down the ring as a registered field.
-     - ``test=resets``: a ring access in the first cycle after ``rst_ring_n`` ends, at each release phase
+     - ``test=ring_reset``: a ring access in the first cycle after ``rst_ring_n`` ends, at each release phase
    * - R6
      - ICGs in the clock mux pass no rising edge in OpenSTA with the enable held at 1, so every lane register was unclocked.
      - serious
@@ -53,7 +53,7 @@ fix or the reason for none, and the test or run that covers it. A run named
      - A lane on a stopped ``clk_sonet`` could never leave it, since its enable falls only on a ``clk_sonet`` edge.
      - minor
      - The SONET branch enable is cleared asynchronously once ``clk_sonet`` is seen stopped (changed by S1).
-     - ``test=sonet``: stop ``clk_sonet`` on a SONET lane, assert ``rst_sonet_n``, switch to FAB, resume traffic
+     - ``test=sonet_stop``: stop ``clk_sonet`` on a SONET lane, assert ``rst_sonet_n``, switch to FAB, resume traffic
    * - R8
      - The top strip sized from cells at 0.13 um2 held 65% with scan flops and hold buffers, and 19 um of the die was unassigned.
      - serious
@@ -78,17 +78,17 @@ fix or the reason for none, and the test or run that covers it. A run named
      - A 12-octet frame with a bad FCS was marked or not depending on whether it straddled two words.
      - minor
      - The mark is set only on closes of 16 octets or more.
-     - ``test=frames``: the same short bad frame at every offset, never marked
+     - ``test=cases``: the same short bad frame at every offset, never marked
    * - S1
      - ``rst_sonet_n`` falling 50 ps after a rising edge cut a lane clock pulse to about 100 ps, so some lane flops clocked and others did not, and ``out_valid`` stayed high for the whole reset.
      - serious
      - ``rst_sonet_n`` resets SONET lanes through their own reset with the clock running. The SONET enable is cleared asynchronously only after a detector on ``clk_core`` finds ``clk_sonet`` stopped.
-     - ``test=sonet``: ``rst_sonet_n`` on a running SONET lane under traffic
+     - ``test=lane_reset``: ``rst_sonet_n`` on a running SONET lane under traffic
    * - S2
      - Changing a lane's clock under traffic stopped the clock for 5 to 8 ns. Words were lost, an intact frame was counted as an FCS error, and a frozen ``out_valid`` duplicated a word at the ingress.
      - serious
      - A lane changes clock only with its input idle for 10 lane cycles before and until the status shows the new branch. Frames continue across the change.
-     - ``test=switch``: clock changes at random phase with the rule followed, no word lost and no false FCS error
+     - ``test=clock_switch``: clock changes at random phase with the rule followed, no word lost and no false FCS error
    * - S3
      - A reset synchronizer that asserts asynchronously could change ``rec_valid``'s D input inside its setup window while the top kept running, and the three counter pipelines could disagree.
      - serious
@@ -103,17 +103,17 @@ fix or the reason for none, and the test or run that covers it. A run named
      - Lane k's reset pin was ``rst_lane_n`` gated by ``rst_sonet_n`` and the select bit. A select write landing 0.5 ns before ``rst_sonet_n`` ended gave a 0.5 ns pulse, which one FIFO side could catch and the other miss.
      - serious
      - A flop on ``clk_ring`` per lane holds the SONET reset for at least 30 ring cycles. The lane pin is ``rst_lane_n`` and the inverse of that flop.
-     - ``test=sonet``: select writes at the edges of ``rst_sonet_n``
+     - ``test=lane_reset``: select writes at the edges of ``rst_sonet_n``
    * - C2
      - ``rst_sonet_n`` reset the clock-stop detector's toggle flop, so the detector saw ``clk_sonet`` stopped during every SONET reset and cleared the enables while the clock ran, cutting a pulse.
      - serious
      - ``rst_sonet_n`` reaches no mux flop, toggle flop or detector. The toggle flop is reset only at power-on.
-     - ``test=sonet``: ``rst_sonet_n`` on running SONET lanes, ``CLOCK_STATUS`` bit 16 stays low
+     - ``test=lane_reset``: ``rst_sonet_n`` on running SONET lanes, ``CLOCK_STATUS`` bit 16 stays low
    * - C3
      - During a lane reset the ring side of the copy waited with an old transfer register. After release the lane took that old copy and began to analyse with it.
      - serious
      - The lane side leaves reset in the acknowledged state, so the first copy is loaded after the release.
-     - ``test=config``: a write during a held lane reset, then frames right after the release
+     - ``test=lane_reset``: a write during a held lane reset, then frames right after the release
    * - C4
      - A reset of the transfer register by ``rst_ring_n`` could be copied by a SONET lane that had already seen the request, leaving zero thresholds for the whole ring reset.
      - serious
@@ -123,7 +123,7 @@ fix or the reason for none, and the test or run that covers it. A run named
      - Built literally, each FIFO side holding on the other's held reset could latch both in reset for good.
      - serious
      - Each side holds on the other's own synchronized reset.
-     - ``test=resets``: records flow after every FIFO reset
+     - ``test=lane_reset``: records flow after every FIFO reset
    * - C6
      - ``rst_ring_n`` held for 10 us suspended the copy rounds, so a write acked just before it reached the lane 10 us late.
      - minor
@@ -133,17 +133,17 @@ fix or the reason for none, and the test or run that covers it. A run named
      - Under ``rst_core_n`` the read side cleared its pointer a few SONET cycles before the write side entered reset, which could see the FIFO full and count a drop.
      - minor
      - No change to the logic. The specification makes drops for records closing within four lane cycles of a FIFO reset free.
-     - ``test=resets`` checks drops outside that window exactly
+     - ``test=core_reset`` checks drops outside that window exactly
    * - C8
      - A counter read requested just before ``rst_ring_n`` could be answered just after the station left reset and be taken as the answer to a new request. The 200 ns reset did not cover it.
      - minor
      - Ring-side handshake controllers leave reset waiting for the far acknowledge to be low. The minimum reset is 300 ns.
-     - ``test=reset_min``: a counter read in the first cycle after ``rst_ring_n``
+     - ``test=ring_reset``: a counter read in the first cycle after ``rst_ring_n``
    * - C9
      - The clock-stop detector reports the past, so a restart inside its latency gives one short pulse, and the clear is released while ``clk_sonet`` runs.
      - minor
      - Both falling-edge flops of each SONET branch are cleared, so only the first can go metastable. The specification states that a long stop may give one short pulse and that SONET lanes must then be reset.
-     - ``test=sonet``: stop and restart of ``clk_sonet``
+     - ``test=sonet_stop``: stop and restart of ``clk_sonet``
    * - C10
      - On a board with ``clk_sonet`` idle at power-on, a SONET enable that powered up at 1 held the lane clock high, so the lane reset never acted.
      - minor
@@ -153,7 +153,7 @@ fix or the reason for none, and the test or run that covers it. A run named
      - The port rules were stated at the pins, but the resets are synchronized, so a ring word at the first edge after release was lost while the interface said it was handled.
      - minor
      - The specification gives, for each port, the first cycle that is handled after a release.
-     - ``test=resets`` and ``test=reset_min``: accesses in exactly that cycle
+     - ``test=core_reset``, ``test=ring_reset`` and ``test=reset_min``: accesses in exactly that cycle
    * - C12
      - The rule that no lane clock phase is shorter than its source's cannot hold with real cell delays, which shift the edges by about 2 ps.
      - minor
