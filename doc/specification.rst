@@ -266,7 +266,11 @@ ring cycles and until the synchronized reset is released. The lane's
 ``rst_lane_n`` pin is the top's ``rst_lane_n`` and the inverse of that flop, so a
 lane never sees a reset pulse shorter than the minimum. A lane that is
 switched to ``clk_sonet`` while ``rst_sonet_n`` is asserted is therefore reset,
-and frames open on it are lost.
+and frames open on it are lost. The flop is set at most 4 ``clk_ring`` cycles
+after ``rst_sonet_n`` falls, or after the select write when that comes later,
+and is cleared at most 4 ``clk_ring`` cycles after the later of the pin's rise
+and the end of the hold. A lane that is moved off ``clk_sonet`` while the flop
+is set stays in reset until it clears.
 
 Every port starts to take transfers a fixed number of its own cycles after its
 reset pin is released, and the cycle before that is free:
@@ -299,9 +303,10 @@ reset, never on the other side's held reset, so the two cannot hold each other
 in reset for good. A record that closes within four lane cycles of a FIFO
 reset's assertion may be dropped and counted, or lost, and which is free.
 Records that close while the write side is in reset are lost and are not
-counted as drops. ``rst_lane_n`` reaches the read side through a synchronizer on
-``clk_core``, so after its assertion ``rec_valid`` can stay high for up to 4 lane
-cycles and 5 core cycles.
+counted as drops. After ``rst_core_n`` alone, the write side takes records
+again at most 30 ns after the pin is released. ``rst_lane_n`` reaches the read
+side through a synchronizer on ``clk_core``, so after its assertion
+``rec_valid`` can stay high for up to 4 lane cycles and 5 core cycles.
 
 ``rst_ring_n`` is synchronized once, at the top's station, and travels down the
 ring as the registered ``reset`` field, so every station leaves reset in step
@@ -343,9 +348,89 @@ controller leaves reset waiting for the far acknowledge to be low, so an answer
 to a request made before ``rst_ring_n`` is never taken as the answer to one made
 after it.
 
+Seen from the ring, ``COUNTER_STATUS`` shows ready at most ``16 * CHANNELS +
+16`` core cycles and 5 ``clk_ring`` cycles after the top's station sampled the
+write of ``COUNTER_ADDR``. The 5 ring cycles cover the station's register and
+the crossings both ways.
+
 Latency and throughput
 ----------------------
 
 Latency is 8 lane cycles from west pin to east pin in both modes. Each lane
 takes 16 octets per lane cycle and gives up to one record per lane cycle. The
 counter units take one record per core cycle from each lane.
+
+A record reaches its counter unit at most 16 lane cycles and 8 core cycles
+after the word that closes its frame was sampled at the west pins, unless the
+unit is in reset or clearing. A counter read therefore counts every frame that
+closed at least that long before its request reached the unit, and a lane
+reset loses no record of a frame that closed that long before the reset.
+
+Targets
+-------
+
+Beside the limits that the sign-off tool holds at each level, the block must
+meet the targets below on the routed layouts of both levels. The project's own
+checks measure them (``make targets``), and ``make signoff`` runs those checks
+after the sign-off runs of the lane and the top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+   * - Lane latency, west pins to east pins
+     - at most 10 lane cycles, the same in FAB and SONET
+   * - ``clk_core`` skew and insertion
+     - 80 ps and 350 ps
+   * - Skew and insertion of each lane clock
+     - 100 ps and 600 ps
+   * - Insertion of every register of ``clk_core`` and ``clk_sonet``, slow corner, FAB and SONET
+     - 330 ps
+   * - Port registers against their level's mean clock arrival
+     - within 40 ps
+   * - SLVT cells of each level
+     - at most 35% of its logic cells
+   * - Utilization of the lane strip and of the top strip
+     - at most 52% and 54%
+   * - Height of each channel between strips
+     - at most 10 um
+   * - Static IR drop of each rail, top and lane added
+     - at most 3% (2% at the top, 1% in the lane)
+   * - Flat setup and hold slack
+     - not negative
+
+Unless a row says otherwise, a target holds in every mode (FAB, SONET, shift)
+at the slow and the fast corner. The figures are read as follows.
+
+- Latency is the smallest number of registers on a path from an ``in_*`` pin
+  to an ``out_*`` pin of the lane's final netlist, with ``scan_en`` low. Every
+  east pin must give the same count, so the mark leaves with its word. Longer
+  paths run through the channel contexts and carry earlier words. Every
+  register on these paths must hang on ``clk_lane``, which carries
+  ``clk_core`` in FAB and ``clk_sonet`` in SONET, and the top must add no
+  register between its lane ports and the lane pins.
+- Skew and insertion come from flat timing of the top with every lane as its
+  own netlist, with each level's extracted parasitics, and with the clocks
+  propagated from the top's pins. Insertion is the late latency of a
+  register's active edge, 5% derate included, and skew is the spread of those
+  latencies over the registers of one tree. The ``clk_core`` tree holds the
+  top's ``clk_core`` registers and those on each lane's ``clk_core`` pin. A
+  lane clock holds the registers on that lane's ``clk_lane`` pin. Register
+  files count as macros, not registers.
+- Port registers capture from a data input or launch to an output. Clock
+  inputs, resets and the static test inputs are left out. For the lane the
+  mean is taken over all lane registers of the clock, with the lane timed
+  alone. For the top it is taken over the top's own registers, as in the top's
+  sign-off run, and the port registers include the lane registers that the
+  top's ports reach in flat timing.
+- Utilization is the area of the cells, taps included and fill left out, plus
+  the macro area, over the region's area. The lane strip is the lane's core.
+  The top strip starts one lane pitch above the bottom of lane 0 and ends at
+  the top edge of the die. Channels, the west and east columns and the margin
+  under lane 7 are reported without a limit.
+- The IR drop of a rail is the sum of the static drops that the two levels'
+  whole sign-off runs report for it.
+- Flat slack is read with the top's mode SDC. In FAB and shift a lane clock is
+  ``clk_core``, so the crossings inside a lane between ``clk_lane`` and
+  ``clk_core`` are timed there as paths of one clock.
