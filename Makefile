@@ -33,8 +33,8 @@ define run_stage
 	fi
 endef
 
-.PHONY: synth-lane floorplan-lane place-lane timing-lane top-clock-netlist check-lane check-lane-faults \
-  early-lane ci-lane clean-lane
+.PHONY: synth-lane floorplan-lane place-lane cts-lane grt-lane route-lane final-lane signoff-lane report-lane timing-lane \
+  top-clock-netlist check-lane check-lane-faults early-lane ci-lane clean-lane
 
 synth-lane:
 	$(call run_stage,synth,$(LANE_SYNTH_INPUTS),,$(LANE_RESULTS)/1_synth.odb,\
@@ -47,6 +47,45 @@ floorplan-lane: synth-lane
 place-lane: floorplan-lane
 	$(call run_stage,place,$(LANE_PLACE_INPUTS),$(LANE_STAMPS)/floorplan,$(LANE_RESULTS)/3_place.odb,\
 	  $(LANE_ORFS) do-place)
+
+# AFTER PLACEMENT
+LANE_CTS_INPUTS := flow/pmon_lane/config.mk flow/pmon_lane/cts.tcl flow/pmon_lane/post_cts.tcl \
+  constraints/pmon_lane/flow.sdc
+LANE_ROUTE_INPUTS := flow/pmon_lane/config.mk
+LANE_SIGNOFF ?= $(LANE_WORK)/signoff
+
+cts-lane: place-lane
+	$(call run_stage,cts,$(LANE_CTS_INPUTS),$(LANE_STAMPS)/place,$(LANE_RESULTS)/4_cts.odb,\
+	  $(LANE_ORFS) do-cts)
+
+grt-lane: cts-lane
+	$(call run_stage,grt,$(LANE_ROUTE_INPUTS),$(LANE_STAMPS)/cts,$(LANE_RESULTS)/5_1_grt.odb,\
+	  $(LANE_ORFS) do-5_1_grt)
+
+route-lane: grt-lane
+	$(call run_stage,route,$(LANE_ROUTE_INPUTS),$(LANE_STAMPS)/grt,$(LANE_RESULTS)/5_route.odb,\
+	  $(LANE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+
+final-lane: route-lane
+	$(call run_stage,final,$(LANE_ROUTE_INPUTS),$(LANE_STAMPS)/route,$(LANE_RESULTS)/6_final.gds,\
+	  $(LANE_ORFS) do-finish do-gds)
+
+# Slack, insertion, skew and port-register offset of each clock, for each stage, mode and corner
+LANE_REPORT_STAGES ?= 4_cts 5_1_grt 6_final
+report-lane:
+	for stage in $(LANE_REPORT_STAGES); do \
+	  rm -f $(LANE_WORK)/report_$$stage.txt; \
+	  for mode in $(LANE_MODES); do for corner in slow fast; do \
+	    env REPORT_ODB=$(LANE_RESULTS)/$$stage.odb REPORT_SDC=$(CURDIR)/constraints/pmon_lane/$$mode.sdc \
+	      REPORT_CORNER=$$corner REPORT_FILE=$(LANE_WORK)/report_$$stage.txt \
+	      $(LANE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/pmon_lane/report.tcl \
+	      RUN_LOG_NAME_STEM=report_$${stage}_$${mode}_$$corner > /dev/null || exit 1; \
+	  done; done; \
+	  cat $(LANE_WORK)/report_$$stage.txt; \
+	done
+
+signoff-lane: final-lane
+	signoff run signoff/pmon_lane.toml --out $(LANE_SIGNOFF)
 
 clean-lane:
 	rm -rf $(LANE_WORK)
@@ -131,3 +170,7 @@ check-lane-faults:
 	  CHECK_MACRO_LEFS="$(SRAM_LEFS)" CHECK_MACRO_LIBS="$(SRAM_LIBS)" \
 	  CHECK_SDC=$(LANE_FAULTS)/top_fab_both_off.sdc $(LANE_CHECK) RUN_LOG_NAME_STEM=fault_top_clocks
 	@echo "every spoiled input failed its check"
+include flow/ci.mk
+
+-include flow/signoff.mk
+-include flow/checks.mk
