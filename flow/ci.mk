@@ -16,4 +16,4 @@ ci-rtl:
 	signoff run signoff/pmon_top.toml --only lock,design,bench -j $(CI_JOBS) --out $(CI_OUT)/top_rtl
 
 ci-top-early: synth-top
-	signoff run signoff/pmon_top.toml --early $(TOP_RESULTS)/1_synth.odb --out $(CI_OUT)/top_early
+	signoff run signoff/pmon_top.toml --early $(TOP_RESULTS)/1_2_yosys.v --out $(CI_OUT)/top_early
