@@ -173,4 +173,4 @@ check-lane-faults:
 include flow/ci.mk
 
 -include flow/signoff.mk
--include flow/checks.mk
+include flow/checks.mk

@@ -1,0 +1,106 @@
+# NETLIST SIMULATION CHECKS
+# The defaults are the routed netlists of the sign-off runs, else those of the flow. Give placed or
+# synthesized netlists on the command line while the layout is open.
+SIM_WORK := $(abspath $(BUILD))/netsim
+SIM_TIMEOUT ?= 900
+SIM_SEED ?= 1
+SIM_LANE_NETLIST ?= $(firstword $(wildcard $(BUILD)/signoff/pmon_lane/layout/final.v $(LANE_RESULTS)/6_final.v) \
+  $(BUILD)/signoff/pmon_lane/layout/final.v)
+SIM_TOP_NETLIST ?= $(firstword $(wildcard $(BUILD)/signoff/pmon_top/layout/final.v $(TOP_RESULTS)/6_final.v) \
+  $(BUILD)/signoff/pmon_top/layout/final.v)
+
+.PHONY: check-scan check-xprop check-switch check-sim-faults
+
+# CELL MODELS
+# Written from the slow Liberty of every flavour. The clock gates have no function there and get no model.
+SIM_CELLS := $(SIM_WORK)/asap7_cells.v
+SIM_LIBERTY := $(foreach vt,RVT LVT SLVT,$(addprefix $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_, \
+  AO_$(vt)_SS_nldm_211120.lib.gz INVBUF_$(vt)_SS_nldm_220122.lib.gz OA_$(vt)_SS_nldm_211120.lib.gz \
+  SEQ_$(vt)_SS_nldm_220123.lib SIMPLE_$(vt)_SS_nldm_211120.lib.gz))
+
+$(SIM_CELLS): $(SIM_LIBERTY)
+	mkdir -p $(SIM_WORK)
+	yosys -q -l $(SIM_WORK)/asap7_cells.log -p "$(foreach lib,$(SIM_LIBERTY),read_liberty -ignore_miss_func $(lib);) \
+	  proc; opt_clean -purge; write_verilog -noattr $@"
+
+# SCAN SHIFT
+check-scan: $(SIM_CELLS)
+	python3 tests/scan/scan_shift.py lane $(SIM_LANE_NETLIST) --cells $(SIM_CELLS) --work $(SIM_WORK)/scan \
+	  --seed $(SIM_SEED) --timeout $(SIM_TIMEOUT)
+	python3 tests/scan/scan_shift.py top $(SIM_TOP_NETLIST) --lane-netlist $(SIM_LANE_NETLIST) --cells $(SIM_CELLS) \
+	  --work $(SIM_WORK)/scan --seed $(SIM_SEED) --timeout $(SIM_TIMEOUT)
+
+# UNKNOWNS AFTER RESET
+# $(1) name of the run, $(2) bench module, $(3) sources
+xprop_compile = iverilog -g2012 -o $(SIM_WORK)/xprop/$(1).vvp -s $(2) $(3) \
+  > $(SIM_WORK)/xprop/$(1).compile.log 2>&1 || { cat $(SIM_WORK)/xprop/$(1).compile.log; exit 1; }
+xprop_run = timeout $(SIM_TIMEOUT) vvp -n $(SIM_WORK)/xprop/$(1).vvp +seed=$(SIM_SEED) \
+  > $(SIM_WORK)/xprop/$(1).log 2>&1; status=$$?; grep -v 'finish called' $(SIM_WORK)/xprop/$(1).log | tail -25; \
+  test $$status -eq 0
+
+check-xprop: $(SIM_CELLS)
+	mkdir -p $(SIM_WORK)/xprop
+	$(call xprop_compile,lane,xprop_lane_tb,$(SIM_CELLS) $(LANE_RTL) tests/xprop/xprop_lane_tb.sv)
+	$(call xprop_run,lane) && grep -qx 'XPROP PASS' $(SIM_WORK)/xprop/lane.log
+	$(call xprop_compile,top,xprop_top_tb,$(SIM_CELLS) $(TOP_RTL) rtl/models/*.v tests/xprop/xprop_top_tb.sv)
+	$(call xprop_run,top) && grep -qx 'XPROP PASS' $(SIM_WORK)/xprop/top.log
+
+# CLOCK SWITCHING
+# Verilator needs about 5 minutes for the whole top, so each pair of netlists keeps its own model,
+# which is built again only when one of its inputs changes. The C++ is compiled without optimization,
+# which takes 40 s in place of 400 s and leaves a run of about 30 s.
+SWITCH_SOURCES := tests/switch/switch_pulse_monitor.sv tests/switch/switch_tb.sv
+SWITCH_MODEL := $(SIM_WORK)/switch/$(shell echo $(abspath $(SIM_LANE_NETLIST) $(SIM_TOP_NETLIST)) | sha256sum \
+  | cut -c1-12)/Vswitch_tb
+
+# $(1) model, $(2) top netlist
+switch_build = mkdir -p $(dir $(1)) && timeout $(SIM_TIMEOUT) verilator --binary --timing -j 2 -Wno-fatal -Wno-lint \
+  -Wno-style --top-module switch_tb --x-initial unique --x-assign unique \
+  -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" -Mdir $(dir $(1)) $(SIM_CELLS) \
+  $(SIM_LANE_NETLIST) $(2) rtl/models/fakeregfile_64x64.v rtl/models/fakeregfile_32x46.v $(SWITCH_SOURCES) \
+  > $(dir $(1))build.log 2>&1 || { tail -30 $(dir $(1))build.log; exit 1; }
+
+# $(1) model, $(2) log
+switch_run = timeout $(SIM_TIMEOUT) $(1) +seed=$(SIM_SEED) +verilator+rand+reset+2 +verilator+seed+$(SIM_SEED) \
+  > $(2) 2>&1; status=$$?; grep -v '^- ' $(2) | tail -25; test $$status -eq 0
+
+$(SWITCH_MODEL): $(SIM_CELLS) $(SIM_LANE_NETLIST) $(SIM_TOP_NETLIST) $(SWITCH_SOURCES)
+	$(call switch_build,$@,$(SIM_TOP_NETLIST))
+
+check-switch: $(SWITCH_MODEL)
+	$(call switch_run,$<,$(dir $<)switch.log) && grep -qx 'SWITCH PASS' $(dir $<)switch.log
+
+# FAULTS
+# Each check must fail on its own spoiled input, for the reason that it checks: a scan flop taken
+# out of lane chain 0, a record FIFO read pointer without its reset, and lane 0's core clock gate
+# held open.
+SIM_FAULTS := $(SIM_WORK)/faults
+SIM_OPEN_GATE := $(SIM_FAULTS)/pmon_top_open_gate.v
+SWITCH_FAULT_MODEL := $(SIM_FAULTS)/switch/Vswitch_tb
+
+$(SIM_OPEN_GATE): $(SIM_TOP_NETLIST)
+	mkdir -p $(SIM_FAULTS)
+	sed '/u_clock_mux0\.u_gate_core /,/;/ s/\.B([^)]*)/.B(1'"'"'b1)/' $< > $@
+	! cmp -s $< $@
+
+$(SWITCH_FAULT_MODEL): $(SIM_CELLS) $(SIM_LANE_NETLIST) $(SIM_OPEN_GATE) $(SWITCH_SOURCES)
+	$(call switch_build,$@,$(SIM_OPEN_GATE))
+
+check-sim-faults: $(SIM_CELLS) $(SWITCH_FAULT_MODEL)
+	mkdir -p $(SIM_FAULTS) $(SIM_WORK)/xprop
+	python3 tests/scan/bypass_flop.py $(SIM_LANE_NETLIST) $(SIM_FAULTS)/pmon_lane_bypass.v
+	python3 tests/scan/scan_shift.py lane $(SIM_FAULTS)/pmon_lane_bypass.v --cells $(SIM_CELLS) \
+	  --work $(SIM_FAULTS)/scan --timeout $(SIM_TIMEOUT) > $(SIM_FAULTS)/scan.log 2>&1; \
+	  status=$$?; cat $(SIM_FAULTS)/scan.log; test $$status -ne 0 && grep -q 'FAIL: pattern' $(SIM_FAULTS)/scan.log
+	sed 's/if (read_reset & write_reset_seen) begin/if (1'"'"'b0) begin/' rtl/lane/pmon_record_fifo.sv \
+	  > $(SIM_FAULTS)/pmon_record_fifo.sv
+	! cmp -s rtl/lane/pmon_record_fifo.sv $(SIM_FAULTS)/pmon_record_fifo.sv
+	$(call xprop_compile,fault_lane,xprop_lane_tb,$(SIM_CELLS) $(filter-out %/pmon_record_fifo.sv,$(LANE_RTL)) \
+	  $(SIM_FAULTS)/pmon_record_fifo.sv tests/xprop/xprop_lane_tb.sv)
+	$(call xprop_run,fault_lane) || true
+	grep -q '^XPROP_ERROR .*rec_valid is x' $(SIM_WORK)/xprop/fault_lane.log
+	! grep -qx 'XPROP PASS' $(SIM_WORK)/xprop/fault_lane.log
+	$(call switch_run,$(SWITCH_FAULT_MODEL),$(SIM_FAULTS)/switch.log) || true
+	grep -qE '^SWITCH_ERROR .*lane 0 clk_lane (high|low) for' $(SIM_FAULTS)/switch.log
+	! grep -qx 'SWITCH PASS' $(SIM_FAULTS)/switch.log
+	@echo "every spoiled input failed its check"
