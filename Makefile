@@ -33,8 +33,8 @@ define run_stage
 	fi
 endef
 
-.PHONY: synth-lane floorplan-lane place-lane cts-lane grt-lane route-lane final-lane signoff-lane report-lane timing-lane \
-  top-clock-netlist check-lane check-lane-faults early-lane ci-lane clean-lane
+.PHONY: synth-lane floorplan-lane place-lane cts-lane grt-lane route-lane final-lane signoff-lane report-lane \
+  picture-lane timing-lane top-clock-netlist check-lane check-lane-faults early-lane ci-lane clean-lane
 
 synth-lane:
 	$(call run_stage,synth,$(LANE_SYNTH_INPUTS),,$(LANE_RESULTS)/1_synth.odb,\
@@ -86,6 +86,12 @@ report-lane:
 
 signoff-lane: final-lane
 	signoff run signoff/pmon_lane.toml --out $(LANE_SIGNOFF)
+
+# Routing layers M3 to M6 of the final GDS, for the run records
+LANE_PICTURE ?= runs/lane_routed.png
+picture-lane:
+	klayout -zz -rd gds=$(LANE_RESULTS)/6_final.gds -rd lyp=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp \
+	  -rd png=$(LANE_PICTURE) -rd width=2400 -r flow/pmon_lane/layout_picture.py
 
 clean-lane:
 	rm -rf $(LANE_WORK)
@@ -172,5 +178,5 @@ check-lane-faults:
 	@echo "every spoiled input failed its check"
 include flow/ci.mk
 
--include flow/signoff.mk
+include flow/signoff.mk
 include flow/checks.mk

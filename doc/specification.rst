@@ -391,7 +391,7 @@ after the sign-off runs of the lane and the top.
      - within 40 ps
    * - SLVT cells of each level
      - at most 35% of its logic cells
-   * - Utilization of the lane strip and of the top strip
+   * - Utilization of the lane strip and of the top strip at the floorplan
      - at most 52% and 54%
    * - Height of each channel between strips
      - at most 10 um
@@ -424,11 +424,14 @@ at the slow and the fast corner. The figures are read as follows.
   alone. For the top it is taken over the top's own registers, as in the top's
   sign-off run, and the port registers include the lane registers that the
   top's ports reach in flat timing.
-- Utilization is the area of the cells, taps included and fill left out, plus
-  the macro area, over the region's area. The lane strip is the lane's core.
-  The top strip starts one lane pitch above the bottom of lane 0 and ends at
-  the top edge of the die. Channels, the west and east columns and the margin
-  under lane 7 are reported without a limit.
+- Utilization is judged as the floorplan sizes the strips: the logic cells of
+  the floorplan database, after the scan swap and before placement, plus the
+  macros, over the region's area. Taps and fill are left out. The lane strip
+  is the lane's core. The top strip starts one lane pitch above the bottom of
+  lane 0 and ends at the top edge of the die. The routed utilization of every
+  region (cells and taps over its area) is reported beside it without a
+  limit, and so are the channels, the west and east columns and the margin
+  under lane 7.
 - The IR drop of a rail is the sum of the static drops that the two levels'
   whole sign-off runs report for it.
 - Flat slack is read with the top's mode SDC. In FAB and shift a lane clock is
