@@ -47,3 +47,11 @@ export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scan/scan_stitch.tcl
 export SCAN_CHAINS = clk_lane:0 clk_core:1 clk_ring:2
 export SCAN_PORT_BUFFER = BUFx4_ASAP7_75t_R
 export SKIP_REPORT_METRICS = 1
+
+# CLOCK TREE
+# cts.tcl builds the three trees by hand. Timing repair waits for post_cts.tcl, which first
+# measures the port budgets against the built tree.
+export PRE_CTS_TCL = $(LANE_FLOW_DIR)/cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(LANE_FLOW_DIR)/post_cts.tcl
+export LANE_FLOW_SDC = $(SDC_FILE)
