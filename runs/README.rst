@@ -59,3 +59,33 @@ without taps. A record of each run sits beside this table.
      - n/a
      - 2,984 (51.3%)
      - lane_place.rst
+   * - lane-tree-trials
+     - lane
+     - clock tree, placement parasitics
+     - +51.7
+     - 0
+     - not repaired
+     - n/a
+     - n/a
+     - not kept
+     - lane_clock_tree.rst
+   * - lane-route-1
+     - lane
+     - GDS, sign-off FAIL
+     - +39.2
+     - 0
+     - +11.6
+     - 0
+     - 0
+     - 3,240 (56.0%)
+     - lane_first_route.rst
+   * - lane-routed
+     - lane
+     - GDS, sign-off OPEN
+     - +39.8
+     - 0
+     - +13.3
+     - 0
+     - 0
+     - 3,240 (56.0%)
+     - lane_routed.rst
