@@ -56,6 +56,7 @@ module pmon_tb;
   logic [31:0] ring_out_data;
   logic ring_out_ack;
   logic [25:0] scan_out;
+  logic test_mode = 1'b0;
 
   pmon_top dut (
     .clk_core        (clk_core),
@@ -131,7 +132,7 @@ module pmon_tb;
     .ring_out_data   (ring_out_data),
     .ring_out_ack    (ring_out_ack),
     .scan_en         (1'b0),
-    .test_mode       (1'b0),
+    .test_mode       (test_mode),
     .scan_in         (26'd0),
     .scan_out        (scan_out)
   );
@@ -210,7 +211,7 @@ module pmon_tb;
 
   // LANE STATE
   typedef enum int {LANE_RUN, LANE_SWITCHING, LANE_LOOSE, LANE_FREE} lane_state_t;
-  typedef enum int {GROUP_NONE, GROUP_PRE, GROUP_DEAD, GROUP_POST, GROUP_ANY} group_t;
+  typedef enum int {GROUP_NONE, GROUP_PRE, GROUP_DEAD, GROUP_POST, GROUP_ANY, GROUP_LOST} group_t;
 
   LaneModel model [LANES];
   LaneTraffic traffic [LANES];
@@ -313,6 +314,7 @@ module pmon_tb;
         else post_list[lane].push_back(record);
       end
       GROUP_ANY: any_list[lane].push_back(record);
+      GROUP_LOST: ;
       default: error($sformatf("lane %0d: model closed a frame while the lane was in reset", lane));
     endcase
   endfunction
@@ -384,11 +386,16 @@ module pmon_tb;
     mark = 2'b00;
 
     // Words for a lane in reset. They carry flags only where the reset is surely in force, since a
-    // frame that closed before the reset took hold would be counted.
+    // frame that closed before the reset took hold would be counted. There every other octet is a
+    // flag, which makes seven runts that no counter may see.
     if (garbage) begin
       data = {bench_random.next(), bench_random.next(), bench_random.next(), bench_random.next()};
-      if (lane_state[lane] == LANE_RUN && surely_in_force(lane, sample)) data[7:0] = FLAG_OCTET;
-      else begin
+      if (lane_state[lane] == LANE_RUN && surely_in_force(lane, sample)) begin
+        for (int index = 0; index < WORD_OCTETS; index++) begin
+          if (index % 2 == 0) data[8*index +: 8] = FLAG_OCTET;
+          else if (data[8*index +: 8] == FLAG_OCTET || data[8*index +: 8] == ESCAPE_OCTET) data[8*index +: 8] = 8'h00;
+        end
+      end else begin
         for (int index = 0; index < WORD_OCTETS; index++) begin
           if (data[8*index +: 8] == FLAG_OCTET) data[8*index +: 8] = 8'h00;
         end
@@ -726,6 +733,25 @@ module pmon_tb;
   task automatic wait_configured(int lane);
     logic [31:0] status;
     do ring_read(lane_addr(lane, LANE_REG_SNAP_STATUS), status); while (status[1] !== 1'b1);
+  endtask
+
+  // A lane in reset holds no configuration copy, so SNAP_STATUS must not show configured.
+  task automatic check_unconfigured(logic [7:0] lanes);
+    int status_seq [LANES];
+    int last;
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (!lanes[lane]) continue;
+      ring_post(1'b0, lane_addr(lane, LANE_REG_SNAP_STATUS), 32'd0, status_seq[lane]);
+      last = status_seq[lane];
+    end
+    ring_wait(last);
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (!lanes[lane]) continue;
+      if (reply_lost[status_seq[lane] % RING_SLOTS] || reply_data[status_seq[lane] % RING_SLOTS][1] !== 1'b0) begin
+        error($sformatf("lane %0d: SNAP_STATUS %h%s while the lane is in reset, expected not configured", lane,
+                        reply_data[status_seq[lane] % RING_SLOTS], reply_lost[status_seq[lane] % RING_SLOTS] ? " lost" : ""));
+      end
+    end
   endtask
 
   task automatic wait_clock_status(logic [7:0] select, logic [7:0] lanes);
@@ -1123,10 +1149,12 @@ module pmon_tb;
     model[lane].reset();
     foreach (expect_runts[lane][index]) expect_runts[lane][index] = 0;
     drops_base[lane] = 0;
+    any_near[lane] = 0;
     if (group_phase[lane] == GROUP_PRE) begin
       pre_cut[lane] = $realtime - RECORD_LANE_CYCLES * lane_period(lane) - RECORD_CORE_CYCLES * core_period;
       group_phase[lane] = GROUP_DEAD;
     end
+    if (group_phase[lane] == GROUP_LOST) group_phase[lane] = GROUP_DEAD;
   endfunction
 
   // The lane pin rises with rst_lane_n, or up to SONET_HOLD_DELAY_NS after rst_sonet_n and not before
@@ -1225,6 +1253,23 @@ module pmon_tb;
     assert_resets(core, lane, sonet, ring);
     #(width);
     release_resets(core, lane, sonet, ring);
+  endtask
+
+  // The lane reset comes 35 ns after rst_core_n is released. Even on clk_sonet it reaches the read
+  // side of the FIFO by 53 ns, before the 64-cycle clear ends, so the records then waiting in the
+  // FIFOs must be lost. Frames that close between the two resets are error frames, which the
+  // counters must never show.
+  task automatic reset_during_clear();
+    for (int lane = 0; lane < LANES; lane++) begin
+      group_phase[lane] = GROUP_LOST;
+      traffic[lane].uniform_kind = KIND_FCS_ERROR;
+    end
+    reset_pulse(1'b1, 1'b0, 1'b0, 1'b0, RESET_MIN_NS);
+    #35.0;
+    assert_resets(1'b0, 1'b1, 1'b0, 1'b0);
+    for (int lane = 0; lane < LANES; lane++) traffic[lane].uniform_kind = KIND_GOOD;
+    #(RESET_MIN_NS);
+    release_resets(1'b0, 1'b1, 1'b0, 1'b0);
   endtask
 
   // CLOCK SELECTS
@@ -1340,7 +1385,8 @@ module pmon_tb;
     PROC_WAIT_CLOCK_STATUS,
     PROC_SELECT_DURING_SONET_RESET,
     PROC_READ_DURING_TRAFFIC,
-    PROC_WAIT_CONFIGURED
+    PROC_WAIT_CONFIGURED,
+    PROC_RESET_DURING_CLEAR
   } procedure_t;
 
   procedure_t procedure;
@@ -1381,6 +1427,7 @@ module pmon_tb;
         PROC_SELECT_DURING_SONET_RESET: select_during_sonet_reset(argument[0]);
         PROC_READ_DURING_TRAFFIC: read_during_traffic(argument[0], argument[1], argument[2]);
         PROC_WAIT_CONFIGURED: wait_configured(argument[0]);
+        PROC_RESET_DURING_CLEAR: reset_during_clear();
         default: error("unknown procedure");
       endcase
       calls_done++;
@@ -1471,6 +1518,10 @@ module pmon_tb;
     int bank;
     int index;
     logging = 1'b1;
+
+    // Test mode with scan_en low bypasses the reset synchronizers and must change nothing else.
+    wait_clear();
+    test_mode = 1'b1;
     for (int number = 0; number < LANES; number++) traffic[number].mode = MODE_LONGEST;
     #400;
     repeat (reads_during_traffic) begin
@@ -1658,6 +1709,11 @@ module pmon_tb;
       call(PROC_CHECK_READ_AFTER_RELEASE, read_lane, read_index, 0);
       call(PROC_WINDOW_CLOSE, 8'hff);
     end
+
+    #(bench_random.range(300, 500));
+    call(PROC_WINDOW_OPEN, 8'hff, 1'b0);
+    call(PROC_RESET_DURING_CLEAR);
+    call(PROC_WINDOW_CLOSE, 8'hff);
     #600;
     call(PROC_CHECK_ALL, 8'hff);
   endtask
@@ -1723,6 +1779,7 @@ module pmon_tb;
     // rst_lane_n alone, with a configuration write while it is held.
     call(PROC_WINDOW_OPEN, 8'hff, 1'b0);
     call(PROC_HOLD_RESET, 1'b0, 1'b1, 1'b0, .duration(RESET_MIN_NS + bench_random.below(1000) / 100.0));
+    check_unconfigured(8'hff);
     ring_write(lane_addr(6, LANE_REG_GIANT_MAX), 32'd30);
     model[6].giant_max = 30;
     call(PROC_RELEASE_LANE_WITH_SNAPSHOT, 1'b1, 1'b0, 5);
@@ -1735,6 +1792,7 @@ module pmon_tb;
     call(PROC_HOLD_RESET, 1'b0, 1'b0, 1'b1, .duration(RESET_MIN_NS + bench_random.below(1000) / 100.0));
     ring_read({4'd0, TOP_REG_CLOCK_STATUS}, value);
     if (value[16:0] !== 17'h0_0ff0) error($sformatf("CLOCK_STATUS %h during rst_sonet_n, expected 00000ff0", value));
+    check_unconfigured(8'h0f);
     call(PROC_RELEASE_LANE_WITH_SNAPSHOT, 1'b0, 1'b1, 2);
     call(PROC_SNAPSHOT_AFTER_RELEASE, 2, 0);
     call(PROC_WINDOW_CLOSE, 8'h0f);

@@ -227,11 +227,13 @@ package pmon_tb_pkg;
     int uniform_chan;                           // channel of MODE_UNIFORM and MODE_SINGLE
     int uniform_count;
     bit uniform_fixed;
+    kind_t uniform_kind;
     kind_t single_kind;
     int longest_chan;
     int idle_percent;                           // MODE_RANDOM: idle words
     int untagged_percent;                       // MODE_RANDOM: words tagged CHANNELS to 15
     int long_percent;                           // MODE_RANDOM: frames up to 1700 octets
+    int escape_run_percent;                     // MODE_RANDOM: frames written with runs of escapes
     int chan_mask;                              // MODE_RANDOM: channels in use
 
     function new(longint seed);
@@ -241,6 +243,8 @@ package pmon_tb_pkg;
       idle_percent = 5;
       untagged_percent = 5;
       long_percent = 2;
+      escape_run_percent = 10;
+      uniform_kind = KIND_GOOD;
       chan_mask = (1 << CHANNELS) - 1;
       for (int chan = 0; chan < CHANNELS; chan++) begin
         line_head[chan] = 0;
@@ -306,6 +310,54 @@ package pmon_tb_pkg;
       put(chan, FLAG_OCTET);
     endfunction
 
+    // A frame whose line is mostly 0x7D. Pairs 7D 7D keep 0x5D, so runs of escapes of every length
+    // start at every offset, and a pair split by a word boundary carries an escape into the next word.
+    function void escape_run_frame(int chan, kind_t kind, int frame_length);
+      logic [7:0] octet;
+      logic [31:0] crc;
+      logic [31:0] fcs;
+      int kept;
+      int pairs;
+
+      crc = 32'hffffffff;
+      kept = 0;
+      while (kept < frame_length - 4) begin
+        case (random.below(4))
+          0: begin
+            do octet = 8'(random.next()); while (octet == FLAG_OCTET || octet == ESCAPE_OCTET);
+            put(chan, octet);
+          end
+          1: begin
+            do octet = 8'(random.next()); while (octet == FLAG_OCTET);
+            put(chan, ESCAPE_OCTET);
+            put(chan, octet);
+            octet = octet ^ 8'h20;
+          end
+          default: begin
+            pairs = random.range(1, 8);
+            while (pairs > 1 && kept < frame_length - 5) begin
+              put(chan, ESCAPE_OCTET);
+              put(chan, ESCAPE_OCTET);
+              crc = fcs_update(crc, ESCAPE_OCTET ^ 8'h20);
+              kept++;
+              pairs--;
+            end
+            put(chan, ESCAPE_OCTET);
+            put(chan, ESCAPE_OCTET);
+            octet = ESCAPE_OCTET ^ 8'h20;
+          end
+        endcase
+        crc = fcs_update(crc, octet);
+        kept++;
+      end
+
+      fcs = ~crc;
+      if (kind == KIND_FCS_ERROR) fcs[random.below(32)] ^= 1'b1;
+      for (int index = 0; index < 4; index++) put_stuffed(chan, fcs[8*index +: 8], 1'b0);
+      if (kind == KIND_ABORT) put(chan, ESCAPE_OCTET);
+      put(chan, FLAG_OCTET);
+    endfunction
+
     // A 16-octet frame that needs no escape, so that its line length is fixed.
     function void plain_frame(int chan, kind_t kind);
       logic [7:0] body [16];
@@ -334,6 +386,11 @@ package pmon_tb_pkg;
 
     function void random_frame(int chan);
       int pick;
+      if (random.chance(escape_run_percent)) begin
+        pick = random.below(3);
+        escape_run_frame(chan, pick == 0 ? KIND_GOOD : pick == 1 ? KIND_FCS_ERROR : KIND_ABORT, random.range(16, 200));
+        return;
+      end
       pick = random.below(100);
       if (pick < 8) frame(chan, KIND_RUNT, random.range(1, 15));
       else if (pick < 11) frame(chan, KIND_FILL, 0);
@@ -343,8 +400,8 @@ package pmon_tb_pkg;
       else frame(chan, KIND_GOOD, random.range(16, 400));
     endfunction
 
-    // Frames of MODE_UNIFORM are good. Distinct lengths make a counted prefix recognisable, and
-    // equal lengths allow any subset, as drops after rst_core_n need.
+    // Frames of MODE_UNIFORM are of uniform_kind, normally good. Distinct lengths make a counted
+    // prefix recognisable, and equal lengths allow any subset, as drops after rst_core_n need.
     function int uniform_length();
       return uniform_fixed ? 24 : 20 + (uniform_count % 31);
     endfunction
@@ -412,7 +469,7 @@ package pmon_tb_pkg;
 
         MODE_UNIFORM: begin
           while (line_count[uniform_chan] < WORD_OCTETS) begin
-            frame(uniform_chan, KIND_GOOD, uniform_length());
+            frame(uniform_chan, uniform_kind, uniform_length());
             uniform_count++;
           end
           tag = 4'(uniform_chan);
