@@ -288,7 +288,11 @@ reset pin is released, and the cycle before that is free:
      - ``rec_ready`` rises after the clear, 64 core cycles after the synchronized release
 
 While a reset is being asserted, the port goes on taking transfers for up to
-three cycles of its clock before it stops.
+three cycles of its clock before it stops. At power-on from an unknown state
+the clock selects take their defaults only when power-on has reached the top's
+station, at most four ``clk_ring`` cycles after the resets are asserted, and a
+lane's reset acts a few cycles after its clock runs. The lane outputs are
+therefore free for the first 60 ns of power-on.
 
 No port takes a transfer while the logic behind it is in reset: ``rec_ready``
 is low while the counter unit is in reset or clearing, ``rec_valid`` is low while

@@ -12,6 +12,7 @@ module pmon_tb;
   localparam realtime RING_PERIOD_NS = 10.0;
   localparam realtime RESET_MIN_NS = 300.0;
   localparam realtime ANALYSIS_BACK_NS = 300.0;   // lane analyses again after its reset ends
+  localparam realtime POWER_ON_SETTLE_NS = 60.0;  // lane clocks and outputs free after power-on starts
   localparam realtime SONET_HOLD_DELAY_NS = 40.0; // rst_sonet_n to the lane pin, both edges
   localparam realtime SONET_HOLD_NS = 300.0;      // shortest lane reset from rst_sonet_n
   localparam realtime FIFO_BACK_NS = 30.0;        // record FIFO takes records again after rst_core_n ends
@@ -25,6 +26,7 @@ module pmon_tb;
   logic clk_sonet = 1'b0;
   logic clk_ring = 1'b0;
   realtime core_period = 1.0;
+  realtime power_on_start = -1.0e9;
   realtime core_phase;
   realtime sonet_phase;
   realtime ring_phase;
@@ -341,6 +343,10 @@ module pmon_tb;
     bit may_vanish;
     slot = sample & 15;
     if (history_edge[lane][slot] != sample) return;
+
+    // From a random start the clock selects, and so the lane clocks, are free until power-on has
+    // reached the top's station, and a lane's reset acts only once its clock runs.
+    if ($realtime < power_on_start + POWER_ON_SETTLE_NS) return;
     must_vanish = 1'b0;
     may_vanish = 1'b0;
     for (int edge_number = sample; edge_number <= sample + 7; edge_number++) begin
@@ -1347,6 +1353,7 @@ module pmon_tb;
       group_phase[lane] = GROUP_NONE;
       group_next[lane] = GROUP_NONE;
     end
+    power_on_start = $realtime;
     reset_pulse(1'b1, 1'b1, 1'b1, 1'b1, width);
     for (int lane = 0; lane < LANES; lane++) begin
       if (lane_state[lane] == LANE_SWITCHING) begin
