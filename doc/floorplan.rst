@@ -8,7 +8,7 @@ clocks, the ring and the records leave each lane on its north edge, next to the 
 holds the lane's clock mux.
 
 The sizes below come from the first synthesis of each level and are not moved when the RTL
-grows, because the top's floorplan depends on the lane's outline.
+grows, because the top's floorplan depends on the lane's outline. The die is square.
 
 .. list-table:: Regions
    :header-rows: 1
@@ -17,27 +17,31 @@ grows, because the top's floorplan depends on the lane's outline.
      - Size
      - Utilization
    * - Lane strip (die)
-     - 245.000 x 23.760 um
-     - 52% of its core at first synthesis
+     - 269.136 x 22.140 um (82 rows)
+     - 50% of its core at first synthesis
    * - Top strip
-     - 245 x 68.58 um (254 rows)
+     - 274.320 x 64.800 um (240 rows)
      - 54% at first synthesis, SRAMs included
-   * - Channel between strips (8)
-     - 2.70 um (10 rows)
+   * - Channel above each lane (8)
+     - 3.780 um (14 rows)
+     -
+   * - Margin below lane 7
+     - 2.160 um (8 rows)
      -
    * - West and east edge columns
-     - 2.50 um each
+     - 2.592 um each
      -
    * - Die
-     - 250.00 x 280.26 um
+     - 274.320 x 274.320 um
      -
 
 Lane strip
 ----------
 
-The lane is a full-width strip, so its height follows from its area. We size it from the cell
-area of the first synthesis, with every functional flop at the area of its scan twin, because
-the scan swap runs after the floorplan.
+The lane is a full-width strip. Its width is set so that the die comes out square with 2.5 um
+edge columns, and its height follows from its area. We size it from the cell area of the first
+synthesis, with every functional flop at the area of its scan twin, because the scan swap runs
+after the floorplan.
 
 .. list-table:: Lane size at first synthesis
    :header-rows: 1
@@ -54,14 +58,17 @@ the scan swap runs after the floorplan.
      - +235.8 um2
    * - Area to place
      - 2,916.1 um2
-   * - Core for 52%
-     - 5,607.8 um2, 22.90 um over a 244.89 um core width
+   * - Core width
+     - 269.028 um (4,982 sites)
    * - Rows
-     - 86 (84.8 rounded up to an even number)
+     - 80 (77.2 would give 52%)
    * - Core
-     - 244.890 x 23.220 um, 51.3% at first synthesis
+     - 269.028 x 21.600 um, 50.2% at first synthesis
    * - Die
-     - 245.000 x 23.760 um
+     - 269.136 x 22.140 um
+
+We take 80 rows rather than 78. With 78 the top strip in a square die would be 82 um tall and
+43% full, and with 80 it holds the planned 54%.
 
 The core sits one site (0.054 um) inside the die at the west and east edges and one row
 (0.27 um) inside at the north and south edges. With the core on the die edge, pdngen drops the
@@ -116,10 +123,11 @@ ending at the north pins.
 Placed lane
 ~~~~~~~~~~~
 
-The first full-size run through detailed placement gave the figures below. Timing is read with
-ideal clocks, scan flops in, 5% OCV and the mode's uncertainty, from placement parasitics.
+The first full-size run through detailed placement, on the earlier 245.000 x 23.760 um outline,
+gave the figures below. Timing is read with ideal clocks, scan flops in, 5% OCV and the mode's
+uncertainty, from placement parasitics.
 
-.. list-table:: Placed lane, first full-size run
+.. list-table:: Placed lane, first full-size run (245 um outline)
    :header-rows: 1
 
    * - Figure
@@ -161,24 +169,60 @@ the register file pins need about 50 ps of hold at every corner.
      - 4,562.5 um2
    * - Total
      - 9,059.9 um2
-   * - Strip for 54% over 245 um
-     - 68.48 um, 254 rows (68.58 um)
+   * - Strip in the square die
+     - 274.32 x 64.80 um, 54.4%
 
 The register file inputs count without the write masks, which are tied high. The top's first
 synthesis was a flat Yosys run with RVT cells and the lanes left as boxes, so its gate count is
 an estimate.
 
+The SRAMs are placed in eight slices of 34.29 um, one per counter unit. The class and bin SRAMs
+sit against the top of the core at the two ends of the slice and face each other across its
+logic, and the octet SRAM sits under the class SRAM. Each SRAM has a 1 um halo of placement
+blockage, and the rows are cut around it.
+
 Channels and edge columns
 -------------------------
 
-A channel of 10 rows (2.7 um) lies between the top strip and lane 0 and between each pair of
-lanes. It holds the lane's clock mux, right above the lane's ``clk_lane`` pin, and the ring and
-record repeaters. The west and east edge columns, 2.5 um wide, hold the top's port buffers in
-line with the lane pins.
+Lane origins sit on a grid of 0.432 um in x and 8 rows (2.16 um) in y, where the sites and the M1
+to M5 tracks of lane and top coincide, so every lane pin lands on a top track. The lane pitch is
+therefore a multiple of 8 rows, and an 82-row lane takes a channel of 14 rows (3.78 um) above it.
+The channel holds the lane's clock mux right above its ``clk_lane`` pin, the clock taps and pads,
+and the ring and record repeaters. Lane 7 sits 8 rows above the die edge, so that it stays on the
+grid. The west and east edge columns are 2.5 um rounded up to the grid (2.592 um) and hold the
+top's port buffers in line with the lane pins.
 
-The die height is 68.58 + 8 x 23.76 + 8 x 2.7 = 280.26 um, and its width 245 + 2 x 2.5 = 250 um.
-Note that the die is not square at these counts. The top holds about 6,200 flops, and its strip
-is 30 um taller than a square die would leave for it.
+The die width is 269.136 + 2 x 2.592 = 274.32 um. The top strip takes the rows that make the die
+square: 2.16 + 8 x (22.14 + 3.78) + 64.80 = 274.32 um, of which 239 rows are core and the last
+row is the top margin.
+
+Top grid
+--------
+
+- M1 rails with M2 followpins on every row, 18 nm wide, as in the lane.
+- M5 straps, 0.12 um wide, a VDD and VSS pair every 5.4 um.
+- M6 straps, 0.288 um wide, a pair every 5.184 um, a fifth of the lane pitch. The offset (3.104 um
+  from the core edge) centres one pair in every channel, so the channel rows reach M7 between the
+  lanes.
+- M7 straps, 0.288 um wide, a pair every 10.752 um from 1.04 um. They are the top's supply pins,
+  cross the whole die and join the lanes' M6 pins. The offset is the first that keeps every pair
+  off the lanes' west and east edges, where a pair would meet the lane pins only in part.
+- Over each SRAM, M5 straps every 2.16 um cross its M4 supply rails and reach the top's M6.
+- V6 cuts between M6 and M7 are placed with a cut pitch of 0.34 x 0.08 um, which keeps them 48 nm
+  apart. pdngen's own array puts them 34 nm apart, and the deck asks for 45.
+
+Clock trunks
+------------
+
+``clk_core``, ``clk_sonet`` and ``clk_ring`` enter at the middle of the north edge. Under each pin,
+in the first free row below the SRAMs, a trunk buffer drives a net that runs straight down the
+die on M7, and a root buffer beside it drives the top's own tree. The trunk has one small tap
+buffer in the channel above each lane, and the tap drives that lane's clock pin, clock mux gate
+and mux flops. Lanes nearer the top, and the top's own tree, are padded with buffers in front of
+those sinks until every register of the clock, counting the lane's tree from its view, sees the
+same insertion as the latest branch. The SRAM clock pins are taken off before the tree is built
+and hung on the nearest leaf of the ``clk_core`` tree afterwards. Clock nets that drive no
+register route on M6 and M7 only.
 
 Lane port budgets
 -----------------

@@ -89,3 +89,13 @@ without taps. A record of each run sits beside this table.
      - 0
      - 3,240 (56.0%)
      - lane_routed.rst
+   * - top-place-square
+     - top
+     - placement
+     - +56.1
+     - 0
+     - -10.7
+     - n/a
+     - n/a
+     - 4,508
+     - top_place.rst

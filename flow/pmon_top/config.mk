@@ -20,6 +20,7 @@ SRAM_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef $(PLATFORM_DIR)/lef/fakere
 SRAM_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_32x46.lib
 export ADDITIONAL_LEFS = $(LANE_VIEWS)/pmon_lane.lef $(SRAM_LEFS)
 export ADDITIONAL_LIBS = $(LANE_VIEWS)/pmon_lane_slow.lib $(SRAM_LIBS)
+export ADDITIONAL_GDS = $(LANE_GDS)
 export GDS_ALLOW_EMPTY = fakeregfile.*
 
 # SYNTHESIS
@@ -43,6 +44,9 @@ export CORE_UTILIZATION = 40
 export FOOTPRINT_TCL = $(TOP_FLOW_DIR)/floorplan.tcl
 export MACRO_ROWS_HALO_X = 0
 export MACRO_ROWS_HALO_Y = 0
+# Every macro is fixed by floorplan.tcl. The macro placer still checks the fixed ones with its
+# halo, and the platform's 10 um leaves the lanes wider than the core (MPL-0006).
+export MACRO_PLACE_HALO = 0 0
 export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scan/scan_swap.tcl
 export POST_MACRO_PLACE_TCL = $(TOP_FLOW_DIR)/clock_muxes.tcl
 export PDN_TCL = $(TOP_FLOW_DIR)/pdn.tcl
@@ -59,3 +63,16 @@ export PRE_DETAIL_PLACE_TCL = $(TOP_FLOW_DIR)/clock_mux_release.tcl
 export SCAN_CHAINS = clk_core:24 clk_ring:25
 export SCAN_PORT_BUFFER = BUFx4_ASAP7_75t_R
 export SKIP_REPORT_METRICS = 1
+
+# CLOCK TREE
+# cts.tcl builds the trunks and leaves only the top's own registers to the tree builder, and
+# post_cts.tcl balances every branch, reads the SDC again and repairs. ORFS unsets SDC_FILE by
+# then, so the path travels as TOP_FLOW_SDC.
+export TOP_FLOW_SDC ?= $(SDC_FILE)
+export PRE_CTS_TCL = $(TOP_FLOW_DIR)/cts.tcl
+export POST_CTS_TCL = $(TOP_FLOW_DIR)/post_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+
+# ROUTING
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/post_global_route.tcl

@@ -30,21 +30,18 @@ if {$channel_rows * $row_height > 10.0} {
 set bottom_margin [expr {$y_grid_rows * $row_height}]
 set top_margin $row_height
 
-# The top strip is sized for 54% with the first synthesis: 4,483 um2 of cells with flops at
-# scan-flop area, 624 um2 for five hold buffers on each of the 1,712 SRAM inputs, and 4,562 um2
-# of SRAMs. The west and east columns then widen from 2.5 um until the die is square.
-set strip_target [expr {(4483 + 624 + 4562) / 0.54}]
+# The west and east columns are 2.5 um rounded up to the lane grid, and the top strip takes the
+# rows that make the die square. At first synthesis the strip holds 4,483 um2 of cells with flops
+# at scan-flop area, 624 um2 for five hold buffers on each of the 1,712 SRAM inputs, and 4,562 um2
+# of SRAMs, planned at 54%.
 set lanes_top [expr {$bottom_margin + 8 * $pitch_rows * $row_height}]
-set min_column [expr {ceil(2.5 / $x_grid) * $x_grid}]
-set top_rows 0
-while {1} {
-  incr top_rows
-  set height [expr {$lanes_top + $top_rows * $row_height + $top_margin}]
-  set column [expr {max($min_column, round(($height - $lane_width) / 2 / $x_grid) * $x_grid)}]
-  set width [expr {$lane_width + 2 * $column}]
-  if {$width * ($height - $lanes_top) >= $strip_target && $height >= $width - $x_grid} {
-    break
-  }
+set column [expr {ceil(2.5 / $x_grid - 1e-6) * $x_grid}]
+set width [expr {$lane_width + 2 * $column}]
+set top_rows [expr {round(($width - $lanes_top - $top_margin) / $row_height)}]
+set height [expr {$lanes_top + $top_rows * $row_height + $top_margin}]
+set strip_planned [expr {100.0 * (4483 + 624 + 4562) / ($width * ($height - $lanes_top))}]
+if {$strip_planned > 55.0} {
+  utl::error FLW 40 "a square die leaves the top strip at [format %.1f $strip_planned]% of its first synthesis"
 }
 set width [microns $width]
 set height [microns $height]
@@ -145,4 +142,5 @@ set strip_area [expr {$width * ($height - $lanes_top)}]
 utl::info FLW 46 "die $width x $height um, lanes [microns $lane_width] x [microns [expr {$lane_rows * $row_height}]] um\
  at a pitch of [microns [expr {$pitch_rows * $row_height}]] um, top strip [microns [expr {$height - $lanes_top}]] um"
 utl::info FLW 47 "top strip: cells [microns $cell_area] um2, SRAMs [microns $macro_area] um2,\
- utilization [format %.1f [expr {100 * ($cell_area + $macro_area) / $strip_area}]]% before scan swap"
+ utilization [format %.1f [expr {100 * ($cell_area + $macro_area) / $strip_area}]]% before scan swap,\
+ [format %.1f $strip_planned]% as planned at first synthesis"

@@ -31,6 +31,16 @@ if {$stage >= 4} {
 write_timing_model -scene $corner -library_name pmon_lane_$corner -cell_name pmon_lane \
   $::env(LANE_VIEWS)/pmon_lane_$corner.lib
 
+# CLOCK INSERTION
+# The top balances its own registers against the lane's, so the mean register latency behind
+# each lane clock pin goes out beside the Liberty view. It is zero until the lane has a tree.
+set latency [open $::env(LANE_VIEWS)/pmon_lane_$corner.latency w]
+foreach clock {clk_lane clk_core clk_ring} {
+  set value [expr {$stage >= 4 ? [mean_clock_arrival $clock] : 0.0}]
+  puts $latency [format "%s %.1f" $clock $value]
+}
+close $latency
+
 if {[info exists ::env(LANE_LEF)]} {
   set lef $::env(LANE_LEF)
   write_abstract_lef -bloat_occupied_layers $lef.full

@@ -9,7 +9,9 @@ TOP_SDC ?= constraints/pmon_top/flow.sdc
 LANE_VIEWS := $(LANE_WORK)/views
 LANE_DB = $(firstword $(wildcard $(addprefix $(LANE_RESULTS)/,6_final.odb 5_route.odb 4_cts.odb 3_place.odb 2_floorplan.odb)))
 LANE_VIEW_FILES := $(LANE_VIEWS)/pmon_lane.lef $(LANE_VIEWS)/pmon_lane_slow.lib \
-  $(LANE_VIEWS)/pmon_lane_typical.lib $(LANE_VIEWS)/pmon_lane_fast.lib
+  $(LANE_VIEWS)/pmon_lane_typical.lib $(LANE_VIEWS)/pmon_lane_fast.lib \
+  $(LANE_VIEWS)/pmon_lane_slow.latency $(LANE_VIEWS)/pmon_lane_fast.latency
+LANE_GDS := $(LANE_RESULTS)/6_final.gds
 
 LANE_ABSTRACT = env -u MAKEFLAGS -u MFLAGS LANE_DB=$(LANE_DB) LANE_VIEWS=$(LANE_VIEWS) \
   LANE_ABSTRACT_SDC=$(LANE_VIEWS)/abstract.sdc \
@@ -18,7 +20,7 @@ LANE_ABSTRACT = env -u MAKEFLAGS -u MFLAGS LANE_DB=$(LANE_DB) LANE_VIEWS=$(LANE_
 
 TOP_ORFS := env -u MAKEFLAGS -u MFLAGS $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)" \
-  LANE_VIEWS=$(LANE_VIEWS) SDC_FILE=$(abspath $(TOP_SDC))
+  LANE_VIEWS=$(LANE_VIEWS) LANE_GDS=$(LANE_GDS) SDC_FILE=$(abspath $(TOP_SDC)) TOP_FLOW_SDC=$(abspath $(TOP_SDC))
 
 # STAGE INPUTS
 TOP_SOURCES := rtl/pmon_pkg.sv $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/top/*.sv))
@@ -27,6 +29,11 @@ TOP_SYNTH_INPUTS := $(TOP_SOURCES) $(TOP_SDC) flow/pmon_top/config.mk
 TOP_FLOORPLAN_INPUTS := flow/pmon_top/config.mk flow/pmon_top/floorplan.tcl flow/pmon_top/clock_muxes.tcl \
   flow/pmon_top/pdn.tcl flow/pmon_top/pins.tcl flow/scan/scan_swap.tcl
 TOP_PLACE_INPUTS := flow/pmon_top/config.mk flow/scan/scan_stitch.tcl flow/pmon_top/clock_mux_release.tcl
+TOP_CTS_INPUTS := flow/pmon_top/config.mk flow/pmon_top/cts.tcl flow/pmon_top/post_cts.tcl \
+  flow/pmon_top/clock_balance.tcl
+TOP_ROUTE_INPUTS := flow/pmon_top/config.mk flow/pmon_top/route_global.tcl flow/pmon_top/global_route.tcl \
+  flow/pmon_top/post_global_route.tcl
+TOP_FINAL_INPUTS := flow/pmon_top/config.mk $(LANE_GDS)
 
 # As for the lane, a stage runs again only when the content of its inputs, of the stage before it
 # or of the settings changes.
@@ -41,7 +48,8 @@ define run_top_stage
 	fi
 endef
 
-.PHONY: abstract-lane synth-top floorplan-top place-top clean-top
+.PHONY: abstract-lane synth-top floorplan-top place-top cts-top route-top final-top signoff-top clocks-top \
+  regions-top picture-top clean-top
 
 abstract-lane:
 	@test -n "$(LANE_DB)" || { echo "abstract-lane: no lane database in $(LANE_RESULTS)"; exit 1; }
@@ -64,6 +72,51 @@ floorplan-top: synth-top
 place-top: floorplan-top
 	$(call run_top_stage,place,$(TOP_PLACE_INPUTS),$(TOP_STAMPS)/floorplan,$(TOP_RESULTS)/3_place.odb,\
 	  $(TOP_ORFS) do-place)
+
+cts-top: place-top
+	$(call run_top_stage,cts,$(TOP_CTS_INPUTS),$(TOP_STAMPS)/place,$(TOP_RESULTS)/4_cts.odb,\
+	  $(TOP_ORFS) do-cts)
+
+# Global routing runs in route_global.tcl in place of the flow's own step.
+route-top: cts-top
+	$(call run_top_stage,route,$(TOP_ROUTE_INPUTS),$(TOP_STAMPS)/cts,$(TOP_RESULTS)/5_route.odb,\
+	  $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/pmon_top/route_global.tcl RUN_LOG_NAME_STEM=5_1_grt && \
+	  $(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+
+# The lane's GDS comes from its routed run. The fakeregfiles have none (GDS_ALLOW_EMPTY).
+final-top: route-top
+	@test -f $(LANE_GDS) || { echo "final-top: no lane GDS at $(LANE_GDS)"; exit 1; }
+	$(call run_top_stage,final,$(TOP_FINAL_INPUTS),$(TOP_STAMPS)/route,$(TOP_RESULTS)/6_final.gds,\
+	  $(TOP_ORFS) do-finish do-gds)
+
+# The levels check needs the lane's own whole run. SIGNOFF_ARGS can add --only for a partial run.
+signoff-top: final-top
+	signoff run signoff/pmon_top.toml -D build=$(BUILD) --out $(BUILD)/signoff/pmon_top $(SIGNOFF_ARGS)
+
+# Clock limits per mode on one stage's database (default the final one, with the router's
+# extraction), one session per mode with both corners.
+CLOCK_ODB ?= $(TOP_RESULTS)/6_final.odb
+CLOCK_PARASITICS ?= global_routing
+clocks-top:
+	@failed=""; for mode in fab sonet shift; do \
+	  env CLOCK_ODB=$(abspath $(CLOCK_ODB)) CLOCK_SDC=$(CURDIR)/constraints/pmon_top/$$mode.sdc CLOCK_MODE=$$mode \
+	    CLOCK_PARASITICS=$(CLOCK_PARASITICS) $(if $(CLOCK_SPEF),CLOCK_SPEF=$(abspath $(CLOCK_SPEF))) \
+	    $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/pmon_top/clock_report.tcl RUN_LOG_NAME_STEM=clocks_$$mode \
+	    || failed="$$failed $$mode"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "clocks-top: limits missed in$$failed"; exit 1; fi
+
+# Cells and utilization per region of one stage's database
+REGIONS_ODB ?= $(TOP_RESULTS)/6_final.odb
+regions-top:
+	env REGIONS_ODB=$(abspath $(REGIONS_ODB)) $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/pmon_top/report_regions.tcl \
+	  RUN_LOG_NAME_STEM=regions
+
+# Picture of the final GDS for a run record
+PICTURE ?= $(TOP_WORK)/pmon_top.png
+picture-top:
+	klayout -zz -rd gds=$(TOP_RESULTS)/6_final.gds -rd lyp=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp \
+	  -rd png=$(abspath $(PICTURE)) -rd size=1000 -r flow/pmon_top/layout_picture.py
 
 clean-top:
 	rm -rf $(TOP_WORK) $(LANE_VIEWS)

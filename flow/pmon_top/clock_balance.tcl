@@ -1,0 +1,374 @@
+set ::pad_master BUFx2_ASAP7_75t_R
+set ::lane_clock_pins {clk_core clk_core clk_ring clk_ring}
+array set ::clock_cases {clk_core {u_gate_core u_gate_sonet} clk_sonet {u_gate_sonet u_gate_core}}
+set ::branch_kinds {clk_core {pin gate flops} clk_sonet {gate flops} clk_ring {pin}}
+
+# New pads are legalized and their wires estimated before they are measured. After global
+# routing they are routed first, so the hook that balances there replaces this.
+proc refresh_parasitics {} {
+  detailed_placement
+  estimate_parasitics -placement
+}
+
+# Mean register latency behind each lane clock pin, from the lane's view of that corner
+proc lane_latency {corner} {
+  set file [open $::env(LANE_VIEWS)/pmon_lane_$corner.latency]
+  set latency {}
+  while {[gets $file line] >= 0} {
+    dict set latency {*}$line
+  }
+  close $file
+  return $latency
+}
+
+# Latency in ps of one edge of a clock at a pin, counted from the source edge that causes it.
+# Data paths through the mux enables reach the lane pins too, so only clock paths count.
+proc pin_latency {name edge source_edge side clock} {
+  set pin [sta::find_pin $name]
+  if {$pin eq "NULL"} {
+    utl::error FLW 70 "no pin $name"
+  }
+  set best {}
+  set paths [[lindex [$pin vertices] 0] path_iterator $edge $side]
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {![string match "* $clock * (clock prop) *" [$path tag]]} continue
+    set arrival [$path arrival]
+    if {$best eq {} || ($side eq "max" ? $arrival > $best : $arrival < $best)} {
+      set best $arrival
+    }
+  }
+  $paths finish
+  if {$best eq {}} {
+    utl::error FLW 71 "$clock does not reach $name"
+  }
+  set best [sta::time_sta_ui $best]
+  if {$source_edge eq "fall"} {
+    set best [expr {$best - [get_property [get_clocks $clock] period] / 2}]
+  }
+  return $best
+}
+
+proc iterm_name {iterm} {
+  return [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+}
+
+proc mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+# Register clock pins of the top's own tree under a root net, as odb terminals
+proc top_registers {root} {
+  set block [ord::get_db_block]
+  set pins {}
+  set nets [list [$block findNet $root]]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^(BUF|INV)} $master]} {
+        # The tree builder's dummy loads drive nothing.
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL"} {
+          lappend nets $output
+        }
+      } elseif {[regexp {^(SDF|DFF)} $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+        lappend pins $iterm
+      }
+    }
+  }
+  return $pins
+}
+
+proc clock_branches {clock} {
+  set branches [list top]
+  for {set lane 0} {$lane < 8} {incr lane} {
+    foreach kind [dict get $::branch_kinds $clock] {
+      lappend branches lane${lane}_$kind
+    }
+  }
+  return $branches
+}
+
+# Pins that a branch drives when it has no pad buffer
+proc branch_sinks {clock branch} {
+  if {$branch eq "top"} {
+    return [list ${clock}_top/A]
+  }
+  regexp {^lane(\d)_(\w+)$} $branch -> lane kind
+  set mux u_clock_mux$lane
+  switch $clock,$kind {
+    clk_core,pin - clk_ring,pin {
+      return [list u_lane$lane/[dict get $::lane_clock_pins $clock]]
+    }
+    clk_core,gate {
+      return [list $mux.u_gate_core/A]
+    }
+    clk_sonet,gate {
+      return [list $mux.u_gate_sonet/A]
+    }
+    clk_core,flops {
+      return [list $mux.u_core_first/CLK $mux.u_core_enable/CLK]
+    }
+    clk_sonet,flops {
+      # The flow may clone the inverter next to each flop, so its inputs are found from the flops.
+      set block [ord::get_db_block]
+      set pins {}
+      foreach flop {u_sonet_first u_sonet_enable} {
+        set driver [[[[$block findInst $mux.$flop] findITerm CLK] getNet] getFirstOutput]
+        lappend pins [[$driver getInst] getName]/A
+      }
+      return [lsort -unique $pins]
+    }
+  }
+}
+
+# The input of the branch's first pad buffer, or its sinks
+proc branch_head {clock branch} {
+  set count [pad_count $clock $branch]
+  if {$count} {
+    return [list ${clock}_${branch}_pad$count/A]
+  }
+  return [branch_sinks $clock $branch]
+}
+
+proc sink_location {name} {
+  regexp {^(.*)/([^/]+)$} $name -> inst pin
+  set box [[[ord::get_db_block] findInst $inst] findITerm $pin]
+  set box [$box getBBox]
+  return [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+    [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
+proc pad_count {clock branch} {
+  set block [ord::get_db_block]
+  set count 0
+  while {[$block findInst ${clock}_${branch}_pad[expr {$count + 1}]] ne "NULL"} {
+    incr count
+  }
+  return $count
+}
+
+# Latency in ps that the registers behind one branch see, at the slow corner late or the fast
+# corner early
+proc branch_latency {clock branch side} {
+  # Arrivals are brought up to date only with the slacks.
+  sta::find_timing_cmd 0
+  set lane_latency [lane_latency [expr {$side eq "max" ? "slow" : "fast"}]]
+  if {$branch eq "top"} {
+    return [mean [lmap iterm [top_registers ${clock}_top] {pin_latency [iterm_name $iterm] rise rise $side $clock}]]
+  }
+  regexp {^lane(\d)_(\w+)$} $branch -> lane kind
+  switch $kind {
+    pin {
+      set pin [dict get $::lane_clock_pins $clock]
+      return [expr {[pin_latency u_lane$lane/$pin rise rise $side $clock] + [dict get $lane_latency $pin]}]
+    }
+    gate {
+      return [expr {[pin_latency u_lane$lane/clk_lane rise rise $side $clock] + [dict get $lane_latency clk_lane]}]
+    }
+    flops {
+      if {$clock eq "clk_core"} {
+        set pins [list u_clock_mux$lane.u_core_first/CLK u_clock_mux$lane.u_core_enable/CLK]
+        return [mean [lmap pin $pins {pin_latency $pin fall fall $side $clock}]]
+      }
+      set pins [list u_clock_mux$lane.u_sonet_first/CLK u_clock_mux$lane.u_sonet_enable/CLK]
+      return [mean [lmap pin $pins {pin_latency $pin rise fall $side $clock}]]
+    }
+  }
+}
+
+# While a clock is measured, the other branch of every clock mux is held off, as in its mode,
+# and its own branch on. The enable would otherwise carry data arrivals onto the lane clock pin.
+proc hold_other_branch {clock} {
+  if {[info exists ::clock_cases($clock)]} {
+    lassign $::clock_cases($clock) own other
+    set_case_analysis 1 [get_pins u_clock_mux*.$own/B]
+    set_case_analysis 0 [get_pins u_clock_mux*.$other/B]
+  }
+}
+
+proc release_other_branch {clock} {
+  if {[info exists ::clock_cases($clock)]} {
+    unset_case_analysis [get_pins [lmap gate $::clock_cases($clock) {string cat u_clock_mux*. $gate /B}]]
+  }
+}
+
+# Free sites by row, so that each pad lands on a legal site and legalization leaves the chain
+# where its delay was measured
+proc map_sites {} {
+  set block [ord::get_db_block]
+  set ::site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+  set ::row_boxes {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    lappend ::row_boxes [list [$box yMin] [$box xMin] [$box xMax]]
+  }
+  set ::used {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    dict lappend ::used [$box yMin] [list [$box xMin] [$box xMax]]
+  }
+}
+
+proc free_site {x y width} {
+  set rows [lsort -real -index 0 [lmap row $::row_boxes {
+    lassign $row row_y low high
+    if {abs($row_y - $y) > 10 * 270 || $x < $low || $x > $high} continue
+    list [expr {abs($row_y - $y)}] $row_y $low $high
+  }]]
+  foreach row $rows {
+    lassign $row distance row_y low high
+    set used [expr {[dict exists $::used $row_y] ? [dict get $::used $row_y] : {}}]
+    for {set step 0} {$step < 200} {incr step} {
+      set offset [expr {($step % 2 ? -1 : 1) * (($step + 1) / 2) * $::site_width}]
+      set left [expr {$low + (($x - $low) / $::site_width) * $::site_width + $offset}]
+      set right [expr {$left + $width}]
+      if {$left < $low || $right > $high} continue
+      set clear 1
+      foreach span $used {
+        if {$left < [lindex $span 1] && $right > [lindex $span 0]} {
+          set clear 0
+          break
+        }
+      }
+      if {$clear} {
+        dict lappend ::used $row_y [list $left $right]
+        return [list $left $row_y]
+      }
+    }
+  }
+  utl::error FLW 75 "no free site near [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] um"
+}
+
+# Pads are made in odb, as the trunks are. insert_buffer stops with EST-0104 once the parasitics
+# have been estimated again in the same session.
+proc add_pad {clock branch} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $::pad_master]
+  lassign [sink_location [lindex [branch_sinks $clock $branch] 0]] x y
+  lassign [free_site [ord::microns_to_dbu $x] [ord::microns_to_dbu $y] [$master getWidth]] x y
+
+  set head {}
+  foreach name [branch_head $clock $branch] {
+    regexp {^(.*)/([^/]+)$} $name -> inst pin
+    lappend head [[$block findInst $inst] findITerm $pin]
+  }
+  set input [[lindex $head 0] getNet]
+  set name ${clock}_${branch}_pad[expr {[pad_count $clock $branch] + 1}]
+  set pad [odb::dbInst_create $block $master $name]
+  $pad setLocation $x $y
+  $pad setPlacementStatus PLACED
+  set output [odb::dbNet_create $block $name]
+  $output setSigType CLOCK
+  foreach iterm $head {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  [$pad findITerm A] connect $input
+  [$pad findITerm Y] connect $output
+}
+
+# The first pad takes the flavour that brings its branch nearest the target.
+proc trim_pad {clock branch target} {
+  set count [pad_count $clock $branch]
+  if {!$count} {
+    return [branch_latency $clock $branch max]
+  }
+  set pad [[ord::get_db_block] findInst ${clock}_${branch}_pad$count]
+  set best {}
+  foreach flavour {R L SL} {
+    $pad swapMaster [[ord::get_db] findMaster BUFx2_ASAP7_75t_$flavour]
+    set value [branch_latency $clock $branch max]
+    if {$best eq {} || abs($value - $target) < abs([lindex $best 1] - $target)} {
+      set best [list $flavour $value]
+    }
+  }
+  $pad swapMaster [[ord::get_db] findMaster BUFx2_ASAP7_75t_[lindex $best 0]]
+  return [lindex $best 1]
+}
+
+# Pads every branch of a clock with buffers in front of its sinks until its registers meet the
+# latest unpadded branch at the slow corner. Pads go in by rounds, with fresh parasitics before
+# each measurement, because new nets are timed without their wires until the next estimate. The
+# first round counts 35 ps a pad, more than a pad takes, so that it stops short, because no pad
+# is taken off again.
+proc balance_clock {clock} {
+  map_sites
+  hold_other_branch $clock
+  set latency {}
+  foreach branch [clock_branches $clock] {
+    dict set latency $branch [branch_latency $clock $branch max]
+  }
+  set free {}
+  dict for {branch value} $latency {
+    if {![pad_count $clock $branch]} {
+      lappend free $value
+    }
+  }
+  set target [tcl::mathfunc::max {*}$free]
+  dict for {branch value} $latency {
+    utl::report [format "%-10s %-12s %7.1f ps before padding, %d pads" $clock $branch $value \
+      [pad_count $clock $branch]]
+  }
+
+  set added 0
+  set steps {}
+  for {set round 0} {$round < 4} {incr round} {
+    set changed {}
+    dict for {branch value} $latency {
+      set step [expr {[dict exists $steps $branch] ? [dict get $steps $branch] : 35.0}]
+      set count [expr {int(floor(($target - $value) / $step + 0.5))}]
+      for {set pad 0} {$pad < $count} {incr pad} {
+        if {[pad_count $clock $branch] == 30} {
+          utl::error FLW 74 "$clock $branch still [format %.1f [expr {$target - $value}]] ps early after 30 pads"
+        }
+        add_pad $clock $branch
+        incr added
+      }
+      if {$count > 0} {
+        dict set changed $branch $count
+      }
+    }
+    if {![dict size $changed]} {
+      break
+    }
+    global_connect
+    refresh_parasitics
+    dict for {branch count} $changed {
+      set before [dict get $latency $branch]
+      set value [branch_latency $clock $branch max]
+      dict set steps $branch [expr {max(5.0, ($value - $before) / $count)}]
+      dict set latency $branch $value
+    }
+  }
+
+  dict for {branch value} $latency {
+    trim_pad $clock $branch $target
+  }
+  release_other_branch $clock
+  utl::info FLW 72 "$clock: [format %.1f $target] ps target, $added pads added"
+}
+
+# One line per branch: slow-late and fast-early latency of its registers
+proc report_clock_balance {clock} {
+  hold_other_branch $clock
+  set rows {}
+  foreach branch [clock_branches $clock] {
+    lappend rows [list $branch [branch_latency $clock $branch max] [branch_latency $clock $branch min] \
+      [pad_count $clock $branch]]
+  }
+  release_other_branch $clock
+  set slow [lmap row $rows {lindex $row 1}]
+  set fast [lmap row $rows {lindex $row 2}]
+  foreach row $rows {
+    utl::report [format "%-10s %-12s slow %7.1f ps  fast %7.1f ps  %2d pads" $clock {*}$row]
+  }
+  utl::report [format "%-10s %-12s slow %7.1f ps  fast %7.1f ps" $clock spread \
+    [expr {[tcl::mathfunc::max {*}$slow] - [tcl::mathfunc::min {*}$slow]}] \
+    [expr {[tcl::mathfunc::max {*}$fast] - [tcl::mathfunc::min {*}$fast]}]]
+}
