@@ -5,7 +5,7 @@ CI_JOBS ?= 8
 
 # CI
 ci: ci-model ci-rtl ci-lane check-lane-faults ci-top-early
-	@echo "CI steps: 5 passed, 0 failed"
+	@echo "CI: 5 passed, 0 failed"
 
 ci-model:
 	python3 -m pytest -q tests/test_model.py
