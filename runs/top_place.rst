@@ -37,5 +37,21 @@ channels above each lane.
 
 .. image:: top_place.png
 
-The clock tree and global routing of the top were started on this database. Global routing
-did not yet finish without overflow, so no routed top, GDS or top-level sign-off run exists.
+The clock tree and global routing of the top were started on this database with the
+committed top scripts. The last trial (global route after the tree) did not meet the plan:
+
+.. code-block:: text
+
+   Nets with overflow: 1201.
+   Total wire overflow:   1278
+   clk_core   top          slow   382.8 ps
+   clk_core   lane0_pin    slow   396.4 ps
+   clk_core   lane7_pin    slow   572.0 ps
+   clk_core   lane7_flops  slow   601.1 ps
+   clk_core   spread       slow   218.3 ps
+
+The trunk delivers ``clk_core`` to lane 7 about 190 ps after the top's own registers, so the
+lanes nearer the top are not yet padded to lane 7, and every insertion is above the plan's
+330 ps. With 1,278 overflows left, no routed top, GDS or top-level sign-off run exists. The
+next run must balance the eight lane pins to one arrival and relieve the congestion before
+detailed routing.
