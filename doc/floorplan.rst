@@ -220,7 +220,7 @@ die on M7, and a root buffer beside it drives the top's own tree. The trunk has 
 buffer in the channel above each lane, and the tap drives that lane's clock pin, clock mux gate
 and mux flops. Lanes nearer the top, and the top's own tree, are padded with buffers in front of
 those sinks until every register of the clock, counting the lane's tree from its view, sees the
-same insertion as the latest branch. The SRAM clock pins are taken off before the tree is built
+same insertion as the latest branch, on placement estimates. The SRAM clock pins are taken off before the tree is built
 and hung on the nearest leaf of the ``clk_core`` tree afterwards. Clock nets that drive no
 register route on M6 and M7 only.
 

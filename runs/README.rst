@@ -99,3 +99,23 @@ without taps. A record of each run sits beside this table.
      - n/a
      - 4,508
      - top_place.rst
+   * - top-tree
+     - top
+     - clock tree
+     - -4.1
+     - -4.1
+     - +18.3
+     - n/a
+     - n/a
+     - 5,706 (strip 55.2%)
+     - top_route.rst
+   * - top-route-first
+     - top
+     - GDS, sign-off OPEN with eight checks pending
+     - -835.6
+     - -20,840
+     - -138.5
+     - 1,278
+     - 0 (router), drc pass
+     - 5,706 (strip 55.2%)
+     - top_route.rst

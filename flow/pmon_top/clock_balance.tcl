@@ -3,8 +3,7 @@ set ::lane_clock_pins {clk_core clk_core clk_ring clk_ring}
 array set ::clock_cases {clk_core {u_gate_core u_gate_sonet} clk_sonet {u_gate_sonet u_gate_core}}
 set ::branch_kinds {clk_core {pin gate flops} clk_sonet {gate flops} clk_ring {pin}}
 
-# New pads are legalized and their wires estimated before they are measured. After global
-# routing they are routed first, so the hook that balances there replaces this.
+# New pads are legalized and their wires estimated before they are measured.
 proc refresh_parasitics {} {
   detailed_placement
   estimate_parasitics -placement
@@ -57,11 +56,11 @@ proc mean {values} {
   return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
 }
 
-# Register clock pins of the top's own tree under a root net, as odb terminals
+# Register clock pins of the top's own tree under its root buffer, as odb terminals
 proc top_registers {root} {
   set block [ord::get_db_block]
   set pins {}
-  set nets [list [$block findNet $root]]
+  set nets [list [[[$block findInst $root] findITerm Y] getNet]]
   while {[llength $nets]} {
     set net [lindex $nets 0]
     set nets [lrange $nets 1 end]
@@ -155,7 +154,7 @@ proc pad_count {clock branch} {
 # Latency in ps that the registers behind one branch see, at the slow corner late or the fast
 # corner early
 proc branch_latency {clock branch side} {
-  # Arrivals are brought up to date only with the slacks.
+  # Arrivals are brought up to date first.
   sta::find_timing_cmd 0
   set lane_latency [lane_latency [expr {$side eq "max" ? "slow" : "fast"}]]
   if {$branch eq "top"} {
@@ -245,8 +244,8 @@ proc free_site {x y width} {
   utl::error FLW 75 "no free site near [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] um"
 }
 
-# Pads are made in odb, as the trunks are. insert_buffer stops with EST-0104 once the parasitics
-# have been estimated again in the same session.
+# Pads are made in odb, as the trunks are. insert_buffer stopped with EST-0104 once the parasitics
+# had been estimated again in the same session.
 proc add_pad {clock branch} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $::pad_master]
@@ -263,7 +262,7 @@ proc add_pad {clock branch} {
   set pad [odb::dbInst_create $block $master $name]
   $pad setLocation $x $y
   $pad setPlacementStatus PLACED
-  set output [odb::dbNet_create $block $name]
+  set output [odb::dbNet_create $block ${name}_net]
   $output setSigType CLOCK
   foreach iterm $head {
     $iterm disconnect

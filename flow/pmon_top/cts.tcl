@@ -1,8 +1,6 @@
 set block [ord::get_db_block]
 set db [ord::get_db]
-set site [[lindex [$block getRows] 0] getSite]
-set site_width [$site getWidth]
-set row_height [$site getHeight]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 
 # Highest row at or below y that holds a cell of this width at x, which keeps the trunk drivers
 # out of the rows that are cut around the SRAMs.
@@ -28,7 +26,8 @@ proc clock_buffer {name master location input} {
   lassign $location x y
   $inst setLocation [expr {$x / $site_width * $site_width}] $y
   $inst setPlacementStatus PLACED
-  set output [odb::dbNet_create $block $name]
+  # A net named as its driver would share a name with an instance in the written Verilog.
+  set output [odb::dbNet_create $block ${name}_net]
   $output setSigType CLOCK
   [$inst findITerm A] connect $input
   [$inst findITerm Y] connect $output
@@ -91,8 +90,9 @@ set tap_master BUFx4_ASAP7_75t_SL
 set trunk_width [[$db findMaster $trunk_master] getWidth]
 set tap_rows {clk_core 3 clk_sonet 4 clk_ring 5}
 
-# The mux gates are the kit's AND2 and OR2 as the RTL names them, in SLVT. The RVT pair takes
-# 65 ps at the slow corner and sets the latest lane branch, which every register must meet.
+# The mux gates are the kit's AND2 and OR2 as the RTL names them, in SLVT. From the tap to the
+# lane 7 clock pin the RVT pair and its wires took 67 ps at the slow corner and the SLVT pair 41,
+# and that path is the latest branch, which every register must meet.
 set gates 0
 foreach inst [$block getInsts] {
   if {[regexp {^u_clock_mux\d[.]u_gate_(core|sonet|lane)$} [$inst getName]]} {
@@ -115,7 +115,7 @@ foreach clock {clk_core clk_sonet clk_ring} {
   set trunk [clock_buffer ${clock}_trunk $trunk_master $spot $port_net]
   set spot [free_spot $x [expr {[lindex $spot 1] - $row_height}] $trunk_width]
   dict set drivers "$clock top" [clock_buffer ${clock}_top $root_master $spot $port_net]
-  lappend top_nets ${clock}_top
+  lappend top_nets ${clock}_top_net
 
   for {set lane 0} {$lane < 8} {incr lane} {
     set lane_top [[[$block findInst u_lane$lane] getBBox] yMax]
@@ -138,8 +138,8 @@ global_connect
 # TOP TREES
 # The tree builder sees only the top's own registers. SLVT buffers, clusters of up to 60 sinks
 # and buffers no closer than 100 um took the tree from 303 to 237 ps at the slow corner on the
-# first placed top, because the lanes' own trees are short and every register must meet them.
-# Upper clock nets route on M6 and M7, so their wires are estimated on M6.
+# first placed top, so that the top's registers need not set the common insertion. Upper clock
+# nets route on M6 and M7, so their wires are estimated on M6.
 set_wire_rc -clock -layer M6
 set ::env(CTS_ARGS) [list -clk_nets $top_nets -sink_clustering_enable -sink_clustering_size 60 \
   -sink_clustering_max_diameter 100 -distance_between_buffers 100 -root_buf BUFx24_ASAP7_75t_SL \

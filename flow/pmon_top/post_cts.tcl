@@ -62,8 +62,9 @@ foreach clock {clk_core clk_sonet clk_ring} {
 }
 
 # REPAIR
-# Hold is repaired at the fast corner with the margin from config.mk. The SRAM inputs alone take
-# about 7,000 hold buffers, past the resizer's default cap of a fifth of the instances.
+# Hold is repaired at the fast corner with the margin from config.mk. The scan links and SRAM
+# inputs took 14,569 hold buffers on the first tree, and the resizer's default cap stopped it at
+# 7,843 (RSZ-0060).
 repair_timing_helper -max_buffer_percent 40
 detailed_placement
 check_placement -verbose

@@ -33,7 +33,7 @@ TOP_CTS_INPUTS := flow/pmon_top/config.mk flow/pmon_top/cts.tcl flow/pmon_top/po
   flow/pmon_top/clock_balance.tcl
 TOP_ROUTE_INPUTS := flow/pmon_top/config.mk flow/pmon_top/route_global.tcl flow/pmon_top/global_route.tcl \
   flow/pmon_top/post_global_route.tcl
-TOP_FINAL_INPUTS := flow/pmon_top/config.mk $(LANE_GDS)
+TOP_FINAL_INPUTS := flow/pmon_top/config.mk flow/pmon_top/net_names.tcl $(LANE_GDS)
 
 # As for the lane, a stage runs again only when the content of its inputs, of the stage before it
 # or of the settings changes.
@@ -87,6 +87,8 @@ route-top: cts-top
 final-top: route-top
 	@test -f $(LANE_GDS) || { echo "final-top: no lane GDS at $(LANE_GDS)"; exit 1; }
 	$(call run_top_stage,final,$(TOP_FINAL_INPUTS),$(TOP_STAMPS)/route,$(TOP_RESULTS)/6_final.gds,\
+	  env NAMES_ODB=$(TOP_RESULTS)/5_route.odb $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/pmon_top/net_names.tcl \
+	    RUN_LOG_NAME_STEM=net_names && \
 	  $(TOP_ORFS) do-finish do-gds)
 
 # The levels check needs the lane's own whole run. SIGNOFF_ARGS can add --only for a partial run.

@@ -13,7 +13,7 @@ placed eight times, at 1.0 GHz at the slow corner.
 
 ## Status
 
-Figures come from commit 3fa9292 and the runs named beside them (records in `runs/`). The RTL
+Figures come from the commits of the runs named beside them (the lane and top placement runs at 3fa9292) and the runs named beside them (records in `runs/`). The RTL
 has not changed since f8224a9. Nothing is signed off yet, and the RTL is not frozen.
 
 - **Closed.** Specification, interface, design review (R1 to R12, S1 to S4, C1 to C12), reference
@@ -21,20 +21,23 @@ has not changed since f8224a9. Nothing is signed off yet, and the RTL is not fro
   at both levels), constraints per mode, and both levels placed on a square die. The lane is
   routed and its sign-off run is OPEN with 25 checks passed and one pending row.
 - **Open.** `pmon_lane:rtl:registers` (synthesis names unpacked-array bits by a flat index, so 236
-  registers pair with the wrong RTL bit; every output is proved equal). The top's global routing
-  is not yet free of overflow, so the top has no routed database, GDS or sign-off run. Flat
-  timing, the top's clock targets and the combined IR drop wait for it.
+  registers pair with the wrong RTL bit; every output is proved equal). The top is routed to GDS
+  (run top-route-first) with no router violation and `drc` passing, but its clocks are not
+  balanced on the routed trunk: `clk_core` reaches lane 7 186 ps after lane 0, setup misses by
+  835.6 ps and hold by 138.5 ps. Eight top checks stand in `signoff/pending` (slack, clocks,
+  electrical, routing shorts, ir, crossings, levels, record). Flat timing, the top's clock
+  targets and the combined IR drop wait for a balanced top.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Lane timing, slow corner | 1.0 GHz | setup +39.8 ps, hold +13.3 ps, every mode and corner | lane-routed, `signoff run` |
-| Top timing, slow corner | 1.0 GHz | setup +56.1 ps in FAB and SONET, +434.0 ps in shift, at placement with ideal clocks | top-place-square |
+| Top timing, slow corner | 1.0 GHz | +56.1 ps at placement with ideal clocks; routed: setup -835.6 ps, hold -138.5 ps (open) | top-place-square, top-route-first |
 | Throughput | 16 bytes per lane cycle per lane | 16.00 | `test=workload`, RTL |
 | Lane latency | at most 10 lane cycles, equal in both modes | 8 in FAB and SONET | `make targets` on lane-routed |
 | Lane cells | about 21,000 | 18,754 synthesized, 21,828 routed | lane-routed |
 | Top cells | about 17,000 | 27,586 synthesized, 30,296 placed (lanes and SRAMs apart) | top-place-square |
 | `clk_lane` insertion and skew in the lane | 600 ps and 100 ps (plan: 150 ps in the lane) | 139.8 ps and 27.9 ps | lane-routed |
-| `clk_core` skew and insertion at the top | 80 ps and 350 ps | open | |
+| `clk_core` skew and insertion at the top | 80 ps and 350 ps | routed: 261 ps skew, 345.6 ps mean insertion (581.1 ps max), open | top-route-first |
 | Lane-clock insertion from the top's pins | 600 ps | open | |
 | SLVT share | at most 35% of cells | lane 15.4% | lane-routed |
 | Static IR drop | 3% per rail (1% lane, 2% top) | lane 0.39% VDD, 0.29% VSS; top open | lane-routed |
