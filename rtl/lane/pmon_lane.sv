@@ -77,8 +77,8 @@ module pmon_lane
   end
 
   // PASS-THROUGH L0 TO L7
-  logic [127:0] stage_data [0:7];
-  logic [3:0]   stage_chan [0:7];
+  logic [7:0][127:0] stage_data;
+  logic [7:0][3:0]   stage_chan;
   logic [7:0]   stage_valid;
   logic [1:0]   stage_mark;                   // L7 only
 

@@ -60,10 +60,10 @@ module pmon_lane_residue
   localparam logic [17*32*32-1:0] ADVANCE_ROWS = advance_rows();
 
   // CHANNEL CONTEXT
-  logic [31:0]            residue_context [CHANNELS];
-  logic [LENGTH_BITS-1:0] length_context [CHANNELS];
-  logic [31:0]            next_residue;
-  logic [LENGTH_BITS-1:0] next_length;
+  logic [CHANNELS-1:0][31:0]            residue_context;
+  logic [CHANNELS-1:0][LENGTH_BITS-1:0] length_context;
+  logic [31:0]                          next_residue;
+  logic [LENGTH_BITS-1:0]               next_length;
 
   always_ff @(posedge clk) begin
     for (int ch = 0; ch < CHANNELS; ch++) begin

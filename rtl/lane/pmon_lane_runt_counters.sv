@@ -13,7 +13,7 @@ module pmon_lane_runt_counters
   output logic [31:0]            runt_count
 );
 
-  logic [31:0] runts [CHANNELS];
+  logic [CHANNELS-1:0][31:0] runts;
 
   // CHANNEL SELECT
   // Decoded in L5 so that L6 starts with a one-hot select.
