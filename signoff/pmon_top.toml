@@ -65,49 +65,70 @@ model = ["rtl/models/fakeregfile_64x64.v"]
 name = "fakeregfile_32x46"
 model = ["rtl/models/fakeregfile_32x46.v"]
 
-# The lane's views come from its own build, one Liberty file per corner.
+# The lane's views come from its own build, one Liberty file per corner, and its whole sign-off
+# run from make signoff-lane.
 [[macro]]
 name = "pmon_lane"
 lef = "$build/pmon_lane/views/pmon_lane.lef"
 gds = "$build/pmon_lane/results/asap7/pmon_lane/base/6_final.gds"
 lib = { slow = "$build/pmon_lane/views/pmon_lane_slow.lib", typical = "$build/pmon_lane/views/pmon_lane_typical.lib", fast = "$build/pmon_lane/views/pmon_lane_fast.lib" }
+report = "$build/pmon_lane/signoff/report.json"
 
 # CROSSINGS
 # Two-flop synchronizers for status, handshakes and the clk_sonet toggle.
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_sonet_watch.sonet_stopped", "u_sonet_watch.toggle", "u_station.acknowledge_core", "u_station.busy_core",
-        "u_station.request"]
-reason = "clock status, counter read handshake and the clock-stop detector, each through pmon_sync"
+        "u_station.request", "u_clock_mux*.u_core_enable", "u_clock_mux*.u_sonet_enable"]
+to = ["u_sonet_watch.u_sync_toggle.stage1", "u_station.u_sync_acknowledge.stage1", "u_station.u_sync_busy.stage1",
+      "u_station.u_sync_clock_status.stage1", "u_station.u_sync_request.stage1"]
+reason = "clock status, counter read handshake and the clock-stop detector's toggle, each through pmon_sync"
+
+# Reset pins into their synchronizers
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_lane_n", "rst_ring_n", "rst_sonet_n"]
+to = ["u_sonet_watch.u_reset_sync_power_core.stage1", "u_sonet_watch.u_reset_sync_power_sonet.stage1",
+      "u_station.u_reset_sync_power.stage1"]
+reason = "power-on is the four pins asserted together, synchronized into clk_core and clk_sonet for the clock-stop detector and into clk_ring for the station"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+to = ["u_reset_sync_core.stage1"]
+reason = "asynchronous core reset pin into the counter units' reset synchronizer"
 
 [[crossing]]
 scheme = "reset"
 from = ["rst_ring_n"]
-to = ["u_sonet_watch.u_reset_sync_power.stage1", "u_station.u_reset_sync_power.stage1", "u_station.u_reset_sync_ring.stage1"]
-reason = "asynchronous ring reset pin into the ring reset and power-on synchronizers"
+to = ["u_station.u_reset_sync_ring.stage1"]
+reason = "asynchronous ring reset pin into the station's reset synchronizer"
 
 [[crossing]]
 scheme = "reset"
-from = ["rst_core_n"]
-to = ["u_reset_sync_core.stage1", "u_sonet_watch.u_reset_sync_power.stage1", "u_station.u_reset_sync_power.stage1"]
-reason = "asynchronous core reset pin into the top's reset and power-on synchronizers"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_core_n"]
-to = ["u_lane*.rst_core_n"]
-reason = "each lane synchronizes the core reset itself, which the lane's own crossing check covers"
+from = ["rst_sonet_n"]
+to = ["u_station.u_reset_sync_sonet.stage1"]
+reason = "asynchronous SONET reset pin into its synchronizer on clk_ring, which sets the lanes' SONET reset flops"
 
 [[crossing]]
 scheme = "reset"
 from = ["u_sonet_watch.sonet_stopped"]
 reason = "a stopped clk_sonet clears the SONET enables of every clock mux asynchronously"
 
+# Lane reset pins
+# The lanes are hardened, so the reset synchronizers behind these pins are out of sight here. The
+# lane's own crossing check proves rst_lane_n and rst_core_n into them.
 [[crossing]]
 scheme = "other"
-from = ["rst_lane_n", "rst_sonet_n"]
-to = ["u_lane*.rst_lane_n", "u_sonet_watch.u_reset_sync_power.stage1", "u_station.u_reset_sync_power.stage1"]
-reason = "a lane's reset is rst_lane_n, joined by rst_sonet_n while the lane runs on clk_sonet, and is synchronized inside the lane; both pins also reach the power-on synchronizers"
+from = ["rst_core_n"]
+to = ["u_lane*.rst_core_n"]
+reason = "each lane takes rst_core_n into its own reset synchronizer on clk_core"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_lane_n", "u_station.lane_sonet_reset"]
+to = ["u_lane*.rst_lane_n"]
+reason = "a lane's rst_lane_n is the pin gated by the station's SONET reset flop, and the lane synchronizes it into its own clock. The flop stays set for at least 30 ring cycles, so the lane never sees a pulse shorter than its synchronizer needs"
 
 # Held data, read only after a synchronized handshake.
 [[crossing]]
@@ -123,13 +144,15 @@ to = ["u_counter_unit*.pending_bank", "u_counter_unit*.pending_index", "u_counte
       "u_counter_unit*.request_seen", "u_counter_unit*.snapshot_ready"]
 reason = "counter address held from the request until the synchronized acknowledge"
 
-# Glitch-free clock muxes.
+# Glitch-free clock muxes
+# Each branch's first falling-edge flop takes the OR of the select and the other branch's enable.
+# The two change in turn during a switch, so the OR changes once. The select goes under gated_by.
 [[crossing]]
-scheme = "other"
+scheme = "synchroniser"
 from = ["u_station.clock_select", "u_clock_mux*.u_core_enable", "u_clock_mux*.u_sonet_enable"]
-to = ["u_clock_mux*.u_core_first", "u_clock_mux*.u_sonet_first", "u_lane*.rst_lane_n",
-      "u_station.u_sync_clock_status.stage1"]
-reason = "each branch's first falling-edge flop takes the select and the other branch's enable, so that one branch is off before the other turns on; the enables also reach the status synchronizer"
+to = ["u_clock_mux*.u_core_first", "u_clock_mux*.u_sonet_first"]
+gated_by = ["u_station.clock_select"]
+reason = "select and the other branch's enable pass two falling-edge flops of each source clock, so that one branch is off before the other turns on"
 
 # Scan shift bypasses every reset synchronizer.
 [[crossing]]
