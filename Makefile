@@ -180,3 +180,4 @@ include flow/ci.mk
 
 include flow/signoff.mk
 include flow/checks.mk
+include flow/views.mk

@@ -78,3 +78,11 @@ OpenSTA, Verilator, Icarus Verilog, KLayout, Python 3 with pytest, GNU make and 
 | `make place-lane`, `make place-top` | each level through placement |
 | `make signoff` | every level from a clean checkout to GDS, `signoff run` on the lane and the top, and the project's own checks |
 | `bash .ci/run` | what CI runs: installs what is missing and calls `make ci` |
+| `make views` | the hand-off views of both levels into `build/views` |
+
+`make views` builds the lane's LEF and Liberty with `make abstract-lane` and then collects GDS,
+netlist, SPEF, mode SDCs and a generated pin order of the lane, and GDS, netlist, SPEF and mode
+SDCs of the top. Both levels must be routed to GDS first. The run fails if any input or view is
+missing or empty, and a failed run leaves no `build/views` behind. A README in the folder lists
+what each level hands off. To collect the views of other runs, give `LANE_RESULTS`, `LANE_VIEWS`
+and `TOP_RESULTS` on the command line with `-o abstract-lane`.
