@@ -148,7 +148,7 @@ fix or the reason for none, and the test or run that covers it. A run named
      - On a board with ``clk_sonet`` idle at power-on, a SONET enable that powered up at 1 held the lane clock high, so the lane reset never acted.
      - minor
      - The detector powers up in the stopped state, from power-on alone, with the clear asserted.
-     - open: no committed test holds ``clk_sonet`` idle through power-on yet. The four-state reset simulation runs it
+     - ``make check-xprop``, runs ``top_sonet_low`` and ``top_sonet_high``: ``clk_sonet`` held at each level from time 0, detector stopped, SONET enables clear and lane outputs reset at the end of power-on, lanes parked on the idle clock and brought back
    * - C11
      - The port rules were stated at the pins, but the resets are synchronized, so a ring word at the first edge after release was lost while the interface said it was handled.
      - minor

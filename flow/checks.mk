@@ -34,7 +34,9 @@ check-scan: $(SIM_CELLS)
 # $(1) name of the run, $(2) bench module, $(3) sources
 xprop_compile = iverilog -g2012 -o $(SIM_WORK)/xprop/$(1).vvp -s $(2) $(3) \
   > $(SIM_WORK)/xprop/$(1).compile.log 2>&1 || { cat $(SIM_WORK)/xprop/$(1).compile.log; exit 1; }
-xprop_run = timeout $(SIM_TIMEOUT) vvp -n $(SIM_WORK)/xprop/$(1).vvp +seed=$(SIM_SEED) \
+
+# $(1) name of the run, $(2) plusargs, $(3) compiled bench when it is not the run's own
+xprop_run = timeout $(SIM_TIMEOUT) vvp -n $(SIM_WORK)/xprop/$(or $(3),$(1)).vvp +seed=$(SIM_SEED) $(2) \
   > $(SIM_WORK)/xprop/$(1).log 2>&1; status=$$?; grep -v 'finish called' $(SIM_WORK)/xprop/$(1).log | tail -25; \
   test $$status -eq 0
 
@@ -44,6 +46,10 @@ check-xprop: $(SIM_CELLS)
 	$(call xprop_run,lane) && grep -qx 'XPROP PASS' $(SIM_WORK)/xprop/lane.log
 	$(call xprop_compile,top,xprop_top_tb,$(SIM_CELLS) $(TOP_RTL) rtl/models/*.v tests/xprop/xprop_top_tb.sv)
 	$(call xprop_run,top) && grep -qx 'XPROP PASS' $(SIM_WORK)/xprop/top.log
+	$(call xprop_run,top_sonet_low,+sonet_idle=low,top) \
+	  && grep -qx 'XPROP PASS clk_sonet held low' $(SIM_WORK)/xprop/top_sonet_low.log
+	$(call xprop_run,top_sonet_high,+sonet_idle=high,top) \
+	  && grep -qx 'XPROP PASS clk_sonet held high' $(SIM_WORK)/xprop/top_sonet_high.log
 
 # CLOCK SWITCHING
 # Verilator needs about 5 minutes for the whole top, so each pair of netlists keeps its own model,
@@ -72,8 +78,8 @@ check-switch: $(SWITCH_MODEL)
 
 # FAULTS
 # Each check must fail on its own spoiled input, for the reason that it checks: a scan flop taken
-# out of lane chain 0, a record FIFO read pointer without its reset, and lane 0's core clock gate
-# held open.
+# out of lane chain 0, a record FIFO read pointer without its reset, a clk_sonet detector that powers
+# up running, and lane 0's core clock gate held open.
 SIM_FAULTS := $(SIM_WORK)/faults
 SIM_OPEN_GATE := $(SIM_FAULTS)/pmon_top_open_gate.v
 SWITCH_FAULT_MODEL := $(SIM_FAULTS)/switch/Vswitch_tb
@@ -100,6 +106,15 @@ check-sim-faults: $(SIM_CELLS) $(SWITCH_FAULT_MODEL)
 	$(call xprop_run,fault_lane) || true
 	grep -q '^XPROP_ERROR .*rec_valid is x' $(SIM_WORK)/xprop/fault_lane.log
 	! grep -qx 'XPROP PASS' $(SIM_WORK)/xprop/fault_lane.log
+	sed '/if (power_on_core) begin/,/end else/ s/4'"'"'d15/'"'"'0/; /if (power_on_core) begin/,/end else/ s/1'"'"'b1/1'"'"'b0/' \
+	  rtl/top/pmon_sonet_watch.sv > $(SIM_FAULTS)/pmon_sonet_watch.sv
+	! cmp -s rtl/top/pmon_sonet_watch.sv $(SIM_FAULTS)/pmon_sonet_watch.sv
+	$(call xprop_compile,fault_top,xprop_top_tb,$(SIM_CELLS) $(filter-out %/pmon_sonet_watch.sv,$(TOP_RTL)) \
+	  $(SIM_FAULTS)/pmon_sonet_watch.sv rtl/models/*.v tests/xprop/xprop_top_tb.sv)
+	$(call xprop_run,fault_top_sonet_high,+sonet_idle=high,fault_top) || true
+	grep -q '^XPROP_ERROR .*sonet_stopped is 0, 1 expected' $(SIM_WORK)/xprop/fault_top_sonet_high.log
+	grep -q '^XPROP_ERROR .*lane0_out_valid is x, 0 expected' $(SIM_WORK)/xprop/fault_top_sonet_high.log
+	! grep -qx 'XPROP PASS clk_sonet held high' $(SIM_WORK)/xprop/fault_top_sonet_high.log
 	$(call switch_run,$(SWITCH_FAULT_MODEL),$(SIM_FAULTS)/switch.log) || true
 	grep -qE '^SWITCH_ERROR .*lane 0 clk_lane (high|low) for' $(SIM_FAULTS)/switch.log
 	! grep -qx 'SWITCH PASS' $(SIM_FAULTS)/switch.log

@@ -9,8 +9,11 @@ module xprop_top_tb;
   localparam realtime RESET_HOLD = 300.0;
 
   // CLOCKS
+  // With +sonet_idle=low or +sonet_idle=high, clk_sonet holds that level for the whole run. Its
+  // initial value comes from the plusarg, so that the high run has no rising edge at time 0.
+  string sonet_idle = "";
   logic clk_core = 1'b0;
-  logic clk_sonet = 1'b0;
+  logic clk_sonet = $test$plusargs("sonet_idle=high");
   logic clk_ring = 1'b0;
   integer seed = 1;
   realtime core_phase;
@@ -26,8 +29,10 @@ module xprop_top_tb;
 
   initial begin
     wait (clocks_set);
-    #(sonet_phase);
-    forever #(SONET_PERIOD / 2.0) clk_sonet = ~clk_sonet;
+    if (sonet_idle == "") begin
+      #(sonet_phase);
+      forever #(SONET_PERIOD / 2.0) clk_sonet = ~clk_sonet;
+    end
   end
 
   initial begin
@@ -182,10 +187,12 @@ module xprop_top_tb;
   int words_out = 0;
   int marks_out = 0;
   int ring_acks = 0;
+  int lane_words[LANES];
 
   always @(posedge clk_core) begin
     for (int lane = 0; lane < LANES; lane++) begin
       if (out_valid[lane] === 1'b1) words_out++;
+      if (out_valid[lane] === 1'b1) lane_words[lane]++;
       if (out_mark[lane] !== 2'b00 && out_valid[lane] === 1'b1) marks_out++;
     end
   end
@@ -306,9 +313,102 @@ module xprop_top_tb;
     #(200.0);
   endtask
 
+  // CLK_SONET IDLE
+  // These errors bypass the limit in report(), so that they still show after a flood of unknown outputs.
+  logic [7:0] parked = '0;                     // lanes selected to the idle clk_sonet
+
+  task automatic expect_bits(string name, string value, string expected);
+    if (value != expected) begin
+      errors++;
+      $display("XPROP_ERROR %0.3f ns: %s is %s, %s expected", $realtime, name, value, expected);
+    end
+  endtask
+
+  task automatic check_power_on();
+    expect_bits("sonet_stopped", $sformatf("%b", dut.sonet_stopped), "1");
+    expect_bits("sonet_enabled", $sformatf("%b", dut.sonet_enabled), "00000000");
+    expect_bits("core_enabled", $sformatf("%b", dut.core_enabled), "11111111");
+    for (int lane = 0; lane < LANES; lane++) begin
+      expect_bits($sformatf("lane%0d_out_valid", lane), $sformatf("%b", out_valid[lane]), "0");
+      expect_bits($sformatf("lane%0d_out_mark", lane), $sformatf("%b", out_mark[lane]), "00");
+    end
+  endtask
+
+  task automatic wait_clock_status(logic [16:0] status);
+    repeat (50) begin
+      ring_access(1'b0, 16'h0002, '0);
+      if (read_data === {15'd0, status}) return;
+    end
+    $display("XPROP_ERROR %0.3f ns: CLOCK_STATUS is %h, %h expected", $realtime, read_data, {15'd0, status});
+    errors++;
+  endtask
+
+  // A parked lane has both branches off, so its clock and its outputs must stay low.
+  task automatic check_parked();
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (parked[lane] && dut.clk_lane[lane] !== 1'b0) begin
+        report($sformatf("parked lane%0d clk_lane", lane), $sformatf("%b", dut.clk_lane[lane]));
+      end
+      if (parked[lane] && out_valid[lane] !== 1'b0) begin
+        report($sformatf("parked lane%0d_out_valid", lane), $sformatf("%b", out_valid[lane]));
+      end
+    end
+  endtask
+
+  always @(dut.clk_lane or out_valid) check_parked();
+
+  // A lane leaves the parked set before its select is written, because its clock restarts before
+  // CLOCK_STATUS shows it.
+  task automatic select_idle(logic [7:0] select, logic [16:0] status);
+    lane_quiet = lane_quiet | (select ^ parked);
+    parked = parked & select;
+    #(12 * CORE_PERIOD);
+    ring_access(1'b1, 16'h0001, {24'd0, select});
+    wait_clock_status(status);
+    parked = select;
+    lane_quiet = select;
+    check_parked();
+  endtask
+
+  task automatic idle_sequence();
+    wait_clock_status({1'b1, 8'h00, 8'hff});
+    lane_quiet = '0;
+    ring_traffic();
+
+    // Lanes 4 to 7 lose their clock, and come back to clk_core although clk_sonet has no edge.
+    select_idle(8'hf0, {1'b1, 8'h00, 8'h0f});
+    ring_traffic();
+    wait_clock_status({1'b1, 8'h00, 8'h0f});
+    select_idle(8'h00, {1'b1, 8'h00, 8'hff});
+    ring_traffic();
+
+    // Each reset alone. Only power-on reaches the detector, so it must stay stopped.
+    reset_pulse(1'b0, 1'b1, 1'b0, 1'b0);
+    ring_traffic();
+    reset_pulse(1'b1, 1'b0, 1'b0, 1'b0);
+    ring_traffic();
+    reset_pulse(1'b0, 1'b0, 1'b1, 1'b0);
+    reset_pulse(1'b0, 1'b0, 1'b0, 1'b1);
+    ring_traffic();
+    wait_clock_status({1'b1, 8'h00, 8'hff});
+
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (lane_words[lane] == 0) begin
+        $display("XPROP_ERROR lane %0d gave no valid word", lane);
+        errors++;
+      end
+    end
+  endtask
+
   // SEQUENCE
   initial begin
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("sonet_idle=%s", sonet_idle));
+    if (sonet_idle != "" && sonet_idle != "low" && sonet_idle != "high") begin
+      $display("XPROP_ERROR +sonet_idle=%s is neither low nor high", sonet_idle);
+      $display("XPROP FAIL");
+      $finish;
+    end
     core_phase = below(1000) / 1000.0;
     sonet_phase = below(3215) / 1000.0;
     ring_phase = below(10000) / 1000.0;
@@ -316,6 +416,7 @@ module xprop_top_tb;
 
     // Power-on from an unknown state. The resets have acted once they have been held for the minimum.
     #(RESET_HOLD);
+    if (sonet_idle != "") check_power_on();
     checking = 1'b1;
     #(20.0 + below(1000) / 100.0);
     rst_ring_n = 1'b1;
@@ -326,25 +427,30 @@ module xprop_top_tb;
     rst_sonet_n = 1'b1;
     #(100.0);
 
-    lane_quiet = '0;
-    ring_traffic();
-    switch_lanes(8'hf0);
-    ring_traffic();
-    reset_pulse(1'b0, 1'b1, 1'b0, 1'b0);
-    ring_traffic();
-    reset_pulse(1'b1, 1'b0, 1'b0, 1'b0);
-    ring_traffic();
-    reset_pulse(1'b0, 1'b0, 1'b1, 1'b0);
-    reset_pulse(1'b0, 1'b0, 1'b0, 1'b1);
-    ring_traffic();
-    switch_lanes(8'h0f);
-    ring_traffic();
+    if (sonet_idle != "") begin
+      idle_sequence();
+    end else begin
+      lane_quiet = '0;
+      ring_traffic();
+      switch_lanes(8'hf0);
+      ring_traffic();
+      reset_pulse(1'b0, 1'b1, 1'b0, 1'b0);
+      ring_traffic();
+      reset_pulse(1'b1, 1'b0, 1'b0, 1'b0);
+      ring_traffic();
+      reset_pulse(1'b0, 1'b0, 1'b1, 1'b0);
+      reset_pulse(1'b0, 1'b0, 1'b0, 1'b1);
+      ring_traffic();
+      switch_lanes(8'h0f);
+      ring_traffic();
+    end
 
     $display("XPROP %0d checks from %0.1f ns to %0.1f ns, %0d unknown", checks, RESET_HOLD, $realtime, errors);
     $display("XPROP activity: %0d valid words out, %0d marks, %0d ring words acknowledged", words_out, marks_out,
              ring_acks);
-    if (errors == 0) $display("XPROP PASS");
-    else $display("XPROP FAIL");
+    if (errors != 0) $display("XPROP FAIL");
+    else if (sonet_idle != "") $display("XPROP PASS clk_sonet held %s", sonet_idle);
+    else $display("XPROP PASS");
     $finish;
   end
 
