@@ -61,7 +61,7 @@ right under the top's clock mux for the lane. Ring inputs lie to the west of the
 records and ring outputs to the east, so a lane's ``ring_out_*`` and the next lane's
 ``ring_in_*`` are the same distance apart for every lane.
 
-The pins take every second M5 track, nearest the centre first, and skip the tracks that
+The pins take every twelfth M5 track, nearest the centre first, and skip the tracks that
 would come within M5 spacing of a supply strap. The order below runs from west to east.
 
 .. list-table:: North edge

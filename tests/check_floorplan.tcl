@@ -33,7 +33,7 @@ set lane_layers {M1 M2 M3 M4 M5 M6}
 set side_layer M4
 set north_layer M5
 set supply_layer M6
-set north_span_max 40.0
+set north_span_max 100.0
 set synchronizer_pattern {(^|[./])(u_sync_|u_reset_sync_|u_clock_mux)}
 
 # PIN ORDER NOTE

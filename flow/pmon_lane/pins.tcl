@@ -60,7 +60,11 @@ set north [concat $ring_in [bus lane_id 0 2] [bus scan_in 0 2] scan_en test_mode
   clk_ring clk_lane clk_core rec_ready rec_valid [bus rec_chan 0 3] [bus rec_class 0 1] [bus rec_bin 0 2] \
   [bus rec_length 0 13] [bus scan_out 0 2] $ring_out]
 
-# Every second M5 track that clears the M5 straps, nearest the centre first
+# Every twelfth M5 track that clears the M5 straps, nearest the centre first. Each lane's crossing
+# nets rise over the lanes above it on M7 alone, so the pins of eight lanes stack in one column.
+# At every second track the 147 pins took 20 um, and 383 nets over lane 0 needed more M7 tracks
+# than those 20 um hold, so global routing sent them round the die's edge on M3 to M5. Spread
+# over about 100 um they need a quarter of the M7 tracks there.
 set m5 [$tech findLayer M5]
 set clearance [expr {[$m5 getSpacing] + [$m5 getWidth] / 2}]
 set straps {}
@@ -76,7 +80,7 @@ foreach net [$block getNets] {
 set middle [expr {[$die dx] / 2}]
 set tracks [[$block findTrackGrid $m5] getGridX]
 set free {}
-for {set index 0} {$index < [llength $tracks]} {incr index 2} {
+for {set index 0} {$index < [llength $tracks]} {incr index 12} {
   set x [lindex $tracks $index]
   set blocked 0
   foreach strap $straps {
