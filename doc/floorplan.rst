@@ -83,8 +83,11 @@ Pins
 ~~~~
 
 Data pins are on M4 at the west and east edges, bit ``i`` of ``out_data`` at the height of bit
-``i`` of ``in_data``. The other pins are on M5 on the north edge within 15 um of the centre,
-clear of the M5 straps. The order and places are in the lane pin order note.
+``i`` of ``in_data``. The other pins are on M5 on the north edge, on every twelfth track
+near the centre and clear of the M5 straps, about 90 um in all. Every lane's crossing nets rise
+over the lanes above it on M7 alone, so the pins of the eight lanes stack in one column. At every
+second track the pins took 20 um, and the 383 nets that cross lane 0 needed more M7 tracks than
+that column holds, so global routing sent them round the die's edge on M3 to M5. The order and places are in the lane pin order note.
 
 Power grid
 ~~~~~~~~~~
@@ -214,15 +217,38 @@ Top grid
 Clock trunks
 ------------
 
-``clk_core``, ``clk_sonet`` and ``clk_ring`` enter at the middle of the north edge. Under each pin,
-in the first free row below the SRAMs, a trunk buffer drives a net that runs straight down the
-die on M7, and a root buffer beside it drives the top's own tree. The trunk has one small tap
-buffer in the channel above each lane, and the tap drives that lane's clock pin, clock mux gate
-and mux flops. Lanes nearer the top, and the top's own tree, are padded with buffers in front of
-those sinks until every register of the clock, counting the lane's tree from its view, sees the
-same insertion as the latest branch, on placement estimates. The SRAM clock pins are taken off before the tree is built
-and hung on the nearest leaf of the ``clk_core`` tree afterwards. Clock nets that drive no
-register route on M6 and M7 only.
+``clk_core``, ``clk_sonet`` and ``clk_ring`` enter at the middle of the north edge. A root buffer
+under each pin drives the top's own tree. The trunk buffer sits 27 um west of the pin, in the
+first free row below the SRAMs, and drives one net down to two spine buffers in the channel above
+lane 4. The north spine drives the taps of lanes 0 to 3 and the south spine those of lanes 4 to
+7, so no tap hangs more than four lanes from its driver. Trunk and spine nets are routed at
+double width and spacing on M6 and M7. Each tap sits in the channel above its lane, at the
+spine's x, and drives that lane's clock pin, clock mux gate and mux flops along the channel.
+
+The trunk keeps clear of the column over the lanes' north pins because the lane crossings fill
+M7 there. On the first routed top a single trunk from the pin to lane 7 jogged on M6 round
+them and reached lane 7 186 ps after lane 0.
+
+Lanes nearer the spine, and the top's own tree, are padded with buffers in front of those sinks
+until every register of the clock, counting the lane's tree from its view, sees the same
+insertion as the latest branch. This is done on placement estimates after the tree and again on
+the global routes. The SRAM clock pins are taken off before the tree is built and hung on the
+nearest leaf of the ``clk_core`` tree afterwards. Clock nets that drive no register route on M6
+and M7 only. The top's own tree uses clusters of at most 24 sinks within 40 um, because larger
+clusters left up to 265 ps of slew at the clock pins.
+
+Channel rows
+------------
+
+The rows that touch a lane's north or south edge hold no cells. Their rail on the lane's edge
+gets no via stack, because a stack there would meet the lane's M3 to M5 obstructions, so it is
+fed only from the die's edges. On the first routed top a clock buffer in such a row saw 19.6%
+of VSS drop. Each channel keeps 12 rows for the taps, pads, clock mux cells and repair buffers.
+
+The clock mux cells of a lane sit in rows 1 and 2 of the channel above it, right above its
+``clk_lane`` pin, and the six glue gates in front of the mux flops and gates in row 3. The glue
+gates are placed with the mux because the placer drew one of them 160 um away into the top
+strip, towards the select register, and the 1 ns bound between the enables was then missed.
 
 Lane port budgets
 -----------------

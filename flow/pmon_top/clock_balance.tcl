@@ -170,12 +170,16 @@ proc branch_latency {clock branch side} {
       return [expr {[pin_latency u_lane$lane/clk_lane rise rise $side $clock] + [dict get $lane_latency clk_lane]}]
     }
     flops {
+      # The mux flops are balanced to the clock at their gate, not to the lane's registers behind
+      # it. Their latency is therefore counted with the gate's delay and the lane's tree added.
+      set gate u_clock_mux$lane.[expr {$clock eq "clk_core" ? "u_gate_core" : "u_gate_sonet"}]/A
+      set behind [expr {[branch_latency $clock lane${lane}_gate $side] - [pin_latency $gate rise rise $side $clock]}]
       if {$clock eq "clk_core"} {
         set pins [list u_clock_mux$lane.u_core_first/CLK u_clock_mux$lane.u_core_enable/CLK]
-        return [mean [lmap pin $pins {pin_latency $pin fall fall $side $clock}]]
+        return [expr {[mean [lmap pin $pins {pin_latency $pin fall fall $side $clock}]] + $behind}]
       }
       set pins [list u_clock_mux$lane.u_sonet_first/CLK u_clock_mux$lane.u_sonet_enable/CLK]
-      return [mean [lmap pin $pins {pin_latency $pin rise fall $side $clock}]]
+      return [expr {[mean [lmap pin $pins {pin_latency $pin rise fall $side $clock}]] + $behind}]
     }
   }
 }
@@ -211,6 +215,17 @@ proc map_sites {} {
     if {[[$inst getMaster] isBlock]} continue
     set box [$inst getBBox]
     dict lappend ::used [$box yMin] [list [$box xMin] [$box xMax]]
+  }
+
+  # Rows under a placement blockage count as taken.
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    foreach row $::row_boxes {
+      set row_y [lindex $row 0]
+      if {$row_y >= [$box yMin] && $row_y < [$box yMax]} {
+        dict lappend ::used $row_y [list [$box xMin] [$box xMax]]
+      }
+    }
   }
 }
 

@@ -80,15 +80,21 @@ if {[llength $::sram_clock_pins] != 48} {
 }
 
 # TRUNKS
-# Each clock drops from its north pin straight down the die. The trunk driver sits in the first
-# free row under the pin, beside the root of the top's own tree. The trunk is one net, loaded
-# only by a small tap buffer in the channel above each lane, and each tap drives its lane's sinks
-# close by. Balancing pads go in between later.
+# The lane crossings fill M7 over the lanes from x = 120 to 155 um, around the clock pins. On the
+# first routed top the trunk, one net from the top strip to lane 7, jogged on M6 round them and
+# reached lane 7 186 ps after lane 0. Each trunk now runs 27 um west of the pins and drops to
+# two spine buffers in the channel above lane 4. One feeds the taps of lanes 0 to 3, the other
+# those of lanes 4 to 7, so no tap hangs more than four lanes from its driver. The trunk and
+# spine nets take double width and spacing. Each tap drives its lane's sinks along its channel.
 set trunk_master BUFx16f_ASAP7_75t_SL
 set root_master BUFx16f_ASAP7_75t_SL
+set spine_master BUFx16f_ASAP7_75t_SL
 set tap_master BUFx4_ASAP7_75t_SL
 set trunk_width [[$db findMaster $trunk_master] getWidth]
 set tap_rows {clk_core 3 clk_sonet 4 clk_ring 5}
+set spine_rows {clk_core 8 clk_sonet 9 clk_ring 10}
+set spine_shift [ord::microns_to_dbu 27.0]
+create_ndr -name clock_spine -width {M6:0.064 M7:0.064} -spacing {M6:0.064 M7:0.064}
 
 # The mux gates are the kit's AND2 and OR2 as the RTL names them, in SLVT. From the tap to the
 # lane 7 clock pin the RVT pair and its wires took 67 ps at the slow corner and the SLVT pair 41,
@@ -106,21 +112,30 @@ if {$gates != 24} {
 
 set top_nets {}
 set drivers {}
+set spine_top [[[$block findInst u_lane4] getBBox] yMax]
 foreach clock {clk_core clk_sonet clk_ring} {
   set port_net [[$block findBTerm $clock] getNet]
   set pin_box [[lindex [[$block findBTerm $clock] getBPins] 0] getBBox]
-  set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2 - $trunk_width / 2}]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2 - $trunk_width / 2}]
+  set x [expr {$pin_x - $spine_shift}]
 
   set spot [free_spot $x [[$block getDieArea] yMax] $trunk_width]
   set trunk [clock_buffer ${clock}_trunk $trunk_master $spot $port_net]
-  set spot [free_spot $x [expr {[lindex $spot 1] - $row_height}] $trunk_width]
+  set spot [free_spot $pin_x [expr {[lindex $spot 1] - $row_height}] $trunk_width]
   dict set drivers "$clock top" [clock_buffer ${clock}_top $root_master $spot $port_net]
   lappend top_nets ${clock}_top_net
+
+  set y [expr {$spine_top + [dict get $spine_rows $clock] * $row_height}]
+  set north [clock_buffer ${clock}_spine_north $spine_master [list [expr {$x - 2 * $trunk_width}] $y] $trunk]
+  set south [clock_buffer ${clock}_spine_south $spine_master [list [expr {$x + 2 * $trunk_width}] $y] $trunk]
+  foreach net [list $trunk $north $south] {
+    assign_ndr -ndr clock_spine -net [$net getName]
+  }
 
   for {set lane 0} {$lane < 8} {incr lane} {
     set lane_top [[[$block findInst u_lane$lane] getBBox] yMax]
     set location [list $x [expr {$lane_top + [dict get $tap_rows $clock] * $row_height}]]
-    set tap [clock_buffer ${clock}_tap$lane $tap_master $location $trunk]
+    set tap [clock_buffer ${clock}_tap$lane $tap_master $location [expr {$lane < 4 ? $north : $south}]]
     foreach kind {pin gate flops} {
       dict set drivers "$clock lane${lane}_$kind" $tap
     }
@@ -136,12 +151,12 @@ dict for {key iterms} $sinks {
 global_connect
 
 # TOP TREES
-# The tree builder sees only the top's own registers. SLVT buffers, clusters of up to 60 sinks
-# and buffers no closer than 100 um took the tree from 303 to 237 ps at the slow corner on the
-# first placed top, so that the top's registers need not set the common insertion. Upper clock
-# nets route on M6 and M7, so their wires are estimated on M6.
+# The tree builder sees only the top's own registers, with SLVT buffers. Clusters of up to 60
+# sinks over 100 um gave 237 ps of insertion on the first placed top, but clock pins then saw up
+# to 265 ps of slew at the typical corner, where 60 is allowed, so clusters now stay within
+# 24 sinks and 40 um. Upper clock nets route on M6 and M7, so their wires are estimated on M6.
 set_wire_rc -clock -layer M6
-set ::env(CTS_ARGS) [list -clk_nets $top_nets -sink_clustering_enable -sink_clustering_size 60 \
-  -sink_clustering_max_diameter 100 -distance_between_buffers 100 -root_buf BUFx24_ASAP7_75t_SL \
+set ::env(CTS_ARGS) [list -clk_nets $top_nets -sink_clustering_enable -sink_clustering_size 24 \
+  -sink_clustering_max_diameter 40 -distance_between_buffers 100 -root_buf BUFx24_ASAP7_75t_SL \
   -buf_list {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}]
 utl::info FLW 64 "clock trunks built, [llength $::sram_clock_pins] SRAM clock pins taken off, tree on $top_nets"

@@ -52,18 +52,25 @@ if {[info exists ::env(LANE_LEF)]} {
   set height [ord::dbu_to_microns [[$block getDieArea] dy]]
   set source [open $lef.full]
   set target [open $lef w]
+  # The channel rows' M1 and M2 rails run along the lane's north and south edges and reach half
+  # a rail into the lane, where they meet the lane's own rails of the same net. The M1 and M2
+  # obstructions stop a rail's width short of both edges, or each channel rail reads as a short.
+  set rail 0.018
   set in_obstruction 0
+  set layer {}
   while {[gets $source line] >= 0} {
     if {[regexp {^\s*OBS\s*$} $line]} {
       set in_obstruction 1
     } elseif {$in_obstruction && [regexp {^\s*END\s*$} $line]} {
       set in_obstruction 0
     }
+    regexp {^\s*LAYER\s+(\S+)\s*;} $line -> layer
     if {$in_obstruction && [regexp {^(\s*RECT\s+)(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> indent x1 y1 x2 y2]} {
+      set margin [expr {$layer in {M1 M2} ? $rail : 0.0}]
       set x1 [expr {max(0.0, $x1)}]
-      set y1 [expr {max(0.0, $y1)}]
+      set y1 [expr {max($margin, $y1)}]
       set x2 [expr {min($width, $x2)}]
-      set y2 [expr {min($height, $y2)}]
+      set y2 [expr {min($height - $margin, $y2)}]
       set line [format "%s%.3f %.3f %.3f %.3f ;" $indent $x1 $y1 $x2 $y2]
     }
     puts $target $line
