@@ -6,7 +6,9 @@ and had only the requirements and the plan. They worked concrete cases through
 it and reported the faults that they could show. A second reading of the plan
 brought four more cases (S1 to S4), which changed the reset synchronizers, the
 SONET reset, clock switching and the configuration copy. That change was
-reviewed the same way (rows C1 onwards). The table keeps the failing case, the
+reviewed the same way (rows C1 onwards), and so was the floorplan change after the
+first routed top, which spread the lane's north pins, moved the clock trunks onto
+a spine and emptied the rows on the lane edges (rows F1 onwards). The table keeps the failing case, the
 fix or the reason for none, and the test or run that covers it. A run named
 ``test=...`` is a run of the top-level testbench.
 
@@ -159,3 +161,28 @@ fix or the reason for none, and the test or run that covers it. A run named
      - minor
      - The switch test checks for pulses under 500 ps in a netlist simulation. The steady distortion is reported from static timing.
      - the switch test on the routed netlist
+   * - F1
+     - ``clk_core`` insertion exceeds 350 ps. The lane tree from ``clk_lane`` takes 131 ps, so the top's share must stay within 219 ps, but the spine, taps and mux gates gave 229 to 249 ps at placement, and padding to the latest branch raised the top's own registers and the lane ``clk_core`` pins to about 380 ps. That leaves 90 ps of the FAB output budget for clock-to-output and the path.
+     - major
+     - Not fixed in this pass. Balance the top, lane pin and mux flop branches to a fixed target under 350 ps, the lane clock branches against their own limits, and drive the spines from a stronger buffer at the pin in place of the trunk stage.
+     - open: ``make clocks-top`` on the routed top gives the figure
+   * - F2
+     - The mux flops were padded to the lane registers, about 166 ps behind their gate (the gate pair and the lane tree), which took about 80 pads and moved the enable change 220 ps into the low phase, leaving 0.04 ps of gating setup at lane 7 on the first global route.
+     - minor
+     - The mux flops are balanced to the clock at their gate, so the lane's tree and the gate delay are added to their measured latency.
+     - the clock balance report of the top's tree stage and global route
+   * - F3
+     - Pads were placed by a search that ignored placement blockages, so the first pad of every lane pin branch landed in the blocked row on the lane edge and later pads could be stacked on moved ones.
+     - minor
+     - Rows under a placement blockage count as taken in the pad search.
+     - ``check_placement`` in the top's tree stage
+   * - F4
+     - The pins that cross every lane (``lane_id`` to ``scan_out``, 38 a lane) sit in 25 um at the centre, so 266 nets share about 390 M7 tracks over lane 0 (69%), while the ring flanks carry 106 nets in about 1000 tracks.
+     - minor
+     - Not changed in this pass. Spread the crossing group on every 24th track and the ring pins on every 6th if the top's global route overflows there.
+     - open: global route overflow of the routed top
+   * - F5
+     - Each lane's ``rst_lane_n`` is the pin ANDed with a ``clk_ring`` flop of the station, so it can glitch when both change together. The crossings check does not judge pulse width.
+     - minor
+     - No change. Both inputs are reset requests, the lane synchronizes the result and a short release inside a reset is followed by the reset again.
+     - open: no test drives both edges together

@@ -217,10 +217,10 @@ Top grid
 Clock trunks
 ------------
 
-``clk_core``, ``clk_sonet`` and ``clk_ring`` enter at the middle of the north edge. A root buffer
-under each pin drives the top's own tree. The trunk buffer sits 27 um west of the pin, in the
-first free row below the SRAMs, and drives one net down to two spine buffers in the channel above
-lane 4. The north spine drives the taps of lanes 0 to 3 and the south spine those of lanes 4 to
+``clk_core``, ``clk_sonet`` and ``clk_ring`` enter at the middle of the north edge. Under each pin,
+in the first free rows below the SRAMs, a trunk buffer and a root buffer share the short port
+net. The root buffer drives the top's own tree. The trunk buffer drives one net that drops 27 um
+west of the pins to two spine buffers in the channel above lane 4. The north spine drives the taps of lanes 0 to 3 and the south spine those of lanes 4 to
 7, so no tap hangs more than four lanes from its driver. Trunk and spine nets are routed at
 double width and spacing on M6 and M7. Each tap sits in the channel above its lane, at the
 spine's x, and drives that lane's clock pin, clock mux gate and mux flops along the channel.
@@ -231,8 +231,8 @@ them and reached lane 7 186 ps after lane 0.
 
 Lanes nearer the spine, and the top's own tree, are padded with buffers in front of those sinks
 until every register of the clock, counting the lane's tree from its view, sees the same
-insertion as the latest branch. This is done on placement estimates after the tree and again on
-the global routes. The SRAM clock pins are taken off before the tree is built and hung on the
+insertion as the latest branch, on placement estimates after the tree. The mux flops are
+balanced to the clock at their gate. The SRAM clock pins are taken off before the tree is built and hung on the
 nearest leaf of the ``clk_core`` tree afterwards. Clock nets that drive no register route on M6
 and M7 only. The top's own tree uses clusters of at most 24 sinks within 40 um, because larger
 clusters left up to 265 ps of slew at the clock pins.

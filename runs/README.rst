@@ -89,6 +89,16 @@ without taps. A record of each run sits beside this table.
      - 0
      - 3,240 (56.0%)
      - lane_routed.rst
+   * - lane-signoff
+     - lane
+     - GDS, sign-off PASS
+     - +45.0
+     - 0
+     - +15.4
+     - 0
+     - 0
+     - 3,231 (55.9%)
+     - lane_signoff.rst
    * - top-place-square
      - top
      - placement

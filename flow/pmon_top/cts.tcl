@@ -82,14 +82,15 @@ if {[llength $::sram_clock_pins] != 48} {
 # TRUNKS
 # The lane crossings fill M7 over the lanes from x = 120 to 155 um, around the clock pins. On the
 # first routed top the trunk, one net from the top strip to lane 7, jogged on M6 round them and
-# reached lane 7 186 ps after lane 0. Each trunk now runs 27 um west of the pins and drops to
-# two spine buffers in the channel above lane 4. One feeds the taps of lanes 0 to 3, the other
+# reached lane 7 186 ps after lane 0. Each trunk driver sits under its pin, which keeps the port
+# net short (52 ps at the pin with the driver 27 um away), and its net drops 27 um west of the
+# pins to two spine buffers in the channel above lane 4. One feeds the taps of lanes 0 to 3, the other
 # those of lanes 4 to 7, so no tap hangs more than four lanes from its driver. The trunk and
 # spine nets take double width and spacing. Each tap drives its lane's sinks along its channel.
 set trunk_master BUFx16f_ASAP7_75t_SL
 set root_master BUFx16f_ASAP7_75t_SL
 set spine_master BUFx16f_ASAP7_75t_SL
-set tap_master BUFx4_ASAP7_75t_SL
+set tap_master BUFx6f_ASAP7_75t_SL
 set trunk_width [[$db findMaster $trunk_master] getWidth]
 set tap_rows {clk_core 3 clk_sonet 4 clk_ring 5}
 set spine_rows {clk_core 8 clk_sonet 9 clk_ring 10}
@@ -119,7 +120,7 @@ foreach clock {clk_core clk_sonet clk_ring} {
   set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2 - $trunk_width / 2}]
   set x [expr {$pin_x - $spine_shift}]
 
-  set spot [free_spot $x [[$block getDieArea] yMax] $trunk_width]
+  set spot [free_spot $pin_x [[$block getDieArea] yMax] $trunk_width]
   set trunk [clock_buffer ${clock}_trunk $trunk_master $spot $port_net]
   set spot [free_spot $pin_x [expr {[lindex $spot 1] - $row_height}] $trunk_width]
   dict set drivers "$clock top" [clock_buffer ${clock}_top $root_master $spot $port_net]

@@ -125,21 +125,6 @@ for {set lane 0} {$lane < 8} {incr lane} {
   place_macro -macro_name u_lane$lane -location [list $column $y] -orientation R0 -exact
 }
 
-# EDGE ROWS
-# The rail on a lane's edge gets no via stack, because a stack there would meet the lane's M3 to
-# M5 obstructions, so it is fed only from the die's edges. On the first routed top a clock buffer
-# in such a row saw 19.6% of VSS drop. The rows that touch a lane stay free of cells.
-set die_width [[$block getDieArea] xMax]
-set row_dbu [$site getHeight]
-set core_bottom [[$block getCoreArea] yMin]
-for {set lane 0} {$lane < 8} {incr lane} {
-  set box [[$block findInst u_lane$lane] getBBox]
-  odb::dbBlockage_create $block 0 [$box yMax] $die_width [expr {[$box yMax] + $row_dbu}]
-  if {[$box yMin] > $core_bottom} {
-    odb::dbBlockage_create $block 0 [expr {[$box yMin] - $row_dbu}] $die_width [$box yMin]
-  }
-}
-
 # REPORT
 set cell_area 0.0
 set macro_area 0.0

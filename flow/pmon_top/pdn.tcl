@@ -72,3 +72,5 @@ define_pdn_grid -name srams -macro -cells {fakeregfile_64x64 fakeregfile_32x46} 
 add_pdn_stripe -grid srams -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.5
 add_pdn_connect -grid srams -layers {M4 M5}
 add_pdn_connect -grid srams -layers {M5 M6}
+
+source [file join [file dirname [info script]] edge_rows.tcl]

@@ -13,38 +13,16 @@ estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 
-# REPAIR ON THE ROUTES
-# Placement estimates missed the long crossing wires, so slew, clock balance, setup and hold are
-# repaired again on the global routes. A second CUGR run in the same session counts the first
-# one's wires as taken, so changed nets are routed incrementally.
-proc reroute {} {
-  detailed_placement
-  global_route -end_incremental -verbose
-  estimate_parasitics -global_routing
-  global_route -start_incremental
-}
-
+# SLEW REPAIR ON THE ROUTES
+# Placement estimates missed the long crossing wires, so slew is repaired again on the global
+# routes, and the changed nets are routed incrementally, because a second CUGR run in the same
+# session counts the first one's wires as taken. Setup and hold repair stop here on nets whose
+# CUGR trees miss a pin (RSZ-0074), so the tree stage's repair stands.
 if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
   set_dont_use $::env(DONT_USE_CELLS)
 }
 global_route -start_incremental
 repair_design_helper
-reroute
-
-# Early branches are padded again to the latest unpadded one as the routes give it. A padded
-# branch that came out late stays so, because no pad is taken off.
-source [file join [file dirname [info script]] clock_balance.tcl]
-proc refresh_parasitics {} {
-  reroute
-}
-foreach clock {clk_core clk_sonet clk_ring} {
-  balance_clock $clock
-}
-
-repair_timing_helper -setup -max_buffer_percent 40
-reroute
-
-repair_timing_helper -hold -max_buffer_percent 40
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -verbose

@@ -27,7 +27,7 @@ TOP_SOURCES := rtl/pmon_pkg.sv $(sort $(wildcard rtl/common/*.sv)) $(sort $(wild
 ABSTRACT_INPUTS = flow/pmon_top/lane_abstract.tcl constraints/pmon_lane/flow.sdc $(LANE_DB)
 TOP_SYNTH_INPUTS := $(TOP_SOURCES) $(TOP_SDC) flow/pmon_top/config.mk
 TOP_FLOORPLAN_INPUTS := flow/pmon_top/config.mk flow/pmon_top/floorplan.tcl flow/pmon_top/clock_muxes.tcl \
-  flow/pmon_top/pdn.tcl flow/pmon_top/pins.tcl flow/scan/scan_swap.tcl
+  flow/pmon_top/pdn.tcl flow/pmon_top/edge_rows.tcl flow/pmon_top/pins.tcl flow/scan/scan_swap.tcl
 TOP_PLACE_INPUTS := flow/pmon_top/config.mk flow/scan/scan_stitch.tcl flow/pmon_top/clock_mux_release.tcl
 TOP_CTS_INPUTS := flow/pmon_top/config.mk flow/pmon_top/cts.tcl flow/pmon_top/post_cts.tcl \
   flow/pmon_top/clock_balance.tcl
