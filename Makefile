@@ -52,7 +52,7 @@ place-lane: floorplan-lane
 LANE_CTS_INPUTS := flow/pmon_lane/config.mk flow/pmon_lane/cts.tcl flow/pmon_lane/post_cts.tcl \
   constraints/pmon_lane/flow.sdc
 LANE_ROUTE_INPUTS := flow/pmon_lane/config.mk
-LANE_SIGNOFF ?= $(LANE_WORK)/signoff
+LANE_SIGNOFF ?= $(BUILD)/signoff/pmon_lane
 
 cts-lane: place-lane
 	$(call run_stage,cts,$(LANE_CTS_INPUTS),$(LANE_STAMPS)/place,$(LANE_RESULTS)/4_cts.odb,\

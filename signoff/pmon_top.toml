@@ -65,14 +65,12 @@ model = ["rtl/models/fakeregfile_64x64.v"]
 name = "fakeregfile_32x46"
 model = ["rtl/models/fakeregfile_32x46.v"]
 
-# The lane's views come from its own build, one Liberty file per corner, and its whole sign-off
-# run from make signoff-lane.
+# The lane's views come from its own build, one Liberty file per corner.
 [[macro]]
 name = "pmon_lane"
 lef = "$build/pmon_lane/views/pmon_lane.lef"
 gds = "$build/pmon_lane/results/asap7/pmon_lane/base/6_final.gds"
 lib = { slow = "$build/pmon_lane/views/pmon_lane_slow.lib", typical = "$build/pmon_lane/views/pmon_lane_typical.lib", fast = "$build/pmon_lane/views/pmon_lane_fast.lib" }
-report = "$build/pmon_lane/signoff/report.json"
 
 # CROSSINGS
 # Two-flop synchronizers for status, handshakes and the clk_sonet toggle.
