@@ -13,20 +13,10 @@ estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 
-# SLEW REPAIR ON THE ROUTES
-# Placement estimates missed the long crossing wires, so slew is repaired again on the global
-# routes, and the changed nets are routed incrementally, because a second CUGR run in the same
-# session counts the first one's wires as taken. Setup and hold repair stop here on nets whose
-# CUGR trees miss a pin (RSZ-0074), so the tree stage's repair stands.
-if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
-  set_dont_use $::env(DONT_USE_CELLS)
-}
-global_route -start_incremental
-repair_design_helper
-detailed_placement
-check_placement -verbose
-global_route -end_incremental -verbose
-estimate_parasitics -global_routing
+# NO REPAIR ON THE ROUTES
+# The tree stage's repair stands. Setup and hold repair on CUGR's routes stop on nets whose trees
+# miss a pin (RSZ-0074), and after a slew repair the incremental reroute of the changed nets left
+# clk_core paths 270 ps short, where CUGR's own routes failed only scan paths.
 
 write_guides $::env(RESULTS_DIR)/route.guide
 source $::env(POST_GLOBAL_ROUTE_TCL)
