@@ -129,3 +129,33 @@ without taps. A record of each run sits beside this table.
      - 0 (router), drc pass
      - 5,706 (strip 55.2%)
      - top_route.rst
+   * - top-spine-trial
+     - top
+     - global route
+     - -567.7
+     - not kept
+     - -319.5
+     - 1,222
+     - n/a
+     - not kept
+     - top_spine.rst
+   * - top-spine-gr
+     - top
+     - global route
+     - -212.4 (scan paths only)
+     - -2,576
+     - -34.7
+     - 2,286
+     - n/a
+     - not kept
+     - top_spine.rst
+   * - top-spine
+     - top
+     - GDS, sign-off OPEN with five checks pending
+     - -20.0
+     - -20.0
+     - -34.9
+     - 2,286
+     - 2 (router), drc pass
+     - 5,726
+     - top_spine.rst

@@ -9,43 +9,49 @@ configuration, over a daisy-chained register ring. The block is built in ASAP7 w
 OpenROAD-flow-scripts as a top level (`pmon_top`) holding one hardened lane (`pmon_lane`)
 placed eight times, at 1.0 GHz at the slow corner.
 
-![Placed top level with its eight lanes](runs/top_place.png)
+![Routed top level with its eight lanes, M4 to M7](runs/top_spine.png)
 
 ## Status
 
-Figures come from the commits of the runs named beside them (the lane and top placement runs at 3fa9292) and the runs named beside them (records in `runs/`). The RTL
-has not changed since f8224a9. Nothing is signed off yet, and the RTL is not frozen.
+The figures below come from the runs named beside them (records in `runs/`), made with the flow
+at bddfa3e. The RTL is frozen at c9ead74, the last RTL change (packed arrays in the lane, so that
+synthesis keeps register names). The lane is signed off; the top is routed and sign-off is
+OPEN with five checks pending.
 
-- **Closed.** Specification, interface, design review (R1 to R12, S1 to S4, C1 to C12), reference
-  model, full RTL of both levels, the twelve-run testbench (all pass; coverage and mutants pass
-  at both levels), constraints per mode, and both levels placed on a square die. The lane is
-  routed and its sign-off run is OPEN with 25 checks passed and one pending row.
-- **Open.** `pmon_lane:rtl:registers` (synthesis names unpacked-array bits by a flat index, so 236
-  registers pair with the wrong RTL bit; every output is proved equal). The top is routed to GDS
-  (run top-route-first) with no router violation and `drc` passing, but its clocks are not
-  balanced on the routed trunk: `clk_core` reaches lane 7 186 ps after lane 0, setup misses by
-  835.6 ps and hold by 138.5 ps. Eight top checks stand in `signoff/pending` (slack, clocks,
-  electrical, routing shorts, ir, crossings, levels, record). Flat timing, the top's clock
-  targets and the combined IR drop wait for a balanced top.
+- **Closed.** Specification, interface, design review (R1 to R12, S1 to S4, C1 to C12, F1 to F5
+  with F1, F4 and F5 open), reference model, full RTL of both levels, the twelve-run testbench,
+  coverage and mutants at both levels in CI, constraints per mode, and scan insertion. The lane
+  is routed to GDS and `signoff run` gives SIGNOFF PASS in every mode and corner (run
+  lane-signoff, recorded in `runs/signoff.csv`). The top is routed to GDS (run top-spine); its
+  `drc`, `lvs`, `ir`, `crossings`, `rtl`, `equiv`, `gatesim`, `levels` and 15 other checks pass.
+  The scan flush of every chain, the four-state runs and the switch test pass on the routed
+  netlists of both levels. `make views` writes the hand-off views.
+- **Open.** Five top checks stand in `signoff/pending`: slack (setup -20.0 ps on one counter-read
+  path behind a 59 fF net, hold -34.9 ps on 161 endpoints, mostly the SRAM inputs of counter unit
+  7), clocks (clock-pin slew 97.3 ps against 60 ps), electrical (70 slew misses), routing (2 M6
+  shorts at lane 7's east edge) and record. The flow repairs nothing after global routing,
+  because repair on CUGR's routes failed, and has no ECO stage yet. The mean `clk_core`
+  insertion of the top's registers is 376.2 ps, over the 350 ps limit (review row F1).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Lane timing, slow corner | 1.0 GHz | setup +39.8 ps, hold +13.3 ps, every mode and corner | lane-routed, `signoff run` |
-| Top timing, slow corner | 1.0 GHz | +56.1 ps at placement with ideal clocks; routed: setup -835.6 ps, hold -138.5 ps (open) | top-place-square, top-route-first |
+| Lane timing, slow corner | 1.0 GHz | setup +45.0 ps, hold +15.4 ps, every mode and corner | lane-signoff |
+| Top timing, slow corner | 1.0 GHz | setup -20.0 ps (one endpoint), hold -34.9 ps at the fast corner (open) | top-spine |
 | Throughput | 16 bytes per lane cycle per lane | 16.00 | `test=workload`, RTL |
 | Lane latency | at most 10 lane cycles, equal in both modes | 8 in FAB and SONET | `make targets` on lane-routed |
-| Lane cells | about 21,000 | 18,754 synthesized, 21,828 routed | lane-routed |
-| Top cells | about 17,000 | 27,586 synthesized, 30,296 placed (lanes and SRAMs apart) | top-place-square |
-| `clk_lane` insertion and skew in the lane | 600 ps and 100 ps (plan: 150 ps in the lane) | 139.8 ps and 27.9 ps | lane-routed |
-| `clk_core` skew and insertion at the top | 80 ps and 350 ps | routed: 261 ps skew, 345.6 ps mean insertion (581.1 ps max), open | top-route-first |
-| Lane-clock insertion from the top's pins | 600 ps | open | |
+| Lane cells | about 21,000 | 18,857 synthesized, 21,763 routed | lane-signoff |
+| Top cells | about 17,000 | 29,457 synthesized, 45,829 routed (lanes and SRAMs apart) | top-spine |
+| `clk_lane` insertion and skew in the lane | 600 ps and 100 ps (plan: 150 ps in the lane) | 150.7 ps and 24.5 ps | lane-signoff |
+| `clk_core` insertion at the top | 350 ps | 376.2 ps mean over the top's registers (open) | top-spine |
+| Clock-pin slew | 60 ps (ASAP7) | lane 52.4 ps, top 97.3 ps (open) | lane-signoff, top-spine |
+| Port registers from the mean clock arrival | 30 ps | lane 11.2 ps, top 21.5 ps | lane-signoff, top-spine |
 | SLVT share | at most 35% of cells | lane 15.4% | lane-routed |
-| Static IR drop | 3% per rail (1% lane, 2% top) | lane 0.39% VDD, 0.29% VSS; top open | lane-routed |
-| Utilization | lane 52%, top 54% | lane 51.3% at placement, 56.0% routed | lane-routed |
-| Die | square | 274.32 x 274.32 um | top-place-square |
-| Channels between strips | at most 10 um | 3.78 um | top-place-square |
-| Switch test | 100 changes, no phase under 500 ps, no counter or mark error | pass, shortest phase 500 ps | `make check-switch` on the placed top and routed lane netlists |
-| Coverage | 90% of lines and branches | 99.7% and 99.6% | `signoff --only coverage`, top |
+| Static IR drop | 3% per rail (1% lane, 2% top) | lane 0.39%, top 1.72% | lane-signoff, top-spine |
+| Utilization | lane 52%, top 54% | lane 55.9% routed, top 43.9% of the core outside the lanes, SRAMs included | lane-signoff, top-spine |
+| Die | square | 274.32 x 274.32 um | top-spine |
+| Channels between strips | at most 10 um | 3.78 um | top-spine |
+| Switch test | 100 changes, no phase under 500 ps, no counter or mark error | pass, shortest phase 500 ps | `make check-switch` on the routed netlists of top-spine and lane-signoff |
+| Coverage | 90% of lines and branches | 99.7% and 99.6% | `signoff` coverage, top-spine |
 
 The SRAM figures rest on the kit's typical-only Liberty of the register files, with a 10%
 derate, so every top figure that includes an SRAM path is an estimate.
