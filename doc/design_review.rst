@@ -165,7 +165,7 @@ fix or the reason for none, and the test or run that covers it. A run named
      - ``clk_core`` insertion exceeds 350 ps. The lane tree from ``clk_lane`` takes 131 ps, so the top's share must stay within 219 ps, but the spine, taps and mux gates gave 229 to 249 ps at placement, and padding to the latest branch raised the top's own registers and the lane ``clk_core`` pins to about 380 ps. That leaves 90 ps of the FAB output budget for clock-to-output and the path.
      - major
      - Not fixed in this pass. Balance the top, lane pin and mux flop branches to a fixed target under 350 ps, the lane clock branches against their own limits, and drive the spines from a stronger buffer at the pin in place of the trunk stage.
-     - open: ``make clocks-top`` on the routed top gives the figure
+     - open: sign-off of top-spine gives 376.2 ps of mean insertion over the top's registers at the slow corner
    * - F2
      - The mux flops were padded to the lane registers, about 166 ps behind their gate (the gate pair and the lane tree), which took about 80 pads and moved the enable change 220 ps into the low phase, leaving 0.04 ps of gating setup at lane 7 on the first global route.
      - minor
@@ -180,7 +180,7 @@ fix or the reason for none, and the test or run that covers it. A run named
      - The pins that cross every lane (``lane_id`` to ``scan_out``, 38 a lane) sit in 25 um at the centre, so 266 nets share about 390 M7 tracks over lane 0 (69%), while the ring flanks carry 106 nets in about 1000 tracks.
      - minor
      - Not changed in this pass. Spread the crossing group on every 24th track and the ring pins on every 6th if the top's global route overflows there.
-     - open: global route overflow of the routed top
+     - open: not measured on its own. On top-spine the crossings reached M7 once the lower layers were derated by 0.75 at global route, and the detailed router ended with 2 shorts at lane 7's east edge, away from the centre
    * - F5
      - Each lane's ``rst_lane_n`` is the pin ANDed with a ``clk_ring`` flop of the station, so it can glitch when both change together. The crossings check does not judge pulse width.
      - minor
