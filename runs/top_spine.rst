@@ -127,7 +127,7 @@ The final run routed the tree stage above with CUGR at 0.75 below M6 and no repa
      - -20.0 (one endpoint, every mode)
    * - Hold WNS, fast (ps)
      - -138.5
-     - -34.9 (161 endpoints)
+     - -34.9 (161 endpoints in FAB, 866 in SONET)
    * - Clock-pin slew, typical (ps)
      - 265.3 (987 pins over 60)
      - 97.3 (162 pins over 60)

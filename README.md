@@ -27,7 +27,7 @@ OPEN with five checks pending.
   The scan flush of every chain, the four-state runs and the switch test pass on the routed
   netlists of both levels. `make views` writes the hand-off views.
 - **Open.** Five top checks stand in `signoff/pending`: slack (setup -20.0 ps on one counter-read
-  path behind a 59 fF net, hold -34.9 ps on 161 endpoints, mostly the SRAM inputs of counter unit
+  path behind a 59 fF net, hold -34.9 ps on 161 endpoints in FAB and 866 in SONET, mostly SRAM inputs of counter unit
   7), clocks (clock-pin slew 97.3 ps against 60 ps), electrical (70 slew misses), routing (2 M6
   shorts at lane 7's east edge) and record. The flow repairs nothing after global routing,
   because repair on CUGR's routes failed, and has no ECO stage yet. The mean `clk_core`
