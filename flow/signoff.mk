@@ -142,6 +142,14 @@ targets-faults:
 	grep "FAIL setup WNS" $(TARGETS_FAULTS)/flat.log
 
 	! timeout $(TARGETS_TIMEOUT) env TARGETS_MODE=fab TARGETS_CORNER=slow TARGETS_LIBS="$(TARGETS_LIBS_slow)" \
+	  TARGETS_ROOT=$(CURDIR) TOP_NETLIST=$(TARGETS_TOP_NETLIST) LANE_NETLIST=$(TARGETS_LANE_NETLIST) \
+	  TOP_SPEF=$(TARGETS_TOP_SPEF_slow) LANE_SPEF=$(TARGETS_TOP_SPEF_slow) \
+	  TARGETS_DUMP=$(TARGETS_FAULTS)/flat_bare.tsv TARGETS_REPORT=$(TARGETS_FAULTS)/flat_bare.rpt \
+	  TARGETS_RESULTS=$(TARGETS_FAULTS)/flat_bare.rows TARGETS_RUN=fault \
+	  sta -no_splash -exit tests/targets/flat_timing.tcl > $(TARGETS_FAULTS)/flat_bare.log 2>&1
+	grep "drivers without parasitics" $(TARGETS_FAULTS)/flat_bare.log
+
+	! timeout $(TARGETS_TIMEOUT) env TARGETS_MODE=fab TARGETS_CORNER=slow TARGETS_LIBS="$(TARGETS_LIBS_slow)" \
 	  TARGETS_ROOT=$(CURDIR) LANE_NETLIST=$(TARGETS_LANE_NETLIST) LANE_SPEF=$(TARGETS_TOP_SPEF_slow) \
 	  TARGETS_DUMP=$(TARGETS_FAULTS)/lane.tsv sta -no_splash -exit tests/targets/lane_clocks.tcl > $(TARGETS_FAULTS)/lane.log 2>&1
 	grep "drivers without parasitics" $(TARGETS_FAULTS)/lane.log

@@ -167,6 +167,11 @@ What failed or was not checked
   SONET mode.
 - A rerun of the tree stage with 50 ps of hold margin in hand stopped at the buffer cap after
   15,772 hold buffers on the SRAM inputs (RSZ-0060), so the committed tree stage keeps 20 ps.
+- A further rerun of the tree stage with leaf clusters of 16 sinks in 30 um, slew and capacitance
+  repair with 20% in hand, and the mux flops kept out of the balancing target (which fell from
+  363.4 to 354.4 ps) added 14,624 hold buffers at 20 ps of margin, against 415. The cause was not
+  traced before the end of the session, and the run was stopped in detailed routing. Its changes
+  are not in the flow.
 - The mean insertion of the top's registers (376.2 ps) is over the 350 ps limit on ``clk_core``
   (review row F1).
 - No ECO stage exists yet.

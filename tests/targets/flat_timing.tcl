@@ -61,10 +61,28 @@ if {[catch {
   foreach lane $lanes {
     read_spef -path [get_full_name $lane] $::env(LANE_SPEF)
   }
-  # A wrong -path leaves the lane nets bare with no more than a warning, so count them.
-  sta::with_output_to_variable text { report_parasitic_annotation }
-  if {![regexp {Found (\d+) unannotated drivers} $text -> bare] || ![regexp {Found (\d+) partially unannotated} $text -> partial]} {
+  # A wrong -path leaves the lane nets bare with no more than a warning, so count them. The tree
+  # builder's dummy loads (clkload*) drive no net and have nothing to annotate.
+  sta::with_output_to_variable text { report_parasitic_annotation -report_unannotated }
+  if {![regexp {Found (\d+) unannotated drivers\.(.*)Found (\d+) partially unannotated} $text -> listed names partial]} {
     error "cannot read the parasitic annotation report"
+  }
+  set bare 0
+  foreach name $names {
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      set pin [get_ports -quiet $name]
+    }
+    if {$pin eq ""} {
+      error "cannot find the unannotated driver $name"
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] > 0} {
+      incr bare
+    }
+  }
+  if {[llength $names] != $listed} {
+    error "the annotation report lists [llength $names] unannotated drivers, not $listed"
   }
   if {$bare || $partial} {
     error "$bare drivers without parasitics and $partial partly without"
