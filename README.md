@@ -31,23 +31,28 @@ OPEN with five checks pending.
   7), clocks (clock-pin slew 97.3 ps against 60 ps), electrical (70 slew misses), routing (2 M6
   shorts at lane 7's east edge) and record. The flow repairs nothing after global routing,
   because repair on CUGR's routes failed, and has no ECO stage yet. The mean `clk_core`
-  insertion of the top's registers is 376.2 ps, over the 350 ps limit (review row F1).
+  insertion of the top's registers is 376.2 ps, over the 350 ps limit (review row F1). The
+  project's own target checks (`make targets`) miss six figures on this database: flat setup
+  and hold, `clk_core` skew (311.6 ps) and insertion (478.7 ps), the 330 ps insertion plan, and
+  the top's port registers (188.2 ps from the mean on `clk_sonet`).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Lane timing, slow corner | 1.0 GHz | setup +45.0 ps, hold +15.4 ps, every mode and corner | lane-signoff |
 | Top timing, slow corner | 1.0 GHz | setup -20.0 ps (one endpoint), hold -34.9 ps at the fast corner (open) | top-spine |
 | Throughput | 16 bytes per lane cycle per lane | 16.00 | `test=workload`, RTL |
-| Lane latency | at most 10 lane cycles, equal in both modes | 8 in FAB and SONET | `make targets` on lane-routed |
+| Lane latency | at most 10 lane cycles, equal in both modes | 8 in FAB and SONET | `make targets` on lane-signoff |
 | Lane cells | about 21,000 | 18,857 synthesized, 21,763 routed | lane-signoff |
 | Top cells | about 17,000 | 29,457 synthesized, 45,829 routed (lanes and SRAMs apart) | top-spine |
 | `clk_lane` insertion and skew in the lane | 600 ps and 100 ps (plan: 150 ps in the lane) | 150.7 ps and 24.5 ps | lane-signoff |
-| `clk_core` insertion at the top | 350 ps | 376.2 ps mean over the top's registers (open) | top-spine |
+| `clk_core` insertion and skew at the top | 350 ps and 80 ps | 376.2 ps mean over the top's registers; flat, 478.7 ps at the latest register and 311.6 ps of skew (open) | top-spine, `make targets` |
+| Lane-clock insertion from the top's pins | 600 ps | 426.0 ps (lane 5, SONET) | top-spine, `make targets` |
+| Flat timing across both levels | 1.0 GHz | setup -20.0 ps, hold -34.9 ps (open) | top-spine, `make targets` |
 | Clock-pin slew | 60 ps (ASAP7) | lane 52.4 ps, top 97.3 ps (open) | lane-signoff, top-spine |
-| Port registers from the mean clock arrival | 30 ps | lane 11.2 ps, top 21.5 ps | lane-signoff, top-spine |
-| SLVT share | at most 35% of cells | lane 15.4% | lane-routed |
-| Static IR drop | 3% per rail (1% lane, 2% top) | lane 0.39%, top 1.72% | lane-signoff, top-spine |
-| Utilization | lane 52%, top 54% | lane 55.9% routed, top 43.9% of the core outside the lanes, SRAMs included | lane-signoff, top-spine |
+| Port registers from the mean clock arrival | 30 ps (sign-off), 40 ps (own check, flat) | sign-off: lane 11.2 ps, top 21.5 ps; flat: lane 12.5 ps, top 188.2 ps (`clk_sonet`, open) | lane-signoff, top-spine, `make targets` |
+| SLVT share | at most 35% of cells | lane 12.5%, top 5.8% | `make targets` on lane-signoff and top-spine |
+| Static IR drop | 3% per rail (1% lane, 2% top) | lane 0.39%, top 1.72%, together 2.07% (VDD) and 2.04% (VSS) | lane-signoff, top-spine, `make targets` |
+| Utilization | lane 52%, top 54% | lane 51.4% at floorplan and 55.9% routed, top strip 50.9% at floorplan and 56.3% routed | `make targets` on lane-signoff and top-spine |
 | Die | square | 274.32 x 274.32 um | top-spine |
 | Channels between strips | at most 10 um | 3.78 um | top-spine |
 | Switch test | 100 changes, no phase under 500 ps, no counter or mark error | pass, shortest phase 500 ps | `make check-switch` on the routed netlists of top-spine and lane-signoff |
