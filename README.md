@@ -15,15 +15,17 @@ placed eight times, at 1.0 GHz at the slow corner.
 
 The figures below come from the runs named beside them (records in `runs/`), made with the flow
 at bddfa3e. The RTL is frozen at c9ead74, the last RTL change (packed arrays in the lane, so that
-synthesis keeps register names). The lane is signed off; the top is routed and sign-off is
-OPEN with five checks pending.
+synthesis keeps register names). The lane is signed off. The top is routed, and every check that its
+whole sign-off run failed now stands in the pending list (five rows). The whole run was not
+repeated after the list was corrected; `routing`, `ir`, `levels`, `slack`, `clocks`,
+`electrical` and `record` were run again and give OPEN or PASS.
 
 - **Closed.** Specification, interface, design review (R1 to R12, S1 to S4, C1 to C12, F1 to F5
   with F1, F4 and F5 open), reference model, full RTL of both levels, the twelve-run testbench,
   coverage and mutants at both levels in CI, constraints per mode, and scan insertion. The lane
   is routed to GDS and `signoff run` gives SIGNOFF PASS in every mode and corner (run
   lane-signoff, recorded in `runs/signoff.csv`). The top is routed to GDS (run top-spine); its
-  `drc`, `lvs`, `ir`, `crossings`, `rtl`, `equiv`, `gatesim`, `levels` and 15 other checks pass.
+  `drc`, `lvs`, `ir`, `crossings`, `rtl`, `equiv`, `gatesim`, `levels` and 17 other checks pass.
   The scan flush of every chain, the four-state runs and the switch test pass on the routed
   netlists of both levels. `make views` writes the hand-off views.
 - **Open.** Five top checks stand in `signoff/pending`: slack (setup -20.0 ps on one counter-read
