@@ -151,7 +151,7 @@ without taps. A record of each run sits beside this table.
      - top_spine.rst
    * - top-spine
      - top
-     - GDS, sign-off with five checks pending
+     - GDS, sign-off OPEN with five checks pending
      - -20.0
      - -20.0
      - -34.9

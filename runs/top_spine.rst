@@ -116,6 +116,15 @@ The final run routed the tree stage above with CUGR at 0.75 below M6 and no repa
          fail rules/Short/M6: 2 ... inst:u_lane7 and net3607 at 271.635 9.296 um, inst:u_lane7 and
               net3626 at 271.635 16.144 um
 
+The first whole run failed on these two shorts and on the rows for ``ir``, ``levels`` and the
+old shorts, which had nothing left under them. With the pending list corrected a second whole
+run gave:
+
+.. code-block:: text
+
+   SIGNOFF OPEN pmon_top (not signed off): 25 passed; open: routing, slack, clocks, electrical,
+   record; not applicable: frozen, antenna, rebuilt, faults
+
 .. list-table::
    :header-rows: 1
 

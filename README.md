@@ -15,10 +15,9 @@ placed eight times, at 1.0 GHz at the slow corner.
 
 The figures below come from the runs named beside them (records in `runs/`), made with the flow
 at bddfa3e. The RTL is frozen at c9ead74, the last RTL change (packed arrays in the lane, so that
-synthesis keeps register names). The lane is signed off. The top is routed, and every check that its
-whole sign-off run failed now stands in the pending list (five rows). The whole run was not
-repeated after the list was corrected; `routing`, `ir`, `levels`, `slack`, `clocks`,
-`electrical` and `record` were run again and give OPEN or PASS.
+synthesis keeps register names). The lane is signed off. The top is routed and its sign-off run gives
+SIGNOFF OPEN with 25 checks passed and five pending (`routing`, `slack`, `clocks`,
+`electrical`, `record`).
 
 - **Closed.** Specification, interface, design review (R1 to R12, S1 to S4, C1 to C12, F1 to F5
   with F1, F4 and F5 open), reference model, full RTL of both levels, the twelve-run testbench,
