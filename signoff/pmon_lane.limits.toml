@@ -47,3 +47,9 @@ name = "clk_ring"
 modes = ["fab", "sonet", "shift"]
 period_ns = 10.0
 uncertainty_ns = [0.01, 0.30]
+
+# OUTLINE
+# Set at RTL freeze from the routed cell area at 52% utilization: a strip of 277.4 x 22.95 um.
+[[goal]]
+figure = "die_area_um2"
+max = 6370

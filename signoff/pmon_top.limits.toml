@@ -109,3 +109,10 @@ load_ff = 10
 [[goal]]
 figure = "bench_lane_bytes_per_cycle"
 min = 16.0
+
+# OUTLINE
+# Set at RTL freeze from the routed areas at 52% in the lanes and 54% in the top strip, with the
+# channels and edge columns: a square die of about 282.6 um.
+[[goal]]
+figure = "die_area_um2"
+max = 79900
