@@ -51,7 +51,7 @@ place-lane: floorplan-lane
 # AFTER PLACEMENT
 LANE_CTS_INPUTS := flow/pmon_lane/config.mk flow/pmon_lane/cts.tcl flow/pmon_lane/post_cts.tcl \
   constraints/pmon_lane/flow.sdc
-LANE_ROUTE_INPUTS := flow/pmon_lane/config.mk
+LANE_ROUTE_INPUTS := flow/pmon_lane/config.mk flow/pmon_lane/global_route.tcl
 LANE_SIGNOFF ?= $(BUILD)/signoff/pmon_lane
 
 cts-lane: place-lane

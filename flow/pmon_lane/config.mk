@@ -55,3 +55,6 @@ export PRE_CTS_TCL = $(LANE_FLOW_DIR)/cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(LANE_FLOW_DIR)/post_cts.tcl
 export LANE_FLOW_SDC = $(SDC_FILE)
+
+# ROUTING
+export PRE_GLOBAL_ROUTE_TCL = $(LANE_FLOW_DIR)/global_route.tcl

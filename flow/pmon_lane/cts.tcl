@@ -120,6 +120,20 @@ build_clock_tree clk_core BUFx16f_ASAP7_75t_SL {} BUFx12f_ASAP7_75t_SL 24 1
 build_clock_tree clk_ring BUFx16f_ASAP7_75t_SL {} BUFx12f_ASAP7_75t_SL 30 2
 global_connect
 
+# WIDE TRUNKS
+# On lane-signoff the trunk stages took 51 and 52 ps at the slow corner for about 40 fF each,
+# twice what their length needs on M6, because they ran at minimum width. The nets above the
+# leaves take double width and spacing, and global routing keeps them on M5 and M6.
+create_ndr -name lane_trunk -width {M5:0.048 M6:0.064} -spacing {M5:0.048 M6:0.064}
+set trunk_nets 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[regexp {^clk_(lane|core|ring)_(root|trunk\d+_\d+)_net$} [$net getName]]} {
+    assign_ndr -ndr lane_trunk -net [$net getName]
+    incr trunk_nets
+  }
+}
+utl::info FLW 93 "$trunk_nets clock trunk nets at double width"
+
 # The stock clock_tree_synthesis that follows would build a tree under every net of these
 # trees, so it is told to leave the three clocks alone.
 set_cts_config -skip_nets {clk_lane clk_core clk_ring}

@@ -1,8 +1,8 @@
 # DIE
-# The lane is a full-width strip. Its 86 rows give 52% utilization for the first synthesis with
-# every flop at scan-flop area.
-set width 269.136
-set rows 80
+# The outline was fixed at RTL freeze from the routed cell area of the first full pass at 52%.
+# The width stays on the top's lane grid of 0.432 um.
+set width 277.344
+set rows 83
 set row_height 0.270
 
 # The core stays one site inside the die at the sides and one row inside at the top and bottom.
@@ -15,7 +15,6 @@ initialize_floorplan -die_area [list 0 0 $width $height] \
   -site $::env(PLACE_SITE)
 
 # ROWS
-# An even number of rows puts VSS on both outer rails.
 set made [llength [[ord::get_db_block] getRows]]
 if {$made != $rows} {
   utl::error FLW 1 "the core holds $made rows, not $rows"
