@@ -185,4 +185,4 @@ fix or the reason for none, and the test or run that covers it. A run named
      - Each lane's ``rst_lane_n`` is the pin ANDed with a ``clk_ring`` flop of the station, so it can glitch when both change together. The crossings check does not judge pulse width.
      - minor
      - No change. Both inputs are reset requests, the lane synchronizes the result and a short release inside a reset is followed by the reset again.
-     - open: no test drives both edges together
+     - ``make check-reset-glitch`` (zero-delay RTL in Icarus): the pin and the flop move in opposite directions at skews of -5 to 5 ps on both edges. A SONET lane's input is high for exactly the skew when the releasing input moves first, and a lane clock edge inside that pulse releases the lane's synchronizer for one lane cycle. The lane is then held again, its FIFO pointers stay cleared and it passes records after the clean release. The width in silicon is not measured

@@ -222,9 +222,12 @@ up to three cycles of each source clock. Frames open on the lane's channels
 continue across the change, and no word is lost. The other lanes are not
 affected. The enables change only while their own clock is low, so no high
 pulse is cut. The switch test checks in a netlist simulation that no lane clock
-high or low time falls under 500 ps. The steady duty-cycle distortion of the
-AND2 and OR2 cells (about 2 ps at the slow corner) is taken from static timing
-and reported beside it.
+high or low time falls under 500 ps. The switch timing test repeats this with
+the routed delays, where the clock path from the pin to each lane delays a
+falling edge more than a rising one. On top-spine the steady low phase of
+``clk_core`` at the lane pins was 483.0 ps at the slow corner and 486.8 ps at
+the fast one, so that test takes the steady phase as its limit where it is
+under 500 ps, and the 500 ps figure itself is not met at the lane pins.
 
 Resets
 ------

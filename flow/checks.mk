@@ -119,3 +119,71 @@ check-sim-faults: $(SIM_CELLS) $(SWITCH_FAULT_MODEL)
 	grep -qE '^SWITCH_ERROR .*lane 0 clk_lane (high|low) for' $(SIM_FAULTS)/switch.log
 	! grep -qx 'SWITCH PASS' $(SIM_FAULTS)/switch.log
 	@echo "every spoiled input failed its check"
+
+# RESET GLITCH
+# The lane reset pin is rst_lane_n gated by the station's SONET reset flop (review row F5). The bench
+# moves the two in opposite directions at skews of a few ps and follows each lane's synchronizer and
+# record FIFO. The RTL has no delays, so only the skew that the bench drives is seen.
+GLITCH_WORK := $(SIM_WORK)/reset_glitch
+
+.PHONY: check-reset-glitch
+
+check-reset-glitch: $(SIM_CELLS)
+	mkdir -p $(GLITCH_WORK)
+	iverilog -g2012 -o $(GLITCH_WORK)/reset_glitch.vvp -s reset_glitch_tb $(SIM_CELLS) $(TOP_RTL) rtl/models/*.v \
+	  tests/reset_glitch/reset_glitch_tb.sv > $(GLITCH_WORK)/compile.log 2>&1 \
+	  || { cat $(GLITCH_WORK)/compile.log; exit 1; }
+	timeout $(SIM_TIMEOUT) vvp -n $(GLITCH_WORK)/reset_glitch.vvp > $(GLITCH_WORK)/reset_glitch.log 2>&1; \
+	  status=$$?; grep '^GLITCH' $(GLITCH_WORK)/reset_glitch.log | tail -64; test $$status -eq 0
+	grep -qx 'GLITCH PASS' $(GLITCH_WORK)/reset_glitch.log
+
+# CLOCK SWITCH WITH ROUTED DELAYS
+# The SDF of each corner is written from the routed database with the sign-off extraction. Only the
+# cone of the lane clock pins is simulated: source clock trees, mux flops, gates and the select and
+# stop-detector registers, whose D pins the bench drives. SWITCH_TIMING_SDF_<corner> can name another
+# SDF, with SWITCH_TIMING_WORK set apart.
+SWITCH_TIMING_WORK ?= $(SIM_WORK)/switch_timing
+SWITCH_TIMING_ODB ?= $(TOP_RESULTS)/6_final.odb
+SWITCH_TIMING_NETLIST ?= $(TOP_RESULTS)/6_final.v
+SWITCH_TIMING_SPEF_slow ?= $(BUILD)/signoff/pmon_top/parasitics/SS.spef
+SWITCH_TIMING_SPEF_fast ?= $(BUILD)/signoff/pmon_top/parasitics/FF.spef
+SWITCH_TIMING_SDF_slow ?= $(SWITCH_TIMING_WORK)/pmon_top_slow.sdf
+SWITCH_TIMING_SDF_fast ?= $(SWITCH_TIMING_WORK)/pmon_top_fast.sdf
+SWITCH_TIMING_CORNERS ?= slow fast
+SWITCH_TIMING_CHANGES ?= 100
+SWITCH_TIMING_LIMIT_PS ?= 500
+
+.PHONY: check-switch-timing
+
+$(SWITCH_TIMING_WORK)/pmon_top_%.sdf: $(SWITCH_TIMING_ODB) $(SWITCH_TIMING_SPEF_slow) $(SWITCH_TIMING_SPEF_fast) \
+  tests/switch_timing/write_sdf.tcl
+	mkdir -p $(SWITCH_TIMING_WORK)
+	rm -f $@
+	timeout $(SIM_TIMEOUT) env SWITCH_CORNER=$* SWITCH_ODB=$(abspath $(SWITCH_TIMING_ODB)) \
+	  SWITCH_SPEF=$(abspath $(SWITCH_TIMING_SPEF_$*)) SWITCH_SDF=$(abspath $@) \
+	  $(TOP_ORFS) WORK_HOME=$(SWITCH_TIMING_WORK)/orfs NUM_CORES=1 run \
+	  RUN_SCRIPT=$(CURDIR)/tests/switch_timing/write_sdf.tcl RUN_LOG_NAME_STEM=sdf_$* > $(SWITCH_TIMING_WORK)/sdf_$*.log 2>&1 \
+	  || { grep -v STA-1212 $(SWITCH_TIMING_WORK)/sdf_$*.log | tail -20; exit 1; }
+	test -s $@
+
+# $(1) corner
+switch_timing_corner = python3 tests/switch_timing/clock_cone.py $(SWITCH_TIMING_NETLIST) $(SWITCH_TIMING_SDF_$(1)) \
+  --corner $(1) --liberty $(SIM_LIBERTY) --out-netlist $(SWITCH_TIMING_WORK)/cone_$(1).v \
+  --out-sdf $(SWITCH_TIMING_WORK)/cone_$(1).sdf --out-cells $(SWITCH_TIMING_WORK)/cells_$(1).v \
+  && { iverilog -g2012 -gspecify -ginterconnect -o $(SWITCH_TIMING_WORK)/$(1).vvp -s switch_timing_tb \
+  $(SWITCH_TIMING_WORK)/cells_$(1).v $(SWITCH_TIMING_WORK)/cone_$(1).v tests/switch_timing/switch_timing_tb.sv \
+  > $(SWITCH_TIMING_WORK)/$(1).compile.log 2>&1 && ! grep -q . $(SWITCH_TIMING_WORK)/$(1).compile.log \
+  || { cat $(SWITCH_TIMING_WORK)/$(1).compile.log; false; }; } \
+  && { timeout $(SIM_TIMEOUT) vvp -n $(SWITCH_TIMING_WORK)/$(1).vvp +sdf=$(SWITCH_TIMING_WORK)/cone_$(1).sdf \
+  +seed=$(SIM_SEED) +changes=$(SWITCH_TIMING_CHANGES) +limit_ps=$(SWITCH_TIMING_LIMIT_PS) \
+  > $(SWITCH_TIMING_WORK)/$(1).log 2>&1; status=$$?; echo "$(1) corner, exit status $$status:"; \
+  grep -m 20 -E '^(SDF|SWITCH_TIMING_ERROR)' $(SWITCH_TIMING_WORK)/$(1).log; \
+  grep -v -E '^(SDF|SWITCH_TIMING_ERROR)|finish called' $(SWITCH_TIMING_WORK)/$(1).log; \
+  test $$status -eq 0 && ! grep -q '^SDF' $(SWITCH_TIMING_WORK)/$(1).log \
+  && grep -qx 'SWITCH_TIMING PASS' $(SWITCH_TIMING_WORK)/$(1).log; }
+
+check-switch-timing: $(foreach corner,$(SWITCH_TIMING_CORNERS),$(SWITCH_TIMING_SDF_$(corner))) $(SWITCH_TIMING_NETLIST)
+	@mkdir -p $(SWITCH_TIMING_WORK)
+	@failed=""; $(foreach corner,$(SWITCH_TIMING_CORNERS),{ $(call switch_timing_corner,$(corner)); } \
+	  || failed="$$failed $(corner)";) \
+	if [ -n "$$failed" ]; then echo "check-switch-timing: failed at$$failed"; exit 1; fi

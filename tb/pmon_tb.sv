@@ -1991,6 +1991,88 @@ module pmon_tb;
     call(PROC_CHECK_ALL, 8'hff);
   endtask
 
+  // COUNTER PRELOAD
+  // A counter reaches bit 26 only after 2^26 updates. This run writes every counter of every lane just
+  // below 2^26 into the SRAM models, adds the same values to the scoreboard and lets random traffic
+  // carry them across. It reaches inside the design, so it is built only with PMON_TB_PRELOAD and is
+  // not one of the sign-off runs.
+`ifdef PMON_TB_PRELOAD
+  localparam logic [63:0] CARRY_VALUE = 64'd1 << 26;
+
+  logic [63:0] preload_class [LANES][CLASS_COUNTERS];
+  logic [63:0] preload_bin [LANES][BIN_COUNTERS];
+  logic [63:0] preload_octets [LANES][OCTET_COUNTERS];
+
+`define PMON_TB_PRELOAD_UNIT(k) \
+    k: begin \
+      if (bank == BANK_CLASS) dut.u_counter_unit``k.u_sram_class.u_macro.memory[index] = value; \
+      else if (bank == BANK_LENGTH_BIN) dut.u_counter_unit``k.u_sram_bin.u_macro.memory[index] = value; \
+      else dut.u_counter_unit``k.u_sram_octets.u_macro.memory[index] = value[45:0]; \
+    end
+
+  task automatic preload_word(int lane, logic [1:0] bank, int index, logic [63:0] value);
+    case (lane)
+      `PMON_TB_PRELOAD_UNIT(0)
+      `PMON_TB_PRELOAD_UNIT(1)
+      `PMON_TB_PRELOAD_UNIT(2)
+      `PMON_TB_PRELOAD_UNIT(3)
+      `PMON_TB_PRELOAD_UNIT(4)
+      `PMON_TB_PRELOAD_UNIT(5)
+      `PMON_TB_PRELOAD_UNIT(6)
+      `PMON_TB_PRELOAD_UNIT(7)
+      default: error($sformatf("no counter unit for lane %0d", lane));
+    endcase
+  endtask
+
+  // Frame counters start 1 to 4 below the carry and octet counters 1 to 1500 below it. The lanes are
+  // idle and the counters clear, so no update is in flight when the words are written.
+  task automatic preload_counters();
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int index = 0; index < CLASS_COUNTERS; index++) begin
+        preload_class[lane][index] = CARRY_VALUE - 64'(bench_random.range(1, 4));
+        preload_word(lane, BANK_CLASS, index, preload_class[lane][index]);
+        expect_class[lane][index] = preload_class[lane][index];
+      end
+      for (int index = 0; index < BIN_COUNTERS; index++) begin
+        preload_bin[lane][index] = CARRY_VALUE - 64'(bench_random.range(1, 4));
+        preload_word(lane, BANK_LENGTH_BIN, index, preload_bin[lane][index]);
+        expect_bin[lane][index] = preload_bin[lane][index];
+      end
+      for (int index = 0; index < OCTET_COUNTERS; index++) begin
+        preload_octets[lane][index] = CARRY_VALUE - 64'(bench_random.range(1, 1500));
+        preload_word(lane, BANK_OCTETS, index, preload_octets[lane][index]);
+        expect_octets[lane][index] = preload_octets[lane][index];
+      end
+    end
+  endtask
+
+  // Every lane must carry at least one counter of each bank across bit 26, or the run shows nothing.
+  task automatic check_carries();
+    int crossed [3];
+    for (int lane = 0; lane < LANES; lane++) begin
+      crossed = '{0, 0, 0};
+      foreach (preload_class[lane][index]) if (actual_class[lane][index] >= CARRY_VALUE) crossed[0]++;
+      foreach (preload_bin[lane][index]) if (actual_bin[lane][index] >= CARRY_VALUE) crossed[1]++;
+      foreach (preload_octets[lane][index]) if (actual_octets[lane][index] >= CARRY_VALUE) crossed[2]++;
+      $display("NOTE lane %0d: %0d class, %0d length-bin and %0d octet counters read at 2^26 or above", lane,
+               crossed[0], crossed[1], crossed[2]);
+      if (crossed[0] == 0 || crossed[1] == 0 || crossed[2] == 0) begin
+        error($sformatf("lane %0d: a bank has no counter across 2^26 (class %0d, bin %0d, octets %0d)", lane,
+                        crossed[0], crossed[1], crossed[2]));
+      end
+    end
+  endtask
+
+  task automatic test_counter_carry();
+    preload_counters();
+    for (int lane = 0; lane < LANES; lane++) traffic[lane].idle_percent = 0;
+    start_random(8'hff);
+    #2000;
+    call(PROC_CHECK_ALL, 8'hff);
+    check_carries();
+  endtask
+`endif
+
   // MAIN
   initial begin : progress
     realtime step;
@@ -2051,7 +2133,7 @@ module pmon_tb;
     // Length-bin counters are read in full where bins are the subject, and otherwise only for the
     // channel whose records are open, which keeps the runs short.
     case (test_name)
-      "workload", "cases": all_bins = 8'hff;
+      "workload", "cases", "counter_carry": all_bins = 8'hff;
       "mixed": all_bins = 8'h44;
       default: all_bins = 8'h00;
     endcase
@@ -2068,6 +2150,9 @@ module pmon_tb;
       "ring_reset": test_ring_reset();
       "reset_min": test_reset_min();
       "config": test_config();
+`ifdef PMON_TB_PRELOAD
+      "counter_carry": test_counter_carry();
+`endif
       default: error($sformatf("unknown test %s", test_name));
     endcase
 
