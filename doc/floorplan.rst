@@ -7,8 +7,10 @@ from lane to lane. Words enter every lane on the west edge and leave on the east
 clocks, the ring and the records leave each lane on its north edge, next to the channel that
 holds the lane's clock mux.
 
-The sizes below come from the first synthesis of each level and are not moved when the RTL
-grows, because the top's floorplan depends on the lane's outline. The die is square.
+The outline was fixed at RTL freeze from the routed areas of the first full pass (runs
+lane-signoff and top-spine): 52% in the lane and 54% in the top strip, with the channels and edge
+columns kept. The specification's limits hold the lane die to at most 6,370 um2 and the top die to
+at most 79,900 um2. The die is square.
 
 .. list-table:: Regions
    :header-rows: 1
@@ -17,13 +19,13 @@ grows, because the top's floorplan depends on the lane's outline. The die is squ
      - Size
      - Utilization
    * - Lane strip (die)
-     - 269.136 x 22.140 um (82 rows)
-     - 50% of its core at first synthesis
+     - 277.344 x 22.950 um (85 rows, 6,365 um2)
+     - 52.0% of its core with the cells of lane-signoff
    * - Top strip
-     - 274.320 x 64.800 um (240 rows)
-     - 54% at first synthesis, SRAMs included
+     - 282.528 x 72.900 um (270 rows)
+     - 48.4% with the cells and SRAMs of top-spine
    * - Channel above each lane (8)
-     - 3.780 um (14 rows)
+     - 2.970 um (11 rows)
      -
    * - Margin below lane 7
      - 2.160 um (8 rows)
@@ -32,14 +34,16 @@ grows, because the top's floorplan depends on the lane's outline. The die is squ
      - 2.592 um each
      -
    * - Die
-     - 274.320 x 274.320 um
+     - 282.528 x 282.420 um (79,790 um2)
      -
 
 Lane strip
 ----------
 
-The lane is a full-width strip. Its width is set so that the die comes out square with 2.5 um
-edge columns, and its height follows from its area. We size it from the cell area of the first
+The lane is a full-width strip. At RTL freeze its core was sized for the 3,231.3 um2 of cells of
+the routed lane-signoff at 52%, which gives 83 rows of 277.236 um, and the width was stepped on
+the lane grid of 0.432 um until the die came out square. The 83 rows leave VSS on the south rail
+and VDD on the north one. The table below is the first sizing, which the freeze replaced. We size it from the cell area of the first
 synthesis, with every functional flop at the area of its scan twin, because the scan swap runs
 after the floorplan.
 
@@ -74,7 +78,7 @@ The core sits one site (0.054 um) inside the die at the west and east edges and 
 (0.27 um) inside at the north and south edges. With the core on the die edge, pdngen drops the
 rail vias that would stick out of the die and turns the rail ends into M1 and M2 supply pins.
 The floorplanner snaps the core to whole sites and rows, so one row is the smallest margin at
-the north and south edges. An even row count puts VSS on both outer rails.
+the north and south edges.
 
 The lane is placed at a density of 0.62. The floorplan check allows a placed utilization of up
 to 60% of the core, which leaves room for the clock tree and the hold buffers.
@@ -189,15 +193,15 @@ Channels and edge columns
 
 Lane origins sit on a grid of 0.432 um in x and 8 rows (2.16 um) in y, where the sites and the M1
 to M5 tracks of lane and top coincide, so every lane pin lands on a top track. The lane pitch is
-therefore a multiple of 8 rows, and an 82-row lane takes a channel of 14 rows (3.78 um) above it.
+therefore a multiple of 8 rows, and an 85-row lane takes a channel of 11 rows (2.97 um) above it.
 The channel holds the lane's clock mux right above its ``clk_lane`` pin, the clock taps and pads,
 and the ring and record repeaters. Lane 7 sits 8 rows above the die edge, so that it stays on the
 grid. The west and east edge columns are 2.5 um rounded up to the grid (2.592 um) and hold the
 top's port buffers in line with the lane pins.
 
-The die width is 269.136 + 2 x 2.592 = 274.32 um. The top strip takes the rows that make the die
-square: 2.16 + 8 x (22.14 + 3.78) + 64.80 = 274.32 um, of which 239 rows are core and the last
-row is the top margin.
+The die width is 277.344 + 2 x 2.592 = 282.528 um. The top strip takes the rows that bring the
+die nearest to square: 2.16 + 8 x (22.95 + 2.97) + 72.90 = 282.42 um, of which 269 rows are core
+and the last row is the top margin.
 
 Top grid
 --------

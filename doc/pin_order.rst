@@ -1,24 +1,29 @@
 Lane pin order
 ==============
 
-Every pin of ``pmon_lane`` has a fixed edge, layer and place, so that the eight lanes line
-up under each other and the top can place its edge buffers and clock muxes once. The die is
-269.136 um wide. Its origin is the south-west corner, and heights are measured from the south
-edge. The placed lane is checked against the tables below by ``tests/check_floorplan.tcl``.
+This note is generated from the routed lane by ``make pin-order`` and must not be edited by
+hand.
+
+Every signal pin of ``pmon_lane`` has a fixed edge, layer and place, so that the eight lanes
+line up under each other and the top can place its edge buffers and clock muxes once. The die
+is 277.344 um wide and 22.950 um high. Its origin is the south-west corner, and every position
+below is the centre of a pin shape. Side pins are 0.024 um wide on M4 and north pins 0.024 um
+wide on M5. The placed lane is checked against the tables below by
+``tests/check_floorplan.tcl``.
 
 Data pins
 ---------
 
 Words enter on the west edge and leave on the east edge, on M4. Bit ``i`` of ``out_data``
-leaves at the height at which bit ``i`` of ``in_data`` enters, and the same holds for valid
-and the channel tag, so the pass-through registers and the top's edge buffers sit on straight
-horizontal lines. Valid and the channel tag sit at mid-height between octets 7 and 8, because
-they reach every channel context. The two mark pins have no west partner, and their west slots
-stay empty.
+leaves at the height at which bit ``i`` of ``in_data`` enters, and the same holds for valid and
+the channel tag, so the pass-through registers and the top's edge buffers sit on straight
+horizontal lines. Valid and the channel tag sit between data bits 63 and 64, at mid-height,
+because they reach every channel context. The control pins take slots 64 to 70. The pins
+``out_mark[0:1]`` have no west partner, and their west slots stay empty.
 
-Slot ``n`` lies at height ``y0 + n * p``. The pitch is the widest whole number of M4 tracks at
-which the 135 slots fit the lane with 0.5 um to spare at each end, and the block is centred
-and snapped to an M4 track.
+Slots are counted from 0 at the south end, empty slots included, and slot ``n`` lies at height
+``y0 + n * p``. The pitch is the widest whole number of M4 tracks at which the 135 slots fit
+the lane with 0.5 um to spare at each end, and the block is centred and snapped to an M4 track.
 
 .. list-table:: Edge slot geometry
    :header-rows: 1
@@ -26,7 +31,7 @@ and snapped to an M4 track.
    * - Figure
      - Value
    * - Slot 0 height
-     - 1.404 um
+     - 1.836 um
    * - Slot pitch
      - 0.144 um
 
@@ -55,14 +60,15 @@ and snapped to an M4 track.
 North pins
 ----------
 
-Clocks, resets, records, ring, scan and ``lane_id`` leave the north edge on M5, near the
-lane's centre, where the record FIFO and the ring station sit. The clocks are in the middle,
-right under the top's clock mux for the lane. Ring inputs lie to the west of them, and
-records and ring outputs to the east, so a lane's ``ring_out_*`` and the next lane's
-``ring_in_*`` are the same distance apart for every lane.
+Clocks, resets, records, ring, scan and ``lane_id`` leave the north edge on M5, near the lane's
+centre, where the record FIFO and the ring station sit. The clocks are in the middle, right
+under the top's clock mux for the lane. Ring inputs lie to the west of them, and records and
+ring outputs to the east, so a lane's ``ring_out_*`` and the next lane's ``ring_in_*`` are the
+same distance apart for every lane.
 
-The pins take every twelfth M5 track, nearest the centre first, and skip the tracks that
-would come within M5 spacing of a supply strap. The order below runs from west to east.
+The pins take every twelfth M5 track, nearest the centre first, and skip the tracks that would
+come within M5 spacing of a supply strap. The 147 pins run from 93.900 um to 183.756 um, a span
+of 89.856 um about the centre at 138.672 um. Positions are counted from 0 at the west end.
 
 .. list-table:: North edge
    :header-rows: 1

@@ -47,3 +47,27 @@ views: abstract-lane
 	@$(call check_views,output,$(LANE_HANDOFF_FILES) $(TOP_HANDOFF_FILES))
 	mv $(VIEWS_PARTIAL) $(VIEWS_OUT)
 	@echo "views: $(words $(LANE_HANDOFF_FILES) $(TOP_HANDOFF_FILES)) files in $(VIEWS_OUT)"
+
+# LANE PIN ORDER NOTE
+# The note is written from the pins of the routed lane. The check writes it again into the build
+# folder and fails when the committed note differs.
+PIN_ORDER_WORK := $(abspath $(BUILD))/pin_order
+PIN_ORDER_NOTE ?= doc/pin_order.rst
+
+# $(1) note to write
+pin_order_write = mkdir -p $(PIN_ORDER_WORK) && \
+  env PIN_ORDER_ODB=$(LANE_RESULTS)/6_final.odb PIN_ORDER_FILE=$(PIN_ORDER_WORK)/pmon_lane_pins.txt \
+  openroad -no_splash -threads 1 -exit flow/handoff/pin_order.tcl && \
+  python3 flow/handoff/pin_order.py $(PIN_ORDER_WORK)/pmon_lane_pins.txt $(1)
+
+.PHONY: pin-order pin-order-check
+
+pin-order:
+	$(call pin_order_write,doc/pin_order.rst)
+
+pin-order-check:
+	rm -f $(PIN_ORDER_WORK)/pin_order.rst
+	$(call pin_order_write,$(PIN_ORDER_WORK)/pin_order.rst)
+	@diff -u $(PIN_ORDER_NOTE) $(PIN_ORDER_WORK)/pin_order.rst \
+	  || { echo "pin order: $(PIN_ORDER_NOTE) differs from the routed lane, run make pin-order"; exit 1; }
+	@echo "pin order: $(PIN_ORDER_NOTE) matches the routed lane"

@@ -23,7 +23,8 @@ or view is missing or empty.
 The timing models are written from the lane's flow constraints with `set_driving_cell` removed.
 
 The pin order has one line per signal pin with its edge, its order along that edge, the centre
-of the pin shape in um and its layer. The order counts placed pins from 0, from the south on the
+of the pin shape in um, its layer and its width along the edge. `make pin-order` writes the
+lane pin order note from the same list. The order counts placed pins from 0, from the south on the
 west and east edges and from the west on the north edge. The two empty west slots are not
 counted, so `in_data[64]` has order 69 on the west edge and `out_data[64]` order 71 on the east
 edge, at the same height. The supply pins are straps across the lane and appear in the LEF
