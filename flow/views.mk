@@ -35,7 +35,7 @@ views: abstract-lane
 	cp $(LANE_RESULTS)/6_final.spef $(LANE_HANDOFF)/pmon_lane.spef
 	cp $(LANE_VIEWS)/pmon_lane.lef $(foreach corner,$(VIEW_CORNERS),$(LANE_VIEWS)/pmon_lane_$(corner).lib) $(LANE_HANDOFF)/
 	for mode in $(VIEW_MODES); do cp constraints/pmon_lane/$$mode.sdc $(LANE_HANDOFF)/pmon_lane_$$mode.sdc || exit 1; done
-	env PIN_ORDER_ODB=$(LANE_RESULTS)/6_final.odb PIN_ORDER_FILE=$(LANE_HANDOFF)/pmon_lane_pin_order.txt \
+	env PIN_ORDER_ODB=$(PIN_ORDER_ODB) PIN_ORDER_FILE=$(LANE_HANDOFF)/pmon_lane_pin_order.txt \
 	  openroad -no_splash -threads 1 -exit flow/handoff/pin_order.tcl
 
 	cp $(TOP_RESULTS)/6_final.gds $(TOP_HANDOFF)/pmon_top.gds
@@ -53,10 +53,11 @@ views: abstract-lane
 # folder and fails when the committed note differs.
 PIN_ORDER_WORK := $(abspath $(BUILD))/pin_order
 PIN_ORDER_NOTE ?= doc/pin_order.rst
+PIN_ORDER_ODB ?= $(LANE_RESULTS)/6_final.odb
 
 # $(1) note to write
 pin_order_write = mkdir -p $(PIN_ORDER_WORK) && \
-  env PIN_ORDER_ODB=$(LANE_RESULTS)/6_final.odb PIN_ORDER_FILE=$(PIN_ORDER_WORK)/pmon_lane_pins.txt \
+  env PIN_ORDER_ODB=$(PIN_ORDER_ODB) PIN_ORDER_FILE=$(PIN_ORDER_WORK)/pmon_lane_pins.txt \
   openroad -no_splash -threads 1 -exit flow/handoff/pin_order.tcl && \
   python3 flow/handoff/pin_order.py $(PIN_ORDER_WORK)/pmon_lane_pins.txt $(1)
 
