@@ -159,3 +159,13 @@ without taps. A record of each run sits beside this table.
      - 2 (router), drc pass
      - 5,726
      - top_spine.rst
+   * - lane-outline
+     - lane
+     - GDS, SIGNOFF PASS
+     - +47.5 (routed)
+     - 0
+     - +14.3 (routed)
+     - n/a
+     - 0 (router), drc pass
+     - 3,231 (52.0%)
+     - lane_outline.rst
