@@ -18,6 +18,8 @@ signoff:
 	$(MAKE) --no-print-directory check-scan || status=1; \
 	$(MAKE) --no-print-directory check-xprop || status=1; \
 	$(MAKE) --no-print-directory check-switch || status=1; \
+	$(MAKE) --no-print-directory check-switch-timing || status=1; \
+	$(MAKE) --no-print-directory check-reset-glitch || status=1; \
 	exit $$status
 
 # TARGET CHECKS
@@ -190,3 +192,31 @@ targets-faults:
 	  > $(TARGETS_FAULTS)/ir_drop.log 2>&1
 	grep "FAIL static IR drop VDD" $(TARGETS_FAULTS)/ir_drop.log
 	@echo "every spoiled input failed its check"
+
+# HOLD MARGIN
+# Hold slack of the lane's internal paths, the lane alone against the top timed flat, at the fast
+# corner, on the files of the two sign-off runs unless others are given.
+HOLD_WORK := $(abspath $(BUILD))/hold_margin
+HOLD_LANE_NETLIST ?= $(TARGETS_LANE_NETLIST)
+HOLD_TOP_NETLIST ?= $(TARGETS_TOP_NETLIST)
+HOLD_LANE_SPEF ?= $(TARGETS_LANE_SPEF_fast)
+HOLD_TOP_SPEF ?= $(TARGETS_TOP_SPEF_fast)
+HOLD_JOBS ?= 3
+HOLD_SESSIONS := $(foreach level,lane flat,$(foreach mode,fab sonet shift,$(level)_$(mode)))
+
+.PHONY: hold-margin
+
+hold-margin:
+	rm -rf $(HOLD_WORK)/sessions $(HOLD_WORK)/report.txt
+	mkdir -p $(HOLD_WORK)/sessions
+	$(MAKE) --no-print-directory -j $(HOLD_JOBS) $(foreach session,$(HOLD_SESSIONS),$(HOLD_WORK)/sessions/$(session).tsv)
+	python3 tests/targets/hold_margin.py --sessions $(HOLD_WORK)/sessions --lane $(HOLD_LANE_NETLIST) \
+	  --liberty $(TARGETS_LIBS_fast) --report $(HOLD_WORK)/report.txt
+
+$(HOLD_WORK)/sessions/%.tsv:
+	timeout $(TARGETS_TIMEOUT) env HOLD_LEVEL=$(word 1,$(subst _, ,$*)) HOLD_MODE=$(word 2,$(subst _, ,$*)) \
+	  HOLD_LIBS="$(TARGETS_LIBS_fast)" HOLD_ROOT=$(CURDIR) HOLD_DUMP=$@.part \
+	  LANE_NETLIST=$(HOLD_LANE_NETLIST) LANE_SPEF=$(HOLD_LANE_SPEF) TOP_NETLIST=$(HOLD_TOP_NETLIST) TOP_SPEF=$(HOLD_TOP_SPEF) \
+	  sta -no_splash -exit tests/targets/hold_margin.tcl > $(HOLD_WORK)/sessions/$*.log 2>&1 \
+	  || { tail -n 3 $(HOLD_WORK)/sessions/$*.log; exit 1; }
+	mv $@.part $@
