@@ -160,7 +160,7 @@ fix or the reason for none, and the test or run that covers it. A run named
      - The rule that no lane clock phase is shorter than its source's cannot hold with real cell delays, which shift the edges by about 2 ps.
      - minor
      - The switch test checks for pulses under 500 ps in a netlist simulation. The steady distortion is reported from static timing.
-     - the switch test on the routed netlist
+     - the switch test on the routed netlist, and the switch timing test with routed delays, where the steady distortion is 17.0 ps at the slow corner on top-spine (most of it in the trunk, spine and tap, not in the gates), so the 500 ps figure is met only as the steady phase
    * - F1
      - ``clk_core`` insertion exceeds 350 ps. The lane tree from ``clk_lane`` takes 131 ps, so the top's share must stay within 219 ps, but the spine, taps and mux gates gave 229 to 249 ps at placement, and padding to the latest branch raised the top's own registers and the lane ``clk_core`` pins to about 380 ps. That leaves 90 ps of the FAB output budget for clock-to-output and the path.
      - major

@@ -169,3 +169,13 @@ without taps. A record of each run sits beside this table.
      - 0 (router), drc pass
      - 3,231 (52.0%)
      - lane_outline.rst
+   * - lane-hold10
+     - lane
+     - global route (hold margin 10 ps, not adopted)
+     - +43.1 (GR)
+     - 0
+     - +10.0 (GR)
+     - n/a
+     - n/a
+     - not kept (586 hold buffers, 19,086 cells)
+     - lane_hold_margin.rst
