@@ -50,6 +50,13 @@ set_input_delay {*}$lane_clock -min 0 $west
 set_output_delay {*}$lane_clock -max 500 $east
 set_output_delay {*}$lane_clock -min 0 $east
 
+# The same ports get their SONET hold bound against the mean clk_sonet arrival, so that hold
+# repair sees the lanes on clk_sonet too. Their SONET setup budgets are three times the FAB ones
+# and are left out here, since clk_sonet to clk_core paths carry a 1 ns bound below.
+set sonet_lane_clock [at_mean_arrival clk_sonet]
+set_input_delay {*}$sonet_lane_clock -min 0 -add_delay $west
+set_output_delay {*}$sonet_lane_clock -min 0 -add_delay $east
+
 # CORE CHAINS ON CLK_CORE
 set core_clock [at_mean_arrival clk_core]
 set_input_delay {*}$core_clock -max 450 $core_scan_in

@@ -232,13 +232,13 @@ proc map_sites {} {
 proc free_site {x y width} {
   set rows [lsort -real -index 0 [lmap row $::row_boxes {
     lassign $row row_y low high
-    if {abs($row_y - $y) > 10 * 270 || $x < $low || $x > $high} continue
+    if {abs($row_y - $y) > 40 * 270 || $x < $low || $x > $high} continue
     list [expr {abs($row_y - $y)}] $row_y $low $high
   }]]
   foreach row $rows {
     lassign $row distance row_y low high
     set used [expr {[dict exists $::used $row_y] ? [dict get $::used $row_y] : {}}]
-    for {set step 0} {$step < 200} {incr step} {
+    for {set step 0} {$step < 800} {incr step} {
       set offset [expr {($step % 2 ? -1 : 1) * (($step + 1) / 2) * $::site_width}]
       set left [expr {$low + (($x - $low) / $::site_width) * $::site_width + $offset}]
       set right [expr {$left + $width}]
@@ -288,16 +288,16 @@ proc add_pad {clock branch} {
 }
 
 # The first pad takes the flavour that brings its branch nearest the target.
-proc trim_pad {clock branch target} {
+proc trim_pad {clock branch target side} {
   set count [pad_count $clock $branch]
   if {!$count} {
-    return [branch_latency $clock $branch max]
+    return [branch_latency $clock $branch $side]
   }
   set pad [[ord::get_db_block] findInst ${clock}_${branch}_pad$count]
   set best {}
   foreach flavour {R L SL} {
     $pad swapMaster [[ord::get_db] findMaster BUFx2_ASAP7_75t_$flavour]
-    set value [branch_latency $clock $branch max]
+    set value [branch_latency $clock $branch $side]
     if {$best eq {} || abs($value - $target) < abs([lindex $best 1] - $target)} {
       set best [list $flavour $value]
     }
@@ -307,16 +307,16 @@ proc trim_pad {clock branch target} {
 }
 
 # Pads every branch of a clock with buffers in front of its sinks until its registers meet the
-# latest unpadded branch at the slow corner. Pads go in by rounds, with fresh parasitics before
-# each measurement, because new nets are timed without their wires until the next estimate. The
-# first round counts 35 ps a pad, more than a pad takes, so that it stops short, because no pad
-# is taken off again.
-proc balance_clock {clock} {
+# latest unpadded branch, late at the slow corner (side max) or early at the fast one (side min).
+# Pads go in by rounds, with fresh parasitics before each measurement, because new nets are timed
+# without their wires until the next estimate. The first round counts more per pad than a pad
+# takes, so that it stops short, because no pad is taken off again.
+proc balance_clock {clock {side max}} {
   map_sites
   hold_other_branch $clock
   set latency {}
   foreach branch [clock_branches $clock] {
-    dict set latency $branch [branch_latency $clock $branch max]
+    dict set latency $branch [branch_latency $clock $branch $side]
   }
   set free {}
   dict for {branch value} $latency {
@@ -335,7 +335,7 @@ proc balance_clock {clock} {
   for {set round 0} {$round < 4} {incr round} {
     set changed {}
     dict for {branch value} $latency {
-      set step [expr {[dict exists $steps $branch] ? [dict get $steps $branch] : 35.0}]
+      set step [expr {[dict exists $steps $branch] ? [dict get $steps $branch] : ($side eq "max" ? 35.0 : 16.0)}]
       set count [expr {int(floor(($target - $value) / $step + 0.5))}]
       for {set pad 0} {$pad < $count} {incr pad} {
         if {[pad_count $clock $branch] == 30} {
@@ -355,17 +355,17 @@ proc balance_clock {clock} {
     refresh_parasitics
     dict for {branch count} $changed {
       set before [dict get $latency $branch]
-      set value [branch_latency $clock $branch max]
-      dict set steps $branch [expr {max(5.0, ($value - $before) / $count)}]
+      set value [branch_latency $clock $branch $side]
+      dict set steps $branch [expr {max(3.0, ($value - $before) / $count)}]
       dict set latency $branch $value
     }
   }
 
   dict for {branch value} $latency {
-    trim_pad $clock $branch $target
+    trim_pad $clock $branch $target $side
   }
   release_other_branch $clock
-  utl::info FLW 72 "$clock: [format %.1f $target] ps target, $added pads added"
+  utl::info FLW 72 "$clock: [format %.1f $target] ps target ($side), $added pads added"
 }
 
 # One line per branch: slow-late and fast-early latency of its registers

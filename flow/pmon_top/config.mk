@@ -76,3 +76,12 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # ROUTING
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/post_global_route.tcl
+
+# The first detailed route only feeds the ECO's extraction, so it stops after a few passes.
+export DETAILED_ROUTE_END_ITERATION = 6
+
+# ECO
+# eco.tcl repairs the globally routed database on the first route's extraction and routes it
+# again in full. The hold margin covers the difference between that extraction and sign-off's.
+export ECO_HOLD_MARGIN = 10
+export ECO_ROUTE_ITERATIONS = 64

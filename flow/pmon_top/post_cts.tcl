@@ -2,36 +2,65 @@ source [file join [file dirname [info script]] clock_balance.tcl]
 set block [ord::get_db_block]
 
 # SRAM CLOCKS
-# Each SRAM goes back on the leaf of the clk_core tree nearest its clock pins, so that it is
-# clocked with the registers around it and not ahead of them.
+# Each SRAM gets its own clock buffer beside its clock pins, fed two levels above the leaf nearest
+# to it, so that the SRAM's 50 ps of hold is met without hold buffers on its inputs. Hung on a leaf
+# as a sink, the two clock pins and their wire took the leaf to 70 fF. The SRAM was then clocked
+# 40 to 80 ps after the registers that write it, and with its own 50 ps of hold, 1,620 of its
+# 1,712 inputs missed hold after the tree. The same leaves gave the worst clock slew on top-spine
+# (97 ps at the typical corner).
+set ::sram_clock_master BUFx24_ASAP7_75t_SL
 set leaves {}
 foreach iterm [top_registers clk_core_top] {
   set net [$iterm getNet]
   if {![dict exists $leaves [$net getName]]} {
     set driver [[$net getFirstOutput] getInst]
-    dict set leaves [$net getName] [$driver getLocation]
+    set feed [[$driver findITerm A] getNet]
+    set upper [[$feed getFirstOutput] getInst]
+    if {[string match BUF* [[$upper getMaster] getName]]} {
+      set feed [[$upper findITerm A] getNet]
+    }
+    dict set leaves [$net getName] [list [$driver getLocation] $feed]
   }
 }
 
+map_sites
 set hung 0
 set srams {}
 foreach entry $::sram_clock_pins {
   dict lappend srams [lindex $entry 0] [lindex $entry 1]
 }
+set master [[ord::get_db] findMaster $::sram_clock_master]
 dict for {name pins} $srams {
   set inst [$block findInst $name]
   set box [[$inst findITerm [lindex $pins 0]] getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
   set best {}
-  dict for {net location} $leaves {
-    set distance [expr {abs([lindex $location 0] - $x) + abs([lindex $location 1] - $y)}]
+  dict for {net entry} $leaves {
+    lassign [lindex $entry 0] leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
     if {$best eq {} || $distance < [lindex $best 1]} {
-      set best [list $net $distance]
+      set best [list [lindex $entry 1] $distance]
     }
   }
+  # The buffer goes in the channel that the SRAM's pins face, clear of its halo.
+  set sram_box [$inst getBBox]
+  set clearance [ord::microns_to_dbu 1.5]
+  if {abs($x - [$sram_box xMax]) < abs($x - [$sram_box xMin])} {
+    set channel_x [expr {[$sram_box xMax] + $clearance}]
+  } else {
+    set channel_x [expr {[$sram_box xMin] - $clearance - [$master getWidth]}]
+  }
+  set buffer [odb::dbInst_create $block $master ${name}_clock]
+  lassign [free_site $channel_x $y [$master getWidth]] site_x site_y
+  $buffer setLocation $site_x $site_y
+  $buffer setPlacementStatus PLACED
+  set output [odb::dbNet_create $block ${name}_clock_net]
+  $output setSigType CLOCK
+  [$buffer findITerm A] connect [lindex $best 0]
+  [$buffer findITerm Y] connect $output
   foreach pin $pins {
-    [$inst findITerm $pin] connect [$block findNet [lindex $best 0]]
+    [$inst findITerm $pin] connect $output
     incr hung
   }
 }
@@ -52,9 +81,12 @@ estimate_parasitics -placement
 set_false_path -from [get_ports test_mode] -to [get_pins u_clock_mux*.u_gate_core/B]
 
 # BALANCE
-foreach clock {clk_core clk_sonet clk_ring} {
-  balance_clock $clock
-}
+# clk_core is balanced at the slow corner, where its 1 ns period binds. clk_sonet is balanced at
+# the fast corner, where hold binds: balanced at the slow one, its padded top registers came 70 ps
+# ahead of the lanes at the fast corner, and 866 lane inputs missed hold in SONET on top-spine.
+balance_clock clk_core max
+balance_clock clk_sonet min
+balance_clock clk_ring max
 detailed_placement
 estimate_parasitics -placement
 foreach clock {clk_core clk_sonet clk_ring} {

@@ -48,7 +48,7 @@ define run_top_stage
 	fi
 endef
 
-.PHONY: abstract-lane synth-top floorplan-top place-top cts-top route-top final-top signoff-top clocks-top \
+.PHONY: abstract-lane synth-top floorplan-top place-top cts-top route-top eco-top final-top signoff-top clocks-top \
   regions-top picture-top clean-top
 
 abstract-lane:
@@ -77,16 +77,26 @@ cts-top: place-top
 	$(call run_top_stage,cts,$(TOP_CTS_INPUTS),$(TOP_STAMPS)/place,$(TOP_RESULTS)/4_cts.odb,\
 	  $(TOP_ORFS) do-cts)
 
-# Global routing runs in route_global.tcl in place of the flow's own step.
+# Global routing runs in route_global.tcl in place of the flow's own step. The first detailed
+# route stops early: it serves the ECO's extraction, and the ECO routes the design again.
 route-top: cts-top
-	$(call run_top_stage,route,$(TOP_ROUTE_INPUTS),$(TOP_STAMPS)/cts,$(TOP_RESULTS)/5_route.odb,\
+	$(call run_top_stage,route,$(TOP_ROUTE_INPUTS),$(TOP_STAMPS)/cts,$(TOP_RESULTS)/5_2_route.odb,\
 	  $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/pmon_top/route_global.tcl RUN_LOG_NAME_STEM=5_1_grt && \
-	  $(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+	  $(TOP_ORFS) do-5_2_route do-5_route.sdc)
+
+# The ECO repairs the globally routed database on the first route's extraction, routes it again
+# and writes 5_route.odb.
+TOP_ECO_INPUTS := flow/pmon_top/config.mk flow/pmon_top/eco_extract.tcl flow/pmon_top/eco.tcl \
+  flow/pmon_top/global_route.tcl
+eco-top: route-top
+	$(call run_top_stage,eco,$(TOP_ECO_INPUTS),$(TOP_STAMPS)/route,$(TOP_RESULTS)/5_4_eco.odb,\
+	  $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/pmon_top/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract && \
+	  $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/pmon_top/eco.tcl RUN_LOG_NAME_STEM=5_4_eco)
 
 # The lane's GDS comes from its routed run. The fakeregfiles have none (GDS_ALLOW_EMPTY).
-final-top: route-top
+final-top: eco-top
 	@test -f $(LANE_GDS) || { echo "final-top: no lane GDS at $(LANE_GDS)"; exit 1; }
-	$(call run_top_stage,final,$(TOP_FINAL_INPUTS),$(TOP_STAMPS)/route,$(TOP_RESULTS)/6_final.gds,\
+	$(call run_top_stage,final,$(TOP_FINAL_INPUTS),$(TOP_STAMPS)/eco,$(TOP_RESULTS)/6_final.gds,\
 	  env NAMES_ODB=$(TOP_RESULTS)/5_route.odb $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/pmon_top/net_names.tcl \
 	    RUN_LOG_NAME_STEM=net_names && \
 	  $(TOP_ORFS) do-finish do-gds)

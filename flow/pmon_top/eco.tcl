@@ -1,0 +1,141 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_1_grt.odb 5_1_grt.sdc
+set block [ord::get_db_block]
+
+# ROUTED PARASITICS
+# The first detailed route has the same nets as this database, and its extraction stands in for
+# every net that the repair leaves alone. The kit has one set of extraction rules, which serves
+# both corners.
+set_propagated_clock [all_clocks]
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco.spef
+}
+
+# The constraints are those that the global route stage wrote, with the port budgets counted from
+# the mean register arrival of the tree stage. Sourcing the flow SDC again over them crashed the
+# timer on the first report (signal 11 in enqueueRefPinInputDelays).
+
+# CLK_SONET PADS
+# The tree stage balances clk_sonet at the fast corner, where its hold binds. Its top registers
+# then sit behind the lanes at the slow corner, by 188.6 ps on the first route, and the lane
+# outputs, whose SONET hold counts from the top's mean arrival, missed hold by 22.9 ps there. A
+# BUFx2 pad in SLVT is about 9 ps faster than in RVT at the slow corner and 3 ps at the fast one,
+# so pads of the top branch are swapped to SLVT until the slow excess is within bounds, as long as
+# the fast corner does not fall too far behind the lanes.
+source [file join [file dirname [info script]] clock_balance.tcl]
+proc sonet_excess {} {
+  hold_other_branch clk_sonet
+  set slow {}
+  set fast {}
+  foreach branch [clock_branches clk_sonet] {
+    if {$branch eq "top"} continue
+    lappend slow [branch_latency clk_sonet $branch max]
+    lappend fast [branch_latency clk_sonet $branch min]
+  }
+  set excess [list [expr {[branch_latency clk_sonet top max] - [tcl::mathfunc::max {*}$slow]}] \
+    [expr {[branch_latency clk_sonet top min] - [tcl::mathfunc::max {*}$fast]}]]
+  release_other_branch clk_sonet
+  return $excess
+}
+
+# Bounds in ps on how far the top's registers may sit behind the lanes at the slow corner and
+# ahead of them at the fast one
+set slow_excess 90
+set fast_deficit 20
+lassign [sonet_excess] slow fast
+utl::report [format "clk_sonet top branch: %.1f ps behind the latest lane branch at the slow corner, %.1f at the fast one" $slow $fast]
+set swapped 0
+for {set pad 1} {$pad <= [pad_count clk_sonet top]} {incr pad} {
+  if {$slow <= $slow_excess} break
+  set inst [$block findInst clk_sonet_top_pad$pad]
+  set master [$inst getMaster]
+  if {[$master getName] eq "BUFx2_ASAP7_75t_SL"} continue
+  $inst swapMaster [[ord::get_db] findMaster BUFx2_ASAP7_75t_SL]
+  lassign [sonet_excess] next_slow next_fast
+  if {$next_fast < -$fast_deficit} {
+    $inst swapMaster $master
+    break
+  }
+  set slow $next_slow
+  set fast $next_fast
+  incr swapped
+}
+utl::report [format "clk_sonet top branch: %d pads to SLVT, then %.1f ps behind at the slow corner, %.1f at the fast one" $swapped $slow $fast]
+
+# The swaps go in before the estimate, which the resizer would otherwise find out of date
+# (EST-0104), and the SPEF is read again over the estimate.
+estimate_parasitics -placement
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco.spef
+}
+
+puts "ECO before repair"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_check_types -max_slew -max_capacitance -violators
+
+# REPAIR
+set cells {}
+foreach inst [$block getInsts] {
+  dict set cells [$inst getName] [[$inst getMaster] getName]
+}
+repair_design -verbose
+repair_timing -setup -verbose -skip_gate_cloning
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose -max_buffer_percent 10
+
+# LEGALIZE
+# Only new and resized cells may move.
+set changed 0
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $cells $name] && [dict get $cells $name] eq [[$inst getMaster] getName]} {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  } else {
+    incr changed
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+utl::info FLW 80 "ECO: $changed new or resized cells"
+
+# ROUTE
+# The first route's wires are dropped, and the repaired database is routed from a new global
+# route.
+source $::env(PRE_GLOBAL_ROUTE_TCL)
+global_route -use_cugr -allow_congestion
+detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/maze_eco.log \
+  -droute_end_iter $::env(ECO_ROUTE_ITERATIONS) -verbose 1
+check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
+if {![design_is_routed]} {
+  utl::error FLW 81 "ECO: the design has unrouted nets"
+}
+
+# FILL
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+# AFTER THE ECO
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+set spef $::env(RESULTS_DIR)/5_4_eco_after.spef
+write_spef $spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $spef
+}
+puts "ECO after repair"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_check_types -max_slew -max_capacitance -violators
+
+orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
+file copy -force $::env(RESULTS_DIR)/5_4_eco.odb $::env(RESULTS_DIR)/5_route.odb
