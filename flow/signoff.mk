@@ -220,3 +220,22 @@ $(HOLD_WORK)/sessions/%.tsv:
 	  sta -no_splash -exit tests/targets/hold_margin.tcl > $(HOLD_WORK)/sessions/$*.log 2>&1 \
 	  || { tail -n 3 $(HOLD_WORK)/sessions/$*.log; exit 1; }
 	mv $@.part $@
+
+# INTEGRATION CLOCKS
+# Measured clock tables of the integration notes, one file per level. The tables name their run,
+# so both run names must be given, for example INTEGRATION_LANE_RUN=lane-outline.
+INTEGRATION_WORK := $(abspath $(BUILD))/integration
+
+.PHONY: integration-clocks
+
+integration-clocks:
+	@test -n "$(INTEGRATION_TOP_RUN)" && test -n "$(INTEGRATION_LANE_RUN)" || \
+	  { echo "integration-clocks needs INTEGRATION_TOP_RUN and INTEGRATION_LANE_RUN"; exit 1; }
+	rm -rf $(INTEGRATION_WORK)
+	mkdir -p $(INTEGRATION_WORK)
+	status=0; \
+	python3 tests/targets/integration_clocks.py $(SIGNOFF_TOP_OUT)/report.json "$(INTEGRATION_TOP_RUN)" \
+	  --output $(INTEGRATION_WORK)/pmon_top_clocks.rst || status=1; \
+	python3 tests/targets/integration_clocks.py $(SIGNOFF_LANE_OUT)/report.json "$(INTEGRATION_LANE_RUN)" \
+	  --output $(INTEGRATION_WORK)/pmon_lane_clocks.rst || status=1; \
+	exit $$status
