@@ -8,7 +8,9 @@ brought four more cases (S1 to S4), which changed the reset synchronizers, the
 SONET reset, clock switching and the configuration copy. That change was
 reviewed the same way (rows C1 onwards), and so was the floorplan change after the
 first routed top, which spread the lane's north pins, moved the clock trunks onto
-a spine and emptied the rows on the lane edges (rows F1 onwards). The table keeps the failing case, the
+a spine and emptied the rows on the lane edges (rows F1 onwards), and the change that came with
+the freeze outline, which gave the SRAMs their own clock buffers, balanced ``clk_sonet`` at the
+fast corner and added the ECO stage (rows G1 onwards). The table keeps the failing case, the
 fix or the reason for none, and the test or run that covers it. A run named
 ``test=...`` is a run of the top-level testbench.
 
@@ -186,3 +188,63 @@ fix or the reason for none, and the test or run that covers it. A run named
      - minor
      - No change. Both inputs are reset requests, the lane synchronizes the result and a short release inside a reset is followed by the reset again.
      - ``make check-reset-glitch`` (zero-delay RTL in Icarus): the pin and the flop move in opposite directions at skews of -5 to 5 ps on both edges. A SONET lane's input is high for exactly the skew when the releasing input moves first, and a lane clock edge inside that pulse releases the lane's synchronizer for one lane cycle. The lane is then held again, its FIFO pointers stay cleared and it passes records after the clean release. The width in silicon is not measured
+   * - G1
+     - Balanced at the fast corner, the padded ``clk_sonet`` top registers sit far behind the lanes at the slow corner, and the lane outputs' SONET hold counts from their mean arrival, so every lane output can miss hold there.
+     - blocking
+     - Confirmed on the first route of top-outline: -22.9 ps at ``lane1_out_data[84]`` in SONET at the slow corner, with the top 188.6 ps behind the latest lane branch. The ECO swaps the top branch's pads to SLVT, which gain about 9 ps each at the slow corner and 3 ps at the fast one, until the top is at most 90 ps behind at the slow corner and at most 20 ps ahead at the fast one (9 pads: 88.0 ps and -12.6 ps).
+     - ECO of top-outline (hold on the first route's extraction -5.9 ps before repair), and the top's sign-off in SONET
+   * - G2
+     - The top's ``clk_sonet`` registers exceed the 600 ps insertion at the slow corner (631.5 ps at global routing).
+     - major
+     - The SLVT swap of G1 takes about 100 ps off the top branch at the slow corner.
+     - ``make targets`` on top-outline (``clk_sonet`` insertion flat)
+   * - G3
+     - The SRAMs, clocked ahead of the registers that write them, lose that lead from the setup of their 1,712 inputs at the slow corner.
+     - major
+     - Accepted. The lead is the aim, since the register files ask for 50 ps of hold. Setup into them is checked by sign-off at every corner, on the typical-only SRAM view with its 10% derate, so it is an estimate.
+     - the top's sign-off, setup in FAB at the slow corner
+   * - G4
+     - The min-only SONET bound on the lane ports may never be timed if the flow SDC fixes the mux on ``clk_core``.
+     - major
+     - Both mux branches stay live in the flow SDC. The ECO's hold repair reported the lane outputs against ``clk_sonet`` (``lane1_out_data[84]``, -23.1 ps before the pads were swapped), so the bound is timed.
+     - ECO log of top-outline
+   * - G5
+     - The ECO repairs on the parasitics of a route that it then replaces, and nothing is repaired after the final route.
+     - major
+     - Accepted for this pass. The second route starts from the same placement with a few hundred changed cells, and sign-off extracts the final route. Any miss that remains goes to a second ECO round.
+     - the top's sign-off of top-outline
+   * - G6
+     - The die is 282.528 x 282.42 um, not square.
+     - minor
+     - The width steps on the lane grid of 0.432 um and the height on rows of 0.27 um, so the sides can be equal only on multiples of 2.16 um. The nearest, 282.96 um, gives 80,066 um2, over the 79,900 um2 limit. The sides differ by 0.108 um, less than one row.
+     - the floorplan note, section Channels and edge columns
+   * - G7
+     - At the same cell area the lane's utilization falls from 52% to 48.7% of its die.
+     - minor
+     - Utilization counts cells over the core, not the die. The lane's cells of lane-outline fill 52.0% of its core.
+     - lane-outline, ``make targets``
+   * - G8
+     - With 85 rows the lane's outer rails differ (VSS south, VDD north), which holds against the channel rows only for lanes in R0 on an even row grid.
+     - minor
+     - Every lane is placed in R0 on a grid of 8 rows by the top's floorplan script, which checks the row count but not the orientation afterwards.
+     - open: no check reads the lane orientation back; sign-off's drc and lvs would see a short between the rails
+   * - G9
+     - A scan chain from a lane into a top ``clk_sonet`` flop would miss shift hold by the gap of G1.
+     - minor
+     - Chains are stitched per clock, and no top chain runs on ``clk_sonet``.
+     - the top's sign-off in shift mode, and the scan flush of every chain
+   * - G10
+     - The channels shrink from 14 to 11 rows, and a buffer placed beside an SRAM could land off a row.
+     - minor
+     - The SRAM clock buffers are placed on free sites by the same search as the pads, and the tree stage legalizes and checks the placement.
+     - ``check_placement`` in the top's tree stage and ECO, sign-off's placement check
+   * - G11
+     - Two spreads in the change note do not match their own figures.
+     - minor
+     - The note took the latest lane branch of each corner, not the lane 7 figures quoted beside it.
+     - none needed
+   * - G12
+     - 10,659 hold buffers went in at the tree stage with a 20 ps margin.
+     - minor
+     - Counted by region and kind in the run record. The ECO repairs hold again with 10 ps on routed parasitics.
+     - top-outline run record
