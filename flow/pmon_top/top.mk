@@ -126,9 +126,10 @@ regions-top:
 
 # Picture of the final GDS for a run record
 PICTURE ?= $(TOP_WORK)/pmon_top.png
+PICTURE_UPPER ?= M7
 picture-top:
 	klayout -zz -rd gds=$(TOP_RESULTS)/6_final.gds -rd lyp=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp \
-	  -rd png=$(abspath $(PICTURE)) -rd size=1000 -r flow/pmon_top/layout_picture.py
+	  -rd png=$(abspath $(PICTURE)) -rd size=1000 -rd upper=$(PICTURE_UPPER) -r flow/pmon_top/layout_picture.py
 
 clean-top:
 	rm -rf $(TOP_WORK) $(LANE_VIEWS)
