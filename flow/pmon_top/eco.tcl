@@ -1,19 +1,22 @@
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_1_grt.odb 5_1_grt.sdc
+set round $::env(ECO_ROUND)
+load_design $::env(ECO_INPUT) 5_1_grt.sdc
 set block [ord::get_db_block]
 
-# ROUTED PARASITICS
-# The first detailed route has the same nets as this database, and its extraction stands in for
-# every net that the repair leaves alone. The kit has one set of extraction rules, which serves
-# both corners.
-set_propagated_clock [all_clocks]
-foreach corner {slow fast} {
-  read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco.spef
-}
+# Filler cells leave now, since removing them after the estimate below would stop the resizer
+# (EST-0104).
+remove_fillers
 
+# ROUTED PARASITICS
 # The constraints are those that the global route stage wrote, with the port budgets counted from
 # the mean register arrival of the tree stage. Sourcing the flow SDC again over them crashed the
-# timer on the first report (signal 11 in enqueueRefPinInputDelays).
+# timer on the first report (signal 11 in enqueueRefPinInputDelays). The kit has one set of
+# extraction rules, which serves both corners.
+set_propagated_clock [all_clocks]
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+set spef $::env(RESULTS_DIR)/5_4_eco_${round}_before.spef
+write_spef $spef
 
 # CLK_SONET PADS
 # The tree stage balances clk_sonet at the fast corner, where its hold binds. Its top registers
@@ -62,25 +65,27 @@ for {set pad 1} {$pad <= [pad_count clk_sonet top]} {incr pad} {
 }
 utl::report [format "clk_sonet top branch: %d pads to SLVT, then %.1f ps behind at the slow corner, %.1f at the fast one" $swapped $slow $fast]
 
-# The swaps go in before the estimate, which the resizer would otherwise find out of date
-# (EST-0104), and the SPEF is read again over the estimate.
+# The resizer estimates the nets that it changes from placement, and every other net keeps its
+# extracted parasitics, so the estimate runs first and the SPEF is read over it. The swaps above
+# go in before the estimate, which the resizer would otherwise find out of date (EST-0104).
 estimate_parasitics -placement
 foreach corner {slow fast} {
-  read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco.spef
+  read_spef -corner $corner $spef
 }
-
-puts "ECO before repair"
+puts "ECO round $round before repair"
 report_worst_slack -max
 report_worst_slack -min
 report_tns
 report_check_types -max_slew -max_capacitance -violators
 
 # REPAIR
+# The routes of the next pass differ from these, so slew, capacitance and hold are repaired with
+# margins.
 set cells {}
 foreach inst [$block getInsts] {
   dict set cells [$inst getName] [[$inst getMaster] getName]
 }
-repair_design -verbose
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN) -verbose
 repair_timing -setup -verbose -skip_gate_cloning
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose -max_buffer_percent 10
 
@@ -104,18 +109,24 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose
-utl::info FLW 80 "ECO: $changed new or resized cells"
+utl::info FLW 80 "ECO round $round: $changed new or resized cells"
 
 # ROUTE
-# The first route's wires are dropped, and the repaired database is routed from a new global
-# route.
+# The detailed router cannot keep the wires of a routed database (on a trial it rerouted every
+# net over them, with 443,555 violations in its first pass), so every signal wire is dropped and
+# the design is routed again from a new global route.
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
 source $::env(PRE_GLOBAL_ROUTE_TCL)
 global_route -use_cugr -allow_congestion
-detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/maze_eco.log \
-  -droute_end_iter $::env(ECO_ROUTE_ITERATIONS) -verbose 1
-check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
+detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_${round}_drc.rpt \
+  -output_maze $::env(RESULTS_DIR)/maze_eco_$round.log -droute_end_iter $::env(ECO_ROUTE_ITERATIONS) -verbose 1
+check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_${round}_antennas.log
 if {![design_is_routed]} {
-  utl::error FLW 81 "ECO: the design has unrouted nets"
+  utl::error FLW 81 "ECO round $round: the design has unrouted nets"
 }
 
 # FILL
@@ -123,19 +134,20 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 
-# AFTER THE ECO
-define_process_corner -ext_model_index 0 X
+# The database is written before the last extraction, which orders every wire again and drops
+# the router's patches: written after it, the first ECO database lost every patch, and sign-off
+# found 12,256 M2 shapes under minimum area.
+orfs_write_db $::env(RESULTS_DIR)/5_4_eco_$round.odb
+
+# AFTER THE ROUND
 extract_parasitics -ext_model_file $::env(RCX_RULES)
-set spef $::env(RESULTS_DIR)/5_4_eco_after.spef
+set spef $::env(RESULTS_DIR)/5_4_eco_${round}_after.spef
 write_spef $spef
 foreach corner {slow fast} {
   read_spef -corner $corner $spef
 }
-puts "ECO after repair"
+puts "ECO round $round after repair"
 report_worst_slack -max
 report_worst_slack -min
 report_tns
 report_check_types -max_slew -max_capacitance -violators
-
-orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
-file copy -force $::env(RESULTS_DIR)/5_4_eco.odb $::env(RESULTS_DIR)/5_route.odb

@@ -84,14 +84,17 @@ route-top: cts-top
 	  $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/pmon_top/route_global.tcl RUN_LOG_NAME_STEM=5_1_grt && \
 	  $(TOP_ORFS) do-5_2_route do-5_route.sdc)
 
-# The ECO repairs the globally routed database on the first route's extraction, routes it again
-# and writes 5_route.odb.
-TOP_ECO_INPUTS := flow/pmon_top/config.mk flow/pmon_top/eco_extract.tcl flow/pmon_top/eco.tcl \
-  flow/pmon_top/global_route.tcl
+# The ECO runs two rounds, each on the routed database before it: the first route, then the first
+# round. The second round's database becomes 5_route.odb.
+TOP_ECO_INPUTS := flow/pmon_top/config.mk flow/pmon_top/eco.tcl flow/pmon_top/global_route.tcl \
+  flow/pmon_top/clock_balance.tcl
 eco-top: route-top
-	$(call run_top_stage,eco,$(TOP_ECO_INPUTS),$(TOP_STAMPS)/route,$(TOP_RESULTS)/5_4_eco.odb,\
-	  $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/pmon_top/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract && \
-	  $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/pmon_top/eco.tcl RUN_LOG_NAME_STEM=5_4_eco)
+	$(call run_top_stage,eco,$(TOP_ECO_INPUTS),$(TOP_STAMPS)/route,$(TOP_RESULTS)/5_4_eco_2.odb,\
+	  $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/pmon_top/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_1 \
+	    ECO_ROUND=1 ECO_INPUT=5_2_route.odb && \
+	  $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/pmon_top/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_2 \
+	    ECO_ROUND=2 ECO_INPUT=5_4_eco_1.odb && \
+	  cp $(TOP_RESULTS)/5_4_eco_2.odb $(TOP_RESULTS)/5_route.odb)
 
 # The lane's GDS comes from its routed run. The fakeregfiles have none (GDS_ALLOW_EMPTY).
 final-top: eco-top
