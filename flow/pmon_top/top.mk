@@ -85,15 +85,19 @@ route-top: cts-top
 	  $(TOP_ORFS) do-5_2_route do-5_route.sdc)
 
 # The ECO runs two rounds, each on the routed database before it: the first route, then the first
-# round. The second round's database becomes 5_route.odb.
-TOP_ECO_INPUTS := flow/pmon_top/config.mk flow/pmon_top/eco.tcl flow/pmon_top/global_route.tcl \
-  flow/pmon_top/clock_balance.tcl
+# round. A round repairs in eco.tcl and routes in eco_route.tcl. The second round's database
+# becomes 5_route.odb.
+TOP_ECO_INPUTS := flow/pmon_top/config.mk flow/pmon_top/eco.tcl flow/pmon_top/eco_route.tcl \
+  flow/pmon_top/global_route.tcl flow/pmon_top/clock_balance.tcl
+# $(1) round, $(2) routed database that it starts from
+eco_round = $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/pmon_top/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_$(1) \
+    ECO_ROUND=$(1) ECO_INPUT=$(2) && \
+  $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/pmon_top/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco_$(1)_route \
+    ECO_ROUND=$(1)
+
 eco-top: route-top
 	$(call run_top_stage,eco,$(TOP_ECO_INPUTS),$(TOP_STAMPS)/route,$(TOP_RESULTS)/5_4_eco_2.odb,\
-	  $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/pmon_top/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_1 \
-	    ECO_ROUND=1 ECO_INPUT=5_2_route.odb && \
-	  $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/pmon_top/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_2 \
-	    ECO_ROUND=2 ECO_INPUT=5_4_eco_1.odb && \
+	  $(call eco_round,1,5_2_route.odb) && $(call eco_round,2,5_4_eco_1.odb) && \
 	  cp $(TOP_RESULTS)/5_4_eco_2.odb $(TOP_RESULTS)/5_route.odb)
 
 # The lane's GDS comes from its routed run. The fakeregfiles have none (GDS_ALLOW_EMPTY).

@@ -1,0 +1,38 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+set round $::env(ECO_ROUND)
+load_design 5_4_eco_${round}_placed.odb 5_1_grt.sdc
+set_propagated_clock [all_clocks]
+
+# ROUTE
+source $::env(PRE_GLOBAL_ROUTE_TCL)
+global_route -use_cugr -allow_congestion
+detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_${round}_drc.rpt \
+  -output_maze $::env(RESULTS_DIR)/maze_eco_$round.log -droute_end_iter $::env(ECO_ROUTE_ITERATIONS) -verbose 1
+check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_${round}_antennas.log
+if {![design_is_routed]} {
+  utl::error FLW 81 "ECO round $round: the design has unrouted nets"
+}
+
+# FILL
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+# The database is written before the last extraction, which orders every wire again and drops
+# the router's patches: written after it, the first ECO database lost every patch, and sign-off
+# found 12,256 M2 shapes under minimum area.
+orfs_write_db $::env(RESULTS_DIR)/5_4_eco_$round.odb
+
+# AFTER THE ROUND
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+set spef $::env(RESULTS_DIR)/5_4_eco_${round}_after.spef
+write_spef $spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $spef
+}
+puts "ECO round $round after repair"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_check_types -max_slew -max_capacitance -violators
