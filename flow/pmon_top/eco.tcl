@@ -80,7 +80,9 @@ report_check_types -max_slew -max_capacitance -violators
 
 # REPAIR
 # The routes of the next pass differ from these, so slew, capacitance and hold are repaired with
-# margins.
+# margins. Loading a database does not bar the flow's dont-use cells, and a hold repair without
+# the bar chose HB4xp67 delay cells, whose pins CUGR could not reach (GRT-0076).
+set_dont_use $::env(DONT_USE_CELLS)
 set cells {}
 foreach inst [$block getInsts] {
   dict set cells [$inst getName] [[$inst getMaster] getName]
