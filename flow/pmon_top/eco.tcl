@@ -81,7 +81,7 @@ report_check_types -max_slew -max_capacitance -violators
 # REPAIR
 # The routes of the next pass differ from these, so slew, capacitance and hold are repaired with
 # margins. Loading a database does not bar the flow's dont-use cells, and a hold repair without
-# the bar chose HB4xp67 delay cells, whose pins CUGR could not reach (GRT-0076).
+# the bar chose HB4xp67 delay cells, so the bar is set again here.
 set_dont_use $::env(DONT_USE_CELLS)
 set cells {}
 foreach inst [$block getInsts] {
@@ -117,8 +117,7 @@ utl::info FLW 80 "ECO round $round: $changed new or resized cells"
 # The detailed router cannot keep the wires of a routed database (on a trial it rerouted every
 # net over them, with 443,555 violations in its first pass), so every signal wire is dropped and
 # the design is routed again from a new global route in a session of its own (eco_route.tcl). The
-# old guides go too. Run in this session after the repair, CUGR left a repaired net without guides
-# (GRT-0076), with or without them.
+# old guides go too.
 foreach net [$block getNets] {
   if {[$net isSpecial]} continue
   if {[$net getWire] ne "NULL"} {

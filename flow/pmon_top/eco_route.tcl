@@ -4,6 +4,10 @@ load_design 5_4_eco_${round}_placed.odb 5_1_grt.sdc
 set_propagated_clock [all_clocks]
 
 # ROUTE
+# The cells of the earlier route keep their pin access points in the database and the repair's
+# new cells have none. CUGR then left nets that mix the two without guides (GRT-0076), so every
+# pin gets its access points first.
+pin_access
 source $::env(PRE_GLOBAL_ROUTE_TCL)
 global_route -use_cugr -allow_congestion
 detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_${round}_drc.rpt \
