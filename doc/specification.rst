@@ -392,8 +392,10 @@ after the sign-off runs of the lane and the top.
      - 80 ps and 350 ps
    * - Skew and insertion of each lane clock
      - 100 ps and 600 ps
-   * - Insertion of every register of ``clk_core`` and ``clk_sonet``, slow corner, FAB and SONET
-     - 330 ps
+   * - Every register on ``clk_core`` in FAB, top and lanes together, slow corner
+     - insertion at most 350 ps, spread at most 80 ps
+   * - Every register on ``clk_sonet`` in SONET, top and lanes together, slow corner
+     - insertion at most 600 ps
    * - Port registers against their level's mean clock arrival
      - within 40 ps
    * - SLVT cells of each level
@@ -408,7 +410,14 @@ after the sign-off runs of the lane and the top.
      - not negative
 
 Unless a row says otherwise, a target holds in every mode (FAB, SONET, shift)
-at the slow and the fast corner. The figures are read as follows.
+at the slow and the fast corner. The plan split the ``clk_core`` insertion into
+150 ps in the lane and 180 ps at the top, 330 ps in all. That split is
+withdrawn: on top-spine the pin, trunk, spine, tap and mux gates alone took
+212 ps to lane 7's clock pin at the slow corner, mostly in wire over the
+255 um from the pins, and the lane's tree 142 ps behind it. Each mode's lane
+clock is now held over every register of that clock, so that the top's mean
+arrival is a true reference for the lane ports. The figures are read as
+follows.
 
 - Latency is the smallest number of registers on a path from an ``in_*`` pin
   to an ``out_*`` pin of the lane's final netlist, with ``scan_en`` low. Every

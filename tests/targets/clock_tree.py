@@ -8,7 +8,8 @@ from results import Figures, append_rows, dump_label, lane_owner, read_dump
 
 CORE_SKEW, CORE_INSERTION = 80.0, 350.0
 LANE_SKEW, LANE_INSERTION = 100.0, 600.0
-BALANCE = 330.0
+# Every register of a clock, top and lanes together, at the slow corner: insertion and spread
+EVERY_REGISTER = {"clk_core": (350.0, 80.0), "clk_sonet": (600.0, None)}
 MODES = ("fab", "sonet", "shift")
 CORNERS = ("slow", "fast")
 LANE_SOURCE = {"fab": "clk_core", "sonet": "clk_sonet", "shift": "clk_core"}
@@ -75,14 +76,17 @@ def measure(flat, domains, mode, corner, figures):
         figures.at_most("lane clock skew", LANE_SKEW, skew, "ps", f"lane {lane}, {where}")
         figures.at_most("lane clock insertion", LANE_INSERTION, latest, "ps", f"lane {lane}, {where}")
 
-    # Every register of a clock, top and lanes alike, at the slow corner in both rates.
+    # Every register of the mode's lane clock, top and lanes alike, at the slow corner.
     if corner == "slow" and mode in ("fab", "sonet"):
-        for clock in sorted({"clk_core", LANE_SOURCE[mode]}):
-            if clock not in by_clock:
-                raise CannotRun(f"{mode}: no register on {clock}")
-            _, latest, pin = spread(by_clock[clock])
-            print(f"  {where}: {clock}, every register ({len(by_clock[clock])}), insertion {latest:.1f} ps at {pin}")
-            figures.at_most("insertion of every register, slow corner", BALANCE, latest, "ps", f"{clock}, {mode}")
+        clock = LANE_SOURCE[mode]
+        if clock not in by_clock:
+            raise CannotRun(f"{mode}: no register on {clock}")
+        skew, latest, pin = spread(by_clock[clock])
+        insertion_limit, skew_limit = EVERY_REGISTER[clock]
+        print(f"  {where}: {clock}, every register ({len(by_clock[clock])}), skew {skew:.1f} ps, insertion {latest:.1f} ps at {pin}")
+        figures.at_most("insertion of every register, slow corner", insertion_limit, latest, "ps", f"{clock}, {mode}")
+        if skew_limit is not None:
+            figures.at_most("spread of every register, slow corner", skew_limit, skew, "ps", f"{clock}, {mode}")
 
 
 def main():

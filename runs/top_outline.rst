@@ -1,0 +1,106 @@
+Top on the freeze outline
+=========================
+
+These runs rebuilt the top around lane-outline on the outline fixed at RTL freeze, with the
+flow of commits 882390d to f5cbbcb. Each tree-stage idea was judged on the placement of
+top-spine first, on 3 or 4 threads, and the run itself used 8.
+
+Floorplan
+---------
+
+The floorplan script derives everything from the lane's outline::
+
+    [INFO FLW-0046] die 282.528 x 282.420 um, lanes 277.344 x 22.950 um at a pitch of 25.920 um, top strip 72.900 um
+    [INFO FLW-0047] top strip: cells 3969.595 um2, SRAMs 4562.432 um2, utilization 41.4% before scan swap, 46.9% as planned at first synthesis
+
+The die takes 79,790 um2 against the limit of 79,900 um2. The channels shrink to 11 rows
+(2.97 um), since the lane pitch stays 96 rows.
+
+SRAM clocks and the hold buffers
+--------------------------------
+
+The trial of top-spine with smaller leaf clusters (16 sinks within 30 um) had added 14,624 hold
+buffers. On top-spine's placement the same tree with the committed 24/40 clusters left 1,620 of
+the 1,712 SRAM inputs under 0 ps of hold after the tree stage (-52.9 ps worst), the 16/30 clusters
+1,628 (-81.1 ps worst). The cause was the SRAMs' clock pins, hung as sinks on the leaf nearest to
+them. Their two pins and the wire took a leaf to about 70 fF, the SRAM was clocked 40 to 80 ps
+after the registers that write it, and the register files ask for 50 ps of hold. The same leaves
+gave top-spine its worst clock-pin slew (97.3 ps on ``u_counter_unit3.sum_class[63]``, whose leaf
+also drove an SRAM).
+
+Each SRAM now has its own BUFx24 in SLVT in the channel that its pins face, fed two levels above
+the nearest leaf. On top-spine's placement that took the SRAM inputs under 0 ps of hold from
+1,620 to 377 and the worst from -52.9 to -29.7 ps. The clusters stay at 24 sinks within 40 um.
+
+In this run the tree stage added 10,659 hold buffers for 8,737 endpoints within its 20 ps margin.
+The flow SDC now bounds the lane ports' hold against ``clk_sonet`` too, so SONET hold at the lane
+ports is repaired with the rest.
+
+Global routing
+--------------
+
+An adjustment of 0.75 on M2 to M5 over the lanes and channels only, with none over the top strip,
+was tried on top-spine's tree stage. CUGR printed ``GRT-0113 Underflow in reduce`` for every
+region and returned routes with -483 ps of setup and slews near 1.1 ns, against -246 ps for the
+whole-die adjustment on the same database, so region adjustments were dropped. This run kept
+0.75 below M6 over the whole die: 2,063 overflowing GCell edges, setup -138.8 ps and hold -3.7 ps
+on CUGR's estimate.
+
+The first detailed route stops after 6 passes (26 minutes, 508 violations left), since only its
+extraction is used.
+
+ECO
+---
+
+Repair on CUGR's routes fails (RSZ-0074, EST-0104) and the detailed router does not keep the
+wires of a routed database: on top-spine it rerouted every net over them and reached 443,555
+violations in its first pass. The ECO therefore repairs a routed database on its own extraction,
+drops every signal wire and routes the design again. The resizer estimates the nets that it
+changes from placement, and every other net keeps its extracted parasitics, so the estimate runs
+first and the SPEF is read over it.
+
+Round 1 of this run was made with the ECO of commit 882390d, which repaired the globally routed
+database on the first route's extraction and routed it in the same session. The committed flow
+runs both rounds on routed databases, so a clean rebuild's first round differs from this one.
+
+- The first attempt stopped with signal 11 in ``enqueueRefPinInputDelays`` on the first timing
+  report, because the flow SDC was sourced again over the stored constraints.
+- The first route's extraction showed SONET hold at the lane outputs 22.9 ps short at the slow
+  corner (``lane1_out_data[84]``): balanced at the fast corner, the top's ``clk_sonet`` registers
+  sat 188.6 ps behind the lanes at the slow one (review row G1). The ECO now swaps pads of the
+  top branch to SLVT. Nine swaps left 88.0 ps at the slow corner and -12.6 ps at the fast one.
+- Swapping after the estimate stopped the resizer (EST-0104), so the swaps come first.
+- The repair then added 16 slew buffers and 170 hold buffers, and the router ended clean after
+  29 minutes.
+
+Sign-off of that database (stopped after its fast checks)::
+
+    OPEN  electrical   4 of 19 items passed
+        fail slew/fab/SS: 108 pins over; worst _37115_/A2 0.6047 ns (at most 0.32)
+    OPEN  slack        64 of 75 items passed
+        fail setup/fab/SS: -0.036031 ns, u_lane5/rec_chan[2] to u_counter_unit5.launch_address_bin[5]$_DFF_P_/D
+        fail hold/fab/FF: -0.040892 ns, u_station.lane_sonet_reset[3]$_SDFFE_PP0P_/QN to u_station.hold_cycles[34]$_SDFFE_PP0P_/SI; 80 of 15790 endpoints miss
+    FAIL  lvs          6 of 7 items passed
+        fail gds/wires: 17 wires, vias or pins of the database are missing from the GDS
+    FAIL  routing      5 of 17 items passed
+    FAIL  ir           1 of 2 items passed
+        fail drop/VSS: 2.0396 % (at most 2), 14.3 mV at u_counter_unit1.u_sram_octets.u_macro
+
+- The routing check counted 12,256 M2 shapes under minimum area and 22,425 rule markers in all.
+  The router's patches were gone: net ``_11417_`` had 2 patch rectangles after the first route
+  and none in this database. The ECO had written its database after its last extraction, which
+  orders every wire again. It now writes the database first.
+- The hold misses follow from the new routes. The ``clk_ring`` leaf net that clocks
+  ``hold_cycles[34]`` grew from 181 to 215 um, and its leaf took 87.4 ps at the fast corner.
+  Round 2 repairs with 15 ps of hold margin and 10% of slew and capacitance margin.
+- The VSS drop sits on the eight octet SRAMs (9 to 14 mV). Their 1.0 mW enters through the
+  macro grid's M5 straps every 2.16 um and the top's M6 pairs every 5.184 um. The grid is drawn
+  at the floorplan stage, so no ECO round can change it.
+
+Round 2 first stopped on EST-0104 (fillers removed after the estimate) and then three times on
+GRT-0076: CUGR left a repaired net without guides, in the repair's own session and in a fresh
+one, with the old guides, tracks and parasitics of every net removed. Without the repair the
+same database routed. The cells of the earlier route keep their pin access points in the
+database and the repair's new cells have none. With ``pin_access`` run first, CUGR routed the
+repaired database. The round also bars the flow's dont-use cells again, since a repair without
+the bar had chosen HB4xp67 delay cells, removes fillers first and routes in a session of its own.
