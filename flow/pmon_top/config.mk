@@ -81,9 +81,10 @@ export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/post_global_route.tcl
 export DETAILED_ROUTE_END_ITERATION = 6
 
 # ECO
-# eco.tcl repairs a routed database on its own extraction and routes it again in full, twice.
-# The margins cover the change of the routes from one pass to the next: after the first round,
-# clk_ring leaf nets had grown by up to 34 um and 80 hold endpoints missed by up to 40.9 ps.
+# eco.tcl repairs the first route's database on its own extraction, and eco_route.tcl routes it
+# again in full. The margins cover the change of the routes from one pass to the next: on
+# top-outline, clk_ring leaf nets grew by up to 34 um and 80 hold endpoints missed by up to
+# 40.9 ps after a round repaired with 10 ps.
 export ECO_HOLD_MARGIN = 15
 export ECO_SLEW_MARGIN = 10
 export ECO_ROUTE_ITERATIONS = 64

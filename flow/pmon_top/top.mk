@@ -84,21 +84,18 @@ route-top: cts-top
 	  $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/pmon_top/route_global.tcl RUN_LOG_NAME_STEM=5_1_grt && \
 	  $(TOP_ORFS) do-5_2_route do-5_route.sdc)
 
-# The ECO runs two rounds, each on the routed database before it: the first route, then the first
-# round. A round repairs in eco.tcl and routes in eco_route.tcl. The second round's database
-# becomes 5_route.odb.
+# The ECO repairs the first route's database in eco.tcl and routes it again in eco_route.tcl. A
+# second round on its result moved 5,897 um of cells in legalization, and its route did not
+# converge (6,671 violations after 7 passes), so there is one round.
 TOP_ECO_INPUTS := flow/pmon_top/config.mk flow/pmon_top/eco.tcl flow/pmon_top/eco_route.tcl \
   flow/pmon_top/global_route.tcl flow/pmon_top/clock_balance.tcl
-# $(1) round, $(2) routed database that it starts from
-eco_round = $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/pmon_top/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_$(1) \
-    ECO_ROUND=$(1) ECO_INPUT=$(2) && \
-  $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/pmon_top/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco_$(1)_route \
-    ECO_ROUND=$(1)
-
 eco-top: route-top
-	$(call run_top_stage,eco,$(TOP_ECO_INPUTS),$(TOP_STAMPS)/route,$(TOP_RESULTS)/5_4_eco_2.odb,\
-	  $(call eco_round,1,5_2_route.odb) && $(call eco_round,2,5_4_eco_1.odb) && \
-	  cp $(TOP_RESULTS)/5_4_eco_2.odb $(TOP_RESULTS)/5_route.odb)
+	$(call run_top_stage,eco,$(TOP_ECO_INPUTS),$(TOP_STAMPS)/route,$(TOP_RESULTS)/5_4_eco_1.odb,\
+	  $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/pmon_top/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_1 \
+	    ECO_ROUND=1 ECO_INPUT=5_2_route.odb && \
+	  $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/pmon_top/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco_1_route \
+	    ECO_ROUND=1 && \
+	  cp $(TOP_RESULTS)/5_4_eco_1.odb $(TOP_RESULTS)/5_route.odb)
 
 # The lane's GDS comes from its routed run. The fakeregfiles have none (GDS_ALLOW_EMPTY).
 final-top: eco-top
