@@ -104,3 +104,15 @@ same database routed. The cells of the earlier route keep their pin access point
 database and the repair's new cells have none. With ``pin_access`` run first, CUGR routed the
 repaired database. The round also bars the flow's dont-use cells again, since a repair without
 the bar had chosen HB4xp67 delay cells, removes fillers first and routes in a session of its own.
+
+Round 2 then ran to the detailed route, and did not converge. Its repair (27 slew buffers and 178
+hold buffers with 15 ps of margin) left hold met at +15.0 ps on the extraction of round 1, but
+legalizing the new cells around the locked ones moved 5,897 um of cells in all (HPWL +4%,
+against +0% in round 1). CUGR then reported 8,476 overflowing GCell edges against 3,043 for the
+unrepaired database, and the router stood at 6,671 violations after 7 passes (27,574 after the
+first), mostly shorts on M6. We stopped it, and the flow keeps one round.
+
+The final database is round 1's netlist and placement, routed again by ``eco_route.tcl`` without
+a repair, so that the router's patches are kept. A clean build runs the committed ECO, whose one
+round repairs the first route's database with 15 ps of hold margin and 10% of slew margin, so its
+figures will differ from these.
