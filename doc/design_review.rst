@@ -167,7 +167,7 @@ fix or the reason for none, and the test or run that covers it. A run named
      - ``clk_core`` insertion exceeds 350 ps. The lane tree from ``clk_lane`` takes 131 ps, so the top's share must stay within 219 ps, but the spine, taps and mux gates gave 229 to 249 ps at placement, and padding to the latest branch raised the top's own registers and the lane ``clk_core`` pins to about 380 ps. That leaves 90 ps of the FAB output budget for clock-to-output and the path.
      - major
      - Not fixed in this pass. Balance the top, lane pin and mux flop branches to a fixed target under 350 ps, the lane clock branches against their own limits, and drive the spines from a stronger buffer at the pin in place of the trunk stage.
-     - open: sign-off of top-spine gives 376.2 ps of mean insertion over the top's registers at the slow corner
+     - open: on top-outline the latest ``clk_core`` register in FAB lies at 425.0 ps flat, with a spread of 270.1 ps, and the mean over the top's registers at sign-off is 348.6 ps. The stage delays (the floorplan note, section Clock insertion) put lane 0's registers at about 346 ps on average. One of the three attempts that the closure asks for was made in this pass (double-width lane trunks: first trunk stage 52 to 45 ps, no change in the mean)
    * - F2
      - The mux flops were padded to the lane registers, about 166 ps behind their gate (the gate pair and the lane tree), which took about 80 pads and moved the enable change 220 ps into the low phase, leaving 0.04 ps of gating setup at lane 7 on the first global route.
      - minor
@@ -182,7 +182,7 @@ fix or the reason for none, and the test or run that covers it. A run named
      - The pins that cross every lane (``lane_id`` to ``scan_out``, 38 a lane) sit in 25 um at the centre, so 266 nets share about 390 M7 tracks over lane 0 (69%), while the ring flanks carry 106 nets in about 1000 tracks.
      - minor
      - Not changed in this pass. Spread the crossing group on every 24th track and the ring pins on every 6th if the top's global route overflows there.
-     - open: not measured on its own. On top-spine the crossings reached M7 once the lower layers were derated by 0.75 at global route, and the detailed router ended with 2 shorts at lane 7's east edge, away from the centre
+     - ``m7_crossings.py`` on the final global route of top-outline: 480 nets cross the middle of lane 0 on M7, 275 of them within 20 um of its centre, against 625 M7 tracks there (44%, supply straps included). The router's shorts on top-spine and top-outline lie at the lanes' east edge, away from the centre
    * - F5
      - Each lane's ``rst_lane_n`` is the pin ANDed with a ``clk_ring`` flop of the station, so it can glitch when both change together. The crossings check does not judge pulse width.
      - minor
@@ -192,17 +192,17 @@ fix or the reason for none, and the test or run that covers it. A run named
      - Balanced at the fast corner, the padded ``clk_sonet`` top registers sit far behind the lanes at the slow corner, and the lane outputs' SONET hold counts from their mean arrival, so every lane output can miss hold there.
      - blocking
      - Confirmed on the first route of top-outline: -22.9 ps at ``lane1_out_data[84]`` in SONET at the slow corner, with the top 188.6 ps behind the latest lane branch. The ECO swaps the top branch's pads to SLVT, which gain about 9 ps each at the slow corner and 3 ps at the fast one, until the top is at most 90 ps behind at the slow corner and at most 20 ps ahead at the fast one (9 pads: 88.0 ps and -12.6 ps).
-     - ECO of top-outline (hold on the first route's extraction -5.9 ps before repair), and the top's sign-off in SONET
+     - ECO of top-outline (hold on the first route's extraction -5.9 ps before repair), and the top's sign-off of top-outline: the lane outputs meet hold in SONET at every corner, and the 66 remaining hold misses are scan links, the same in every mode
    * - G2
      - The top's ``clk_sonet`` registers exceed the 600 ps insertion at the slow corner (631.5 ps at global routing).
      - major
      - The SLVT swap of G1 takes about 100 ps off the top branch at the slow corner.
-     - ``make targets`` on top-outline (``clk_sonet`` insertion flat)
+     - ``make targets`` on top-outline: every ``clk_sonet`` register in SONET at most 513.1 ps flat at the slow corner
    * - G3
      - The SRAMs, clocked ahead of the registers that write them, lose that lead from the setup of their 1,712 inputs at the slow corner.
      - major
      - Accepted. The lead is the aim, since the register files ask for 50 ps of hold. Setup into them is checked by sign-off at every corner, on the typical-only SRAM view with its 10% derate, so it is an estimate.
-     - the top's sign-off, setup in FAB at the slow corner
+     - the top's sign-off of top-outline: setup met in every mode and corner (estimate, typical-only SRAM view)
    * - G4
      - The min-only SONET bound on the lane ports may never be timed if the flow SDC fixes the mux on ``clk_core``.
      - major
@@ -211,8 +211,8 @@ fix or the reason for none, and the test or run that covers it. A run named
    * - G5
      - The ECO repairs on the parasitics of a route that it then replaces, and nothing is repaired after the final route.
      - major
-     - Accepted for this pass. The second route starts from the same placement with a few hundred changed cells, and sign-off extracts the final route. Any miss that remains goes to a second ECO round.
-     - the top's sign-off of top-outline
+     - Accepted for this pass. The second route starts from the same placement with a few hundred changed cells, and sign-off extracts the final route. A second ECO round was tried and did not converge (legalization moved 5,897 um of cells and the route stood at 6,671 violations after 7 passes).
+     - open: the top's sign-off of top-outline misses hold by 9.8 ps on 66 endpoints that the ECO had repaired with 15 ps in hand
    * - G6
      - The die is 282.528 x 282.42 um, not square.
      - minor
@@ -237,7 +237,7 @@ fix or the reason for none, and the test or run that covers it. A run named
      - The channels shrink from 14 to 11 rows, and a buffer placed beside an SRAM could land off a row.
      - minor
      - The SRAM clock buffers are placed on free sites by the same search as the pads, and the tree stage legalizes and checks the placement.
-     - ``check_placement`` in the top's tree stage and ECO, sign-off's placement check
+     - ``check_placement`` in the top's tree stage and ECO, and sign-off's placement check of top-outline (pass)
    * - G11
      - Two spreads in the change note do not match their own figures.
      - minor
@@ -246,5 +246,5 @@ fix or the reason for none, and the test or run that covers it. A run named
    * - G12
      - 10,659 hold buffers went in at the tree stage with a 20 ps margin.
      - minor
-     - Counted by region and kind in the run record. The ECO repairs hold again with 10 ps on routed parasitics.
-     - top-outline run record
+     - Counted by kind in the run record: 10,829 hold buffers (794.4 um2) of 43,098 cells in the routed top. The ECO repairs hold again with 15 ps on routed parasitics. The lane's own margin of 10 ps, measured sufficient, would take the lane from 3,261 to 586.
+     - top-outline and lane-hold10 run records

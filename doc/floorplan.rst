@@ -236,10 +236,47 @@ them and reached lane 7 186 ps after lane 0.
 Lanes nearer the spine, and the top's own tree, are padded with buffers in front of those sinks
 until every register of the clock, counting the lane's tree from its view, sees the same
 insertion as the latest branch, on placement estimates after the tree. The mux flops are
-balanced to the clock at their gate. The SRAM clock pins are taken off before the tree is built and hung on the
-nearest leaf of the ``clk_core`` tree afterwards. Clock nets that drive no register route on M6
-and M7 only. The top's own tree uses clusters of at most 24 sinks within 40 um, because larger
-clusters left up to 265 ps of slew at the clock pins.
+balanced to the clock at their gate. ``clk_core`` and ``clk_ring`` are balanced at the slow
+corner, ``clk_sonet`` at the fast corner, where its hold binds, and the ECO then swaps pads of the
+top's ``clk_sonet`` branch to SLVT until it sits at most 90 ps behind the lanes at the slow corner.
+The SRAM clock pins are taken off before the tree is built. Each SRAM then gets its own BUFx24 in
+the channel its pins face, fed two levels above the nearest leaf of the ``clk_core`` tree, so
+that it is clocked a little ahead of the registers that write it. Clock nets that drive no
+register route on M6 and M7 only. The top's own tree uses clusters of at most 24 sinks within
+40 um, because larger clusters left up to 265 ps of slew at the clock pins.
+
+Clock insertion
+---------------
+
+The plan gave ``clk_core`` 150 ps in the lane and 180 ps at the top. The stage delays measured on
+the routed top-outline and lane-outline, late at the slow corner in FAB, show where the time
+goes.
+
+.. list-table:: ``clk_core`` to lane 0's registers, top-outline and lane-outline
+   :header-rows: 1
+
+   * - Stage
+     - Delay (ps)
+   * - Port and its net (BUFx4 driver)
+     - 27.0
+   * - Trunk buffer under the pin
+     - 26.8
+   * - Trunk net down to the spine, spine buffer
+     - 65.1
+   * - Spine net to the tap, tap buffer
+     - 41.1
+   * - AND2 and OR2 of the clock mux
+     - 42.9
+   * - Lane's tree, mean over its registers
+     - 143.0
+   * - Lane 0's registers, mean
+     - about 346
+
+The top's share to the lane pins is 194.5 ps (lane 7) to 203.1 ps (lane 0), most of it wire over
+the 255 um from the pins to lane 7. In the lane, the first trunk stage took 45 ps, the second
+51 ps and the leaves 31 ps. The latest register of the clock therefore lies just over 350 ps,
+and the split that the plan gave cannot hold with this structure. The double-width lane trunks
+were the one attempt of this pass (first trunk stage 52 to 45 ps, no change in the mean).
 
 Channel rows
 ------------

@@ -179,3 +179,13 @@ without taps. A record of each run sits beside this table.
      - n/a
      - not kept (586 hold buffers, 19,086 cells)
      - lane_hold_margin.rst
+   * - top-outline
+     - top
+     - GDS, sign-off with slack, electrical, routing, lvs and ir open
+     - met (sign-off)
+     - 0
+     - -9.8 (sign-off)
+     - 3,043 (final global route)
+     - 19 (router, M6 at the lanes' east edge)
+     - 5,539 (strip 47.3% routed)
+     - top_outline.rst

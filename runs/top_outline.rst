@@ -116,3 +116,96 @@ The final database is round 1's netlist and placement, routed again by ``eco_rou
 a repair, so that the router's patches are kept. A clean build runs the committed ECO, whose one
 round repairs the first route's database with 15 ps of hold margin and 10% of slew margin, so its
 figures will differ from these.
+
+That route ran 64 passes in 38 minutes on 14 threads and ended with 19 M6 shorts, every one at
+the lanes' east edge (x from 279.48 to 279.94 um, lanes 1 to 4), between a top net and the
+lane's obstruction, as on top-spine at lane 7. The cause, the lane view's M6 obstruction up to
+its edge against the top's M6 wires that end at the east pins, is not fixed in this pass. On its
+own extraction the route gave (flow SDC, both corners)::
+
+    worst slack max -96.33
+    worst slack min -9.82
+    tns max -155.34
+    _47124_/A                             320.00  517.26 -197.26 (VIOLATED)
+
+Sign-off of the final database (``signoff run signoff/pmon_top.toml --record``)::
+
+    OPEN  slack        72 of 75 items passed
+        fail hold/fab/FF: -0.009822 ns (at least 0), u_counter_unit6.written_class[30]$_DFF_P_/QN to u_counter_unit6.written_class[24]$_DFF_P_/SI; 66 of 15790 endpoints miss
+    OPEN  electrical   10 of 19 items passed
+        fail slew/fab/SS: 146 pins over; worst _47124_/A 0.5173 ns (at most 0.32)
+    FAIL  lvs          6 of 7 items passed
+        fail shorts: 1 shorts: VDD to VSS to net2817 to net2920
+    FAIL  routing      4 of 6 items passed
+        fail rules/Short/M6: 19 ...
+    FAIL  clocks       24 of 25 items passed
+        fail pending/*: nothing fails under the pending row pmon_top:clocks: remove the row
+    FAIL  ir           1 of 2 items passed
+        fail drop/VSS: 2.0396 % (at most 2), 14.3 mV at u_counter_unit1.u_sram_octets.u_macro
+
+The clock-pin slew now passes (the row in the pending list was stale and is gone): the SRAMs are
+off the leaves. The M6 shorts at the lanes' east edge reach the lanes' supply straps, so the
+extracted layout merges VDD and VSS; this is the first item for the next pass.
+
+.. list-table:: Before and after (sign-off, slow corner for setup and slew, fast corner for hold)
+   :header-rows: 1
+
+   * - Figure
+     - top-spine
+     - top-outline
+   * - Die
+     - 274.32 x 274.32 um
+     - 282.528 x 282.42 um
+   * - Setup
+     - -20.0 ps, 1 endpoint
+     - met in every mode
+   * - Hold
+     - -34.9 ps, 161 endpoints (FAB), 866 (SONET)
+     - -9.8 ps, 66 endpoints in every mode
+   * - Clock-pin slew (typical corner)
+     - 97.3 ps, 162 pins over 60 ps
+     - within 60 ps
+   * - Slew over 0.32 ns (slow corner)
+     - 70 pins, 0.87 ns worst
+     - 146 pins, 0.52 ns worst
+   * - Router shorts
+     - 2 (M6, lane 7 east edge)
+     - 19 (M6, lanes 1 to 4 east edge), 5 of them to the supply
+   * - VSS drop
+     - 1.72%
+     - 2.04%
+
+.. list-table:: Cells of the routed top by kind (``cell_growth.py``)
+   :header-rows: 1
+
+   * - Kind
+     - Cells
+     - Area (um2)
+   * - kept from synthesis
+     - 28,236
+     - 4,295.9
+   * - hold buffers
+     - 10,829
+     - 794.4
+   * - port buffers
+     - 2,273
+     - 166.0
+   * - repair
+     - 1,275
+     - 113.4
+   * - clock tree, pads and SRAM clock buffers
+     - 485
+     - 169.6
+   * - all but taps and fill
+     - 43,098
+     - 5,539.3
+   * - taps and end caps
+     - 7,282
+     - 212.3
+
+The lane of lane-outline has 17,289 cells kept from synthesis, 3,261 hold buffers, 682 repair
+cells, 406 port buffers and 123 clock cells (21,761 in all, 3,231.3 um2). Over lane 0 the final
+global route carries 480 nets across on M7, 275 of them within 20 um of the centre, against
+625 M7 tracks there (44%).
+
+.. image:: top_outline.png

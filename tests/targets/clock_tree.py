@@ -84,9 +84,9 @@ def measure(flat, domains, mode, corner, figures):
         skew, latest, pin = spread(by_clock[clock])
         insertion_limit, skew_limit = EVERY_REGISTER[clock]
         print(f"  {where}: {clock}, every register ({len(by_clock[clock])}), skew {skew:.1f} ps, insertion {latest:.1f} ps at {pin}")
-        figures.at_most("insertion of every register, slow corner", insertion_limit, latest, "ps", f"{clock}, {mode}")
+        figures.at_most(f"{clock} insertion, every register", insertion_limit, latest, "ps", f"{mode}, slow")
         if skew_limit is not None:
-            figures.at_most("spread of every register, slow corner", skew_limit, skew, "ps", f"{clock}, {mode}")
+            figures.at_most(f"{clock} spread, every register", skew_limit, skew, "ps", f"{mode}, slow")
 
 
 def main():

@@ -9,55 +9,63 @@ configuration, over a daisy-chained register ring. The block is built in ASAP7 w
 OpenROAD-flow-scripts as a top level (`pmon_top`) holding one hardened lane (`pmon_lane`)
 placed eight times, at 1.0 GHz at the slow corner.
 
-![Routed top level with its eight lanes, M4 to M7](runs/top_spine.png)
+![Routed top level on the freeze outline, M3 to M6 (run top-outline)](runs/top_outline_small.png)
 
 ## Status
 
-The figures below come from the runs named beside them (records in `runs/`), made with the flow
-at bddfa3e. The RTL is frozen at c9ead74, the last RTL change (packed arrays in the lane, so that
-synthesis keeps register names). The lane is signed off. The top is routed and its sign-off run gives
-SIGNOFF OPEN with 25 checks passed and five pending (`routing`, `slack`, `clocks`,
-`electrical`, `record`).
+The figures below come from the runs named beside them (records in `runs/`), made with the
+flow at 94fb3a6 (the lane's flow is unchanged since ddb1d67), except where the top-outline
+record says how the top's last steps differ from the committed ECO. The RTL is frozen at c9ead74. The lane is signed off on the outline fixed at RTL
+freeze. The top is routed to GDS on that outline, but it is not signed off: its sign-off run
+ends with open and failed checks (slack, electrical, routing, lvs, drc, ir, record), which stand in
+`signoff/pending` with their figures. Release 1.0 is therefore not declared.
 
-- **Closed.** Specification, interface, design review (R1 to R12, S1 to S4, C1 to C12, F1 to F5
-  with F1, F4 and F5 open), reference model, full RTL of both levels, the twelve-run testbench,
-  coverage and mutants at both levels in CI, constraints per mode, and scan insertion. The lane
-  is routed to GDS and `signoff run` gives SIGNOFF PASS in every mode and corner (run
-  lane-signoff, recorded in `runs/signoff.csv`). The top is routed to GDS (run top-spine); its
-  `drc`, `lvs`, `ir`, `crossings`, `rtl`, `equiv`, `gatesim`, `levels` and 17 other checks pass.
-  The scan flush of every chain, the four-state runs and the switch test pass on the routed
-  netlists of both levels. `make views` writes the hand-off views.
-- **Open.** Five top checks stand in `signoff/pending`: slack (setup -20.0 ps on one counter-read
-  path behind a 59 fF net, hold -34.9 ps on 161 endpoints in FAB and 866 in SONET, mostly SRAM inputs of counter unit
-  7), clocks (clock-pin slew 97.3 ps against 60 ps), electrical (70 slew misses), routing (2 M6
-  shorts at lane 7's east edge) and record. The flow repairs nothing after global routing,
-  because repair on CUGR's routes failed, and has no ECO stage yet. The mean `clk_core`
-  insertion of the top's registers is 376.2 ps, over the 350 ps limit (review row F1). The
-  project's own target checks (`make targets`) miss six figures on this database: flat setup
-  and hold, `clk_core` skew (311.6 ps) and insertion (478.7 ps), the 330 ps insertion plan, and
-  the top's port registers (188.2 ps from the mean on `clk_sonet`).
+- **Closed.** Specification, interface, design review (R1 to R12, S1 to S4, C1 to C12, F1 to F5,
+  G1 to G12, with the rows still open marked so), reference model, full RTL of both levels, the
+  twelve-run testbench, coverage and mutants at both levels in CI, constraints per mode, scan
+  insertion, the lane pin order note (generated, and checked in CI) and the integration notes.
+  The lane is routed to GDS on its freeze outline (277.344 x 22.95 um, 6,365 um2 against the
+  limit of 6,370 um2), and `signoff run` gives SIGNOFF PASS in every mode and corner (run
+  lane-outline, recorded in `runs/signoff.csv`). The top's die is 282.528 x 282.42 um (79,790 um2
+  against 79,900 um2). On the top, setup is met in every mode and corner, and equiv, crossings,
+  gatesim, clocks (clock-pin slew within 60 ps) and the structural checks pass. The scan flush of all 26 top and 3 lane chains, the four-state runs, the switch
+  test, the routed clock switch test and the reset glitch test pass on the final netlists.
+  CI passed in a clean clone at 8a81fbb in 23.5 minutes with `make -j 2` beside a running route.
+- **Open.** The top's sign-off: hold -9.8 ps at the fast corner on 66 endpoints (scan links), 146
+  slew misses over 0.32 ns at the slow corner (0.52 ns worst), 19 M6 shorts at the lanes' east
+  edge, 5 of which reach the supply straps so that LVS sees VDD and VSS merged and the deck
+  finds 12 M6 bends there, and a VSS drop of
+  2.04% at the octet SRAMs against 2%. The ECO's second round did not converge and was dropped
+  (top-outline record). The `clk_core` insertion limit of 350 ps (review row F1) is missed, and
+  only one of the three attempts that it asks for was made in this pass. The lane's hold margin
+  of 10 ps, which took its hold buffers from 3,261 to 586 in a trial, is measured but not yet
+  adopted. The project's own targets that miss are listed in the table. The 500 ps phase limit
+  of the switch test is met only as the steady phase (482.3 ps low at lane 0, slow corner), and
+  the counter bit-26 mutant is caught only outside sign-off.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Lane timing, slow corner | 1.0 GHz | setup +45.0 ps, hold +15.4 ps, every mode and corner | lane-signoff |
-| Top timing, slow corner | 1.0 GHz | setup -20.0 ps (one endpoint), hold -34.9 ps at the fast corner (open) | top-spine |
+| Lane timing, slow corner | 1.0 GHz | setup +47.5 ps, hold +14.3 ps, every mode and corner | lane-outline |
+| Top timing (sign-off, top with lane views) | 1.0 GHz | setup +27.7 ps in every mode; hold -9.8 ps at the fast corner on 66 endpoints (open) | top-outline |
+| Flat timing across both levels | 1.0 GHz | setup +16.7 ps; hold -27.0 ps at the fast corner in FAB and shift, -9.8 ps in SONET (open; the FAB misses include lane synchronizer inputs that the lane exempts from hold) | top-outline, `make targets` |
 | Throughput | 16 bytes per lane cycle per lane | 16.00 | `test=workload`, RTL |
-| Lane latency | at most 10 lane cycles, equal in both modes | 8 in FAB and SONET | `make targets` on lane-signoff |
-| Lane cells | about 21,000 | 18,857 synthesized, 21,763 routed | lane-signoff |
-| Top cells | about 17,000 | 29,457 synthesized, 45,829 routed (lanes and SRAMs apart) | top-spine |
-| `clk_lane` insertion and skew in the lane | 600 ps and 100 ps (plan: 150 ps in the lane) | 150.7 ps and 24.5 ps | lane-signoff |
-| `clk_core` insertion and skew at the top | 350 ps and 80 ps | 376.2 ps mean over the top's registers; flat, 478.7 ps at the latest register and 311.6 ps of skew (open) | top-spine, `make targets` |
-| Lane-clock insertion from the top's pins | 600 ps | 426.0 ps (lane 5, SONET) | top-spine, `make targets` |
-| Flat timing across both levels | 1.0 GHz | setup -20.0 ps, hold -34.9 ps (open) | top-spine, `make targets` |
-| Clock-pin slew | 60 ps (ASAP7) | lane 52.4 ps, top 97.3 ps (open) | lane-signoff, top-spine |
-| Port registers from the mean clock arrival | 30 ps (sign-off), 40 ps (own check, flat) | sign-off: lane 11.2 ps, top 21.5 ps; flat: lane 12.5 ps, top 188.2 ps (`clk_sonet`, open) | lane-signoff, top-spine, `make targets` |
-| SLVT share | at most 35% of cells | lane 12.5%, top 5.8% | `make targets` on lane-signoff and top-spine |
-| Static IR drop | 3% per rail (1% lane, 2% top) | lane 0.39%, top 1.72%, together 2.07% (VDD) and 2.04% (VSS) | lane-signoff, top-spine, `make targets` |
-| Utilization | lane 52%, top 54% | lane 51.4% at floorplan and 55.9% routed, top strip 50.9% at floorplan and 56.3% routed | `make targets` on lane-signoff and top-spine |
-| Die | square | 274.32 x 274.32 um | top-spine |
-| Channels between strips | at most 10 um | 3.78 um | top-spine |
-| Switch test | 100 changes, no phase under 500 ps, no counter or mark error | pass, shortest phase 500 ps | `make check-switch` on the routed netlists of top-spine and lane-signoff |
-| Coverage | 90% of lines and branches | 99.7% and 99.6% | `signoff` coverage, top-spine |
+| Lane latency | at most 10 lane cycles, equal in both modes | 8 in FAB and SONET | `make targets` on lane-outline and top-outline |
+| Lane cells | about 21,000 | 18,857 synthesized, 21,761 routed (3,261 hold buffers) | lane-outline |
+| Top cells | about 17,000 | 29,457 synthesized, 43,098 routed (10,829 hold buffers; lanes and SRAMs apart) | top-outline |
+| `clk_lane` insertion and skew in the lane | 600 ps and 100 ps | 143.0 ps and 21.4 ps | lane-outline |
+| `clk_core` in FAB, every register, top and lanes | 350 ps, spread 80 ps | 425.0 ps at the latest register, spread 270.1 ps (open, review row F1) | top-outline, `make targets` |
+| `clk_sonet` in SONET, every register | 600 ps | 513.1 ps | top-outline, `make targets` |
+| Lane-clock insertion and skew from the top's pins | 600 ps and 100 ps | 453.9 ps (lane 4, SONET) and 23.2 ps | top-outline, `make targets` |
+| Clock-pin slew | 60 ps (ASAP7) | lane 47.6 ps, top 51.0 ps | lane-outline, top-outline |
+| Port registers from the mean clock arrival | 30 ps (sign-off), 40 ps (own check, flat) | sign-off: lane 10.2 ps, top 21.8 ps; flat: lane 11.2 ps, top 178.4 ps (`clk_sonet` in SONET, open) | lane-outline, top-outline, `make targets` |
+| SLVT share | at most 35% of cells | lane 12.5%, top 6.2% | `make targets` |
+| Static IR drop | 3% per rail (1% lane, 2% top) | lane 0.35% (VDD), top 1.94% (VDD) and 2.04% (VSS, open); together 2.30% (VDD) and 2.35% (VSS) | lane-outline, top-outline, `make targets` |
+| Utilization | lane 52%, top 54% | lane 48.1% at floorplan and 52.3% routed (52.0% of its core at sign-off), top strip 43.9% at floorplan and 47.3% routed | `make targets` |
+| Die | square; lane at most 6,370 um2, top at most 79,900 um2 | lane 277.344 x 22.95 um (6,365 um2); top 282.528 x 282.42 um (79,792 um2) | lane-outline, top-outline |
+| Channels between strips | at most 10 um | 2.97 um | top-outline |
+| Switch test | 100 changes, no phase under 500 ps, no counter or mark error | pass, shortest phase 500 ps | `make check-switch` on the routed netlists |
+| Switch test with routed delays | no phase under 500 ps | no phase shorter than the steady one; the steady low phase is 482.3 ps at lane 0, slow corner (missed) | `make check-switch-timing`, top-outline |
+| Coverage | 90% of lines and branches | 99.7% and 99.6% | `signoff` coverage, top-outline |
 
 The SRAM figures rest on the kit's typical-only Liberty of the register files, with a 10%
 derate, so every top figure that includes an SRAM path is an estimate.
@@ -66,12 +74,12 @@ derate, so every top figure that includes an SRAM path is an estimate.
 
 | Folder | Contents |
 |---|---|
-| `doc/` | specification (the plan, with clocking, resets and floorplan), interface, floorplan, pin order, design review |
+| `doc/` | specification (the plan, with clocking, resets and floorplan), interface, floorplan, pin order (generated), integration notes, design review |
 | `rtl/` | SystemVerilog: `pmon_pkg`, `lane/`, `top/`, `common/` wrappers, `models/` of the SRAMs |
 | `model/`, `tests/cases/` | reference model and the test cases it generates |
 | `tb/` | self-checking top-level testbench |
 | `constraints/` | SDC per level and mode (`fab`, `sonet`, `shift`) and the flow SDCs |
-| `flow/` | ORFS configuration and Tcl hooks per level, scan scripts, CI and sign-off make files |
+| `flow/` | ORFS configuration and Tcl hooks per level (the top's ECO stage among them), scan scripts, hand-off views, CI and sign-off make files |
 | `signoff/` | sign-off configurations, the specification's locked limits, pending list |
 | `runs/` | runs table and run records with layout pictures |
 | `tests/` | the project's own checks |
@@ -86,15 +94,19 @@ OpenSTA, Verilator, Icarus Verilog, KLayout, Python 3 with pytest, GNU make and 
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model tests, lock, design and bench at both levels, the lane through placement with its checks, the top's early sign-off |
+| `make -j 4 ci` | the test command: model tests, lock, design, bench, coverage and mutants at both levels, the lane through placement with its checks and the pin order note, the top's early sign-off |
 | `make place-lane`, `make place-top` | each level through placement |
-| `make signoff` | every level from a clean checkout to GDS, `signoff run` on the lane and the top, and the project's own checks |
-| `bash .ci/run` | what CI runs: installs what is missing and calls `make ci` |
+| `make signoff` | every level from a clean checkout to GDS (the top's two ECO rounds included), `signoff run` on the lane and the top, and the project's own checks |
+| `bash .ci/run` | what CI runs: installs what is missing and calls `make -j 4 ci` |
 | `make views` | the hand-off views of both levels into `build/views` |
+| `make pin-order`, `make pin-order-check` | write the lane pin order note from the routed lane, or check that it matches |
+| `make hold-margin` | lane-internal hold slack alone against the top timed flat |
+| `make integration-clocks INTEGRATION_TOP_RUN=... INTEGRATION_LANE_RUN=...` | the measured clock tables of the integration notes |
 
-`make views` builds the lane's LEF and Liberty with `make abstract-lane` and then collects GDS,
-netlist, SPEF, mode SDCs and a generated pin order of the lane, and GDS, netlist, SPEF and mode
-SDCs of the top. Both levels must be routed to GDS first. The run fails if any input or view is
-missing or empty, and a failed run leaves no `build/views` behind. A README in the folder lists
-what each level hands off. To collect the views of other runs, give `LANE_RESULTS`, `LANE_VIEWS`
-and `TOP_RESULTS` on the command line with `-o abstract-lane`.
+`make views` builds the lane's LEF and Liberty with `make abstract-lane` (one session a corner,
+from an SDC without a driving cell on the clock port) and then collects GDS, netlist, SPEF, mode
+SDCs and a generated pin order of the lane, and GDS, netlist, SPEF and mode SDCs of the top. Both
+levels must be routed to GDS first. The run fails if any input or view is missing or empty, and a
+failed run leaves no `build/views` behind. A README in the folder lists what each level hands
+off. To collect the views of other runs, give `LANE_RESULTS`, `LANE_VIEWS` and `TOP_RESULTS` on
+the command line with `-o abstract-lane`.
