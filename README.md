@@ -29,7 +29,8 @@ ends with open and failed checks (slack, electrical, routing, lvs, drc, ir, reco
   lane-outline, recorded in `runs/signoff.csv`). The top's die is 282.528 x 282.42 um (79,790 um2
   against 79,900 um2). On the top, setup is met in every mode and corner, and equiv, crossings,
   gatesim, clocks (clock-pin slew within 60 ps) and the structural checks pass. The scan flush of all 26 top and 3 lane chains, the four-state runs, the switch
-  test, the routed clock switch test and the reset glitch test pass on the final netlists.
+  test, the routed clock switch test and the reset glitch test pass on the final netlists, and
+  `make views` wrote the 18 hand-off files from the final databases of both levels.
   CI passed in a clean clone at 8a81fbb in 23.5 minutes with `make -j 2` beside a running route.
 - **Open.** The top's sign-off: hold -9.8 ps at the fast corner on 66 endpoints (scan links), 146
   slew misses over 0.32 ns at the slow corner (0.52 ns worst), 19 M6 shorts at the lanes' east
@@ -41,7 +42,8 @@ ends with open and failed checks (slack, electrical, routing, lvs, drc, ir, reco
   of 10 ps, which took its hold buffers from 3,261 to 586 in a trial, is measured but not yet
   adopted. The project's own targets that miss are listed in the table. The 500 ps phase limit
   of the switch test is met only as the steady phase (482.3 ps low at lane 0, slow corner), and
-  the counter bit-26 mutant is caught only outside sign-off.
+  the counter bit-26 mutant is caught only outside sign-off. The views were not yet timed against
+  flat timing.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
