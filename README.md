@@ -18,7 +18,9 @@ flow at 94fb3a6 (the lane's flow is unchanged since ddb1d67), except where the t
 record says how the top's last steps differ from the committed ECO. The RTL is frozen at c9ead74. The lane is signed off on the outline fixed at RTL
 freeze. The top is routed to GDS on that outline, but it is not signed off: its sign-off run
 ends with open and failed checks (slack, electrical, routing, lvs, drc, ir, record), which stand in
-`signoff/pending` with their figures. Release 1.0 is therefore not declared.
+`signoff/pending` with their figures. Run again with that list, the failing checks (slack,
+electrical, routing, lvs, drc, ir, record) all end OPEN and none FAIL. Release 1.0 is therefore
+not declared.
 
 - **Closed.** Specification, interface, design review (R1 to R12, S1 to S4, C1 to C12, F1 to F5,
   G1 to G12, with the rows still open marked so), reference model, full RTL of both levels, the
@@ -31,7 +33,8 @@ ends with open and failed checks (slack, electrical, routing, lvs, drc, ir, reco
   gatesim, clocks (clock-pin slew within 60 ps) and the structural checks pass. The scan flush of all 26 top and 3 lane chains, the four-state runs, the switch
   test, the routed clock switch test and the reset glitch test pass on the final netlists, and
   `make views` wrote the 18 hand-off files from the final databases of both levels.
-  CI passed in a clean clone at 8a81fbb in 23.5 minutes with `make -j 2` beside a running route.
+  CI (`bash .ci/run`, `make -j 4 ci`) passed in a clean clone with an empty HOME at fb044b2 in
+  16.3 minutes.
 - **Open.** The top's sign-off: hold -9.8 ps at the fast corner on 66 endpoints (scan links), 146
   slew misses over 0.32 ns at the slow corner (0.52 ns worst), 19 M6 shorts at the lanes' east
   edge, 5 of which reach the supply straps so that LVS sees VDD and VSS merged and the deck
