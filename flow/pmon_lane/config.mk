@@ -38,8 +38,15 @@ export POST_PDN_TCL = $(LANE_FLOW_DIR)/pins.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
 export SETUP_SLACK_MARGIN = 0
-# Flat timing at the top sees hold inside a block a few ps worse than the block alone.
-export HOLD_SLACK_MARGIN = 20
+# make hold-margin measured no loss of lane-internal hold under flat timing at the top (0.0 ps
+# at all 52,904 matched endpoints, run lane-hold10), so the margin covers only the lane's own
+# drop from the repair's estimate to sign-off (4.6 ps on lane-signoff).
+export HOLD_SLACK_MARGIN = 10
+# The lane keeps its own signals off M6 within this distance of its west and east edges, and its
+# view leaves the band open there, so that the top's routes along the edge columns can land V6
+# cuts beside the lane. On top-outline the top's M7 routes in those columns took tracks just
+# inside the lanes' east edge and met the lanes' M6 obstruction in 19 shorts.
+export LANE_EDGE_BAND = 1.0
 
 # PLACEMENT
 export PLACE_DENSITY = 0.62

@@ -102,3 +102,35 @@ foreach name $north x $chosen {
   place_pin -pin_name $name -layer M5 -location [list [ord::dbu_to_microns $x] $height] -pin_size $top_pin \
     -force_to_die_boundary
 }
+
+# M6 EDGE BANDS
+# The lane's router keeps off M6 within LANE_EDGE_BAND of the west and east edges. Only the supply
+# straps cross the bands, and the lane's view leaves them open to the top's routes. The blockages
+# fill the gaps between the straps, so that no blockage overlaps a supply shape.
+set m6 [$tech findLayer M6]
+set band [ord::microns_to_dbu $::env(LANE_EDGE_BAND)]
+set m6_straps {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} continue
+  foreach swire [$net getSWires] {
+    foreach wire [$swire getWires] {
+      if {[$wire isVia] || [$wire getTechLayer] ne $m6} continue
+      lappend m6_straps [list [$wire yMin] [$wire yMax]]
+    }
+  }
+}
+if {[llength $m6_straps] == 0} {
+  utl::error FLW 3 "no M6 supply straps found for the edge bands"
+}
+set low 0
+set gaps 0
+foreach strap [concat [lsort -integer -index 0 $m6_straps] [list [list [$die dy] [$die dy]]]] {
+  lassign $strap strap_low strap_high
+  if {$strap_low > $low} {
+    odb::dbObstruction_create $block $m6 0 $low $band $strap_low
+    odb::dbObstruction_create $block $m6 [expr {[$die dx] - $band}] $low [$die dx] $strap_low
+    incr gaps
+  }
+  set low [expr {max($low, $strap_high)}]
+}
+utl::info FLW 4 "M6 edge bands of [ord::dbu_to_microns $band] um in $gaps gaps between the supply straps"

@@ -56,6 +56,9 @@ if {[info exists ::env(LANE_LEF)]} {
   # a rail into the lane, where they meet the lane's own rails of the same net. The M1 and M2
   # obstructions stop a rail's width short of both edges, or each channel rail reads as a short.
   set rail 0.018
+  # The lane keeps its M6 wiring out of bands along its west and east edges, and the M6
+  # obstructions leave those bands open for the top's routes beside the lane.
+  set band $::env(LANE_EDGE_BAND)
   set in_obstruction 0
   set layer {}
   while {[gets $source line] >= 0} {
@@ -67,10 +70,14 @@ if {[info exists ::env(LANE_LEF)]} {
     regexp {^\s*LAYER\s+(\S+)\s*;} $line -> layer
     if {$in_obstruction && [regexp {^(\s*RECT\s+)(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> indent x1 y1 x2 y2]} {
       set margin [expr {$layer in {M1 M2} ? $rail : 0.0}]
-      set x1 [expr {max(0.0, $x1)}]
+      set side [expr {$layer eq "M6" ? $band : 0.0}]
+      set x1 [expr {max($side, $x1)}]
       set y1 [expr {max($margin, $y1)}]
-      set x2 [expr {min($width, $x2)}]
+      set x2 [expr {min($width - $side, $x2)}]
       set y2 [expr {min($height - $margin, $y2)}]
+      if {$x2 <= $x1 || $y2 <= $y1} {
+        continue
+      }
       set line [format "%s%.3f %.3f %.3f %.3f ;" $indent $x1 $y1 $x2 $y2]
     }
     puts $target $line

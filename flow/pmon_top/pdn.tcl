@@ -66,10 +66,16 @@ add_pdn_connect -grid lanes -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 # SRAMS
 # M5 straps cross the SRAMs' M4 supply rails and reach the top's M6. The halo equals the placement
-# blockage around each SRAM.
+# blockage around each SRAM. The SRAMs draw 164 of the top's 234 mW, and the octet SRAMs the most
+# for their area (6.5 mW on 102 um2). With M5 pairs every 2.16 um, VSS dropped 14.3 mV (2.04%) at
+# the lowest rail of an octet SRAM on top-outline, through the M4 to M5 and M5 to M6 cuts and the
+# M5 ends below the first M6 strap. The same analysis with only the SRAMs' power on top-outline's
+# routed database, its grid drawn again, gave 2.04% with pairs every 2.16 um, 1.65% every 1.056 um
+# (22 M5 tracks), and 0.91% with the M7 pitch halved as well, which would cost M7 tracks over the
+# lanes. The pitch of 1.056 um is taken.
 define_pdn_grid -name srams -macro -cells {fakeregfile_64x64 fakeregfile_32x46} -voltage_domains CORE \
   -halo {1.0 1.0 1.0 1.0}
-add_pdn_stripe -grid srams -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.5
+add_pdn_stripe -grid srams -layer M5 -width 0.12 -spacing 0.072 -pitch 1.056 -offset 0.5
 add_pdn_connect -grid srams -layers {M4 M5}
 add_pdn_connect -grid srams -layers {M5 M6}
 
