@@ -189,3 +189,13 @@ without taps. A record of each run sits beside this table.
      - 19 (router, M6 at the lanes' east edge)
      - 5,539 (strip 47.3% routed)
      - top_outline.rst
+   * - lane-band
+     - lane
+     - GDS, SIGNOFF PASS (hold margin 10 ps, M6 edge bands)
+     - +48.8 (routed)
+     - 0
+     - +7.2 (routed)
+     - n/a
+     - 0 (router), drc pass
+     - 3,036 (48.9%)
+     - lane_band.rst
