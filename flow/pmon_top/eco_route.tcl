@@ -8,7 +8,10 @@ set_propagated_clock [all_clocks]
 # new cells have none. CUGR then left nets that mix the two without guides (GRT-0076), so every
 # pin gets its access points first, on the flow's routing layers. Run without the layers, the
 # step gave the router 18,348 violations after its first pass, against 3,783 without the step.
-pin_access -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER)
+# This OpenROAD takes the layers from set_routing_layers: pin_access's own layer options stop it
+# with DRT-0511.
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+pin_access
 source $::env(PRE_GLOBAL_ROUTE_TCL)
 global_route -use_cugr -allow_congestion
 detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_${round}_drc.rpt \

@@ -48,7 +48,7 @@ define run_top_stage
 	fi
 endef
 
-.PHONY: abstract-lane synth-top floorplan-top place-top cts-top route-top eco-top final-top signoff-top clocks-top \
+.PHONY: abstract-lane synth-top floorplan-top place-top cts-top route-top eco-top vt-top final-top signoff-top clocks-top \
   regions-top picture-top clean-top
 
 abstract-lane:
@@ -94,13 +94,24 @@ eco-top: route-top
 	  $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/pmon_top/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_1 \
 	    ECO_ROUND=1 ECO_INPUT=5_2_route.odb && \
 	  $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/pmon_top/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco_1_route \
-	    ECO_ROUND=1 && \
-	  cp $(TOP_RESULTS)/5_4_eco_1.odb $(TOP_RESULTS)/5_route.odb)
+	    ECO_ROUND=1)
+
+# The full route of the ECO moves the clock arrivals again, so the last hold and slew misses are
+# mended by threshold-voltage swaps on the routed database, which change no wire (eco_vt.tcl).
+# Each round is a session of its own, and the third only reports and mends what the second left.
+TOP_VT_INPUTS := flow/pmon_top/config.mk flow/pmon_top/eco_vt.tcl
+TOP_VT = $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/pmon_top/eco_vt.tcl VT_SPEF=$(TOP_RESULTS)/5_4_eco_1_after.spef
+vt-top: eco-top
+	$(call run_top_stage,vt,$(TOP_VT_INPUTS),$(TOP_STAMPS)/eco,$(TOP_RESULTS)/5_5_vt_3.odb,\
+	  $(TOP_VT) RUN_LOG_NAME_STEM=5_5_vt_1 VT_ROUND=1 VT_INPUT=5_4_eco_1.odb VT_OUTPUT=5_5_vt_1.odb && \
+	  $(TOP_VT) RUN_LOG_NAME_STEM=5_5_vt_2 VT_ROUND=2 VT_INPUT=5_5_vt_1.odb VT_OUTPUT=5_5_vt_2.odb && \
+	  $(TOP_VT) RUN_LOG_NAME_STEM=5_5_vt_3 VT_ROUND=3 VT_INPUT=5_5_vt_2.odb VT_OUTPUT=5_5_vt_3.odb && \
+	  cp $(TOP_RESULTS)/5_5_vt_3.odb $(TOP_RESULTS)/5_route.odb)
 
 # The lane's GDS comes from its routed run. The fakeregfiles have none (GDS_ALLOW_EMPTY).
-final-top: eco-top
+final-top: vt-top
 	@test -f $(LANE_GDS) || { echo "final-top: no lane GDS at $(LANE_GDS)"; exit 1; }
-	$(call run_top_stage,final,$(TOP_FINAL_INPUTS),$(TOP_STAMPS)/eco,$(TOP_RESULTS)/6_final.gds,\
+	$(call run_top_stage,final,$(TOP_FINAL_INPUTS),$(TOP_STAMPS)/vt,$(TOP_RESULTS)/6_final.gds,\
 	  env NAMES_ODB=$(TOP_RESULTS)/5_route.odb $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/pmon_top/net_names.tcl \
 	    RUN_LOG_NAME_STEM=net_names && \
 	  $(TOP_ORFS) do-finish do-gds)
