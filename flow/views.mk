@@ -11,12 +11,14 @@ VIEW_MODES := fab sonet shift
 LANE_HANDOFF_INPUTS = $(addprefix $(LANE_RESULTS)/6_final,.gds .odb .v .spef) $(LANE_VIEWS)/pmon_lane.lef \
   $(foreach corner,$(VIEW_CORNERS),$(LANE_VIEWS)/pmon_lane_$(corner).lib) \
   $(foreach mode,$(VIEW_MODES),constraints/pmon_lane/$(mode).sdc)
-TOP_HANDOFF_INPUTS = $(addprefix $(TOP_RESULTS)/6_final,.gds .v .spef) \
+TOP_HANDOFF_INPUTS = $(addprefix $(TOP_RESULTS)/6_final,.gds .v .spef) $(TOP_VIEWS)/pmon_top.lef \
+  $(foreach corner,$(VIEW_CORNERS),$(TOP_VIEWS)/pmon_top_$(corner).lib) \
   $(foreach mode,$(VIEW_MODES),constraints/pmon_top/$(mode).sdc) flow/handoff/README.md
 
 LANE_HANDOFF_FILES = $(addprefix $(LANE_HANDOFF)/pmon_lane,.gds .lef .v .spef _pin_order.txt \
   $(foreach corner,$(VIEW_CORNERS),_$(corner).lib) $(foreach mode,$(VIEW_MODES),_$(mode).sdc))
-TOP_HANDOFF_FILES = $(addprefix $(TOP_HANDOFF)/pmon_top,.gds .v .spef $(foreach mode,$(VIEW_MODES),_$(mode).sdc)) \
+TOP_HANDOFF_FILES = $(addprefix $(TOP_HANDOFF)/pmon_top,.gds .lef .v .spef $(foreach corner,$(VIEW_CORNERS),_$(corner).lib) \
+  $(foreach mode,$(VIEW_MODES),_$(mode).sdc)) \
   $(VIEWS_PARTIAL)/README.md
 
 # $(1) inputs or outputs, $(2) files
@@ -25,7 +27,7 @@ check_views = missing=""; for file in $(2); do test -s $$file || missing="$$miss
 
 .PHONY: views
 
-views: abstract-lane
+views: abstract-lane abstract-top
 	rm -rf $(VIEWS_OUT) $(VIEWS_PARTIAL)
 	@$(call check_views,input,$(LANE_HANDOFF_INPUTS) $(TOP_HANDOFF_INPUTS))
 	mkdir -p $(LANE_HANDOFF) $(TOP_HANDOFF)
@@ -41,6 +43,7 @@ views: abstract-lane
 	cp $(TOP_RESULTS)/6_final.gds $(TOP_HANDOFF)/pmon_top.gds
 	cp $(TOP_RESULTS)/6_final.v $(TOP_HANDOFF)/pmon_top.v
 	cp $(TOP_RESULTS)/6_final.spef $(TOP_HANDOFF)/pmon_top.spef
+	cp $(TOP_VIEWS)/pmon_top.lef $(foreach corner,$(VIEW_CORNERS),$(TOP_VIEWS)/pmon_top_$(corner).lib) $(TOP_HANDOFF)/
 	for mode in $(VIEW_MODES); do cp constraints/pmon_top/$$mode.sdc $(TOP_HANDOFF)/pmon_top_$$mode.sdc || exit 1; done
 	cp flow/handoff/README.md $(VIEWS_PARTIAL)/README.md
 

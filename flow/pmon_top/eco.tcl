@@ -93,7 +93,7 @@ repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose -max_buffer_pe
 
 # LEGALIZE
 # Only new and resized cells may move.
-set changed 0
+set changed {}
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -103,7 +103,7 @@ foreach inst [$block getInsts] {
       lappend locked $inst
     }
   } else {
-    incr changed
+    dict set changed $name 1
   }
 }
 detailed_placement
@@ -111,18 +111,26 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose
-utl::info FLW 80 "ECO round $round: $changed new or resized cells"
+utl::info FLW 80 "ECO round $round: [dict size $changed] new or resized cells"
 
 # ROUTE
 # The detailed router cannot keep the wires of a routed database (on a trial it rerouted every
 # net over them, with 443,555 violations in its first pass), so every signal wire is dropped and
 # the design is routed again from a new global route in a session of its own (eco_route.tcl). The
-# old guides go too.
+# old guides go too, except those of the clock nets (held_nets.tcl).
+source [file join [file dirname [info script]] held_nets.tcl]
+set held [held_nets $block $changed [violation_nets $::env(REPORTS_DIR)/5_route_drc.rpt]]
+utl::info FLW 83 "ECO round $round: [llength $held] clock nets keep their guides"
+set held_names {}
+foreach net $held {
+  dict set held_names [$net getName] 1
+}
 foreach net [$block getNets] {
   if {[$net isSpecial]} continue
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
+  if {[dict exists $held_names [$net getName]]} continue
   foreach guide [$net getGuides] {
     odb::dbGuide_destroy $guide
   }

@@ -11,9 +11,12 @@ set_propagated_clock [all_clocks]
 # This OpenROAD takes the layers from set_routing_layers: pin_access's own layer options stop it
 # with DRT-0511.
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+source [file join [file dirname [info script]] held_nets.tcl]
+set held [save_guides [ord::get_db_block]]
 pin_access
 source $::env(PRE_GLOBAL_ROUTE_TCL)
 global_route -use_cugr -allow_congestion
+restore_guides $held
 detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_${round}_drc.rpt \
   -output_maze $::env(RESULTS_DIR)/maze_eco_$round.log -droute_end_iter $::env(ECO_ROUTE_ITERATIONS) -verbose 1
 check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_${round}_antennas.log

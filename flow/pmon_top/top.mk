@@ -88,7 +88,7 @@ route-top: cts-top
 # second round on its result moved 5,897 um of cells in legalization, and its route did not
 # converge (6,671 violations after 7 passes), so there is one round.
 TOP_ECO_INPUTS := flow/pmon_top/config.mk flow/pmon_top/eco.tcl flow/pmon_top/eco_route.tcl \
-  flow/pmon_top/global_route.tcl flow/pmon_top/clock_balance.tcl
+  flow/pmon_top/global_route.tcl flow/pmon_top/clock_balance.tcl flow/pmon_top/held_nets.tcl
 eco-top: route-top
 	$(call run_top_stage,eco,$(TOP_ECO_INPUTS),$(TOP_STAMPS)/route,$(TOP_RESULTS)/5_4_eco_1.odb,\
 	  $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/pmon_top/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_1 \
@@ -119,6 +119,29 @@ final-top: vt-top
 # The levels check needs the lane's own whole run. SIGNOFF_ARGS can add --only for a partial run.
 signoff-top: final-top
 	signoff run signoff/pmon_top.toml -D build=$(BUILD) --out $(BUILD)/signoff/pmon_top $(SIGNOFF_ARGS)
+
+# VIEWS OF THE TOP
+# Liberty per corner, each in a session of its own, and the abstract, from the final database.
+TOP_VIEWS := $(TOP_WORK)/views
+TOP_ABSTRACT = env -u MAKEFLAGS -u MFLAGS TOP_ABSTRACT_DB=$(TOP_RESULTS)/6_final.odb \
+  TOP_ABSTRACT_SPEF=$(TOP_RESULTS)/6_final.spef TOP_ABSTRACT_SDC=$(TOP_VIEWS)/abstract.sdc TOP_VIEWS=$(TOP_VIEWS) \
+  $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_VIEWS)/work \
+  NUM_CORES=$(NUM_CORES) LANE_VIEWS=$(LANE_VIEWS) LANE_GDS=$(LANE_GDS) run RUN_SCRIPT=$(CURDIR)/flow/pmon_top/top_abstract.tcl
+TOP_VIEW_FILES := $(TOP_VIEWS)/pmon_top.lef $(TOP_VIEWS)/pmon_top_slow.lib $(TOP_VIEWS)/pmon_top_typical.lib \
+  $(TOP_VIEWS)/pmon_top_fast.lib
+
+.PHONY: abstract-top
+abstract-top:
+	@test -f $(TOP_RESULTS)/6_final.odb || { echo "abstract-top: no final top database in $(TOP_RESULTS)"; exit 1; }
+	@mkdir -p $(TOP_VIEWS)
+	$(call run_top_stage,abstract_top,flow/pmon_top/top_abstract.tcl $(TOP_RESULTS)/6_final.odb,,$(TOP_VIEWS)/pmon_top_fast.lib,\
+	  grep -v '^set_driving_cell' $(TOP_RESULTS)/6_final.sdc > $(TOP_VIEWS)/abstract.sdc && \
+	  $(TOP_ABSTRACT) CORNERS=slow RUN_LOG_NAME_STEM=abstract_slow TOP_LEF=$(TOP_VIEWS)/pmon_top.lef && \
+	  $(TOP_ABSTRACT) CORNERS=typical \
+	    TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $(LANE_VIEWS)/pmon_lane_typical.lib $$(SRAM_LIBS)' \
+	    RUN_LOG_NAME_STEM=abstract_typical && \
+	  $(TOP_ABSTRACT) CORNERS=fast RUN_LOG_NAME_STEM=abstract_fast && \
+	  ls $(TOP_VIEW_FILES) > /dev/null)
 
 # Clock limits per mode on one stage's database (default the final one, with the router's
 # extraction), one session per mode with both corners.

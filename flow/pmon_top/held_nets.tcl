@@ -1,0 +1,86 @@
+# HELD CLOCK ROUTES
+# The ECO routes the design again from a new global route. On lane-band's first ECO run the
+# router took clk_sonet's trunk on a 126 um detour to the west (157 um of wire on the first
+# route, 283 um on the ECO's), which put every lane's clk_sonet pin about 50 ps later at the fast
+# corner and left the lane inputs' SONET hold 25 ps short, on 954 endpoints at sign-off. The
+# clock arrivals that the ECO repairs against must stay, so the clock nets keep the first route's
+# global-route guides through the ECO: the new global route serves the other nets, and the
+# detailed router routes each clock net again inside its old guides.
+#
+# A clock net is held (sig type CLOCK, or a non-default rule as on the trunks, spines and tree
+# roots) unless the first route's report names it in a violation, which the router must be free
+# to clear, or a cell on it was added or resized by the ECO, whose pins may have moved.
+#
+# A first version kept the clock nets' wires as special nets through the route; pin_access then
+# crashed (signal 11 in dbITerm::setAccessPoint) on their terminals.
+
+proc violation_nets {report} {
+  set nets {}
+  if {![file exists $report]} {
+    utl::error FLW 84 "no first-route violation report at $report"
+  }
+  set file [open $report]
+  while {[gets $file line] >= 0} {
+    foreach {- name} [regexp -all -inline {net:(\S+)} $line] {
+      dict set nets $name 1
+    }
+  }
+  close $file
+  return $nets
+}
+
+proc held_nets {block changed violations} {
+  set nets {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [llength [$net getGuides]] == 0} continue
+    if {[$net getSigType] ne "CLOCK" && [$net getNonDefaultRule] eq "NULL"} continue
+    if {[dict exists $violations [$net getName]]} continue
+    set touched 0
+    foreach iterm [$net getITerms] {
+      if {[dict exists $changed [[$iterm getInst] getName]]} {
+        set touched 1
+        break
+      }
+    }
+    if {!$touched} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+
+# In the route's session the held nets are those that still have guides.
+proc save_guides {block} {
+  set saved {}
+  foreach net [$block getNets] {
+    set guides {}
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+        [$guide isCongested] [$guide isConnectedToTerm] [$guide isJumper]]
+    }
+    if {[llength $guides]} {
+      lappend saved $net $guides
+    }
+  }
+  utl::info FLW 86 "kept the guides of [expr {[llength $saved] / 2}] clock nets"
+  return $saved
+}
+
+# Puts the saved guides back in place of the new global route's.
+proc restore_guides {saved} {
+  set count 0
+  foreach {net guides} $saved {
+    foreach guide [$net getGuides] {
+      odb::dbGuide_destroy $guide
+    }
+    foreach entry $guides {
+      lassign $entry layer via_layer x1 y1 x2 y2 congested to_term jumper
+      set guide [odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x1 $y1 $x2 $y2] $congested]
+      $guide setIsConnectedToTerm $to_term
+      $guide setIsJumper $jumper
+      incr count
+    }
+  }
+  utl::info FLW 88 "restored $count guides of [expr {[llength $saved] / 2}] clock nets"
+}

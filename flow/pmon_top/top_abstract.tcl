@@ -1,0 +1,27 @@
+# VIEWS OF THE TOP FOR THE CHIP
+# Liberty of one corner, and with TOP_LEF the abstract. Each corner runs in a session of its own:
+# with several corners loaded, a model takes the slow clock-to-output and hides hold misses at
+# the level above. The constraints are the final stage's, with the port budgets resolved against
+# their reference registers, and without set_driving_cell, which write_timing_model would count
+# into every arc.
+set corner $::env(CORNERS)
+if {[llength $corner] != 1} {
+  utl::error FLW 91 "one corner per session, got '$corner'"
+}
+source $::env(PLATFORM_TCL)
+define_corners $corner
+foreach lib $::env([string toupper $corner]_LIB_FILES) {
+  read_liberty -corner $corner $lib
+}
+read_db $::env(TOP_ABSTRACT_DB)
+read_sdc $::env(TOP_ABSTRACT_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+read_spef $::env(TOP_ABSTRACT_SPEF)
+set_propagated_clock [all_clocks]
+
+write_timing_model -scene $corner -library_name pmon_top_$corner -cell_name pmon_top \
+  $::env(TOP_VIEWS)/pmon_top_$corner.lib
+
+if {[info exists ::env(TOP_LEF)]} {
+  write_abstract_lef -bloat_occupied_layers $::env(TOP_LEF)
+}

@@ -2,8 +2,8 @@
 
 `pmon_top` holds eight placements of the hardened `pmon_lane` and 24 register-file SRAMs. The
 lane goes out as a hard macro with its abstract, timing models and pin order, so that it can be
-placed and timed on its own. The top goes out as a finished layout with its netlist and
-parasitics. Nothing places or times the top as a block, so it has no LEF or Liberty view.
+placed and timed on its own. The top goes out the same way, as the block that the chip places,
+with its abstract and timing models beside its finished layout, netlist and parasitics.
 
 `make views` writes this folder from the routed results of both levels. It fails when any input
 or view is missing or empty.
@@ -35,11 +35,18 @@ only.
 | View | File | Written by |
 |---|---|---|
 | Layout | `pmon_top.gds` | the top flow, final stage, with the lane's layout merged |
+| Abstract | `pmon_top.lef` | `make abstract-top` |
+| Timing models | `pmon_top_slow.lib`, `pmon_top_typical.lib`, `pmon_top_fast.lib` | `make abstract-top`, one session per corner |
 | Netlist | `pmon_top.v` | the top flow, final stage |
 | Parasitics | `pmon_top.spef` | the top flow, final stage |
 | Constraints | `pmon_top_fab.sdc`, `pmon_top_sonet.sdc`, `pmon_top_shift.sdc` | copied from the top's mode constraints |
 
 The kit has no layout for the register files, so their cells are empty in `pmon_top.gds`.
+
+The top's timing models are written from the final stage's constraints, which carry the port
+budgets resolved against their reference registers, with `set_driving_cell` removed. They model
+both mux branches of every lane clock live, as the flow does, so each lane data port has arcs to
+`clk_core` and to `clk_sonet`. The supply pins are the M7 straps across the die.
 
 ## Notes for both levels
 
