@@ -10,7 +10,10 @@ reviewed the same way (rows C1 onwards), and so was the floorplan change after t
 first routed top, which spread the lane's north pins, moved the clock trunks onto
 a spine and emptied the rows on the lane edges (rows F1 onwards), and the change that came with
 the freeze outline, which gave the SRAMs their own clock buffers, balanced ``clk_sonet`` at the
-fast corner and added the ECO stage (rows G1 onwards). The table keeps the failing case, the
+fast corner and added the ECO stage (rows G1 onwards). Rows G13 to G16 are failing cases that
+the runs on the lane-band lane showed, and the change that answered them (the lane's hold margin
+and M6 edge bands, the SRAM grid, clock routes held through the ECO and the threshold-voltage
+stage) was reviewed the same way (rows H1 onwards). The table keeps the failing case, the
 fix or the reason for none, and the test or run that covers it. A run named
 ``test=...`` is a run of the top-level testbench.
 
@@ -211,8 +214,8 @@ fix or the reason for none, and the test or run that covers it. A run named
    * - G5
      - The ECO repairs on the parasitics of a route that it then replaces, and nothing is repaired after the final route.
      - major
-     - Accepted for this pass. The second route starts from the same placement with a few hundred changed cells, and sign-off extracts the final route. A second ECO round was tried and did not converge (legalization moved 5,897 um of cells and the route stood at 6,671 violations after 7 passes).
-     - open: the top's sign-off of top-outline misses hold by 9.8 ps on 66 endpoints that the ECO had repaired with 15 ps in hand
+     - The clock nets keep the first route's guides through the ECO, so the clock arrivals that the ECO repairs against stay (top-band-1 showed what happens without: a trunk detour put every lane's ``clk_sonet`` pin 50 ps later). After the final route, threshold-voltage rounds swap same-footprint twins for the last hold and slew misses without touching a wire. A second full ECO round was tried on top-outline and did not converge.
+     - top-band-2: sign-off hold +6.0 ps in every mode, setup +23.6 ps. Still open: 41 slew misses at the slow corner that no threshold-voltage twin mends, since nothing resizes after the final route
    * - G6
      - The die is 282.528 x 282.42 um, not square.
      - minor
@@ -246,5 +249,25 @@ fix or the reason for none, and the test or run that covers it. A run named
    * - G12
      - 10,659 hold buffers went in at the tree stage with a 20 ps margin.
      - minor
-     - Counted by kind in the run record: 10,829 hold buffers (794.4 um2) of 43,098 cells in the routed top. The ECO repairs hold again with 15 ps on routed parasitics. The lane's own margin of 10 ps, measured sufficient, would take the lane from 3,261 to 586.
-     - top-outline and lane-hold10 run records
+     - Counted by kind in the run records. The lane's own margin is now 10 ps, as measured sufficient: the lane went from 3,261 to 586 hold buffers (lane-band). The top keeps 20 ps at the tree stage and 15 ps in the ECO, and carries 11,076 hold buffers on top-band-2.
+     - lane-band and top-band-2 run records
+   * - G13
+     - The top's global route is run again in the ECO, and nothing keeps a long clock net on the route that the ECO's extraction saw.
+     - blocking
+     - Found on top-band-1: ``clk_sonet``'s trunk took a 126 um detour, every lane's ``clk_sonet`` pin moved 50 ps later at the fast corner, and 954 lane inputs missed SONET hold by up to 25.5 ps. The 503 clock nets now keep the first route's guides (``held_nets.tcl``) unless a violation or an ECO cell touches them.
+     - top-band-2: every mode meets hold at sign-off
+   * - G14
+     - A smaller hold margin in the lane moves hold repair of the lane's input paths to the top.
+     - minor
+     - Accepted. The lane's hold constraint at ``in_data`` rose from 24.9 to 42.5 ps (lane-outline) to 33.4 to 48.1 ps at the fast corner (lane-band). The top's hold repair covers it; the flat check of lane-internal hold is unchanged.
+     - lane-band views, top-band-2 sign-off
+   * - G15
+     - The top's routes in the 2.59 um edge columns took M7 tracks just inside the lanes and landed V6 cuts on the lanes' M6 obstruction and supply straps (19 shorts on top-outline).
+     - blocking
+     - The lane keeps its own M6 wiring 1 um off its west and east edges, and its view opens the M6 obstruction there, so the top can land V6 cuts beside the lane. The supply straps still cross the bands as pins.
+     - top-band-1 and top-band-2: no short, LVS and DRC pass
+   * - G16
+     - A clock-tree leaf cluster of 24 sinks within 40 um can straddle a lane, with sinks in a channel and in the top strip.
+     - major
+     - Not fixed in this pass. On top-band-2 one ``clk_ring`` leaf drives 15 flops in the channel below lane 0 and 9 in the strip above, and the 24 pins see 90.4 ps of clock slew at the typical corner against 60 ps. The tree stage must keep clusters on one side of a lane.
+     - open: sign-off of top-band-2, pending row ``pmon_top:clocks``

@@ -101,7 +101,11 @@ Power grid
 - M6 straps, 0.288 um wide, a pair every 5.4 um. They are the lane's supply pins, and the
   top's M7 straps cross them.
 
-Signal routing stays on M2 to M6.
+Signal routing stays on M2 to M6, and off M6 within 1 um of the west and east edges. The lane's
+view leaves M6 open in those bands, so that the top's routes along the edge columns can land V6
+cuts beside the lane. Without them, those routes took M7 tracks just inside the lanes' east edge
+and shorted to the lanes' M6 obstruction and supply straps (19 shorts on top-outline, none on
+top-band-1 and top-band-2).
 
 Scan
 ~~~~
@@ -214,7 +218,10 @@ Top grid
 - M7 straps, 0.288 um wide, a pair every 10.752 um from 1.04 um. They are the top's supply pins,
   cross the whole die and join the lanes' M6 pins. The offset is the first that keeps every pair
   off the lanes' west and east edges, where a pair would meet the lane pins only in part.
-- Over each SRAM, M5 straps every 2.16 um cross its M4 supply rails and reach the top's M6.
+- Over each SRAM, M5 straps every 1.056 um cross its M4 supply rails and reach the top's M6.
+  The SRAMs draw 164 of the top's 234 mW, the octet SRAMs the most for their area, and with
+  straps every 2.16 um VSS dropped 2.04% at an octet SRAM (top-outline). The denser straps took
+  it to 1.75% on top-band-2.
 - V6 cuts between M6 and M7 are placed with a cut pitch of 0.34 x 0.08 um, which keeps them 48 nm
   apart. pdngen's own array puts them 34 nm apart, and the deck asks for 45.
 

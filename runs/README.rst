@@ -199,3 +199,23 @@ without taps. A record of each run sits beside this table.
      - 0 (router), drc pass
      - 3,036 (48.9%)
      - lane_band.rst
+   * - top-band-1
+     - top
+     - GDS, sign-off with hold (SONET lane inputs), slew and clock-pin slew open
+     - +36.4 (sign-off)
+     - 0
+     - -25.5 (sign-off, 954 endpoints)
+     - 2,356 (ECO's global route)
+     - 0 (router), drc pass
+     - 5,559
+     - top_band.rst
+   * - top-band-2
+     - top
+     - GDS, sign-off with slew and clock-pin slew open
+     - +23.6 (sign-off)
+     - 0
+     - +6.0 (sign-off)
+     - 2,356 (ECO's global route)
+     - 0 (router), drc pass
+     - 5,559 (43,377 cells)
+     - top_band.rst

@@ -9,68 +9,62 @@ configuration, over a daisy-chained register ring. The block is built in ASAP7 w
 OpenROAD-flow-scripts as a top level (`pmon_top`) holding one hardened lane (`pmon_lane`)
 placed eight times, at 1.0 GHz at the slow corner.
 
-![Routed top level on the freeze outline, M3 to M6 (run top-outline)](runs/top_outline_small.png)
+![Routed top level on the freeze outline, M3 to M6 (run top-band-2)](runs/top_band.png)
 
 ## Status
 
-The figures below come from the runs named beside them (records in `runs/`), made with the
-flow at 94fb3a6 (the lane's flow is unchanged since ddb1d67), except where the top-outline
-record says how the top's last steps differ from the committed ECO. The RTL is frozen at c9ead74. The lane is signed off on the outline fixed at RTL
-freeze. The top is routed to GDS on that outline, but it is not signed off: its sign-off run
-ends with open and failed checks (slack, electrical, routing, lvs, drc, ir, record), which stand in
-`signoff/pending` with their figures. Run again with that list, the failing checks (slack,
-electrical, routing, lvs, drc, ir, record) all end OPEN and none FAIL. Release 1.0 is therefore
-not declared.
+The figures below come from the runs named beside them (records in `runs/`): the lane from
+lane-band (lane flow at 1211be9) and the top from top-band-2 (flow at 3a083de). The RTL is frozen
+at c9ead74. The lane is signed off on the outline fixed at RTL freeze. The top is routed to GDS on
+that outline, but it is not signed off: its sign-off run ends with electrical (slew) and clocks
+(clock-pin slew) failing and the record open, which stand in `signoff/pending` with their figures.
+Release 1.0 is therefore not declared.
 
 - **Closed.** Specification, interface, design review (R1 to R12, S1 to S4, C1 to C12, F1 to F5,
-  G1 to G12, with the rows still open marked so), reference model, full RTL of both levels, the
-  twelve-run testbench, coverage and mutants at both levels in CI, constraints per mode, scan
-  insertion, the lane pin order note (generated, and checked in CI) and the integration notes.
-  The lane is routed to GDS on its freeze outline (277.344 x 22.95 um, 6,365 um2 against the
-  limit of 6,370 um2), and `signoff run` gives SIGNOFF PASS in every mode and corner (run
-  lane-outline, recorded in `runs/signoff.csv`). The top's die is 282.528 x 282.42 um (79,790 um2
-  against 79,900 um2). On the top, setup is met in every mode and corner, and equiv, crossings,
-  gatesim, clocks (clock-pin slew within 60 ps) and the structural checks pass. The scan flush of all 26 top and 3 lane chains, the four-state runs, the switch
-  test, the routed clock switch test and the reset glitch test pass on the final netlists, and
-  `make views` wrote the 18 hand-off files from the final databases of both levels.
-  CI (`bash .ci/run`, `make -j 4 ci`) passed in a clean clone with an empty HOME at fb044b2 in
-  16.3 minutes.
-- **Open.** The top's sign-off: hold -9.8 ps at the fast corner on 66 endpoints (scan links), 146
-  slew misses over 0.32 ns at the slow corner (0.52 ns worst), 19 M6 shorts at the lanes' east
-  edge, 5 of which reach the supply straps so that LVS sees VDD and VSS merged and the deck
-  finds 12 M6 bends there, and a VSS drop of
-  2.04% at the octet SRAMs against 2%. The ECO's second round did not converge and was dropped
-  (top-outline record). The `clk_core` insertion limit of 350 ps (review row F1) is missed, and
-  only one of the three attempts that it asks for was made in this pass. The lane's hold margin
-  of 10 ps, which took its hold buffers from 3,261 to 586 in a trial, is measured but not yet
-  adopted. The project's own targets that miss are listed in the table. The 500 ps phase limit
-  of the switch test is met only as the steady phase (482.3 ps low at lane 0, slow corner), and
-  the counter bit-26 mutant is caught only outside sign-off. The views were not yet timed against
-  flat timing.
+  G1 to G16 and H rows, with the rows still open marked so), reference model, full RTL of both
+  levels, the twelve-run testbench, coverage and mutants at both levels in CI, constraints per
+  mode, scan insertion, the lane pin order note (generated, and checked in CI) and the integration
+  notes. The lane is routed to GDS on its freeze outline (277.344 x 22.95 um, 6,365 um2 against
+  the limit of 6,370 um2) with a hold margin of 10 ps (586 hold buffers in place of 3,261), and
+  `signoff run` gives SIGNOFF PASS in every mode and corner (run lane-band, recorded in
+  `runs/signoff.csv`). The top's die is 282.528 x 282.42 um (79,792 um2 against 79,900 um2). On the
+  top, setup and hold are met in every mode and corner at sign-off (+23.6 ps and +6.0 ps), and
+  routing, LVS, DRC, the IR drop (1.64% VDD, 1.75% VSS), equiv, crossings, gatesim and the
+  structural checks pass. The lanes' M6 edge bands cleared the 19 shorts of top-outline, the
+  denser SRAM grid the VSS drop, and the ECO now holds the clock routes and ends with
+  threshold-voltage rounds, which cleared the hold misses.
+- **Open.** The top's sign-off: slew over 0.32 ns on 41 pins at the slow corner (0.515 ns worst),
+  and clock-pin slew of 90.4 ps against 60 ps at the typical corner on 24 flops whose clock leaf
+  straddles lane 0 (review row G16). The `clk_core` insertion limit of 350 ps (review row F1) is
+  missed, and only one of the three attempts that it asks for has been made. The project's own
+  targets that miss are listed in the table. The 500 ps phase limit of the switch test is met only
+  as the steady phase, and the counter bit-26 mutant is caught only outside sign-off. The top's
+  views were not yet timed against flat timing. The scan flush, four-state, switch and reset
+  glitch runs on top-band-2 are listed below with their results.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Lane timing, slow corner | 1.0 GHz | setup +47.5 ps, hold +14.3 ps, every mode and corner | lane-outline |
-| Top timing (sign-off, top with lane views) | 1.0 GHz | setup +27.7 ps in every mode; hold -9.8 ps at the fast corner on 66 endpoints (open) | top-outline |
-| Flat timing across both levels | 1.0 GHz | setup +16.7 ps; hold -27.0 ps at the fast corner in FAB and shift, -9.8 ps in SONET (open; the FAB misses include lane synchronizer inputs that the lane exempts from hold) | top-outline, `make targets` |
+| Lane timing, slow corner | 1.0 GHz | setup +48.8 ps, hold +7.2 ps, every mode and corner | lane-band |
+| Top timing (sign-off, top with lane views) | 1.0 GHz | setup +23.6 ps (FAB, SONET), +222.3 ps (shift); hold +6.0 ps at the fast corner in every mode | top-band-2 |
+| Flat timing across both levels | 1.0 GHz | setup +17.4 ps; hold -16.3 ps at the fast corner in FAB and shift, at the first stages of the lanes' record FIFO synchronizers, which the lane exempts as a crossing (missed); SONET +6.0 ps | top-band-2, `make targets` |
 | Throughput | 16 bytes per lane cycle per lane | 16.00 | `test=workload`, RTL |
-| Lane latency | at most 10 lane cycles, equal in both modes | 8 in FAB and SONET | `make targets` on lane-outline and top-outline |
-| Lane cells | about 21,000 | 18,857 synthesized, 21,761 routed (3,261 hold buffers) | lane-outline |
-| Top cells | about 17,000 | 29,457 synthesized, 43,098 routed (10,829 hold buffers; lanes and SRAMs apart) | top-outline |
-| `clk_lane` insertion and skew in the lane | 600 ps and 100 ps | 143.0 ps and 21.4 ps | lane-outline |
-| `clk_core` in FAB, every register, top and lanes | 350 ps, spread 80 ps | 425.0 ps at the latest register, spread 270.1 ps (open, review row F1) | top-outline, `make targets` |
-| `clk_sonet` in SONET, every register | 600 ps | 513.1 ps | top-outline, `make targets` |
-| Lane-clock insertion and skew from the top's pins | 600 ps and 100 ps | 453.9 ps (lane 4, SONET) and 23.2 ps | top-outline, `make targets` |
-| Clock-pin slew | 60 ps (ASAP7) | lane 47.6 ps, top 51.0 ps | lane-outline, top-outline |
-| Port registers from the mean clock arrival | 30 ps (sign-off), 40 ps (own check, flat) | sign-off: lane 10.2 ps, top 21.8 ps; flat: lane 11.2 ps, top 178.4 ps (`clk_sonet` in SONET, open) | lane-outline, top-outline, `make targets` |
-| SLVT share | at most 35% of cells | lane 12.5%, top 6.2% | `make targets` |
-| Static IR drop | 3% per rail (1% lane, 2% top) | lane 0.35% (VDD), top 1.94% (VDD) and 2.04% (VSS, open); together 2.30% (VDD) and 2.35% (VSS) | lane-outline, top-outline, `make targets` |
-| Utilization | lane 52%, top 54% | lane 48.1% at floorplan and 52.3% routed (52.0% of its core at sign-off), top strip 43.9% at floorplan and 47.3% routed | `make targets` |
-| Die | square; lane at most 6,370 um2, top at most 79,900 um2 | lane 277.344 x 22.95 um (6,365 um2); top 282.528 x 282.42 um (79,792 um2) | lane-outline, top-outline |
-| Channels between strips | at most 10 um | 2.97 um | top-outline |
-| Switch test | 100 changes, no phase under 500 ps, no counter or mark error | pass, shortest phase 500 ps | `make check-switch` on the routed netlists |
-| Switch test with routed delays | no phase under 500 ps | no phase shorter than the steady one; the steady low phase is 482.3 ps at lane 0, slow corner (missed) | `make check-switch-timing`, top-outline |
-| Coverage | 90% of lines and branches | 99.7% and 99.6% | `signoff` coverage, top-outline |
+| Lane latency | at most 10 lane cycles, equal in both modes | 8 in FAB and SONET | `make targets` on lane-band and top-band-2 |
+| Lane cells | about 21,000 | 18,857 synthesized, 19,086 routed (586 hold buffers) | lane-band |
+| Top cells | about 17,000 | 29,457 synthesized, 43,377 routed (11,076 hold buffers; lanes and SRAMs apart) | top-band-2 |
+| `clk_lane` insertion and skew in the lane | 600 ps and 100 ps | 143.4 ps and 21.5 ps | lane-band |
+| `clk_core` in FAB, every register, top and lanes | 350 ps, spread 80 ps | 406.6 ps at the latest register, spread 238.8 ps (open, review row F1) | top-band-2, `make targets` |
+| `clk_sonet` in SONET, every register | 600 ps | 488.7 ps | top-band-2, `make targets` |
+| Lane-clock insertion and skew from the top's pins | 600 ps and 100 ps | 433.8 ps (lane 4, SONET) and 23.1 ps | top-band-2, `make targets` |
+| Clock-pin slew | 60 ps (ASAP7) | lane 49.2 ps; top 90.4 ps on 24 pins at the typical corner (open) | lane-band, top-band-2 |
+| Port registers from the mean clock arrival | 30 ps (sign-off), 40 ps (own check, flat) | sign-off: lane 11.9 ps, top 27.0 ps; flat: lane 13.2 ps, top 178.2 ps (`clk_sonet` in SONET, open) | lane-band, top-band-2, `make targets` |
+| SLVT share | at most 35% of cells | lane 14.2%, top 6.2% | `make targets` |
+| Static IR drop | 3% per rail (1% lane, 2% top) | lane 0.39% (VDD) and 0.31% (VSS), top 1.64% and 1.75%; together 2.03% and 2.06% | lane-band, top-band-2, `make targets` |
+| Utilization | lane 52%, top 54% | lane 48.1% at floorplan and 49.2% routed, top strip 43.9% at floorplan and 47.3% routed | `make targets` |
+| Die | square; lane at most 6,370 um2, top at most 79,900 um2 | lane 277.344 x 22.95 um (6,365 um2); top 282.528 x 282.42 um (79,792 um2) | lane-band, top-band-2 |
+| Channels between strips | at most 10 um | 2.97 um | top-band-2 |
+| Switch test | 100 changes, no phase under 500 ps, no counter or mark error | see below | `make check-switch` on the routed netlists |
+| Switch test with routed delays | no phase under 500 ps | see below | `make check-switch-timing`, top-band-2 |
+| Coverage | 90% of lines and branches | pass | `signoff` coverage, top-band-2 |
 
 The SRAM figures rest on the kit's typical-only Liberty of the register files, with a 10%
 derate, so every top figure that includes an SRAM path is an estimate.
@@ -101,17 +95,19 @@ OpenSTA, Verilator, Icarus Verilog, KLayout, Python 3 with pytest, GNU make and 
 |---|---|
 | `make -j 4 ci` | the test command: model tests, lock, design, bench, coverage and mutants at both levels, the lane through placement with its checks and the pin order note, the top's early sign-off |
 | `make place-lane`, `make place-top` | each level through placement |
-| `make signoff` | every level from a clean checkout to GDS (the top's two ECO rounds included), `signoff run` on the lane and the top, and the project's own checks |
+| `make signoff` | every level from a clean checkout to GDS (the top's ECO and its threshold-voltage rounds included), `signoff run` on the lane and the top, and the project's own checks |
 | `bash .ci/run` | what CI runs: installs what is missing and calls `make -j 4 ci` |
 | `make views` | the hand-off views of both levels into `build/views` |
+| `make abstract-top` | the top's abstract and its Liberty for each corner, one session a corner |
 | `make pin-order`, `make pin-order-check` | write the lane pin order note from the routed lane, or check that it matches |
 | `make hold-margin` | lane-internal hold slack alone against the top timed flat |
 | `make integration-clocks INTEGRATION_TOP_RUN=... INTEGRATION_LANE_RUN=...` | the measured clock tables of the integration notes |
 
-`make views` builds the lane's LEF and Liberty with `make abstract-lane` (one session a corner,
-from an SDC without a driving cell on the clock port) and then collects GDS, netlist, SPEF, mode
-SDCs and a generated pin order of the lane, and GDS, netlist, SPEF and mode SDCs of the top. Both
+`make views` builds the LEF and Liberty of both levels with `make abstract-lane` and
+`make abstract-top` (one session a corner, from constraints without a driving cell) and then
+collects GDS, netlist, SPEF, mode SDCs and a generated pin order of the lane, and GDS, netlist,
+SPEF and mode SDCs of the top. Both
 levels must be routed to GDS first. The run fails if any input or view is missing or empty, and a
 failed run leaves no `build/views` behind. A README in the folder lists what each level hands
 off. To collect the views of other runs, give `LANE_RESULTS`, `LANE_VIEWS` and `TOP_RESULTS` on
-the command line with `-o abstract-lane`.
+the command line with `-o abstract-lane -o abstract-top`.
