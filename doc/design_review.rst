@@ -271,3 +271,28 @@ fix or the reason for none, and the test or run that covers it. A run named
      - major
      - Not fixed in this pass. On top-band-2 one ``clk_ring`` leaf drives 15 flops in the channel below lane 0 and 9 in the strip above, and the 24 pins see 90.4 ps of clock slew at the typical corner against 60 ps. The tree stage must keep clusters on one side of a lane.
      - open: sign-off of top-band-2, pending row ``pmon_top:clocks``
+   * - H1
+     - Data nets lose their repair in the ECO's full route. ``ring_addr[135]`` (lane 7's ``ring_out_addr[7]`` to ``place6630``) is 81.9 um on the first route and 327.4 um after the ECO's route, with 515 ps of slew at the slow corner against 320 ps.
+     - blocking
+     - Every net that the ECO does not change now keeps the first route's guides, as the clock nets did, and only the changed nets take the new global route.
+     - top-band-3
+   * - H2
+     - A ``clk_ring`` leaf crosses lane 0, and four other ``clk_ring`` leaves also have sinks on both sides of a lane (one spans three lanes with 180 um of wire). A cluster of 24 sinks within 40 um can straddle a lane, whose pitch is 25.92 um.
+     - blocking
+     - Not fixed in this pass (row G16). The tree stage must cluster leaves on one side of a lane, or keep the station's flops out of the channels.
+     - open: sign-off of top-band-2, pending row ``pmon_top:clocks``
+   * - H3
+     - The threshold-voltage stage's setup bound of 40 ps was set from the fast corner. At the slow corner an L to R swap of an SDFHx1 adds up to 52 ps with the late derate, and two cells of one setup path can be slowed in one round.
+     - minor
+     - The bound is now 110 ps, which covers two such steps. No hold swap was made on top-band-2, so the fault was latent.
+     - ``eco_vt.tcl``, top-band-3
+   * - H4
+     - The SRAM grid was sized for the SRAM power of the kit's register-file Liberty (7.01 and 6.51 mW a macro, 164 mW in all), five times the requirements' 1.5 and 1.0 mW. The denser M5 takes 29.5% of M5 over the SRAMs, against 14.4%.
+     - minor
+     - Accepted. Sign-off's drop analysis takes that Liberty's power, and the top's VSS drop failed its 2% share with the sparser grid (2.04% on top-outline). The caveat on the typical-only register-file view in the integration notes covers the figure.
+     - top-outline and top-band-2 sign-off
+   * - H5
+     - The top puts 25 M6 segments of 13 nets into the lanes' edge bands, beside the lanes' M5 pin escapes. Neither level's extraction sees the coupling between them (reasoning only, not measured).
+     - minor
+     - Accepted for this pass. The segments are short jogs to V6 cuts. A flat extraction over both levels would measure it.
+     - open: no run extracts both levels together

@@ -117,10 +117,10 @@ utl::info FLW 80 "ECO round $round: [dict size $changed] new or resized cells"
 # The detailed router cannot keep the wires of a routed database (on a trial it rerouted every
 # net over them, with 443,555 violations in its first pass), so every signal wire is dropped and
 # the design is routed again from a new global route in a session of its own (eco_route.tcl). The
-# old guides go too, except those of the clock nets (held_nets.tcl).
+# old guides go too, except those of the nets that the ECO did not change (held_nets.tcl).
 source [file join [file dirname [info script]] held_nets.tcl]
 set held [held_nets $block $changed [violation_nets $::env(REPORTS_DIR)/5_route_drc.rpt]]
-utl::info FLW 83 "ECO round $round: [llength $held] clock nets keep their guides"
+utl::info FLW 83 "ECO round $round: [llength $held] nets keep their guides"
 set held_names {}
 foreach net $held {
   dict set held_names [$net getName] 1

@@ -23,9 +23,11 @@ foreach corner {slow fast} {
 # its own data pins have at least flop_hold of hold slack, since the slower flop has other hold
 # times. A driver is quickened for slew only if every path through it has at least quick_hold of
 # hold slack. One step of threshold voltage moved a cell by about 8 ps at the fast corner
-# (SDFHx1, L to R, on top-outline), so the bounds leave each at least twice that.
+# (SDFHx1, L to R, on top-outline), but by up to 52 ps at the slow corner with the late derate
+# (SDFHx1, L to R, at the load that takes its output to 200 ps), and two cells of one setup path
+# can be slowed in a round for two hold endpoints, so slow_setup covers two such steps.
 set hold_target 3.0
-set slow_setup 40.0
+set slow_setup 110.0
 set slow_slew 200.0
 set flop_hold 15.0
 set quick_hold 20.0

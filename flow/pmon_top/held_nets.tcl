@@ -1,15 +1,16 @@
-# HELD CLOCK ROUTES
+# HELD ROUTES
 # The ECO routes the design again from a new global route. On lane-band's first ECO run the
 # router took clk_sonet's trunk on a 126 um detour to the west (157 um of wire on the first
 # route, 283 um on the ECO's), which put every lane's clk_sonet pin about 50 ps later at the fast
-# corner and left the lane inputs' SONET hold 25 ps short, on 954 endpoints at sign-off. The
-# clock arrivals that the ECO repairs against must stay, so the clock nets keep the first route's
-# global-route guides through the ECO: the new global route serves the other nets, and the
-# detailed router routes each clock net again inside its old guides.
+# corner and left the lane inputs' SONET hold 25 ps short, on 954 endpoints at sign-off. Held
+# clock nets cured that (top-band-2), but 41 signal pins still came out of the ECO's route with
+# slews of up to 0.52 ns on nets that the ECO's view of the first route had within the limit
+# (output3678/Y, 568 ps in the flow's view). The nets therefore keep the first route's guides
+# through the ECO: the new global route serves the nets that the ECO changed, and the detailed
+# router routes every other net again inside its old guides.
 #
-# A clock net is held (sig type CLOCK, or a non-default rule as on the trunks, spines and tree
-# roots) unless the first route's report names it in a violation, which the router must be free
-# to clear, or a cell on it was added or resized by the ECO, whose pins may have moved.
+# A net is held unless the first route's report names it in a violation, which the router must
+# be free to clear, or a cell on it was added or resized by the ECO, whose pins may have moved.
 #
 # A first version kept the clock nets' wires as special nets through the route; pin_access then
 # crashed (signal 11 in dbITerm::setAccessPoint) on their terminals.
@@ -33,7 +34,6 @@ proc held_nets {block changed violations} {
   set nets {}
   foreach net [$block getNets] {
     if {[$net isSpecial] || [llength [$net getGuides]] == 0} continue
-    if {[$net getSigType] ne "CLOCK" && [$net getNonDefaultRule] eq "NULL"} continue
     if {[dict exists $violations [$net getName]]} continue
     set touched 0
     foreach iterm [$net getITerms] {
@@ -63,7 +63,7 @@ proc save_guides {block} {
       lappend saved $net $guides
     }
   }
-  utl::info FLW 86 "kept the guides of [expr {[llength $saved] / 2}] clock nets"
+  utl::info FLW 86 "kept the guides of [expr {[llength $saved] / 2}] nets"
   return $saved
 }
 
@@ -82,5 +82,5 @@ proc restore_guides {saved} {
       incr count
     }
   }
-  utl::info FLW 88 "restored $count guides of [expr {[llength $saved] / 2}] clock nets"
+  utl::info FLW 88 "restored $count guides of [expr {[llength $saved] / 2}] nets"
 }
