@@ -214,8 +214,8 @@ fix or the reason for none, and the test or run that covers it. A run named
    * - G5
      - The ECO repairs on the parasitics of a route that it then replaces, and nothing is repaired after the final route.
      - major
-     - The clock nets keep the first route's guides through the ECO, so the clock arrivals that the ECO repairs against stay (top-band-1 showed what happens without: a trunk detour put every lane's ``clk_sonet`` pin 50 ps later). After the final route, threshold-voltage rounds swap same-footprint twins for the last hold and slew misses without touching a wire. A second full ECO round was tried on top-outline and did not converge.
-     - top-band-2: sign-off hold +6.0 ps in every mode, setup +23.6 ps. Still open: 41 slew misses at the slow corner that no threshold-voltage twin mends, since nothing resizes after the final route
+     - The nets keep the first route's guides through the ECO, so the clock arrivals and wires that the ECO repairs against stay (top-band-1 showed what happens without: a trunk detour put every lane's ``clk_sonet`` pin 50 ps later). After the final route, threshold-voltage rounds swap same-footprint twins for the last hold and slew misses without touching a wire. A second full ECO round was tried on top-outline and did not converge.
+     - top-band-3 (every net the ECO leaves alone keeps its guides, row H1): sign-off hold +11.6 ps in every mode, setup +62.6 ps. Still open: 6 slew misses at the slow corner that no threshold-voltage twin mends, since nothing resizes after the final route
    * - G6
      - The die is 282.528 x 282.42 um, not square.
      - minor
@@ -255,7 +255,7 @@ fix or the reason for none, and the test or run that covers it. A run named
      - The top's global route is run again in the ECO, and nothing keeps a long clock net on the route that the ECO's extraction saw.
      - blocking
      - Found on top-band-1: ``clk_sonet``'s trunk took a 126 um detour, every lane's ``clk_sonet`` pin moved 50 ps later at the fast corner, and 954 lane inputs missed SONET hold by up to 25.5 ps. The 503 clock nets now keep the first route's guides (``held_nets.tcl``) unless a violation or an ECO cell touches them.
-     - top-band-2: every mode meets hold at sign-off
+     - top-band-2 and top-band-3: every mode meets hold at sign-off
    * - G14
      - A smaller hold margin in the lane moves hold repair of the lane's input paths to the top.
      - minor
@@ -265,27 +265,27 @@ fix or the reason for none, and the test or run that covers it. A run named
      - The top's routes in the 2.59 um edge columns took M7 tracks just inside the lanes and landed V6 cuts on the lanes' M6 obstruction and supply straps (19 shorts on top-outline).
      - blocking
      - The lane keeps its own M6 wiring 1 um off its west and east edges, and its view opens the M6 obstruction there, so the top can land V6 cuts beside the lane. The supply straps still cross the bands as pins.
-     - top-band-1 and top-band-2: no short, LVS and DRC pass
+     - top-band-1, top-band-2 and top-band-3: no short, LVS and DRC pass
    * - G16
      - A clock-tree leaf cluster of 24 sinks within 40 um can straddle a lane, with sinks in a channel and in the top strip.
      - major
-     - Not fixed in this pass. On top-band-2 one ``clk_ring`` leaf drives 15 flops in the channel below lane 0 and 9 in the strip above, and the 24 pins see 90.4 ps of clock slew at the typical corner against 60 ps. The tree stage must keep clusters on one side of a lane.
-     - open: sign-off of top-band-2, pending row ``pmon_top:clocks``
+     - Not fixed in this pass. On top-band-2 one ``clk_ring`` leaf drives 15 flops in the channel below lane 0 and 9 in the strip above, and the 24 pins see 90.4 ps of clock slew at the typical corner against 60 ps (71.6 ps on 22 pins on top-band-3). The tree stage must keep clusters on one side of a lane.
+     - open: sign-off of top-band-3, pending row ``pmon_top:clocks``
    * - H1
      - Data nets lose their repair in the ECO's full route. ``ring_addr[135]`` (lane 7's ``ring_out_addr[7]`` to ``place6630``) is 81.9 um on the first route and 327.4 um after the ECO's route, with 515 ps of slew at the slow corner against 320 ps.
      - blocking
      - Every net that the ECO does not change now keeps the first route's guides, as the clock nets did, and only the changed nets take the new global route.
-     - top-band-3
+     - top-band-3: ``_04614_`` is 84.6 um on the final route (84.1 um on the first, 199.2 um on top-band-2), and the slew misses at the slow corner fell from 41 pins (0.515 ns) to 6 (0.357 ns), still open
    * - H2
      - A ``clk_ring`` leaf crosses lane 0, and four other ``clk_ring`` leaves also have sinks on both sides of a lane (one spans three lanes with 180 um of wire). A cluster of 24 sinks within 40 um can straddle a lane, whose pitch is 25.92 um.
      - blocking
      - Not fixed in this pass (row G16). The tree stage must cluster leaves on one side of a lane, or keep the station's flops out of the channels.
-     - open: sign-off of top-band-2, pending row ``pmon_top:clocks``
+     - open: sign-off of top-band-3 (71.6 ps on 22 pins), pending row ``pmon_top:clocks``
    * - H3
      - The threshold-voltage stage's setup bound of 40 ps was set from the fast corner. At the slow corner an L to R swap of an SDFHx1 adds up to 52 ps with the late derate, and two cells of one setup path can be slowed in one round.
      - minor
      - The bound is now 110 ps, which covers two such steps. No hold swap was made on top-band-2, so the fault was latent.
-     - ``eco_vt.tcl``, top-band-3
+     - ``eco_vt.tcl``; top-band-3 needed no hold swap either, so the new bound has not been exercised
    * - H4
      - The SRAM grid was sized for the SRAM power of the kit's register-file Liberty (7.01 and 6.51 mW a macro, 164 mW in all), five times the requirements' 1.5 and 1.0 mW. The denser M5 takes 29.5% of M5 over the SRAMs, against 14.4%.
      - minor

@@ -219,3 +219,13 @@ without taps. A record of each run sits beside this table.
      - 0 (router), drc pass
      - 5,559 (43,377 cells)
      - top_band.rst
+   * - top-band-3
+     - top
+     - GDS, sign-off OPEN (slew on 6 pins, clock-pin slew on 22)
+     - +62.6 (sign-off)
+     - 0
+     - +11.6 (sign-off)
+     - 2,356 (ECO's global route)
+     - 0 (router), drc pass
+     - 5,559 (43,377 cells)
+     - top_band.rst

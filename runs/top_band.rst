@@ -3,10 +3,11 @@ Top on lane-band
 
 These runs rebuilt the top around lane-band (hold margin 10 ps, M6 edge bands) with a denser SRAM
 grid, the committed one-round ECO and a new threshold-voltage stage, from a clean top work folder
-stage by stage. top-band-1 used the flow of commit d1cfcd8 and top-band-2 that of commit 3a083de,
-which differs only in the ECO's treatment of the clock nets. The stages up to the first detailed
-route ran on 9 threads, the ECO and its route on 10 (top-band-1) and 12 (top-band-2). Both share
-the tree stage and the first route.
+stage by stage. top-band-1 used the flow of commit d1cfcd8, top-band-2 that of commit 3a083de and
+top-band-3 that of commit e0ee50e, which differ only in what the ECO keeps of the first route.
+The stages up to the first detailed route ran on 9 threads, the ECO and its route on 10
+(top-band-1) and 12 (top-band-2 and top-band-3). All three share the tree stage and the first
+route, and top-band-3 ran in a work folder of its own (``BUILD=build/b3``).
 
 SRAM grid
 ---------
@@ -40,14 +41,14 @@ crossing nets. Sign-off of top-band-2 reads 1.64% on VDD and 1.75% on VSS.
 First detailed route
 --------------------
 
-Shared by both runs: the tree stage added its hold buffers with the 20 ps margin, CUGR ended with
+Shared by all three runs: the tree stage added its hold buffers with the 20 ps margin, CUGR ended with
 2,007 overflowing GCell edges, and the first detailed route stopped after 6 passes with 476
 violations, as the flow intends.
 
 ECO
 ---
 
-Both runs::
+All three runs::
 
     clk_sonet top branch: 140.5 ps behind the latest lane branch at the slow corner, 22.8 at the fast one
     clk_sonet top branch: 6 pads to SLVT, then 84.3 ps behind at the slow corner, 7.4 at the fast one
@@ -125,7 +126,39 @@ clock-pin slew of 90.4 ps at the typical corner on 24 ``u_station`` flops. Their
 ``clkbuf_leaf_6_clk_ring_top_net`` drives 15 flops in the channel below lane 0 (y from 181.2 to
 182.5 um) and 9 in the top strip above it (y from 211.4 to 214.7 um), so its net crosses the
 23 um lane. The tree stage's clusters (24 sinks within 40 um) do not see the lane between them.
-Neither is a threshold-voltage swap, and both need a run from the tree stage or the ECO's repair.
+Neither is a threshold-voltage swap.
+
+The fresh review of this change (review rows H1 to H5) traced the slew misses to the same cause
+as top-band-1's hold misses. Net ``_04614_`` (``u_station.ring_out_addr[0]`` to
+``scan_out_buffer25``) is 84.1 um on the first route, which the ECO repairs against, and 199.2 um
+after the ECO's route, with 453 ps of slew at its load.
+
+top-band-3
+----------
+
+Every net that the ECO does not change now keeps the first route's guides, not only the clock
+nets::
+
+    [INFO FLW-0083] ECO round 1: 46259 nets keep their guides
+    [INFO FLW-0088] restored 683272 guides of 46259 nets
+    [INFO DRT-0199]   Number of violations = 0.
+
+The route converged after 21 passes. ``_04614_`` is 84.6 um long on the final route and
+``clk_sonet``'s trunk 158.6 um (159.0 um on the first route). The threshold-voltage stage
+quickened 30 and then 4 drivers and left 11 over 310 ps in the flow's view. Its setup bound for
+slowing a cell is now 110 ps (review row H3); no hold path needed a swap.
+
+Sign-off (``signoff run signoff/pmon_top.toml -D build=build/b3 -j 12``)::
+
+    SIGNOFF OPEN pmon_top (not signed off): 27 passed; open: clocks, electrical, record
+    fail slew/fab/SS: 6 pins over; worst _36916_/A 0.3565 ns (at most 0.32), u_counter_unit1.snapshot[33]$_SDFFCE_PP0P_/SI 0.3461 ns (at most 0.32)
+    fail slew/fab/TT: 71.593 ps (at most 60), u_station.ring_out_addr[4]$_DFF_P_/CLK; 22 of 6344 pins over
+    figures: ... cell_area_um2=5558.8 wire_length_um=3.4643e+05 power_mw=233.78 period_ns=1 setup_slack_ns=0.062635 hold_slack_ns=0.011636
+
+Every check but the three open ones passes, DRC included. Six pins at the slow corner still miss
+the slew limit, by 36.5 ps at worst, and the straddling ``clk_ring`` leaf still gives 22 flops
+71.6 ps of clock-pin slew at the typical corner. Both stay in the pending list. The leaf needs a
+run from the tree stage (review rows G16 and H2), the slew misses a repair after the final route.
 
 .. list-table:: Before and after (sign-off; setup at the slow corner, hold at the fast corner)
    :header-rows: 1
@@ -134,43 +167,52 @@ Neither is a threshold-voltage swap, and both need a run from the tree stage or 
      - top-outline
      - top-band-1
      - top-band-2
+     - top-band-3
    * - Setup (FAB, SONET, shift)
      - +27.7 ps (worst)
      - +36.4 ps (worst)
      - +23.6, +23.6, +222.3 ps
+     - +62.6, +62.6, +212.8 ps
    * - Hold (every mode)
      - -9.8 ps on 66 endpoints
      - -25.5 ps on 954 (SONET)
      - +6.0 ps
+     - +11.6 ps
    * - Slew over 0.32 ns, slow corner
      - 146 pins, 0.517 ns worst
      - 37 pins, 0.512 ns worst
      - 41 pins, 0.515 ns worst
+     - 6 pins, 0.357 ns worst
    * - Clock-pin slew (limit 60 ps)
      - 51.0 ps
      - 89.5 ps on 9 pins (typical)
      - 90.4 ps on 24 pins (typical)
+     - 71.6 ps on 22 pins (typical)
    * - Router shorts at the lanes' edges
      - 19 on M6, 5 to the supply
+     - 0
      - 0
      - 0
    * - LVS, DRC
      - VDD and VSS merged; 12 M6 bends
      - pass
      - pass
+     - pass
    * - IR drop VDD, VSS (top, limit 2%)
      - 1.94%, 2.04%
      - 1.64%, 1.81%
+     - 1.64%, 1.75%
      - 1.64%, 1.75%
    * - Cells routed, hold buffers (taps and fill apart)
      - 43,098, 10,829
      - 43,377, 11,076
      - 43,377, 11,076
+     - 43,377, 11,076
 
-Cells of the routed top-band-2 by kind (``cell_growth.py``): 28,236 synthesized (4,296.0 um2),
+Cells of the routed top-band-3 by kind (``cell_growth.py``, the same as top-band-2): 28,236 synthesized (4,296.0 um2),
 2,273 port buffers (166.0), 496 clock tree (171.6), 11,076 hold buffers (807.4) and 1,296 repair
 (117.7). The threshold-voltage swaps change no count.
 
 .. image:: top_band.png
 
-The picture shows M3 to M6 of the final GDS of top-band-2 (``make picture-top PICTURE_UPPER=M6``), without the M7 crossing bundle.
+The picture shows M3 to M6 of the final GDS of top-band-3 (``make picture-top PICTURE_UPPER=M6``), without the M7 crossing bundle.

@@ -9,16 +9,16 @@ configuration, over a daisy-chained register ring. The block is built in ASAP7 w
 OpenROAD-flow-scripts as a top level (`pmon_top`) holding one hardened lane (`pmon_lane`)
 placed eight times, at 1.0 GHz at the slow corner.
 
-![Routed top level on the freeze outline, M3 to M6 (run top-band-2)](runs/top_band.png)
+![Routed top level on the freeze outline, M3 to M6 (run top-band-3)](runs/top_band.png)
 
 ## Status
 
 The figures below come from the runs named beside them (records in `runs/`): the lane from
-lane-band (lane flow at 1211be9) and the top from top-band-2 (flow at 3a083de). The RTL is frozen
+lane-band (lane flow at 1211be9) and the top from top-band-3 (flow at e0ee50e). The RTL is frozen
 at c9ead74. The lane is signed off on the outline fixed at RTL freeze. The top is routed to GDS on
-that outline, but it is not signed off: its sign-off run ends with electrical (slew) and clocks
-(clock-pin slew) failing and the record open, which stand in `signoff/pending` with their figures.
-Release 1.0 is therefore not declared.
+that outline, but it is not signed off: its sign-off run ends SIGNOFF OPEN with 27 checks passed
+and electrical (slew), clocks (clock-pin slew) and the record open, which stand in
+`signoff/pending` with their figures. Release 1.0 is therefore not declared.
 
 - **Closed.** Specification, interface, design review (R1 to R12, S1 to S4, C1 to C12, F1 to F5,
   G1 to G16 and H rows, with the rows still open marked so), reference model, full RTL of both
@@ -28,43 +28,45 @@ Release 1.0 is therefore not declared.
   the limit of 6,370 um2) with a hold margin of 10 ps (586 hold buffers in place of 3,261), and
   `signoff run` gives SIGNOFF PASS in every mode and corner (run lane-band, recorded in
   `runs/signoff.csv`). The top's die is 282.528 x 282.42 um (79,792 um2 against 79,900 um2). On the
-  top, setup and hold are met in every mode and corner at sign-off (+23.6 ps and +6.0 ps), and
-  routing, LVS, DRC, the IR drop (1.64% VDD, 1.75% VSS), equiv, crossings, gatesim and the
-  structural checks pass. The lanes' M6 edge bands cleared the 19 shorts of top-outline, the
-  denser SRAM grid the VSS drop, and the ECO now holds the clock routes and ends with
-  threshold-voltage rounds, which cleared the hold misses.
-- **Open.** The top's sign-off: slew over 0.32 ns on 41 pins at the slow corner (0.515 ns worst),
-  and clock-pin slew of 90.4 ps against 60 ps at the typical corner on 24 flops whose clock leaf
-  straddles lane 0 (review row G16). The `clk_core` insertion limit of 350 ps (review row F1) is
+  top, setup and hold are met in every mode and corner at sign-off (+62.6 ps and +11.6 ps), and
+  every other sign-off check passes but the three open ones, routing, LVS, DRC and the IR drop
+  (1.64% VDD, 1.75% VSS) among them. The lanes' M6 edge bands cleared the 19 shorts of
+  top-outline, the denser SRAM grid the VSS drop, and the ECO now keeps the first route's guides
+  of every net it does not change and ends with threshold-voltage rounds, which cleared the hold
+  misses and most slew misses. The scan flush of all 26 top and 3 lane chains, the four-state
+  runs, the switch test, the routed clock switch test and the reset glitch test pass on the final
+  netlists, and `make views` wrote the 22 hand-off files, the top's LEF and Liberty among them.
+- **Open.** The top's sign-off: slew over 0.32 ns on 6 pins at the slow corner (0.357 ns worst),
+  and clock-pin slew of 71.6 ps against 60 ps at the typical corner on 22 flops whose clock leaf
+  straddles lane 0 (review rows G16 and H2). The `clk_core` insertion limit of 350 ps (review row F1) is
   missed, and only one of the three attempts that it asks for has been made. The project's own
   targets that miss are listed in the table. The 500 ps phase limit of the switch test is met only
   as the steady phase, and the counter bit-26 mutant is caught only outside sign-off. The top's
-  views were not yet timed against flat timing. The scan flush, four-state, switch and reset
-  glitch runs on top-band-2 are listed below with their results.
+  views were not yet timed against flat timing. CI was last run in a clean clone at d1cfcd8.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Lane timing, slow corner | 1.0 GHz | setup +48.8 ps, hold +7.2 ps, every mode and corner | lane-band |
-| Top timing (sign-off, top with lane views) | 1.0 GHz | setup +23.6 ps (FAB, SONET), +222.3 ps (shift); hold +6.0 ps at the fast corner in every mode | top-band-2 |
-| Flat timing across both levels | 1.0 GHz | setup +17.4 ps; hold -16.3 ps at the fast corner in FAB and shift, at the first stages of the lanes' record FIFO synchronizers, which the lane exempts as a crossing (missed); SONET +6.0 ps | top-band-2, `make targets` |
+| Top timing (sign-off, top with lane views) | 1.0 GHz | setup +62.6 ps (FAB, SONET), +212.8 ps (shift); hold +11.6 ps at the fast corner in every mode | top-band-3 |
+| Flat timing across both levels | 1.0 GHz | setup +56.2 ps; hold -16.3 ps at the fast corner in FAB and shift, at the first stages of the lanes' record FIFO synchronizers, which the lane exempts as a crossing (missed); SONET +7.2 ps | top-band-3, `make targets` |
 | Throughput | 16 bytes per lane cycle per lane | 16.00 | `test=workload`, RTL |
-| Lane latency | at most 10 lane cycles, equal in both modes | 8 in FAB and SONET | `make targets` on lane-band and top-band-2 |
+| Lane latency | at most 10 lane cycles, equal in both modes | 8 in FAB and SONET | `make targets` on lane-band and top-band-3 |
 | Lane cells | about 21,000 | 18,857 synthesized, 19,086 routed (586 hold buffers) | lane-band |
-| Top cells | about 17,000 | 29,457 synthesized, 43,377 routed (11,076 hold buffers; lanes and SRAMs apart) | top-band-2 |
+| Top cells | about 17,000 | 29,457 synthesized, 43,377 routed (11,076 hold buffers; lanes and SRAMs apart) | top-band-3 |
 | `clk_lane` insertion and skew in the lane | 600 ps and 100 ps | 143.4 ps and 21.5 ps | lane-band |
-| `clk_core` in FAB, every register, top and lanes | 350 ps, spread 80 ps | 406.6 ps at the latest register, spread 238.8 ps (open, review row F1) | top-band-2, `make targets` |
-| `clk_sonet` in SONET, every register | 600 ps | 488.7 ps | top-band-2, `make targets` |
-| Lane-clock insertion and skew from the top's pins | 600 ps and 100 ps | 433.8 ps (lane 4, SONET) and 23.1 ps | top-band-2, `make targets` |
-| Clock-pin slew | 60 ps (ASAP7) | lane 49.2 ps; top 90.4 ps on 24 pins at the typical corner (open) | lane-band, top-band-2 |
-| Port registers from the mean clock arrival | 30 ps (sign-off), 40 ps (own check, flat) | sign-off: lane 11.9 ps, top 27.0 ps; flat: lane 13.2 ps, top 178.2 ps (`clk_sonet` in SONET, open) | lane-band, top-band-2, `make targets` |
+| `clk_core` in FAB, every register, top and lanes | 350 ps, spread 80 ps | 402.6 ps at the latest register, spread 236.6 ps (open, review row F1) | top-band-3, `make targets` |
+| `clk_sonet` in SONET, every register | 600 ps | 486.6 ps | top-band-3, `make targets` |
+| Lane-clock insertion and skew from the top's pins | 600 ps and 100 ps | 433.8 ps (lane 4, SONET) and 23.1 ps | top-band-3, `make targets` |
+| Clock-pin slew | 60 ps (ASAP7) | lane 49.2 ps; top 71.6 ps on 22 pins at the typical corner (open) | lane-band, top-band-3 |
+| Port registers from the mean clock arrival | 30 ps (sign-off), 40 ps (own check, flat) | sign-off: lane 11.9 ps, top 24.7 ps; flat: lane 13.2 ps, top 178.7 ps (`clk_sonet` in SONET, open) | lane-band, top-band-3, `make targets` |
 | SLVT share | at most 35% of cells | lane 14.2%, top 6.2% | `make targets` |
-| Static IR drop | 3% per rail (1% lane, 2% top) | lane 0.39% (VDD) and 0.31% (VSS), top 1.64% and 1.75%; together 2.03% and 2.06% | lane-band, top-band-2, `make targets` |
+| Static IR drop | 3% per rail (1% lane, 2% top) | lane 0.39% (VDD) and 0.31% (VSS), top 1.64% and 1.75%; together 2.03% and 2.06% | lane-band, top-band-3, `make targets` |
 | Utilization | lane 52%, top 54% | lane 48.1% at floorplan and 49.2% routed, top strip 43.9% at floorplan and 47.3% routed | `make targets` |
-| Die | square; lane at most 6,370 um2, top at most 79,900 um2 | lane 277.344 x 22.95 um (6,365 um2); top 282.528 x 282.42 um (79,792 um2) | lane-band, top-band-2 |
-| Channels between strips | at most 10 um | 2.97 um | top-band-2 |
-| Switch test | 100 changes, no phase under 500 ps, no counter or mark error | see below | `make check-switch` on the routed netlists |
-| Switch test with routed delays | no phase under 500 ps | see below | `make check-switch-timing`, top-band-2 |
-| Coverage | 90% of lines and branches | pass | `signoff` coverage, top-band-2 |
+| Die | square; lane at most 6,370 um2, top at most 79,900 um2 | lane 277.344 x 22.95 um (6,365 um2); top 282.528 x 282.42 um (79,792 um2) | lane-band, top-band-3 |
+| Channels between strips | at most 10 um | 2.97 um | top-band-3 |
+| Switch test | 100 changes, no phase under 500 ps, no counter or mark error | pass, shortest phase 500 ps | `make check-switch` on the routed netlists of lane-band and top-band-3 |
+| Switch test with routed delays | no phase under 500 ps | no phase shorter than the steady one; the steady low phase is 481.7 ps at lane 0, slow corner (missed) | `make check-switch-timing`, top-band-3 |
+| Coverage | 90% of lines and branches | pass | `signoff` coverage, top-band-3 |
 
 The SRAM figures rest on the kit's typical-only Liberty of the register files, with a 10%
 derate, so every top figure that includes an SRAM path is an estimate.
