@@ -36,13 +36,17 @@ and electrical (slew), clocks (clock-pin slew) and the record open, which stand 
   misses and most slew misses. The scan flush of all 26 top and 3 lane chains, the four-state
   runs, the switch test, the routed clock switch test and the reset glitch test pass on the final
   netlists, and `make views` wrote the 22 hand-off files, the top's LEF and Liberty among them.
+  Run again with the pending list, the open checks (electrical, clocks, record) end OPEN and none
+  FAIL. CI (`bash .ci/run`, `make -j 4 ci`) passed in a clean clone with an empty HOME at fa5513f
+  in 14.7 minutes.
 - **Open.** The top's sign-off: slew over 0.32 ns on 6 pins at the slow corner (0.357 ns worst),
   and clock-pin slew of 71.6 ps against 60 ps at the typical corner on 22 flops whose clock leaf
   straddles lane 0 (review rows G16 and H2). The `clk_core` insertion limit of 350 ps (review row F1) is
   missed, and only one of the three attempts that it asks for has been made. The project's own
   targets that miss are listed in the table. The 500 ps phase limit of the switch test is met only
-  as the steady phase, and the counter bit-26 mutant is caught only outside sign-off. The top's
-  views were not yet timed against flat timing. CI was last run in a clean clone at d1cfcd8.
+  as the steady phase, and the counter bit-26 mutant is caught only outside sign-off. The worst
+  slacks of the top timed with the lane's views and of flat timing are compared in the
+  integration notes, but not path by path.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
