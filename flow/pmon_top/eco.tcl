@@ -78,6 +78,112 @@ report_worst_slack -min
 report_tns
 report_check_types -max_slew -max_capacitance -violators
 
+# EXTRACTION OF UNCHANGED NETS
+# Pins of every net, by name
+proc net_pin_sets {block} {
+  set sets {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set pins [lmap iterm [$net getITerms] {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]
+    foreach bterm [$net getBTerms] {
+      lappend pins [$bterm getName]
+    }
+    dict set sets [$net getName] [lsort $pins]
+  }
+  return $sets
+}
+
+# Nets that have the same pins as before the repair
+proc same_nets {block before} {
+  set same {}
+  dict for {name pins} [net_pin_sets $block] {
+    if {[dict exists $before $name] && [dict get $before $name] eq $pins} {
+      dict set same [string map {\\ {}} $name] 1
+    }
+  }
+  return $same
+}
+
+proc instance_masters {block} {
+  set masters {}
+  foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  return $masters
+}
+
+proc changed_masters {block before} {
+  set count 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] ne [[$inst getMaster] getName]} {
+      incr count
+    }
+  }
+  return $count
+}
+
+# Copies a SPEF without the nets that are not in keep (names without escapes) and returns the
+# number of nets that it kept. A net block that names no net of the map stops the stage.
+proc write_kept_spef {in out keep} {
+  set source [open $in]
+  set target [open $out w]
+  set map {}
+  set section header
+  set copy 1
+  set kept 0
+  while {[gets $source line] >= 0} {
+    if {[string match {\*NAME_MAP*} $line]} {
+      set section map
+    } elseif {[string match {\*D_NET *} $line]} {
+      set section nets
+      regexp {^\S+\s+(\S+)} $line -> key
+      if {![dict exists $map $key]} {
+        utl::error FLW 92 "SPEF net $key is not in the name map of $in"
+      }
+      set copy [dict exists $keep [dict get $map $key]]
+      incr kept $copy
+    } elseif {$section eq "map" && [string match {\*PORTS*} $line]} {
+      set section ports
+    } elseif {$section eq "map" && [regexp {^(\*\d+)\s+(\S+)$} $line -> key name]} {
+      dict set map $key [string map {\\ {}} $name]
+    }
+    if {$copy} {
+      puts $target $line
+    }
+    if {$section eq "nets" && [string match {\*END*} $line]} {
+      set copy 1
+    }
+  }
+  close $source
+  close $target
+  if {$kept == 0} {
+    utl::error FLW 93 "no net of $in kept"
+  }
+  return $kept
+}
+
+# Estimates every net and reads the extraction over those whose pins are unchanged
+proc read_kept_extraction {block spef filtered before} {
+  set kept [write_kept_spef $spef $filtered [same_nets $block $before]]
+  estimate_parasitics -placement
+  foreach corner {slow fast} {
+    read_spef -corner $corner $filtered
+  }
+  return $kept
+}
+
+# Resistance and capacitance per um of the platform's signal wire model
+proc signal_wire_rc {} {
+  set file [open $::env(PLATFORM_DIR)/setRC.tcl]
+  set text [read $file]
+  close $file
+  if {![regexp {set_wire_rc -signal -resistance (\S+) -capacitance (\S+)} $text -> r c]} {
+    utl::error FLW 96 "no signal wire model in $::env(PLATFORM_DIR)/setRC.tcl"
+  }
+  return [list $r $c]
+}
+
 # REPAIR
 # The routes of the next pass differ from these, so slew, capacitance and hold are repaired with
 # margins. Loading a database does not bar the flow's dont-use cells, and a hold repair without
@@ -87,7 +193,35 @@ set cells {}
 foreach inst [$block getInsts] {
   dict set cells [$inst getName] [[$inst getMaster] getName]
 }
-repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN) -verbose
+# The resizer estimates each net that it touches from placement, a VT swap included, and the
+# estimate misses the coupling of routed wires. On top-band-3 net _00812_ (SDFHx1, 38 um) was
+# estimated at 127 ps of slew against 412 ps extracted, was only swapped to SLVT, and reached
+# sign-off at 357 ps. After each pass the extraction is therefore read again for the nets whose
+# pins are unchanged. The resizer also buffers on its own wire model, which found nothing to do
+# on 57 such nets, so from the second pass the model's signal capacitance is 4.6 times the
+# platform's (the 99th percentile of extracted over estimated on the first route's two-pin nets).
+set pins_before [net_pin_sets $block]
+set filtered $::env(RESULTS_DIR)/5_4_eco_${round}_kept.spef
+lassign [signal_wire_rc] wire_r wire_c
+set coupling_factor 4.6
+for {set pass 1} {$pass <= 3} {incr pass} {
+  if {$pass == 2} {
+    set_wire_rc -signal -resistance $wire_r -capacitance [expr {$wire_c * $coupling_factor}]
+    read_kept_extraction $block $spef $filtered $pins_before
+  }
+  set count_before [llength [$block getInsts]]
+  set masters_before [instance_masters $block]
+  repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN) -verbose
+  set moved [expr {[llength [$block getInsts]] - $count_before + [changed_masters $block $masters_before]}]
+  set kept [read_kept_extraction $block $spef $filtered $pins_before]
+  utl::info FLW 91 "ECO round $round, design repair pass $pass: $moved cells added or changed;\
+    extraction read again for $kept nets; [sta::max_slew_violation_count] slew and\
+    [sta::max_capacitance_violation_count] capacitance violations left"
+  if {$pass > 1 && $moved == 0} break
+}
+set_wire_rc -signal -resistance $wire_r -capacitance $wire_c
+read_kept_extraction $block $spef $filtered $pins_before
+report_check_types -max_slew -max_capacitance -violators
 repair_timing -setup -verbose -skip_gate_cloning
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose -max_buffer_percent 10
 

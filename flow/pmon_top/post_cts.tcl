@@ -1,6 +1,88 @@
 source [file join [file dirname [info script]] clock_balance.tcl]
 set block [ord::get_db_block]
 
+# LEAVES ACROSS A LANE
+# The tree builder clusters the top's registers by distance (24 sinks within 40 um) and does not
+# see the lanes between them. On top-band-3 the leaf clkbuf_leaf_6_clk_ring_top_net drove 15
+# u_station flops in the channel below lane 0 and 9 in the top strip above it, so its net crossed
+# the 23 um lane, and 22 clock pins reached 71.6 ps of slew at the typical corner (60 allowed).
+# Each leaf whose registers lie on both sides of a lane keeps those on its driver's side, and a
+# buffer of the same kind, fed from the leaf driver's own input, drives the others from their
+# middle. The new leaf sits at the same depth as the one that it splits.
+
+# Number of lanes that lie wholly below y
+proc lanes_below {y} {
+  set count 0
+  for {set lane 0} {$lane < 8} {incr lane} {
+    if {[[[[ord::get_db_block] findInst u_lane$lane] getBBox] yMax] <= $y} {
+      incr count
+    }
+  }
+  return $count
+}
+
+proc iterm_centre {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc split_lane_leaves {clock} {
+  set block [ord::get_db_block]
+  set groups {}
+  foreach iterm [top_registers ${clock}_top] {
+    set net [$iterm getNet]
+    set side [lanes_below [lindex [iterm_centre $iterm] 1]]
+    dict lappend groups [$net getName] $side $iterm
+  }
+  set split 0
+  dict for {name entries} $groups {
+    set net [$block findNet $name]
+    set driver [[$net getFirstOutput] getInst]
+    set driver_box [$driver getBBox]
+    set home [lanes_below [expr {([$driver_box yMin] + [$driver_box yMax]) / 2}]]
+    set sides {}
+    foreach {side iterm} $entries {
+      if {$side != $home} {
+        dict lappend sides $side $iterm
+      }
+    }
+    dict for {side iterms} $sides {
+      set xs [lmap iterm $iterms {lindex [iterm_centre $iterm] 0}]
+      set ys [lmap iterm $iterms {lindex [iterm_centre $iterm] 1}]
+      set x [expr {round([mean $xs])}]
+      set y [expr {round([mean $ys])}]
+      set master [$driver getMaster]
+      lassign [free_site $x $y [$master getWidth]] site_x site_y
+      if {[lanes_below [expr {$site_y + [$master getHeight] / 2}]] != $side} {
+        utl::error FLW 94 "no free site for the split of $name on its registers' side of the lanes"
+      }
+      set buffer [odb::dbInst_create $block $master [$driver getName]_side$side]
+      $buffer setLocation $site_x $site_y
+      $buffer setPlacementStatus PLACED
+      set output [odb::dbNet_create $block [$driver getName]_side${side}_net]
+      $output setSigType CLOCK
+      [$buffer findITerm A] connect [[$driver findITerm A] getNet]
+      [$buffer findITerm Y] connect $output
+      foreach iterm $iterms {
+        $iterm disconnect
+        $iterm connect $output
+      }
+      utl::report "$clock: leaf $name keeps its registers on side $home of the lanes,\
+        [$buffer getName] drives [llength $iterms] on side $side"
+      incr split
+    }
+  }
+  return $split
+}
+
+map_sites
+set split 0
+foreach clock {clk_core clk_sonet clk_ring} {
+  incr split [split_lane_leaves $clock]
+}
+global_connect
+utl::info FLW 95 "split $split leaves whose registers lay on both sides of a lane"
+
 # SRAM CLOCKS
 # Each SRAM gets its own clock buffer beside its clock pins, fed two levels above the leaf nearest
 # to it, so that the SRAM's 50 ps of hold is met without hold buffers on its inputs. Hung on a leaf
