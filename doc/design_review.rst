@@ -13,7 +13,8 @@ the freeze outline, which gave the SRAMs their own clock buffers, balanced ``clk
 fast corner and added the ECO stage (rows G1 onwards). Rows G13 to G16 are failing cases that
 the runs on the lane-band lane showed, and the change that answered them (the lane's hold margin
 and M6 edge bands, the SRAM grid, clock routes held through the ECO and the threshold-voltage
-stage) was reviewed the same way (rows H1 onwards). The table keeps the failing case, the
+stage) was reviewed the same way (rows H1 onwards), and so were the split of clock leaves that
+straddle a lane and the ECO's extraction read after each repair pass (rows I1 onwards). The table keeps the failing case, the
 fix or the reason for none, and the test or run that covers it. A run named
 ``test=...`` is a run of the top-level testbench.
 
@@ -296,3 +297,28 @@ fix or the reason for none, and the test or run that covers it. A run named
      - minor
      - Accepted for this pass. The segments are short jogs to V6 cuts. A flat extraction over both levels would measure it.
      - open: no run extracts both levels together
+   * - I1
+     - The ECO's extraction read after each design repair pass dropped every net outside the filtered file, because ``read_spef`` replaces a corner's parasitics as a whole. Net ``_00812_`` read 0.00 fF of wire and 45.0 ps of slew in place of 127.4 ps estimated or 411.8 ps extracted, and 844 changed nets reached the timing repair without wire (worst hold 4.73 ps in the flow's view against 14.65 ps with them estimated).
+     - blocking
+     - The nets outside the file are estimated one by one after the read (``est::estimate_parasitic_net``), and the delays are invalidated. A trial on top-band-3's first route gave 127.4 ps for ``_00812_`` estimated and 433.7 ps on the 4.6 times model.
+     - the ECO log of the next top run (nets read and estimated per pass)
+   * - I2
+     - The leaf split hangs every new buffer on the leaf driver's parent net, which then runs across several lanes. On the tree stage's trial all eight ``clk_ring`` splits sit on one parent net, whose loads now span y = 26.6 to 218.6 um, and the spread of the top's ``clk_ring`` registers on estimates grew from 39.6 to 56.5 ps at the slow corner. The worst clock-pin slew fell from 54.9 to 27.7 ps.
+     - minor
+     - Accepted. ``clk_ring`` runs at 10 ns and its hold is repaired after the split. The parent nets are upper clock nets, which route on M6 and M7.
+     - the tree stage's log and the clock balance report of the next top run
+   * - I3
+     - A leaf whose driver lies on a side of the lanes with none of its registers would keep its driver with nothing to drive but its dummy load, still on the parent net (reasoning only).
+     - minor
+     - Not fixed. No leaf of the current placement is in that state (the tree stage reports every split).
+     - the tree stage's log
+   * - I4
+     - A register in an edge column beside a lane counts as the channel below the lane. If a group's middle falls beside the lane, no free site lies within the search and the tree stage stops (FLW 75 or FLW 94) rather than placing a buffer (reasoning only).
+     - minor
+     - Not fixed. No top register lies in an edge column beside a lane on the current placement, and the stage would stop rather than go on with a wrong tree.
+     - the tree stage's log
+   * - I5
+     - The ECO read the signal wire model from the platform's file by path, not from ``SET_RC_TCL``, which the flow loads.
+     - minor
+     - It now reads ``SET_RC_TCL``.
+     - ``eco.tcl``

@@ -163,23 +163,37 @@ proc write_kept_spef {in out keep} {
   return $kept
 }
 
-# Estimates every net and reads the extraction over those whose pins are unchanged
+# Reads the extraction of the nets whose pins are unchanged and estimates the others. read_spef
+# replaces every net's parasitics of its corner, so the nets that are not in the file are
+# estimated one by one after it.
 proc read_kept_extraction {block spef filtered before} {
-  set kept [write_kept_spef $spef $filtered [same_nets $block $before]]
-  estimate_parasitics -placement
+  set same [same_nets $block $before]
+  set kept [write_kept_spef $spef $filtered $same]
   foreach corner {slow fast} {
     read_spef -corner $corner $filtered
   }
+  set estimated 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [dict exists $same [string map {\\ {}} [$net getName]]]} continue
+    set sta_net [sta::find_net [$net getName]]
+    if {$sta_net eq "NULL"} {
+      utl::error FLW 97 "no timing net for [$net getName]"
+    }
+    est::estimate_parasitic_net $sta_net
+    incr estimated
+  }
+  sta::delays_invalid
+  utl::report "extraction read for $kept nets, $estimated nets estimated"
   return $kept
 }
 
 # Resistance and capacitance per um of the platform's signal wire model
 proc signal_wire_rc {} {
-  set file [open $::env(PLATFORM_DIR)/setRC.tcl]
+  set file [open $::env(SET_RC_TCL)]
   set text [read $file]
   close $file
   if {![regexp {set_wire_rc -signal -resistance (\S+) -capacitance (\S+)} $text -> r c]} {
-    utl::error FLW 96 "no signal wire model in $::env(PLATFORM_DIR)/setRC.tcl"
+    utl::error FLW 96 "no signal wire model in $::env(SET_RC_TCL)"
   }
   return [list $r $c]
 }
