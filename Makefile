@@ -1,6 +1,9 @@
 FLOW_HOME ?= /opt/orfs/flow
 BUILD ?= build
 NUM_CORES ?= 8
+# The routers give one result for one thread count, so the place and route runs keep their own.
+LANE_THREADS ?= 8
+TOP_THREADS ?= 12
 
 LANE_CONFIG := $(CURDIR)/flow/pmon_lane/config.mk
 LANE_WORK := $(abspath $(BUILD))/pmon_lane
@@ -12,7 +15,7 @@ LANE_STAMPS := $(LANE_WORK)/stamps
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
 LANE_ORFS := env -u MAKEFLAGS -u MFLAGS $(MAKE) --no-print-directory -C $(FLOW_HOME) \
-  DESIGN_CONFIG=$(LANE_CONFIG) WORK_HOME=$(LANE_WORK) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)"
+  DESIGN_CONFIG=$(LANE_CONFIG) WORK_HOME=$(LANE_WORK) NUM_CORES=$(LANE_THREADS) DONT_USE_CELLS="$(DONT_USE)"
 
 LANE_RTL := rtl/pmon_pkg.sv $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/lane/*.sv))
 LANE_SYNTH_INPUTS := $(LANE_RTL) constraints/pmon_lane/flow.sdc flow/pmon_lane/config.mk
