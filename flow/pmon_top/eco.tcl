@@ -1,5 +1,7 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 set round $::env(ECO_ROUND)
+# The second round mends only slew and capacitance on the first round's route.
+set slew_only [expr {$round > 1}]
 load_design $::env(ECO_INPUT) 5_1_grt.sdc
 set block [ord::get_db_block]
 
@@ -49,7 +51,7 @@ lassign [sonet_excess] slow fast
 utl::report [format "clk_sonet top branch: %.1f ps behind the latest lane branch at the slow corner, %.1f at the fast one" $slow $fast]
 set swapped 0
 for {set pad 1} {$pad <= [pad_count clk_sonet top]} {incr pad} {
-  if {$slow <= $slow_excess} break
+  if {$slew_only || $slow <= $slow_excess} break
   set inst [$block findInst clk_sonet_top_pad$pad]
   set master [$inst getMaster]
   if {[$master getName] eq "BUFx2_ASAP7_75t_SL"} continue
@@ -236,8 +238,10 @@ for {set pass 1} {$pass <= 3} {incr pass} {
 set_wire_rc -signal -resistance $wire_r -capacitance $wire_c
 read_kept_extraction $block $spef $filtered $pins_before
 report_check_types -max_slew -max_capacitance -violators
-repair_timing -setup -verbose -skip_gate_cloning
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose -max_buffer_percent 10
+if {!$slew_only} {
+  repair_timing -setup -verbose -skip_gate_cloning
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose -max_buffer_percent 10
+}
 
 # LEGALIZE
 # Only new and resized cells may move.
@@ -267,7 +271,8 @@ utl::info FLW 80 "ECO round $round: [dict size $changed] new or resized cells"
 # the design is routed again from a new global route in a session of its own (eco_route.tcl). The
 # old guides go too, except those of the nets that the ECO did not change (held_nets.tcl).
 source [file join [file dirname [info script]] held_nets.tcl]
-set held [held_nets $block $changed [violation_nets $::env(REPORTS_DIR)/5_route_drc.rpt]]
+set last_route [expr {$round == 1 ? "5_route_drc.rpt" : "5_4_eco_[expr {$round - 1}]_drc.rpt"}]
+set held [held_nets $block $changed [violation_nets $::env(REPORTS_DIR)/$last_route]]
 utl::info FLW 83 "ECO round $round: [llength $held] nets keep their guides"
 set held_names {}
 foreach net $held {

@@ -48,7 +48,7 @@ define run_top_stage
 	fi
 endef
 
-.PHONY: abstract-lane synth-top floorplan-top place-top cts-top route-top eco-top vt-top final-top signoff-top clocks-top \
+.PHONY: abstract-lane synth-top floorplan-top place-top cts-top route-top eco-top eco2-top vt-top final-top signoff-top clocks-top \
   regions-top picture-top clean-top
 
 abstract-lane:
@@ -85,8 +85,8 @@ route-top: cts-top
 	  $(TOP_ORFS) do-5_2_route do-5_route.sdc)
 
 # The ECO repairs the first route's database in eco.tcl and routes it again in eco_route.tcl. A
-# second round on its result moved 5,897 um of cells in legalization, and its route did not
-# converge (6,671 violations after 7 passes), so there is one round.
+# full second round on its result moved 5,897 um of cells in legalization, and its route did not
+# converge (6,671 violations after 7 passes), so the second round below repairs slew alone.
 TOP_ECO_INPUTS := flow/pmon_top/config.mk flow/pmon_top/eco.tcl flow/pmon_top/eco_route.tcl \
   flow/pmon_top/global_route.tcl flow/pmon_top/clock_balance.tcl flow/pmon_top/held_nets.tcl
 eco-top: route-top
@@ -96,14 +96,24 @@ eco-top: route-top
 	  $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/pmon_top/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco_1_route \
 	    ECO_ROUND=1)
 
+# The ECO's route can still take a net far from its first route (top-split: the test_mode input
+# net went from 45 to 226 um of M6, and its slew from 203 to 633 ps). A second round mends slew
+# and capacitance on the first round's route and routes again with every other net held.
+eco2-top: eco-top
+	$(call run_top_stage,eco2,$(TOP_ECO_INPUTS),$(TOP_STAMPS)/eco,$(TOP_RESULTS)/5_4_eco_2.odb,\
+	  $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/pmon_top/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_2 \
+	    ECO_ROUND=2 ECO_INPUT=5_4_eco_1.odb && \
+	  $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/pmon_top/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco_2_route \
+	    ECO_ROUND=2)
+
 # The full route of the ECO moves the clock arrivals again, so the last hold and slew misses are
 # mended by threshold-voltage swaps on the routed database, which change no wire (eco_vt.tcl).
 # Each round is a session of its own, and the third only reports and mends what the second left.
 TOP_VT_INPUTS := flow/pmon_top/config.mk flow/pmon_top/eco_vt.tcl
-TOP_VT = $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/pmon_top/eco_vt.tcl VT_SPEF=$(TOP_RESULTS)/5_4_eco_1_after.spef
-vt-top: eco-top
-	$(call run_top_stage,vt,$(TOP_VT_INPUTS),$(TOP_STAMPS)/eco,$(TOP_RESULTS)/5_5_vt_3.odb,\
-	  $(TOP_VT) RUN_LOG_NAME_STEM=5_5_vt_1 VT_ROUND=1 VT_INPUT=5_4_eco_1.odb VT_OUTPUT=5_5_vt_1.odb && \
+TOP_VT = $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/pmon_top/eco_vt.tcl VT_SPEF=$(TOP_RESULTS)/5_4_eco_2_after.spef
+vt-top: eco2-top
+	$(call run_top_stage,vt,$(TOP_VT_INPUTS),$(TOP_STAMPS)/eco2,$(TOP_RESULTS)/5_5_vt_3.odb,\
+	  $(TOP_VT) RUN_LOG_NAME_STEM=5_5_vt_1 VT_ROUND=1 VT_INPUT=5_4_eco_2.odb VT_OUTPUT=5_5_vt_1.odb && \
 	  $(TOP_VT) RUN_LOG_NAME_STEM=5_5_vt_2 VT_ROUND=2 VT_INPUT=5_5_vt_1.odb VT_OUTPUT=5_5_vt_2.odb && \
 	  $(TOP_VT) RUN_LOG_NAME_STEM=5_5_vt_3 VT_ROUND=3 VT_INPUT=5_5_vt_2.odb VT_OUTPUT=5_5_vt_3.odb && \
 	  cp $(TOP_RESULTS)/5_5_vt_3.odb $(TOP_RESULTS)/5_route.odb)
