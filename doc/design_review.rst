@@ -270,8 +270,8 @@ fix or the reason for none, and the test or run that covers it. A run named
    * - G16
      - A clock-tree leaf cluster of 24 sinks within 40 um can straddle a lane, with sinks in a channel and in the top strip.
      - major
-     - Not fixed in this pass. On top-band-2 one ``clk_ring`` leaf drives 15 flops in the channel below lane 0 and 9 in the strip above, and the 24 pins see 90.4 ps of clock slew at the typical corner against 60 ps (71.6 ps on 22 pins on top-band-3). The tree stage must keep clusters on one side of a lane.
-     - open: sign-off of top-band-3, pending row ``pmon_top:clocks``
+     - After the tree builder, each leaf whose registers lie on both sides of a lane keeps those on its driver's side, and a new buffer of the same kind, fed from the same net, drives the others (review rows I2 to I4). On top-band-2 one ``clk_ring`` leaf drove 15 flops in the channel below lane 0 and 9 in the strip above, and the 24 pins saw 90.4 ps of clock slew at the typical corner against 60 ps (71.6 ps on 22 pins on top-band-3).
+     - top-split: the tree stage split 8 leaves, and sign-off's clock-pin slew is 50.9 ps
    * - H1
      - Data nets lose their repair in the ECO's full route. ``ring_addr[135]`` (lane 7's ``ring_out_addr[7]`` to ``place6630``) is 81.9 um on the first route and 327.4 um after the ECO's route, with 515 ps of slew at the slow corner against 320 ps.
      - blocking
@@ -280,8 +280,8 @@ fix or the reason for none, and the test or run that covers it. A run named
    * - H2
      - A ``clk_ring`` leaf crosses lane 0, and four other ``clk_ring`` leaves also have sinks on both sides of a lane (one spans three lanes with 180 um of wire). A cluster of 24 sinks within 40 um can straddle a lane, whose pitch is 25.92 um.
      - blocking
-     - Not fixed in this pass (row G16). The tree stage must cluster leaves on one side of a lane, or keep the station's flops out of the channels.
-     - open: sign-off of top-band-3 (71.6 ps on 22 pins), pending row ``pmon_top:clocks``
+     - Leaves that straddle a lane are split at the tree stage (row G16).
+     - top-split: 8 leaves split, clock-pin slew 50.9 ps at sign-off
    * - H3
      - The threshold-voltage stage's setup bound of 40 ps was set from the fast corner. At the slow corner an L to R swap of an SDFHx1 adds up to 52 ps with the late derate, and two cells of one setup path can be slowed in one round.
      - minor

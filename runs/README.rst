@@ -229,3 +229,13 @@ without taps. A record of each run sits beside this table.
      - 0 (router), drc pass
      - 5,559 (43,377 cells)
      - top_band.rst
+   * - top-split
+     - top
+     - GDS, sign-off FAIL (a pending row with nothing left to hold), slew on the 8 loads of one net open
+     - +48.1 (sign-off)
+     - 0
+     - +11.5 (sign-off)
+     - 2,230 (ECO's global route)
+     - 0 (router), drc pass
+     - 5,586 (43,556 cells)
+     - top_split.rst
