@@ -250,7 +250,10 @@ The SRAM clock pins are taken off before the tree is built. Each SRAM then gets 
 the channel its pins face, fed two levels above the nearest leaf of the ``clk_core`` tree, so
 that it is clocked a little ahead of the registers that write it. Clock nets that drive no
 register route on M6 and M7 only. The top's own tree uses clusters of at most 24 sinks within
-40 um, because larger clusters left up to 265 ps of slew at the clock pins.
+40 um, because larger clusters left up to 265 ps of slew at the clock pins. The tree builder does
+not see the lanes, so a leaf whose registers lie on both sides of a lane is split after it. The
+registers on the far side get a buffer of their own, fed from the leaf's parent net. One such
+leaf crossed lane 0 on top-band-3 and gave 71.6 ps of clock-pin slew.
 
 Clock insertion
 ---------------

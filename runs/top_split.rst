@@ -3,7 +3,8 @@ Top with split clock leaves
 
 These runs took top-band-3's placement (the tree stage onwards ran again) with three changes to
 the flow. top-split ran in the project's build folder on 12 threads from the tree stage, with the
-flow of commit 6cd3c22. top-release ran ``make signoff`` in a clean clone and is recorded below.
+flow of commit 6cd3c22. top-eco2 added a second ECO round to it (flow of commit ce1001b), and
+top-release ran ``make signoff`` in a clean clone of that flow.
 
 - The tree stage splits every leaf of the top's own trees whose registers lie on both sides of a
   lane (review rows G16 and H2).
@@ -96,3 +97,79 @@ repairs only slew and capacitance on the first round's route (top-release).
    * - Cells placed (lanes and SRAMs apart)
      - 43,377
      - 43,556
+
+Second ECO round (top-eco2)
+---------------------------
+
+The second round repairs slew and capacitance on the first round's routed extraction, with the
+same extraction reads, and leaves setup and hold to the threshold-voltage stage. Every net that it
+does not change keeps its guides, and the design is routed again. In the project's build folder
+it ran on top-split's first round (the stamps of the two ECO stages were written by hand for the
+new script, whose first round does the same as 6cd3c22's)::
+
+    [INFO RSZ-0034] Found 10 slew violations.
+    [INFO FLW-0091] ECO round 2, design repair pass 1: 6 cells added or changed; extraction read again for 47775 nets; 8 slew and 0 capacitance violations left
+    [INFO RSZ-0038] Inserted 15 buffers in 5 nets.
+    [INFO FLW-0091] ECO round 2, design repair pass 2: 15 cells added or changed; extraction read again for 47770 nets; 0 slew and 0 capacitance violations left
+    [INFO FLW-0080] ECO round 2: 21 new or resized cells
+    [INFO FLW-0083] ECO round 2: 47769 nets keep their guides
+    [INFO DRT-0199]   Number of violations = 0.
+
+The route converged after 17 passes in 21 minutes. The threshold-voltage rounds then found no hold
+path under 3 ps and no pin over the slew limit in the flow's view (7 drivers between 310 and
+320 ps, which they leave). Sign-off, with the pending list empty
+(``signoff run signoff/pmon_top.toml -j 12 --record``)::
+
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+    figures: ... synth_cells=29457 die_area_um2=79792 core_area_um2=79105 cell_area_um2=5589.7 wire_length_um=3.4586e+05 power_mw=233.77 period_ns=1 setup_slack_ns=0.058361 hold_slack_ns=0.011914 ...
+    SIGNOFF PASS pmon_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+.. list-table:: top-band-3, top-split and top-eco2 at sign-off
+   :header-rows: 1
+
+   * - Figure
+     - top-band-3
+     - top-split
+     - top-eco2
+   * - Verdict
+     - OPEN
+     - FAIL (pending row)
+     - PASS
+   * - Setup WNS (FAB, SONET at SS)
+     - +62.6 ps
+     - +48.1 ps
+     - +58.4 ps
+   * - Hold WNS (FF, every mode)
+     - +11.6 ps
+     - +11.5 ps
+     - +11.9 ps
+   * - Slew over 0.32 ns
+     - 6 pins
+     - 8 pins
+     - none
+   * - Clock-pin slew (TT)
+     - 71.6 ps
+     - 50.9 ps
+     - 50.1 ps
+   * - Port registers from the mean (FAB, SS)
+     - 24.7 ps
+     - not read
+     - 23.1 ps
+   * - IR drop (worst rail)
+     - 1.75%
+     - 1.76%
+     - 1.77%
+   * - Cells placed (lanes and SRAMs apart)
+     - 43,377
+     - 43,556
+     - 43,576
+
+Cells of the routed top-eco2 by kind (``cell_growth.py``): 28,236 synthesized (4,296.0 um2),
+2,273 port buffers (166.0), 504 clock tree (175.1), 11,056 hold buffers (806.0) and 1,507 repair
+(146.6). Against top-band-3 the tree has the 8 split buffers and the repair 211 more cells, from
+the ECO's extraction reads and its second round.
+
+.. image:: top_release.png
+
+The picture shows M3 to M6 of the final GDS of top-eco2 (``make picture-top PICTURE_UPPER=M6``),
+without the M7 crossing bundle.
