@@ -14,7 +14,8 @@ fast corner and added the ECO stage (rows G1 onwards). Rows G13 to G16 are faili
 the runs on the lane-band lane showed, and the change that answered them (the lane's hold margin
 and M6 edge bands, the SRAM grid, clock routes held through the ECO and the threshold-voltage
 stage) was reviewed the same way (rows H1 onwards), and so were the split of clock leaves that
-straddle a lane and the ECO's extraction read after each repair pass (rows I1 onwards). The table keeps the failing case, the
+straddle a lane and the ECO's extraction read after each repair pass (rows I1 onwards), and the
+second ECO round that followed (rows J1 onwards). The table keeps the failing case, the
 fix or the reason for none, and the test or run that covers it. A run named
 ``test=...`` is a run of the top-level testbench.
 
@@ -171,7 +172,7 @@ fix or the reason for none, and the test or run that covers it. A run named
      - ``clk_core`` insertion exceeds 350 ps. The lane tree from ``clk_lane`` takes 131 ps, so the top's share must stay within 219 ps, but the spine, taps and mux gates gave 229 to 249 ps at placement, and padding to the latest branch raised the top's own registers and the lane ``clk_core`` pins to about 380 ps. That leaves 90 ps of the FAB output budget for clock-to-output and the path.
      - major
      - Not fixed in this pass. Balance the top, lane pin and mux flop branches to a fixed target under 350 ps, the lane clock branches against their own limits, and drive the spines from a stronger buffer at the pin in place of the trunk stage.
-     - open: on top-outline the latest ``clk_core`` register in FAB lies at 425.0 ps flat, with a spread of 270.1 ps, and the mean over the top's registers at sign-off is 348.6 ps. The stage delays (the floorplan note, section Clock insertion) put lane 0's registers at about 346 ps on average. One of the three attempts that the closure asks for was made in this pass (double-width lane trunks: first trunk stage 52 to 45 ps, no change in the mean)
+     - open: on top-outline the latest ``clk_core`` register in FAB lies at 425.0 ps flat, with a spread of 270.1 ps, and the mean over the top's registers at sign-off is 348.6 ps. The stage delays (the floorplan note, section Clock insertion) put lane 0's registers at about 346 ps on average. One of the three attempts that the closure asks for was made in this pass (double-width lane trunks: first trunk stage 52 to 45 ps, no change in the mean). On top-eco2 the latest register lies at 398.0 ps and the spread is 244.9 ps. The spread comes from the 16 clock-mux flops, which are clocked at their gate 160 to 180 ps ahead of the lane registers (row F2); over the other registers it is 66.0 ps. No further attempt was made
    * - F2
      - The mux flops were padded to the lane registers, about 166 ps behind their gate (the gate pair and the lane tree), which took about 80 pads and moved the enable change 220 ps into the low phase, leaving 0.04 ps of gating setup at lane 7 on the first global route.
      - minor
@@ -322,3 +323,28 @@ fix or the reason for none, and the test or run that covers it. A run named
      - minor
      - It now reads ``SET_RC_TCL``.
      - ``eco.tcl``
+   * - J1
+     - The test_mode input net was not held in the first ECO round, as the record of top-split first said. The round's setup repair swapped one of its loads (``_36689_``) from RVT to SLVT in place, ``held_nets.tcl`` counts every resized cell as touched, and the net took the round's new global route, whose guides run east to x = 247.95 um and back along the die's north edge. Seven of the round's 24 resized cells were such swaps in place (``_36689_`` and six ``clk_sonet`` pads).
+     - major
+     - Not fixed in this pass. A cell should count as touched only when its footprint or its place changes. The second ECO round mends the slew that the detour gave, and the run record and the make file's comment now give this cause.
+     - top-eco2 (21 cells changed by the second round, no slew miss at sign-off)
+   * - J2
+     - The second ECO round routes every net again inside the same guides, and held nets still move. ``net6656`` went from 98.8 to 195.8 ps of slew, 37 held nets rose by 20 ps or more, and sign-off's worst pin ``_37115_/B2`` rose from 260.4 to 302.4 ps, 17.6 ps under the limit. No stage before sign-off stops on a slew miss.
+     - minor
+     - Not fixed in this pass. The threshold-voltage stage should stop, naming the pin, when a top cell misses its slew limit.
+     - top-eco2 sign-off (no slew miss)
+   * - J3
+     - The threshold-voltage stage's count of slew drivers over 310 ps is made of lane instances. The seven drivers of top-eco2 are ``u_lane0`` to ``u_lane6``, whose ring outputs reach the next lane's ring inputs at 331 to 3,022 ps (row J5).
+     - minor
+     - Not fixed in this pass. Drivers without a threshold-voltage twin should be counted apart. The run record is corrected.
+     - ``eco_vt.tcl`` log of top-eco2
+   * - J4
+     - The second ECO round runs no timing repair. Its buffers on the test_mode input net put the path from ``test_mode`` to ``u_station.chain_out_data[30]`` at -25.3 ps under the flow's constraints (the first round had closed it at +15.1 ps), and the threshold-voltage stage mends no setup.
+     - minor
+     - Not fixed in this pass. Sign-off holds ``test_mode`` constant in every mode, so the path is not timed there. The round should run a setup repair after its slew passes.
+     - ``5_4_eco_2_route.log`` of top-eco2 (worst setup -25.31 ps, 5 endpoints)
+   * - J5
+     - The ring nets from one lane's ring outputs to the next lane's ring inputs cross that lane on M7 in the lanes' pin column, and the router takes some of them about 1 mm round (``ring_addr[83]`` has 181 fF). In the top's timing at the slow corner 96 lane ring inputs see more than 320 ps of slew, up to 3,022 ps at ``u_lane5/ring_in_addr[3]``. The lane's written Liberty gives its pins no ``max_transition`` or ``max_capacitance``, so neither the flow's repair nor sign-off sees a limit there.
+     - blocking
+     - Not fixed in this pass. The lane's views must carry its pin limits, which makes the top's repair and sign-off see these nets, and the ring nets need a route that does not cross the pin column's M7 bundle (their own column, or repeaters in the channels). Both change the top from synthesis on.
+     - open: ``make check-lane-slew`` fails on top-eco2 (96 of 1,600 lane inputs over 320 ps at the slow corner, 3,022.5 ps worst)

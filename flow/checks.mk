@@ -187,3 +187,22 @@ check-switch-timing: $(foreach corner,$(SWITCH_TIMING_CORNERS),$(SWITCH_TIMING_S
 	@failed=""; $(foreach corner,$(SWITCH_TIMING_CORNERS),{ $(call switch_timing_corner,$(corner)); } \
 	  || failed="$$failed $(corner)";) \
 	if [ -n "$$failed" ]; then echo "check-switch-timing: failed at$$failed"; exit 1; fi
+
+# LANE INPUT SLEW
+# Sign-off reads the lane as its Liberty, which gives its pins no slew limit, so the slew at the
+# lane inputs is checked here on the routed top with sign-off's parasitics at the slow corner.
+LANE_SLEW_WORK := $(abspath $(BUILD))/targets/lane_slew
+LANE_SLEW_ODB ?= $(TOP_RESULTS)/6_final.odb
+LANE_SLEW_SPEF ?= $(BUILD)/signoff/pmon_top/parasitics/SS.spef
+LANE_SLEW_LIMIT_PS ?= 320
+
+.PHONY: check-lane-slew
+check-lane-slew:
+	@test -f $(LANE_SLEW_ODB) && test -f $(LANE_SLEW_SPEF) || \
+	  { echo "check-lane-slew: no routed top or parasitics ($(LANE_SLEW_ODB), $(LANE_SLEW_SPEF))"; exit 1; }
+	mkdir -p $(LANE_SLEW_WORK)
+	timeout $(SIM_TIMEOUT) env LANE_SLEW_ODB=$(abspath $(LANE_SLEW_ODB)) LANE_SLEW_SPEF=$(abspath $(LANE_SLEW_SPEF)) \
+	  LANE_SLEW_LIMIT_PS=$(LANE_SLEW_LIMIT_PS) $(TOP_ORFS) WORK_HOME=$(LANE_SLEW_WORK)/orfs NUM_CORES=1 run \
+	  RUN_SCRIPT=$(CURDIR)/tests/targets/lane_pin_slew.tcl RUN_LOG_NAME_STEM=lane_slew > $(LANE_SLEW_WORK)/lane_slew.log 2>&1; \
+	  status=$$?; grep '^LANE_SLEW\|^\[ERROR' $(LANE_SLEW_WORK)/lane_slew.log; \
+	  test $$status -eq 0 && grep -qx 'LANE_SLEW PASS' $(LANE_SLEW_WORK)/lane_slew.log

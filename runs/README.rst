@@ -239,3 +239,13 @@ without taps. A record of each run sits beside this table.
      - 0 (router), drc pass
      - 5,586 (43,556 cells)
      - top_split.rst
+   * - top-eco2
+     - top
+     - GDS, SIGNOFF PASS in every mode, recorded
+     - +58.4 (sign-off)
+     - 0
+     - +11.9 (sign-off)
+     - 2,108 (second ECO round's global route)
+     - 0 (router), drc pass
+     - 5,590 (43,576 cells)
+     - top_split.rst

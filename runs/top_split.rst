@@ -65,13 +65,16 @@ Sign-off of top-split
 The clock-pin slew now passes (50.9 ps), so its pending row was removed. The slew misses of
 top-band-3 are gone. The 8 pins over the limit now are the loads of one net, ``net2575``, which
 the port buffer ``input2576`` drives from the ``test_mode`` pin. On the first route it had 203 ps
-of slew at ``_39783_/A``. The ECO did not change it, and its route held the first route's guides,
-yet the detailed router took it from 44.6 um to 226.3 um of M6: it runs 88 um east along
-y = 214.5 um, climbs to the die's north edge on M7 at x = 247.5 um and comes back west along it,
-where the first route had climbed on M7 at x = 137 um, in the lanes' pin column. Its slew went to
-633 ps, and the threshold-voltage stage's swap of ``input2576`` to SLVT took it to 555 ps.
-No margin on the first route covers a change of that size, so a second ECO round was added, which
-repairs only slew and capacitance on the first round's route (top-release).
+of slew at ``_39783_/A``. The ECO's setup repair swapped one of its loads (``_36689_``) from RVT
+to SLVT in place, and ``held_nets.tcl`` counts every resized cell as touched, so the net lost the
+first route's guides and took the ECO's new global route. That route, and the detailed route in
+it, took the net from 44.6 um to 226.3 um of M6. It runs 88 um east along y = 214.5 um, climbs to
+the die's north edge on M7 at x = 247.5 um and comes back west along it, where the first route had
+climbed on M7 at x = 137 um, in the lanes' pin column. Its slew went to 633 ps, and the
+threshold-voltage stage's swap of ``input2576`` to SLVT took it to 555 ps. We first read the net
+as held, and added a second ECO round that repairs only slew and capacitance on the first round's
+route (top-eco2). The fresh review of that change found the swap (review row J1). Holding nets
+whose cells were only swapped in place would treat the cause, and is not done in this pass.
 
 .. list-table:: top-band-3 and top-split at sign-off
    :header-rows: 1
@@ -102,7 +105,7 @@ Second ECO round (top-eco2)
 ---------------------------
 
 The second round repairs slew and capacitance on the first round's routed extraction, with the
-same extraction reads, and leaves setup and hold to the threshold-voltage stage. Every net that it
+same extraction reads, and runs no timing repair. Every net that it
 does not change keeps its guides, and the design is routed again. In the project's build folder
 it ran on top-split's first round (the stamps of the two ECO stages were written by hand for the
 new script, whose first round does the same as 6cd3c22's)::
@@ -116,8 +119,12 @@ new script, whose first round does the same as 6cd3c22's)::
     [INFO DRT-0199]   Number of violations = 0.
 
 The route converged after 17 passes in 21 minutes. The threshold-voltage rounds then found no hold
-path under 3 ps and no pin over the slew limit in the flow's view (7 drivers between 310 and
-320 ps, which they leave). Sign-off, with the pending list empty
+path under 3 ps and no top cell over the slew limit in the flow's view. The 7 drivers over 310 ps
+that they count are ``u_lane0`` to ``u_lane6``, whose ring outputs reach the next lane's ring
+inputs at up to 3,022 ps (review rows J3 and J5, below). The round's buffers on the test_mode net
+left -25.3 ps on the path from ``test_mode`` to ``u_station.chain_out_data[30]`` under the flow's
+constraints, which sign-off does not time because every mode holds ``test_mode`` constant (row
+J4). Sign-off, with the pending list empty
 (``signoff run signoff/pmon_top.toml -j 12 --record``)::
 
     N/A   record       16 figures were written to runs/signoff.csv, not compared
@@ -173,3 +180,22 @@ the ECO's extraction reads and its second round.
 
 The picture shows M3 to M6 of the final GDS of top-eco2 (``make picture-top PICTURE_UPPER=M6``),
 without the M7 crossing bundle.
+
+Lane ring inputs
+----------------
+
+The fresh review of the second round traced the threshold-voltage stage's 7 remaining slew drivers
+to the lanes. Each lane's ring outputs drive the next lane's ring inputs across that lane, on M7 in
+the lanes' pin column, and the router takes some of these nets about 1 mm round (``ring_addr[83]``
+has 181 fF). The lane's written Liberty gives its pins no ``max_transition`` or
+``max_capacitance``, so neither the flow's repair nor sign-off sees a limit there. A new own
+check, ``make check-lane-slew``, times the lane inputs of the routed top with sign-off's parasitics
+at the slow corner against the 320 ps of the lane's own input cells. On top-eco2 it fails::
+
+    LANE_SLEW over u_lane5/ring_in_addr[3] 3022.5 ps
+    LANE_SLEW over u_lane7/ring_in_data[31] 2651.0 ps
+    LANE_SLEW 96 of 1600 lane inputs over 320.0 ps
+
+With a limit of 4,000 ps the same check passes, so it is not stuck on its failure. The fix needs
+the lane's views to carry its pin limits and the ring nets to avoid the pin column's M7 bundle,
+which rebuilds the top from synthesis (review row J5). It is open.

@@ -96,9 +96,10 @@ eco-top: route-top
 	  $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/pmon_top/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco_1_route \
 	    ECO_ROUND=1)
 
-# The ECO's route can still take a net far from its first route (top-split: the test_mode input
-# net went from 45 to 226 um of M6, and its slew from 203 to 633 ps). A second round mends slew
-# and capacitance on the first round's route and routes again with every other net held.
+# A net that the first round frees can still take a long new route (top-split: the test_mode input
+# net lost its guides to an in-place VT swap of one load and went from 45 to 226 um of M6, and its
+# slew from 203 to 633 ps). A second round mends slew and capacitance on the first round's route
+# and routes again with every other net held.
 eco2-top: eco-top
 	$(call run_top_stage,eco2,$(TOP_ECO_INPUTS),$(TOP_STAMPS)/eco,$(TOP_RESULTS)/5_4_eco_2.odb,\
 	  $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/pmon_top/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_2 \
