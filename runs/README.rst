@@ -249,3 +249,13 @@ without taps. A record of each run sits beside this table.
      - 0 (router), drc pass
      - 5,590 (43,576 cells)
      - top_split.rst
+   * - top-release
+     - lane and top
+     - ``make signoff`` in a clean clone, SIGNOFF PASS at both levels, databases equal to lane-band and top-eco2
+     - +58.4 (sign-off)
+     - 0
+     - +11.9 (sign-off)
+     - 2,108 (second ECO round's global route)
+     - 0 (router), drc pass
+     - 5,590 (43,576 cells)
+     - top_split.rst

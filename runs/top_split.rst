@@ -181,6 +181,27 @@ the ECO's extraction reads and its second round.
 The picture shows M3 to M6 of the final GDS of top-eco2 (``make picture-top PICTURE_UPPER=M6``),
 without the M7 crossing bundle.
 
+Clean rebuild (top-release)
+---------------------------
+
+``make signoff`` ran in a clean clone of the repository, with its build folder empty, on the
+pinned thread counts (lane 8, top 12). The clone was made at f0607aa and took ce1001b before its
+first ECO stage began, so every stage ran with the flow of ce1001b. Its make was stopped once,
+after the first ECO stage, and started again to read the make file with the second round, and it
+went on from its content stamps. The records of 4870e40 (the top's row in ``runs/signoff.csv``
+and the empty pending list) were taken in before its sign-off runs.
+
+Its databases equal the ones built in the project's folder byte for byte: the lane's
+``6_final.odb`` equals lane-band's, and the top's ``4_cts.odb``, ``5_2_route.odb``,
+``5_4_eco_1.odb`` and ``6_final.odb`` equal top-split's and top-eco2's. The GDS files differ only
+in their time stamps. Every sign-off figure is the same as top-eco2's but the simulator's run
+time::
+
+    SIGNOFF PASS pmon_lane: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS pmon_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+``signoff run --release`` on the same databases in the project's folder gave the same two lines.
+
 Lane ring inputs
 ----------------
 

@@ -14,10 +14,15 @@ placed eight times, at 1.0 GHz at the slow corner.
 ## Status
 
 The figures below come from the runs named beside them (records in `runs/`). The lane is from
-lane-band (lane flow at 1211be9) and the top from top-eco2 (flow at ce1001b, records at 7afe191).
+lane-band (lane flow at 1211be9) and the top from top-eco2 (flow at ce1001b).
 The RTL is frozen at c9ead74. Both levels are signed off on the outline fixed at RTL freeze:
 `signoff run` gives SIGNOFF PASS in fab, sonet and shift at every corner for the lane and for the
-top, both recorded in `runs/signoff.csv`, and the pending list is empty. RELEASE_LINE
+top, both recorded in `runs/signoff.csv`, and the pending list is empty. `make signoff` in a
+clean clone (run top-release, flow of ce1001b) rebuilt both levels to the same databases. Its final
+lane and top databases are byte for byte those of lane-band and top-eco2, its sign-off figures
+equal theirs, and it gives SIGNOFF PASS at both levels. `signoff run --release`, run on the same
+databases in the project's build folder, passes at both levels.
+
 Release 1.0 is not declared, because 96 lane ring inputs see up to 3.0 ns of slew, which sign-off
 cannot see through the lane's view (review row J5, below).
 
@@ -42,10 +47,12 @@ cannot see through the lane's view (review row J5, below).
       called for it had lost its guides to an in-place swap of one load (review row J1).
   - The scan flush of all 26 top and 3 lane chains, the four-state runs, the switch test, the
     routed clock switch test and the reset glitch test run in `make signoff` on the final
-    netlists. CHECKS_LINE `make views` wrote the 22 hand-off files, the top's LEF and
-    Liberty among them.
-  - CI (`bash .ci/run`, `make -j 4 ci`) passed in a clean clone with an empty HOME at 7afe191 in
-    15.0 minutes.
+    netlists, and all of them pass in top-release. `make targets` misses 6 of its 27 figures
+    (listed under Open and in the table), so `make signoff` ends with an error. `make views` wrote
+    the 22 hand-off files, the top's LEF and Liberty among them. The lane slew check below was
+    added after top-release, so that run does not include it.
+  - CI (`bash .ci/run`, `make -j 4 ci`) passed in a clean clone with an empty HOME at 633b418 in
+    15.1 minutes. The later commits change only the README, the records and the notes.
 - **Open.**
   - Review row J5 (blocking). Each lane's ring outputs drive the next lane's ring inputs across
     that lane on M7, in the lanes' pin column, and the router takes some of these nets about 1 mm
@@ -65,6 +72,9 @@ cannot see through the lane's view (review row J5, below).
   - The top's port registers on `clk_sonet` lie 178.6 ps from the mean in flat timing.
   - The 500 ps phase limit of the switch test is met only as the steady phase.
   - The counter bit-26 mutant is caught only outside sign-off.
+  - Review rows J1 to J4 are not fixed. The ECO frees a net when one of its cells is only swapped
+    in place, no stage stops on a slew miss before sign-off, the threshold-voltage stage counts
+    lane instances among its slew drivers, and the second ECO round runs no setup repair.
   - The worst slacks of the top timed with the lane's views and of flat timing are compared in
     the integration notes, but not path by path.
 
@@ -88,8 +98,9 @@ cannot see through the lane's view (review row J5, below).
 | Utilization | lane 52%, top 54% | lane 48.1% at floorplan and 49.2% routed, top strip 43.9% at floorplan and 47.4% routed | `make targets` |
 | Die | square; lane at most 6,370 um2, top at most 79,900 um2 | lane 277.344 x 22.95 um (6,365 um2); top 282.528 x 282.42 um (79,792 um2) | lane-band, top-eco2 |
 | Channels between strips | at most 10 um | 3.0 um | top-eco2 |
-| Switch test | 100 changes, no phase under 500 ps, no counter or mark error | SWITCH_ROW |
-| Switch test with routed delays | no phase under 500 ps | SWITCH_TIMING_ROW |
+| Switch test | 100 changes, no phase under 500 ps, no counter or mark error | pass, shortest phase 500 ps | `make check-switch` on the routed netlists of lane-band and top-release |
+| Switch test with routed delays | no phase under 500 ps | no phase shorter than the steady one; the steady low phase is 482.5 ps at lanes 0 and 3, slow corner (missed) | `make check-switch-timing`, top-release |
+| Lane input slew | 320 ps (the lane's input cells) | 96 of 1,600 lane inputs over, 3,022.5 ps worst (missed, review row J5) | `make check-lane-slew`, top-eco2 |
 | Coverage | 90% of lines and branches | pass | `signoff` coverage, top-eco2 |
 
 The SRAM figures rest on the kit's typical-only Liberty of the register files, with a 10%
