@@ -327,7 +327,7 @@ fix or the reason for none, and the test or run that covers it. A run named
      - The test_mode input net was not held in the first ECO round, as the record of top-split first said. The round's setup repair swapped one of its loads (``_36689_``) from RVT to SLVT in place, ``held_nets.tcl`` counts every resized cell as touched, and the net took the round's new global route, whose guides run east to x = 247.95 um and back along the die's north edge. Seven of the round's 24 resized cells were such swaps in place (``_36689_`` and six ``clk_sonet`` pads).
      - major
      - Not fixed in this pass. A cell should count as touched only when its footprint or its place changes. The second ECO round mends the slew that the detour gave, and the run record and the make file's comment now give this cause.
-     - top-eco2 (21 cells changed by the second round, no slew miss at sign-off)
+     - top-eco2 (21 cells changed by the second round, no slew miss at sign-off). A trial of the first round with cells swapped in place kept where they were and counted as unchanged held 46,401 nets in place of 46,399, and its route left no slew miss in the flow's view (setup -18.2 ps under the flow's constraints, hold +11.4 ps), so the second round may not be needed once this is adopted
    * - J2
      - The second ECO round routes every net again inside the same guides, and held nets still move. ``net6656`` went from 98.8 to 195.8 ps of slew, 37 held nets rose by 20 ps or more, and sign-off's worst pin ``_37115_/B2`` rose from 260.4 to 302.4 ps, 17.6 ps under the limit. No stage before sign-off stops on a slew miss.
      - minor

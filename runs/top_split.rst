@@ -74,7 +74,10 @@ climbed on M7 at x = 137 um, in the lanes' pin column. Its slew went to 633 ps, 
 threshold-voltage stage's swap of ``input2576`` to SLVT took it to 555 ps. We first read the net
 as held, and added a second ECO round that repairs only slew and capacitance on the first round's
 route (top-eco2). The fresh review of that change found the swap (review row J1). Holding nets
-whose cells were only swapped in place would treat the cause, and is not done in this pass.
+whose cells were only swapped in place would treat the cause, and is not done in this pass. A
+trial of the first round made that way, outside the flow, held 46,401 nets in place of 46,399,
+and its route left no slew miss in the flow's view (worst setup -18.2 ps under the flow's
+constraints, against -233.1 ps in top-split's first round, and hold +11.4 ps).
 
 .. list-table:: top-band-3 and top-split at sign-off
    :header-rows: 1
