@@ -164,6 +164,11 @@ check-lane-faults:
 	  doc/pin_order.rst > $(LANE_FAULTS)/pin_order_swapped.rst
 	! env CHECK_STAGE=layout CHECK_ODB=$(LANE_RESULTS)/3_place.odb PIN_ORDER=$(LANE_FAULTS)/pin_order_swapped.rst \
 	  $(LANE_CHECK) RUN_LOG_NAME_STEM=fault_pin_order
+	sed 's/``ring_in_addr\[0:15\]`` interleaved with ``ring_out_addr\[0:15\]``/``ring_out_addr[0:15]`` interleaved with ``ring_in_addr[0:15]``/' \
+	  doc/pin_order.rst > $(LANE_FAULTS)/pin_order_ring.rst
+	! cmp -s doc/pin_order.rst $(LANE_FAULTS)/pin_order_ring.rst
+	! env CHECK_STAGE=layout CHECK_ODB=$(LANE_RESULTS)/3_place.odb PIN_ORDER=$(LANE_FAULTS)/pin_order_ring.rst \
+	  $(LANE_CHECK) RUN_LOG_NAME_STEM=fault_pin_order_ring
 	echo 'read_db $(LANE_RESULTS)/3_place.odb; \
 	  foreach iterm [[lindex [[ord::get_db_block] getInsts] 0] getITerms] { if {[$$iterm getSigType] eq "POWER"} { $$iterm disconnect } }; \
 	  write_db $(LANE_FAULTS)/floating_supply.odb' > $(LANE_FAULTS)/floating_supply.tcl

@@ -91,7 +91,15 @@ Data pins are on M4 at the west and east edges, bit ``i`` of ``out_data`` at the
 near the centre and clear of the M5 straps, about 90 um in all. Every lane's crossing nets rise
 over the lanes above it on M7 alone, so the pins of the eight lanes stack in one column. At every
 second track the pins took 20 um, and the 383 nets that cross lane 0 needed more M7 tracks than
-that column holds, so global routing sent them round the die's edge on M3 to M5. The order and places are in the lane pin order note.
+that column holds, so global routing sent them round the die's edge on M3 to M5.
+
+Each ring output sits one track slot east of the ring input of the same bit, half of the pairs
+west of the crossing group and half east of it. The ring net from one lane to the next then
+drops over the lane on M7 and moves sideways by one slot. In the first order, with every ring
+input west of the crossing group and every ring output east of it, each such net also ran about
+58 um along the channel on M6. On top-eco2 some of them went round the die instead
+(``ring_addr[83]`` took 499 um of M6 and 395 um of M7), and 96 lane ring inputs saw up to 3.0 ns
+of slew (review row J5). The order and places are in the lane pin order note.
 
 Power grid
 ~~~~~~~~~~

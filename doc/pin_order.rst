@@ -62,9 +62,12 @@ North pins
 
 Clocks, resets, records, ring, scan and ``lane_id`` leave the north edge on M5, near the lane's
 centre, where the record FIFO and the ring station sit. The clocks are in the middle, right
-under the top's clock mux for the lane. Ring inputs lie to the west of them, and records and
-ring outputs to the east, so a lane's ``ring_out_*`` and the next lane's ``ring_in_*`` are the
-same distance apart for every lane.
+under the top's clock mux for the lane. Each ring output lies one position east of the ring
+input of the same bit, so the ring net from a lane's ``ring_out_*`` to the next lane's
+``ring_in_*`` drops straight down over the lane. The first half of the ring pairs lies west of
+the clocks and records, the rest east of them. A row such as ``ring_in_addr[0:15]`` interleaved
+with ``ring_out_addr[0:15]`` stands for ``ring_in_addr[0]``, ``ring_out_addr[0]``,
+``ring_in_addr[1]`` and so on.
 
 The pins take every twelfth M5 track, nearest the centre first, and skip the tracks that would
 come within M5 spacing of a supply strap. The 147 pins run from 93.900 um to 183.756 um, a span
@@ -78,60 +81,58 @@ of 89.856 um about the centre at 138.672 um. Positions are counted from 0 at the
    * - 0
      - ``ring_in_valid``
    * - 1
-     - ``ring_in_write``
-   * - 2 to 17
-     - ``ring_in_addr[0:15]``
-   * - 18 to 49
-     - ``ring_in_data[0:31]``
-   * - 50
-     - ``ring_in_ack``
-   * - 51
-     - ``ring_in_reset``
-   * - 52
-     - ``ring_in_init``
-   * - 53 to 55
-     - ``lane_id[0:2]``
-   * - 56 to 58
-     - ``scan_in[0:2]``
-   * - 59
-     - ``scan_en``
-   * - 60
-     - ``test_mode``
-   * - 61
-     - ``rst_lane_n``
-   * - 62
-     - ``rst_core_n``
-   * - 63
-     - ``clk_ring``
-   * - 64
-     - ``clk_lane``
-   * - 65
-     - ``clk_core``
-   * - 66
-     - ``rec_ready``
-   * - 67
-     - ``rec_valid``
-   * - 68 to 71
-     - ``rec_chan[0:3]``
-   * - 72 to 73
-     - ``rec_class[0:1]``
-   * - 74 to 76
-     - ``rec_bin[0:2]``
-   * - 77 to 90
-     - ``rec_length[0:13]``
-   * - 91 to 93
-     - ``scan_out[0:2]``
-   * - 94
      - ``ring_out_valid``
-   * - 95
+   * - 2
+     - ``ring_in_write``
+   * - 3
      - ``ring_out_write``
-   * - 96 to 111
-     - ``ring_out_addr[0:15]``
-   * - 112 to 143
-     - ``ring_out_data[0:31]``
-   * - 144
+   * - 4 to 35
+     - ``ring_in_addr[0:15]`` interleaved with ``ring_out_addr[0:15]``
+   * - 36 to 53
+     - ``ring_in_data[0:8]`` interleaved with ``ring_out_data[0:8]``
+   * - 54 to 56
+     - ``lane_id[0:2]``
+   * - 57 to 59
+     - ``scan_in[0:2]``
+   * - 60
+     - ``scan_en``
+   * - 61
+     - ``test_mode``
+   * - 62
+     - ``rst_lane_n``
+   * - 63
+     - ``rst_core_n``
+   * - 64
+     - ``clk_ring``
+   * - 65
+     - ``clk_lane``
+   * - 66
+     - ``clk_core``
+   * - 67
+     - ``rec_ready``
+   * - 68
+     - ``rec_valid``
+   * - 69 to 72
+     - ``rec_chan[0:3]``
+   * - 73 to 74
+     - ``rec_class[0:1]``
+   * - 75 to 77
+     - ``rec_bin[0:2]``
+   * - 78 to 91
+     - ``rec_length[0:13]``
+   * - 92 to 94
+     - ``scan_out[0:2]``
+   * - 95 to 140
+     - ``ring_in_data[9:31]`` interleaved with ``ring_out_data[9:31]``
+   * - 141
+     - ``ring_in_ack``
+   * - 142
      - ``ring_out_ack``
-   * - 145
+   * - 143
+     - ``ring_in_reset``
+   * - 144
      - ``ring_out_reset``
+   * - 145
+     - ``ring_in_init``
    * - 146
      - ``ring_out_init``

@@ -38,11 +38,24 @@ set synchronizer_pattern {(^|[./])(u_sync_|u_reset_sync_|u_clock_mux)}
 
 # PIN ORDER NOTE
 # Each list-table row of the note gives a slot and the west, east or north pin in it. A cell such as
-# in_data[0:63] stands for that many consecutive slots.
+# in_data[0:63] stands for that many consecutive slots, and "A[0:15] interleaved with B[0:15]" for
+# A[0], B[0], A[1] and so on.
 proc expand {cell} {
   set cell [string trim [string map {`` ""} $cell]]
   if {$cell eq "" || $cell eq "empty"} {
     return [list ""]
+  }
+  if {[regexp {^(\S+) interleaved with (\S+)$} $cell -> first second]} {
+    set one [expand $first]
+    set other [expand $second]
+    if {[llength $one] != [llength $other]} {
+      fail "pin order note: '$cell' interleaves runs of unequal length"
+    }
+    set pins {}
+    foreach a $one b $other {
+      lappend pins $a $b
+    }
+    return $pins
   }
   if {[regexp {^(\w+)\[(\d+):(\d+)\]$} $cell -> name low high]} {
     set bits {}

@@ -128,14 +128,37 @@ def side_rows(west, east):
     return rows
 
 
+# Two buses whose bits alternate, such as ring_in_addr[0], ring_out_addr[0], ring_in_addr[1], are
+# written as one row "A[0:15] interleaved with B[0:15]".
+def pair_length(north, start):
+    count = 0
+    while start + 2 * count + 1 < len(north):
+        first, second = north[start + 2 * count], north[start + 2 * count + 1]
+        one, other = BIT.match(first or ""), BIT.match(second or "")
+        if not (one and other and one.group(1) != other.group(1) and one.group(2) == other.group(2)):
+            break
+        if count and not (follows(north[start + 2 * count - 2], first) and follows(north[start + 2 * count - 1], second)):
+            break
+        count += 1
+    return count
+
+
 def north_rows(north):
     rows = []
-    start = 0
-    for position in range(1, len(north) + 1):
-        if position < len(north) and follows(north[position - 1], north[position]):
+    position = 0
+    while position < len(north):
+        pairs = pair_length(north, position)
+        if pairs > 1:
+            last = position + 2 * pairs
+            rows.append((span(position, last - 1),
+                         f"{cell(north[position:last:2])} interleaved with {cell(north[position + 1:last:2])}"))
+            position = last
             continue
-        rows.append((span(start, position - 1), cell(north[start:position])))
-        start = position
+        end = position + 1
+        while end < len(north) and follows(north[end - 1], north[end]) and pair_length(north, end) < 2:
+            end += 1
+        rows.append((span(position, end - 1), cell(north[position:end])))
+        position = end
     return rows
 
 
@@ -243,9 +266,12 @@ def write_note(die, pins):
     text.append(paragraph(
         f"""Clocks, resets, records, ring, scan and ``lane_id`` leave the north edge on {north_layer}, near
         the lane's centre, where the record FIFO and the ring station sit. The clocks are in the middle,
-        right under the top's clock mux for the lane. Ring inputs lie to the west of them, and records and
-        ring outputs to the east, so a lane's ``ring_out_*`` and the next lane's ``ring_in_*`` are the same
-        distance apart for every lane."""))
+        right under the top's clock mux for the lane. Each ring output lies one position east of the ring
+        input of the same bit, so the ring net from a lane's ``ring_out_*`` to the next lane's ``ring_in_*``
+        drops straight down over the lane. The first half of the ring pairs lies west of the clocks and
+        records, the rest east of them. A row such as ``ring_in_addr[0:15]`` interleaved with
+        ``ring_out_addr[0:15]`` stands for ``ring_in_addr[0]``, ``ring_out_addr[0]``, ``ring_in_addr[1]``
+        and so on."""))
     text.append(paragraph(
         f"""The pins take every twelfth {north_layer} track, nearest the centre first, and skip the tracks
         that would come within {north_layer} spacing of a supply strap. The {len(north)} pins run from

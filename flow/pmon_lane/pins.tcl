@@ -42,23 +42,27 @@ for {set slot 0} {$slot < $slots} {incr slot} {
 }
 
 # NORTH SLOTS
-# Ring inputs to the west of the clocks, records and ring outputs to the east.
+# Each ring output sits one slot east of the ring input of the same bit, so the net to the next
+# lane crosses the lane on M7 without running along the channel. Half of the pairs lie west of the
+# crossing group and half east.
 set ring_fields {valid write addr data ack reset init}
 set ring_widths {1 1 16 32 1 1 1}
-set ring_in {}
-set ring_out {}
+set ring_pairs {}
 foreach field $ring_fields bits $ring_widths {
   if {$bits == 1} {
-    lappend ring_in ring_in_$field
-    lappend ring_out ring_out_$field
+    lappend ring_pairs ring_in_$field ring_out_$field
   } else {
-    lappend ring_in {*}[bus ring_in_$field 0 [expr {$bits - 1}]]
-    lappend ring_out {*}[bus ring_out_$field 0 [expr {$bits - 1}]]
+    for {set bit 0} {$bit < $bits} {incr bit} {
+      lappend ring_pairs "ring_in_$field\[$bit\]" "ring_out_$field\[$bit\]"
+    }
   }
 }
-set north [concat $ring_in [bus lane_id 0 2] [bus scan_in 0 2] scan_en test_mode rst_lane_n rst_core_n \
+set west_pairs [expr {(([llength $ring_pairs] / 2) + 1) / 2}]
+set crossing [concat [bus lane_id 0 2] [bus scan_in 0 2] scan_en test_mode rst_lane_n rst_core_n \
   clk_ring clk_lane clk_core rec_ready rec_valid [bus rec_chan 0 3] [bus rec_class 0 1] [bus rec_bin 0 2] \
-  [bus rec_length 0 13] [bus scan_out 0 2] $ring_out]
+  [bus rec_length 0 13] [bus scan_out 0 2]]
+set north [concat [lrange $ring_pairs 0 [expr {2 * $west_pairs - 1}]] $crossing \
+  [lrange $ring_pairs [expr {2 * $west_pairs}] end]]
 
 # Every twelfth M5 track that clears the M5 straps, nearest the centre first. Each lane's crossing
 # nets rise over the lanes above it on M7 alone, so the pins of eight lanes stack in one column.

@@ -220,6 +220,7 @@ set pins_before [net_pin_sets $block]
 set filtered $::env(RESULTS_DIR)/5_4_eco_${round}_kept.spef
 lassign [signal_wire_rc] wire_r wire_c
 set coupling_factor 4.6
+set repaired 0
 for {set pass 1} {$pass <= 3} {incr pass} {
   if {$pass == 2} {
     set_wire_rc -signal -resistance $wire_r -capacitance [expr {$wire_c * $coupling_factor}]
@@ -229,6 +230,7 @@ for {set pass 1} {$pass <= 3} {incr pass} {
   set masters_before [instance_masters $block]
   repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN) -verbose
   set moved [expr {[llength [$block getInsts]] - $count_before + [changed_masters $block $masters_before]}]
+  incr repaired $moved
   set kept [read_kept_extraction $block $spef $filtered $pins_before]
   utl::info FLW 91 "ECO round $round, design repair pass $pass: $moved cells added or changed;\
     extraction read again for $kept nets; [sta::max_slew_violation_count] slew and\
@@ -243,13 +245,33 @@ if {!$slew_only} {
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose -max_buffer_percent 10
 }
 
+# NOTHING TO MEND
+# A slew-only round with nothing to mend after a clean route keeps that route, because a new one
+# would move the held nets again. eco_route.tcl then takes the earlier round's database over.
+set skip_marker $::env(RESULTS_DIR)/5_4_eco_${round}_unchanged
+file delete $skip_marker
+set last_report $::env(REPORTS_DIR)/5_4_eco_[expr {$round - 1}]_drc.rpt
+if {$slew_only && $repaired == 0 && [sta::max_slew_violation_count] == 0 &&
+    [sta::max_capacitance_violation_count] == 0 && [file exists $last_report] && [file size $last_report] == 0} {
+  utl::info FLW 55 "ECO round $round: no slew or capacitance violation, no cell changed and no routing violation left,\
+    so the route of round [expr {$round - 1}] stands"
+  set marker [open $skip_marker w]
+  puts $marker "round $round changed nothing"
+  close $marker
+  exit
+}
+
 # LEGALIZE
-# Only new and resized cells may move.
+# Only new and resized cells may move. A cell that was only swapped to another threshold voltage
+# keeps its footprint and pins, so it stays locked and its nets keep their guides.
+proc vt_stem {master} {
+  regsub {_ASAP7_75t_(R|L|SL)$} $master {}
+}
 set changed {}
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $cells $name] && [dict get $cells $name] eq [[$inst getMaster] getName]} {
+  if {[dict exists $cells $name] && [vt_stem [dict get $cells $name]] eq [vt_stem [[$inst getMaster] getName]]} {
     if {[$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
@@ -272,7 +294,7 @@ utl::info FLW 80 "ECO round $round: [dict size $changed] new or resized cells"
 # old guides go too, except those of the nets that the ECO did not change (held_nets.tcl).
 source [file join [file dirname [info script]] held_nets.tcl]
 set last_route [expr {$round == 1 ? "5_route_drc.rpt" : "5_4_eco_[expr {$round - 1}]_drc.rpt"}]
-set held [held_nets $block $changed [violation_nets $::env(REPORTS_DIR)/$last_route]]
+set held [held_nets $block $changed [violation_nets $::env(REPORTS_DIR)/$last_route] [same_nets $block $pins_before]]
 utl::info FLW 83 "ECO round $round: [llength $held] nets keep their guides"
 set held_names {}
 foreach net $held {

@@ -1,5 +1,23 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 set round $::env(ECO_ROUND)
+
+# A round that changed nothing (eco.tcl) takes over the earlier round's database, extraction and
+# reports unchanged.
+if {[file exists $::env(RESULTS_DIR)/5_4_eco_${round}_unchanged]} {
+  set last [expr {$round - 1}]
+  file delete $::env(RESULTS_DIR)/5_4_eco_${round}_placed.odb $::env(RESULTS_DIR)/maze_eco_$round.log
+  foreach {from to} [list $::env(RESULTS_DIR)/5_4_eco_$last.odb $::env(RESULTS_DIR)/5_4_eco_$round.odb \
+      $::env(RESULTS_DIR)/5_4_eco_${last}_after.spef $::env(RESULTS_DIR)/5_4_eco_${round}_after.spef \
+      $::env(REPORTS_DIR)/5_4_eco_${last}_drc.rpt $::env(REPORTS_DIR)/5_4_eco_${round}_drc.rpt \
+      $::env(REPORTS_DIR)/5_4_eco_${last}_antennas.log $::env(REPORTS_DIR)/5_4_eco_${round}_antennas.log] {
+    if {![file exists $from]} {
+      utl::error FLW 56 "ECO round $round changed nothing, but $from is missing"
+    }
+    file copy -force $from $to
+  }
+  utl::info FLW 57 "ECO round $round: round $last's database, extraction and reports taken over"
+  exit
+}
 load_design 5_4_eco_${round}_placed.odb 5_1_grt.sdc
 set_propagated_clock [all_clocks]
 

@@ -178,10 +178,17 @@ foreach pin [get_pins -hierarchical *] {
     dict set misses [get_full_name $cell] $cell
   }
 }
+# Drivers without a faster twin, such as the lanes, are counted apart (review row J3).
 set quickened 0
+set without_twin 0
+set no_twin {}
 dict for {name cell} $misses {
   if {[dict exists $swaps $name] || [drives_clock $cell]} continue
   set faster [twin $cell 1]
+  if {$faster eq ""} {
+    incr without_twin
+    lappend no_twin $name [get_property $cell ref_name]
+  }
   if {$faster ne "" && [may_quicken $cell]} {
     dict set swaps $name [list $cell $faster slew]
     incr quickened
@@ -197,7 +204,10 @@ dict for {name swap} $swaps {
   puts $report "$purpose $name [[$inst getMaster] getName] $master"
   $inst swapMaster [$db findMaster $master]
 }
+foreach {name master} $no_twin {
+  puts $report "slew-without-twin $name $master"
+}
 close $report
-utl::info FLW 90 [format "VT ECO round %s: %d hold paths under %.1f ps, %d cells slowed, %d paths without a cell that may be slowed; %d slew drivers over %.1f ps, %d quickened" \
-  $::env(VT_ROUND) $path_count $hold_target $slowed $unmended [dict size $misses] $slew_target $quickened]
+utl::info FLW 90 [format "VT ECO round %s: %d hold paths under %.1f ps, %d cells slowed, %d paths without a cell that may be slowed; %d slew drivers over %.1f ps, %d of them without a faster twin, %d quickened" \
+  $::env(VT_ROUND) $path_count $hold_target $slowed $unmended [dict size $misses] $slew_target $without_twin $quickened]
 orfs_write_db $::env(RESULTS_DIR)/$::env(VT_OUTPUT)

@@ -10,7 +10,8 @@
 # router routes every other net again inside its old guides.
 #
 # A net is held unless the first route's report names it in a violation, which the router must
-# be free to clear, or a cell on it was added or resized by the ECO, whose pins may have moved.
+# be free to clear, a cell on it was added or resized by the ECO, whose pins may have moved, or
+# its pins changed (a buffer removed or pins swapped by the timing repair).
 #
 # A first version kept the clock nets' wires as special nets through the route; pin_access then
 # crashed (signal 11 in dbITerm::setAccessPoint) on their terminals.
@@ -30,11 +31,12 @@ proc violation_nets {report} {
   return $nets
 }
 
-proc held_nets {block changed violations} {
+proc held_nets {block changed violations same} {
   set nets {}
   foreach net [$block getNets] {
     if {[$net isSpecial] || [llength [$net getGuides]] == 0} continue
     if {[dict exists $violations [$net getName]]} continue
+    if {![dict exists $same [string map {\\ {}} [$net getName]]]} continue
     set touched 0
     foreach iterm [$net getITerms] {
       if {[dict exists $changed [[$iterm getInst] getName]]} {

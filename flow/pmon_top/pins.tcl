@@ -34,7 +34,8 @@ if {$placed != 8 * 268} {
 }
 
 # NORTH SLOTS
-# Ring and scan inputs to the west of the clocks, scan and ring outputs to the east, as on the lanes.
+# Ring and scan inputs to the west of the clocks, scan and ring outputs to the east. The top's ring
+# ports serve the station alone, so they need not pair up as the lanes' ring pins do.
 set ring_in [concat ring_in_valid ring_in_write [bus ring_in_addr 0 15] [bus ring_in_data 0 31]]
 set ring_out [concat ring_out_valid ring_out_write [bus ring_out_addr 0 15] [bus ring_out_data 0 31] ring_out_ack]
 set north [concat $ring_in [bus scan_in 0 25] scan_en test_mode rst_ring_n rst_core_n rst_sonet_n rst_lane_n \

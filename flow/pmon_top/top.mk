@@ -98,8 +98,9 @@ eco-top: route-top
 
 # A net that the first round frees can still take a long new route (top-split: the test_mode input
 # net lost its guides to an in-place VT swap of one load and went from 45 to 226 um of M6, and its
-# slew from 203 to 633 ps). A second round mends slew and capacitance on the first round's route
-# and routes again with every other net held.
+# slew from 203 to 633 ps). In-place VT swaps now leave a net held, and a second round mends slew
+# and capacitance on the first round's route and routes again with every other net held. If it
+# finds nothing to mend on a route without violations, it takes over the first round's database.
 eco2-top: eco-top
 	$(call run_top_stage,eco2,$(TOP_ECO_INPUTS),$(TOP_STAMPS)/eco,$(TOP_RESULTS)/5_4_eco_2.odb,\
 	  $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/pmon_top/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_2 \
