@@ -15,7 +15,9 @@ the runs on the lane-band lane showed, and the change that answered them (the la
 and M6 edge bands, the SRAM grid, clock routes held through the ECO and the threshold-voltage
 stage) was reviewed the same way (rows H1 onwards), and so were the split of clock leaves that
 straddle a lane and the ECO's extraction read after each repair pass (rows I1 onwards), and the
-second ECO round that followed (rows J1 onwards). The table keeps the failing case, the
+second ECO round that followed (rows J1 onwards), and the pairing of the lane's ring pins with
+the pin limits in the lane's views and the ECO changes that came with them (rows K1 onwards).
+The table keeps the failing case, the
 fix or the reason for none, and the test or run that covers it. A run named
 ``test=...`` is a run of the top-level testbench.
 
@@ -348,3 +350,43 @@ fix or the reason for none, and the test or run that covers it. A run named
      - blocking
      - Not fixed in this pass. The lane's views must carry its pin limits, which makes the top's repair and sign-off see these nets, and the ring nets need a route that does not cross the pin column's M7 bundle (their own column, or repeaters in the channels). Both change the top from synthesis on.
      - open: ``make check-lane-slew`` fails on top-eco2 (96 of 1,600 lane inputs over 320 ps at the slow corner, 3,022.5 ps worst)
+   * - K1
+     - Each lane input took the tightest limit of the lane cells on its net (320 ps), with no allowance for the lane's own wire from the pin to them. On lane-band, with 320 ps set at the pin at the slow corner, ``input169/A`` behind ``ring_in_data[12]`` (14.9 fF of wire, the buffer about 69 um from the pin) saw 355.1 ps, and three more pins gave 326.2 to 351.9 ps.
+     - major
+     - Each input now takes the largest slew at the pin, found by bisection in the view's own session with the lane's extraction, that keeps every lane cell on its net within its own limit. On the lane of this pass the slow view gives 294 to 320 ps.
+     - ``abstract_*.log`` of the lane views (FLW-0053, limits on 415 pins per corner) and the top's sign-off of top-ring
+   * - K2
+     - The clock pins took the 320 ps limit of the lane's clock root buffer, but the view's clock latency is a constant from an ideal edge. The root buffer (BUFx16f) takes 22.0 ps in rise at 20 ps of input slew and 40.5 ps at 320 ps at the slow corner, so the top could drive a slow clock edge that adds insertion no view shows.
+     - major
+     - The clock pins take 100 ps, at which the root buffer is about 5 ps slower than at 20 ps. On top-eco2 the lane clock pins saw 17.5 to 74.1 ps at the slow corner (measured here with sign-off's parasitics).
+     - the top's sign-off of top-ring (slew at the lane clock pins)
+   * - K3
+     - The view's script stopped on a lane database from before placement, where ``scan_in[0:2]`` drive no cell yet, and the output limits did not allow for lane loads on the output net (``rec_valid`` has 7 of them, 4.0 fF, before buffering).
+     - minor
+     - An input that drives no cell gets no limit and a warning. An output's limit is its driver's less the lane's own wire and pins, read with the SDC's port load set to zero.
+     - ``abstract_*.log`` of the lane views
+   * - K4
+     - Checked with no fault found. Every ring pair sits 0.576 um apart, and three (``ring_data[17]``, ``[26]`` and ``[30]``) straddle a supply strap pair at 1.152 um. Over lane 0 the M7 column still carries 106 ring and 287 crossing nets, with the ring nets now split 54 west and 52 east of the crossing group and none on the crossing columns. The west pairs share the M7 column of the ``clk_core`` trunk (x = 123.984 um on top-eco2), which has its own spacing rule.
+     - none
+     - No change. The coupling beside the trunk is to be read on the first route.
+     - the global and detailed route of top-ring (ring net lengths and slews)
+   * - K5
+     - ``held_nets.tcl`` judged a net by its cells, not by its pins. A buffer removed or pins swapped by the timing repair would leave the merged net held with guides that miss its new pins. Neither happened on top-eco2.
+     - minor
+     - A net whose pin set changed in the round is freed too.
+     - ``eco.tcl`` (FLW-0083, nets that keep their guides)
+   * - K6
+     - When the second ECO round takes the first round's database over, the antenna log, the router's maze log and the placed database of an earlier second round stayed beside it.
+     - minor
+     - The antenna log is copied with the database, extraction and violation report, and the other two files are deleted.
+     - ``eco_route.tcl``
+   * - K7
+     - Checked with no fault found. The threshold-voltage stage's count of slew drivers without a faster twin is right, and it includes drivers already at SLVT as well as the lanes.
+     - none
+     - The stage's report now names those drivers.
+     - ``5_5_vt_*.txt`` of top-ring
+   * - K8
+     - Several new comments carried run histories and review row numbers over six or seven lines.
+     - minor
+     - They were cut to the action and its reason.
+     - the flow scripts

@@ -2,19 +2,19 @@ name,figure,value
 pmon_lane,bench_cycles,105094
 pmon_lane,bench_lane_bytes_per_cycle,16
 pmon_lane,bench_read_latency_ns,240
-pmon_lane,cell_area_um2,3036.3
+pmon_lane,cell_area_um2,3040.73
 pmon_lane,core_area_um2,6212.86
 pmon_lane,die_area_um2,6365.04
 pmon_lane,excepted_endpoints,902
 pmon_lane,exceptions,30
-pmon_lane,hold_slack_ns,0.007189
+pmon_lane,hold_slack_ns,0.002843
 pmon_lane,max_delays_ns,1
 pmon_lane,period_ns,1
-pmon_lane,power_mw,6.539
-pmon_lane,setup_slack_ns,0.04879
+pmon_lane,power_mw,6.53099
+pmon_lane,setup_slack_ns,0.030513
 pmon_lane,synth_cells,18857
 pmon_lane,timed_endpoints,21013
-pmon_lane,wire_length_um,138331
+pmon_lane,wire_length_um,137798
 pmon_top,bench_cycles,105094
 pmon_top,bench_lane_bytes_per_cycle,16
 pmon_top,bench_read_latency_ns,240
