@@ -48,7 +48,7 @@ define run_top_stage
 	fi
 endef
 
-.PHONY: abstract-lane synth-top floorplan-top place-top cts-top route-top eco-top eco2-top vt-top final-top signoff-top clocks-top \
+.PHONY: abstract-lane synth-top floorplan-top place-top cts-top route-top eco-top eco2-top eco3-top vt-top final-top signoff-top clocks-top \
   regions-top picture-top clean-top
 
 abstract-lane:
@@ -108,14 +108,24 @@ eco2-top: eco-top
 	  $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/pmon_top/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco_2_route \
 	    ECO_ROUND=2)
 
+# The second round's route can end on a violation of its own (top-ring: one M6 short at lane 5's
+# west edge), so a third round of the same kind frees the nets in it and routes again. After a
+# clean second round it takes that round's database over.
+eco3-top: eco2-top
+	$(call run_top_stage,eco3,$(TOP_ECO_INPUTS),$(TOP_STAMPS)/eco2,$(TOP_RESULTS)/5_4_eco_3.odb,\
+	  $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/pmon_top/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_3 \
+	    ECO_ROUND=3 ECO_INPUT=5_4_eco_2.odb && \
+	  $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/pmon_top/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco_3_route \
+	    ECO_ROUND=3)
+
 # The full route of the ECO moves the clock arrivals again, so the last hold and slew misses are
 # mended by threshold-voltage swaps on the routed database, which change no wire (eco_vt.tcl).
 # Each round is a session of its own, and the third only reports and mends what the second left.
 TOP_VT_INPUTS := flow/pmon_top/config.mk flow/pmon_top/eco_vt.tcl
-TOP_VT = $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/pmon_top/eco_vt.tcl VT_SPEF=$(TOP_RESULTS)/5_4_eco_2_after.spef
-vt-top: eco2-top
-	$(call run_top_stage,vt,$(TOP_VT_INPUTS),$(TOP_STAMPS)/eco2,$(TOP_RESULTS)/5_5_vt_3.odb,\
-	  $(TOP_VT) RUN_LOG_NAME_STEM=5_5_vt_1 VT_ROUND=1 VT_INPUT=5_4_eco_2.odb VT_OUTPUT=5_5_vt_1.odb && \
+TOP_VT = $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/pmon_top/eco_vt.tcl VT_SPEF=$(TOP_RESULTS)/5_4_eco_3_after.spef
+vt-top: eco3-top
+	$(call run_top_stage,vt,$(TOP_VT_INPUTS),$(TOP_STAMPS)/eco3,$(TOP_RESULTS)/5_5_vt_3.odb,\
+	  $(TOP_VT) RUN_LOG_NAME_STEM=5_5_vt_1 VT_ROUND=1 VT_INPUT=5_4_eco_3.odb VT_OUTPUT=5_5_vt_1.odb && \
 	  $(TOP_VT) RUN_LOG_NAME_STEM=5_5_vt_2 VT_ROUND=2 VT_INPUT=5_5_vt_1.odb VT_OUTPUT=5_5_vt_2.odb && \
 	  $(TOP_VT) RUN_LOG_NAME_STEM=5_5_vt_3 VT_ROUND=3 VT_INPUT=5_5_vt_2.odb VT_OUTPUT=5_5_vt_3.odb && \
 	  cp $(TOP_RESULTS)/5_5_vt_3.odb $(TOP_RESULTS)/5_route.odb)

@@ -1,0 +1,114 @@
+Paired ring pins and lane pin limits
+====================================
+
+These runs answer review row J5. lane-ring is the lane with the new north pin order, built in the
+project's build folder with the flow of commit 84e63bd. top-ring is ``make signoff`` of that
+commit in a clean clone with an empty build folder, which built both levels from the RTL, ran
+sign-off at both levels and ran the project's own checks. It is the release run.
+
+- Each ring output sits one north slot east of the ring input of the same bit, half of the pairs
+  west of the crossing group and half east of it. On top-eco2 the ring nets between neighbouring
+  lanes ran about 58 um along the channel on M6, and some went round the die
+  (``ring_addr[83]``: 499 um of M6 and 395 um of M7), so 96 lane ring inputs saw up to 3.0 ns of
+  slew.
+- The lane's Liberty views carry ``max_transition`` on every input and ``max_transition`` and
+  ``max_capacitance`` on every output, so the top's repair and sign-off see limits at the lane
+  pins (rows K1 to K3 give how they are set).
+- The ECO keeps a cell that was only swapped to another threshold voltage in place and keeps its
+  nets' guides (row J1). It frees a net whose pins changed (row K5), and the second round keeps
+  the first round's route when it has nothing to mend after a clean route (row J2).
+- The threshold-voltage stage counts and names the slew drivers that have no faster twin apart
+  (row J3).
+
+Lane
+----
+
+lane-ring ran from the floorplan on in 16.7 minutes on 8 threads, and the clean clone rebuilt its
+final database byte for byte. ``signoff run signoff/pmon_lane.toml --record`` gave::
+
+    SIGNOFF PASS pmon_lane: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
+.. list-table:: Lane before and after
+   :header-rows: 1
+
+   * - Figure
+     - lane-band
+     - lane-ring
+   * - Setup slack (slow corner)
+     - +48.8 ps
+     - +30.5 ps (``rec_ready`` to the record FIFO)
+   * - Hold slack (fast corner)
+     - +7.2 ps
+     - +2.8 ps
+   * - Clock-pin slew (typical corner)
+     - 49.2 ps
+     - 56.2 ps (limit 60 ps)
+   * - Cells synthesized, placed
+     - 18,857, 19,086
+     - 18,857, 19,125
+   * - Wire length
+     - 138,331 um
+     - 137,798 um
+
+The views' limits, from ``abstract_slow.log``: 215 outputs at 320 ps and 86 to 92 fF, the three
+clock pins at 100 ps, and the other 197 inputs at 294 to 320 ps, each bisected so that the lane's
+own wire keeps its cells within their limits.
+
+Global route of the top
+-----------------------
+
+The ring nets now cross the lane that drives them straight down. The guides of the 476 ring nets
+add up to 15,682 um, against 74,802 um on top-release's global route. The longest are the nets
+from lane 7 back to the station (``ring_addr[132]``, 92.9 um), where top-release's longest was
+``ring_data[255]`` at 944 um.
+
+.. list-table:: Global route, in the flow's view
+   :header-rows: 1
+
+   * - Figure
+     - top-release
+     - top-ring
+   * - Ring net guides
+     - 74,802 um
+     - 15,682 um
+   * - Wire length
+     - 429,359 um
+     - 381,725 um
+   * - Overflow
+     - 1,924
+     - 333
+   * - Worst setup
+     - -89.8 ps
+     - -128.4 ps (``u_lane1/scan_out[0]`` to the ``scan_out[3]`` port through 76.6 fF)
+   * - Worst hold
+     - -15.4 ps
+     - -84.1 ps
+   * - Hold buffers of the tree stage
+     - 10,636
+     - 12,839, worst hold -11.6 ps left (RSZ-0064, scan links in ``u_counter_unit2``)
+
+The tree stage left hold misses at the scan inputs of ``u_counter_unit2`` that its repair could
+not clear, and the global route's hold was worse than top-release's. We did not trace why before
+the ECO, which repairs on the routed extraction and cleared both (below).
+
+ECO rounds
+----------
+
+Round 1 swapped four ``clk_sonet`` pads of the top to SLVT, mended 103 slew and 1 capacitance
+violations in three passes, closed setup and hold under the flow's constraints, and kept the
+guides of 47,909 nets::
+
+    [INFO FLW-0091] ECO round 1, design repair pass 2: 198 cells added or changed; extraction read again for 49273 nets; 0 slew and 0 capacitance violations left
+    [INFO RSZ-0032] Inserted 610 hold buffers.
+    [INFO FLW-0080] ECO round 1: 1636 new or resized cells
+
+Its route ended with 2 violations, both M6 shorts of ``lane3_in_data[21]`` at lane 3's west edge,
+and 10 slew misses (361 ps worst) in the flow's view. Round 2 mended the slew with 41 cells, freed
+the violating net and routed again. Its route ended with one violation of the same kind::
+
+    violation type: Short
+    	srcs: net:lane5_in_data[25] inst:u_lane5
+    	bbox = (3.5920, 59.7760) - (3.6270, 59.8080) on Layer M6
+
+The wire reaches 35 nm past the lane's 1 um M6 edge band into its obstruction. The threshold-voltage
+stage found nothing to do (no hold path under 3 ps and no slew driver over 310 ps).
