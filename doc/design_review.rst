@@ -16,7 +16,8 @@ and M6 edge bands, the SRAM grid, clock routes held through the ECO and the thre
 stage) was reviewed the same way (rows H1 onwards), and so were the split of clock leaves that
 straddle a lane and the ECO's extraction read after each repair pass (rows I1 onwards), and the
 second ECO round that followed (rows J1 onwards), and the pairing of the lane's ring pins with
-the pin limits in the lane's views and the ECO changes that came with them (rows K1 onwards).
+the pin limits in the lane's views and the ECO changes that came with them (rows K1 onwards), and
+the third ECO round that top-ring's router short called for (rows L1 onwards).
 The table keeps the failing case, the
 fix or the reason for none, and the test or run that covers it. A run named
 ``test=...`` is a run of the top-level testbench.
@@ -389,4 +390,29 @@ fix or the reason for none, and the test or run that covers it. A run named
      - Several new comments carried run histories and review row numbers over six or seven lines.
      - minor
      - They were cut to the action and its reason.
+     - the flow scripts
+   * - L1
+     - The second ECO round of top-ring ended with one router violation, an M6 short of ``lane5_in_data[25]`` 35 nm into ``u_lane5``'s M6 obstruction at x = 3.592 um, where the lane's 1 um edge band ends. Sign-off's routing check failed on it. The first round had ended with two shorts of the same kind at lane 3's west edge.
+     - blocking
+     - A third round of the same kind frees the nets in the second round's report and routes again. On top-ring it added one buffer, freed 3 of 51,025 nets, and its route ended with no violation. The cause, a view obstruction that ends exactly at the band, is not fixed. Pulling it back from the band edge by the M6 spacing changes the lane's views and rebuilds the top.
+     - ``5_4_eco_3_drc.rpt`` of top-ring (empty) and top-ring's sign-off (routing)
+   * - L2
+     - A violation left by the third round's route would go on through the threshold-voltage and final stages to sign-off, because ``eco_route.tcl`` stops only on unrouted nets.
+     - major
+     - Not fixed in this pass, because the script is an input of every ECO stage and changing it would route the released database again. The last round should stop, naming the nets, when its report is not empty. Sign-off's routing check still fails on such a violation.
+     - open
+   * - L3
+     - The third round changes timing that no stage repairs after it. In the flow's view, worst setup went from -19.3 to -21.8 ps, total negative slack from -410.4 to -624.0 ps and hold from 9.65 to 8.70 ps, and the threshold-voltage stage found nothing to swap.
+     - minor
+     - Not fixed (as row J4). Sign-off times the design, and the flow's worst setup path starts at ``test_mode``, which sign-off holds constant.
+     - top-ring's sign-off (slack)
+   * - L4
+     - After a clean second round the third round rarely takes that round over, because the 10% slew margin of its repair usually finds a buffer to add. On top-ring the report before repair listed no violator, and ``repair_design`` still inserted one buffer.
+     - minor
+     - Not fixed. The take-over should be decided before the repair, on the second round's report and the slew and capacitance counts. The make file's comment now says how the round behaves.
+     - ``5_4_eco_3.log`` of top-ring
+   * - L5
+     - Some comments and messages still assume two rounds (``eco.tcl``'s opening comment, ``held_nets.tcl`` and message FLW-0084, which say "first route").
+     - minor
+     - Not changed, because both scripts are inputs of every ECO stage. The make file's comment and the README were corrected.
      - the flow scripts

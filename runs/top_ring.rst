@@ -2,9 +2,13 @@ Paired ring pins and lane pin limits
 ====================================
 
 These runs answer review row J5. lane-ring is the lane with the new north pin order, built in the
-project's build folder with the flow of commit 84e63bd. top-ring is ``make signoff`` of that
-commit in a clean clone with an empty build folder, which built both levels from the RTL, ran
-sign-off at both levels and ran the project's own checks. It is the release run.
+project's build folder with the flow of commit 84e63bd. top-ring-r2 is ``make signoff`` of that
+commit in a clean clone with an empty build folder. It rebuilt the lane byte for byte, built the
+top through two ECO rounds and signed off the lane, and its top sign-off failed on one router
+short (below), so its own checks were stopped. top-ring is that build copied into the project's
+build folder and carried on by ``make signoff`` with the flow of commit 4fefef7, which adds a third
+ECO round. Every stage up to the second round found its inputs unchanged there, so the database
+is top-ring-r2's up to that round.
 
 - Each ring output sits one north slot east of the ring input of the same bit, half of the pairs
   west of the crossing group and half east of it. On top-eco2 the ring nets between neighbouring
