@@ -329,17 +329,17 @@ fix or the reason for none, and the test or run that covers it. A run named
    * - J1
      - The test_mode input net was not held in the first ECO round, as the record of top-split first said. The round's setup repair swapped one of its loads (``_36689_``) from RVT to SLVT in place, ``held_nets.tcl`` counts every resized cell as touched, and the net took the round's new global route, whose guides run east to x = 247.95 um and back along the die's north edge. Seven of the round's 24 resized cells were such swaps in place (``_36689_`` and six ``clk_sonet`` pads).
      - major
-     - Not fixed in this pass. A cell should count as touched only when its footprint or its place changes. The second ECO round mends the slew that the detour gave, and the run record and the make file's comment now give this cause.
-     - top-eco2 (21 cells changed by the second round, no slew miss at sign-off). A trial of the first round with cells swapped in place kept where they were and counted as unchanged held 46,401 nets in place of 46,399, and its route left no slew miss in the flow's view (setup -18.2 ps under the flow's constraints, hold +11.4 ps), so the second round may not be needed once this is adopted
+     - Fixed in commit 84e63bd. A cell that was only swapped to another threshold voltage counts as unchanged: it stays locked in legalization, and its nets keep their guides.
+     - top-ring (no slew miss at sign-off). Before: top-eco2 (21 cells changed by the second round, no slew miss at sign-off). A trial of the first round with cells swapped in place kept where they were and counted as unchanged held 46,401 nets in place of 46,399, and its route left no slew miss in the flow's view (setup -18.2 ps under the flow's constraints, hold +11.4 ps), so the second round may not be needed once this is adopted
    * - J2
      - The second ECO round routes every net again inside the same guides, and held nets still move. ``net6656`` went from 98.8 to 195.8 ps of slew, 37 held nets rose by 20 ps or more, and sign-off's worst pin ``_37115_/B2`` rose from 260.4 to 302.4 ps, 17.6 ps under the limit. No stage before sign-off stops on a slew miss.
      - minor
-     - Not fixed in this pass. The threshold-voltage stage should stop, naming the pin, when a top cell misses its slew limit.
+     - Partly fixed. A slew-only round with nothing to mend after a clean route now keeps that route (not exercised on top-ring, rows L2 to L4). Held nets still move in every full route, and no stage stops on a slew miss before sign-off.
      - top-eco2 sign-off (no slew miss)
    * - J3
      - The threshold-voltage stage's count of slew drivers over 310 ps is made of lane instances. The seven drivers of top-eco2 are ``u_lane0`` to ``u_lane6``, whose ring outputs reach the next lane's ring inputs at 331 to 3,022 ps (row J5).
      - minor
-     - Not fixed in this pass. Drivers without a threshold-voltage twin should be counted apart. The run record is corrected.
+     - Fixed in commit 84e63bd. The stage counts the slew drivers without a faster twin apart and names them in its report.
      - ``eco_vt.tcl`` log of top-eco2
    * - J4
      - The second ECO round runs no timing repair. Its buffers on the test_mode input net put the path from ``test_mode`` to ``u_station.chain_out_data[30]`` at -25.3 ps under the flow's constraints (the first round had closed it at +15.1 ps), and the threshold-voltage stage mends no setup.
@@ -349,8 +349,8 @@ fix or the reason for none, and the test or run that covers it. A run named
    * - J5
      - The ring nets from one lane's ring outputs to the next lane's ring inputs cross that lane on M7 in the lanes' pin column, and the router takes some of them about 1 mm round (``ring_addr[83]`` has 181 fF). In the top's timing at the slow corner 96 lane ring inputs see more than 320 ps of slew, up to 3,022 ps at ``u_lane5/ring_in_addr[3]``. The lane's written Liberty gives its pins no ``max_transition`` or ``max_capacitance``, so neither the flow's repair nor sign-off sees a limit there.
      - blocking
-     - Not fixed in this pass. The lane's views must carry its pin limits, which makes the top's repair and sign-off see these nets, and the ring nets need a route that does not cross the pin column's M7 bundle (their own column, or repeaters in the channels). Both change the top from synthesis on.
-     - open: ``make check-lane-slew`` fails on top-eco2 (96 of 1,600 lane inputs over 320 ps at the slow corner, 3,022.5 ps worst)
+     - Fixed in commit 84e63bd. Each ring output sits one north slot east of the ring input of the same bit, so the ring net to the next lane drops over the lane on M7 with no run along the channel, and the lane's views carry ``max_transition`` and ``max_capacitance`` at its pins (rows K1 to K3).
+     - top-ring: ``make check-lane-slew`` finds 0 of 1,600 lane inputs over 320 ps, and sign-off's electrical check passes with the lane pin limits. The ring nets' global route fell from 74,802 to 15,682 um. Before: 96 of 1,600 over on top-eco2, 3,022.5 ps worst
    * - K1
      - Each lane input took the tightest limit of the lane cells on its net (320 ps), with no allowance for the lane's own wire from the pin to them. On lane-band, with 320 ps set at the pin at the slow corner, ``input169/A`` behind ``ring_in_data[12]`` (14.9 fF of wire, the buffer about 69 um from the pin) saw 355.1 ps, and three more pins gave 326.2 to 351.9 ps.
      - major

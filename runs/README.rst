@@ -259,3 +259,33 @@ without taps. A record of each run sits beside this table.
      - 0 (router), drc pass
      - 5,590 (43,576 cells)
      - top_split.rst
+   * - lane-ring
+     - lane
+     - GDS, SIGNOFF PASS in every mode, recorded
+     - +30.5 (sign-off)
+     - 0
+     - +2.8 (sign-off)
+     - not kept
+     - 0 (router), drc pass
+     - 3,041 (19,125 cells)
+     - top_ring.rst
+   * - top-ring-r2
+     - lane and top
+     - ``make signoff`` of 84e63bd in a clean clone, lane SIGNOFF PASS and equal to lane-ring, top SIGNOFF FAIL on one M6 router short after the second ECO round
+     - +117.3 (sign-off)
+     - 0
+     - +9.7 (sign-off)
+     - 333 (first global route)
+     - 1 (router), drc pass
+     - not kept
+     - top_ring.rst
+   * - top-ring
+     - top
+     - GDS after a third ECO round, SIGNOFF PASS in every mode, recorded, ``--release`` run
+     - +117.7 (sign-off)
+     - 0
+     - +8.1 (sign-off)
+     - 333 (first global route)
+     - 0 (router), drc pass
+     - 5,837 (46,809 cells)
+     - top_ring.rst

@@ -116,3 +116,73 @@ the violating net and routed again. Its route ended with one violation of the sa
 
 The wire reaches 35 nm past the lane's 1 um M6 edge band into its obstruction. The threshold-voltage
 stage found nothing to do (no hold path under 3 ps and no slew driver over 310 ps).
+
+top-ring-r2's sign-off of the top failed on that short alone::
+
+    FAIL  routing      5 of 6 items passed, 668 s
+            fail rules/Short/M6: 1 in .../routing/violations.txt: inst:u_lane5 and lane5_in_data[25] at 3.609 59.792 um
+    SIGNOFF FAIL pmon_top (not signed off): 28 passed; failed: routing, record; not applicable: frozen, antenna, rebuilt, faults
+
+The record check failed only because ``runs/signoff.csv`` still held top-eco2's figures. We
+stopped that run before its own checks and added a third round (review rows L1 to L5). It added
+one buffer, freed 3 of 51,025 nets and routed again in 22 minutes with no violation left::
+
+    [INFO FLW-0080] ECO round 3: 1 new or resized cells
+    [INFO FLW-0083] ECO round 3: 51022 nets keep their guides
+    [INFO DRT-0199]   Number of violations = 0.
+
+In the flow's view worst setup went from -19.3 to -21.8 ps (a path from ``test_mode``, which
+sign-off holds constant) and hold from 9.65 to 8.70 ps. The threshold-voltage stage again found
+nothing to do.
+
+Sign-off
+--------
+
+``signoff run signoff/pmon_top.toml --record -j 6`` on top-ring::
+
+    SIGNOFF PASS pmon_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+``make signoff`` gave SIGNOFF PASS at both levels (28 and 30 checks passed), and
+``signoff run --release`` passed at both levels.
+
+.. list-table:: Top before and after (sign-off)
+   :header-rows: 1
+
+   * - Figure
+     - top-eco2
+     - top-ring
+   * - Setup slack (slow corner, FAB and SONET)
+     - +58.4 ps
+     - +117.7 ps
+   * - Setup slack (slow corner, shift)
+     - +285.6 ps
+     - +244.5 ps
+   * - Hold slack (fast corner)
+     - +11.9 ps
+     - +8.1 ps
+   * - Clock-pin slew (typical corner)
+     - 50.1 ps
+     - 37.7 ps
+   * - Port registers from the mean
+     - 23.1 ps
+     - 18.5 ps
+   * - IR drop
+     - 1.77%
+     - 1.65%
+   * - Cells placed (hold buffers)
+     - 43,576 (11,056)
+     - 46,809 (14,220)
+   * - Wire length
+     - 345,862 um
+     - 298,248 um
+   * - Lane inputs over 320 ps of slew
+     - 96 of 1,600, 3,022.5 ps worst
+     - 0 of 1,600 (``make check-lane-slew``)
+
+The tree stage added 2,203 more hold buffers than top-release's (12,839 against 10,636), and we
+did not trace why.
+
+The picture shows M3 to M6 of the final GDS (``make picture-top PICTURE_UPPER=M6``).
+
+.. image:: top_ring.png
+   :width: 600
