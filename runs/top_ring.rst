@@ -6,8 +6,8 @@ project's build folder with the flow of commit 84e63bd. top-ring-r2 is ``make si
 commit in a clean clone with an empty build folder. It rebuilt the lane byte for byte, built the
 top through two ECO rounds and signed off the lane, and its top sign-off failed on one router
 short (below), so its own checks were stopped. top-ring is that build copied into the project's
-build folder and carried on by ``make signoff`` with the flow of commit 4fefef7, which adds a third
-ECO round. Every stage up to the second round found its inputs unchanged there, so the database
+build folder and carried on by ``make final-top`` and ``make signoff`` with the flow of commit
+4fefef7, which adds a third ECO round. Every stage up to the second round found its inputs unchanged there, so the database
 is top-ring-r2's up to that round.
 
 - Each ring output sits one north slot east of the ring input of the same bit, half of the pairs
@@ -142,8 +142,8 @@ Sign-off
 
     SIGNOFF PASS pmon_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
-``make signoff`` gave SIGNOFF PASS at both levels (28 and 30 checks passed), and
-``signoff run --release`` passed at both levels.
+``make signoff`` gave SIGNOFF PASS at both levels (28 and 30 checks passed) in 80 minutes with
+its own checks, and ``signoff run --release`` passed at both levels.
 
 .. list-table:: Top before and after (sign-off)
    :header-rows: 1
@@ -178,6 +178,46 @@ Sign-off
    * - Lane inputs over 320 ps of slew
      - 96 of 1,600, 3,022.5 ps worst
      - 0 of 1,600 (``make check-lane-slew``)
+
+Own checks
+----------
+
+On the final netlists and parasitics of both levels:
+
+.. list-table:: Own checks on top-ring
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``make check-lane-slew``
+     - pass, 0 of 1,600 lane inputs over 320 ps at the slow corner
+   * - ``make check-scan``
+     - pass, 3 lane and 26 top chains
+   * - ``make check-xprop``
+     - pass, lane, top, and top with ``clk_sonet`` held low and high
+   * - ``make check-switch``
+     - pass, 100 changes, shortest phase 500 ps
+   * - ``make check-switch-timing``
+     - pass as the test defines it, steady low phase 484.4 ps at lane 5 (slow corner)
+   * - ``make check-reset-glitch``
+     - pass
+   * - ``make targets``
+     - 6 of 27 figures missed (below)
+
+.. code-block:: text
+
+    MISS flat hold WNS                               -15.1 ps, TNS -236.7 ps (fab, fast)  [at least 0 ps]
+    MISS clk_core skew                               319.6 ps (fab, slow)  [at most 80 ps]
+    MISS clk_core insertion                          488.4 ps (fab, slow)  [at most 350 ps]
+    MISS clk_core insertion, every register          488.4 ps (fab, slow)  [at most 350 ps]
+    MISS clk_core spread, every register             319.6 ps (fab, slow)  [at most 80 ps]
+    MISS port registers from the mean, top           171.6 ps (clk_sonet, sonet, slow)  [at most 40 ps]
+
+The flat hold misses are the first stages of the lanes' record FIFO synchronizers, as on
+top-eco2. The latest ``clk_core`` register is ``u_counter_unit2.fetch_address_octets[2]`` at
+488.4 ps, against 398.0 ps at the latest register of top-eco2. It is in the unit whose scan links
+the tree stage could not mend for hold, so one branch of the top's ``clk_core`` tree there is
+late. We did not trace that branch in this pass.
 
 The tree stage added 2,203 more hold buffers than top-release's (12,839 against 10,636), and we
 did not trace why.

@@ -23,10 +23,10 @@ only the README, the records and the notes.
 The release run was `make signoff` of commit 84e63bd in a clean clone with an empty build folder
 (run top-ring-r2). It rebuilt the lane byte for byte and signed it off, built the top through two
 ECO rounds, and the top's sign-off failed on one router short at lane 5's west edge (review row
-L1). Commit 4fefef7 added a third ECO round. `make signoff` then carried that build on in the
-project's build folder, where every stage up to the second round found its inputs unchanged, so
-the released top is the clean run's up to that round. A single clean run of 4fefef7 from the RTL
-has not been made.
+L1). Commit 4fefef7 added a third ECO round. `make final-top` and `make signoff` then carried
+that build on in the project's build folder, where every stage up to the second round found its
+inputs unchanged, so the released top is the clean run's up to that round. A single clean run of
+4fefef7 from the RTL has not been made.
 
 - **Closed.**
   - Specification, interface note and design review (rows R1 to R12, S1 to S4, C1 to C12, F1 to F5,
@@ -55,20 +55,20 @@ has not been made.
   - `make signoff` in the project's build folder gave SIGNOFF PASS at both levels. The scan flush
     of all 26 top and 3 lane chains, the four-state runs, the switch test (100 changes, shortest
     phase 500 ps), the routed clock switch test, the reset glitch test and the lane input slew
-    check (0 of 1,600 lane inputs over 320 ps) pass on the final netlists. To finish within the
-    session they ran as separate make targets beside `make targets`, which misses 6 of its 27
-    figures (listed under Open and in the table), so `make signoff` ends with an error. `make views` wrote the 22 hand-off files from the final
-    databases, and the integration notes' clock tables come from top-ring and lane-ring.
-  - CI (`bash .ci/run`, `make -j 4 ci`) passed in a clean clone with an empty HOME at d2406f0 in
-    16.1 minutes. The later commits change the ECO's make file, the records and the notes, none
-    of which CI runs.
+    check (0 of 1,600 lane inputs over 320 ps) pass on the final netlists. `make targets` misses
+    6 of its 27 figures (listed under Open and in the table), so `make signoff` ends with an
+    error. `make views` wrote the 22 hand-off files from the final databases, and the
+    integration notes' clock tables come from top-ring and lane-ring.
+  - CI (`bash .ci/run`, `make -j 4 ci`) passed in a clean clone with an empty HOME at 22bfd61 in
+    16.9 minutes (and at d2406f0 in 16.1 minutes). The later commits change only the README, the
+    records and the notes.
 - **Open.**
   - The `clk_core` limits of review row F1 are missed, and by more than on top-eco2: 488.4 ps at
     the latest register against 350 ps (398.0 ps on top-eco2), and a spread of 319.6 ps against
     80 ps. The latest register is in `u_counter_unit2` (`fetch_address_octets[2]`), the unit
-    whose scan links the tree stage could not mend for hold (run record of
-    top-ring). We did not trace that branch. Only one of the three attempts that the closure asks
-    for has been made on F1.
+    whose scan links the tree stage could not mend for hold (run record of top-ring). We did not
+    trace that branch. Only one of the three attempts that the closure asks for has been made on
+    F1.
   - Flat hold misses by 15.1 ps at the fast corner (6.7 ps at the slow one) in FAB and shift, at
     the first stages of the lanes' record FIFO synchronizers, which the lane exempts as a crossing.
   - The top's port registers on `clk_sonet` lie 171.6 ps from the mean in flat timing.
