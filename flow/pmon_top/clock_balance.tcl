@@ -2,6 +2,7 @@ set ::pad_master BUFx2_ASAP7_75t_R
 set ::lane_clock_pins {clk_core clk_core clk_ring clk_ring}
 array set ::clock_cases {clk_core {u_gate_core u_gate_sonet} clk_sonet {u_gate_sonet u_gate_core}}
 set ::branch_kinds {clk_core {pin gate flops} clk_sonet {gate flops} clk_ring {pin}}
+set ::route_allowance {}
 
 # New pads are legalized and their wires estimated before they are measured.
 proc refresh_parasitics {} {
@@ -259,6 +260,44 @@ proc free_site {x y width} {
   utl::error FLW 75 "no free site near [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] um"
 }
 
+# Nearest free site to a point in any row within reach, by the sum of the x and y distances. The
+# clock pins sit in a 2 um gap between two SRAM columns, where no row runs, so the site may lie in
+# a row that ends short of x.
+proc nearest_free_site {x y width {reach 20.0}} {
+  set reach [ord::microns_to_dbu $reach]
+  set best {}
+  foreach row $::row_boxes {
+    lassign $row row_y low high
+    if {abs($row_y - $y) > $reach || $high - $low < $width} continue
+    set used [expr {[dict exists $::used $row_y] ? [dict get $::used $row_y] : {}}]
+    set start [expr {min(max($x, $low), $high - $width)}]
+    set start [expr {$low + (($start - $low) / $::site_width) * $::site_width}]
+    foreach direction {-1 1} {
+      for {set left $start} {$left >= $low && $left + $width <= $high} {incr left [expr {$direction * $::site_width}]} {
+        set distance [expr {abs($left - $x) + abs($row_y - $y)}]
+        if {$best ne {} && $distance >= [lindex $best 0]} break
+        set clear 1
+        foreach span $used {
+          if {$left < [lindex $span 1] && $left + $width > [lindex $span 0]} {
+            set clear 0
+            break
+          }
+        }
+        if {$clear} {
+          set best [list $distance $left $row_y]
+          break
+        }
+      }
+    }
+  }
+  if {$best eq {}} {
+    utl::error FLW 76 "no free site within reach of [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] um"
+  }
+  lassign $best distance left row_y
+  dict lappend ::used $row_y [list $left [expr {$left + $width}]]
+  return [list $left $row_y]
+}
+
 # Pads are made in odb, as the trunks are. insert_buffer stopped with EST-0104 once the parasitics
 # had been estimated again in the same session.
 proc add_pad {clock branch} {
@@ -287,17 +326,26 @@ proc add_pad {clock branch} {
   [$pad findITerm Y] connect $output
 }
 
+# Latency that a branch is balanced on, late latency with the branch's route allowance added
+proc balance_latency {clock branch side} {
+  set value [branch_latency $clock $branch $side]
+  if {$side eq "max" && [dict exists $::route_allowance "$clock $branch"]} {
+    set value [expr {$value + [dict get $::route_allowance "$clock $branch"]}]
+  }
+  return $value
+}
+
 # The first pad takes the flavour that brings its branch nearest the target.
 proc trim_pad {clock branch target side} {
   set count [pad_count $clock $branch]
   if {!$count} {
-    return [branch_latency $clock $branch $side]
+    return [balance_latency $clock $branch $side]
   }
   set pad [[ord::get_db_block] findInst ${clock}_${branch}_pad$count]
   set best {}
   foreach flavour {R L SL} {
     $pad swapMaster [[ord::get_db] findMaster BUFx2_ASAP7_75t_$flavour]
-    set value [branch_latency $clock $branch $side]
+    set value [balance_latency $clock $branch $side]
     if {$best eq {} || abs($value - $target) < abs([lindex $best 1] - $target)} {
       set best [list $flavour $value]
     }
@@ -316,7 +364,7 @@ proc balance_clock {clock {side max}} {
   hold_other_branch $clock
   set latency {}
   foreach branch [clock_branches $clock] {
-    dict set latency $branch [branch_latency $clock $branch $side]
+    dict set latency $branch [balance_latency $clock $branch $side]
   }
   set free {}
   dict for {branch value} $latency {
@@ -355,7 +403,7 @@ proc balance_clock {clock {side max}} {
     refresh_parasitics
     dict for {branch count} $changed {
       set before [dict get $latency $branch]
-      set value [branch_latency $clock $branch $side]
+      set value [balance_latency $clock $branch $side]
       dict set steps $branch [expr {max(3.0, ($value - $before) / $count)}]
       dict set latency $branch $value
     }

@@ -1,3 +1,4 @@
+source [file join [file dirname [info script]] clock_balance.tcl]
 set block [ord::get_db_block]
 set db [ord::get_db]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
@@ -19,12 +20,16 @@ proc free_spot {x y width} {
   return $best
 }
 
-proc clock_buffer {name master location input} {
+# A location from the site search is used as it is, any other is snapped to the site width.
+proc clock_buffer {name master location input {snap 1}} {
   set block [ord::get_db_block]
   set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
   lassign $location x y
-  $inst setLocation [expr {$x / $site_width * $site_width}] $y
+  if {$snap} {
+    set x [expr {$x / $site_width * $site_width}]
+  }
+  $inst setLocation $x $y
   $inst setPlacementStatus PLACED
   # A net named as its driver would share a name with an instance in the written Verilog.
   set output [odb::dbNet_create $block ${name}_net]
@@ -84,9 +89,13 @@ if {[llength $::sram_clock_pins] != 48} {
 # first routed top the trunk, one net from the top strip to lane 7, jogged on M6 round them and
 # reached lane 7 186 ps after lane 0. Each trunk driver sits under its pin, which keeps the port
 # net short (52 ps at the pin with the driver 27 um away), and its net drops 27 um west of the
-# pins to two spine buffers in the channel above lane 4. One feeds the taps of lanes 0 to 3, the other
-# those of lanes 4 to 7, so no tap hangs more than four lanes from its driver. The trunk and
+# pins to two spine buffers in the channel above lane 4. One feeds the taps of lanes 0 to 3, the
+# other those of lanes 4 to 7, so no tap hangs more than four lanes from its driver. The trunk and
 # spine nets take double width and spacing. Each tap drives its lane's sinks along its channel.
+# The top's root buffer takes the nearest free site to the trunk driver. On top-ring it was placed
+# one row below it without a look at the row's cells, and legalization took it 27 um further down,
+# so the port net ran 75 um and took 42 to 50 ps at the slow corner. With both drivers beside the
+# pin instead, the longer trunk net put every lane 23 ps later at the tree stage.
 set trunk_master BUFx16f_ASAP7_75t_SL
 set root_master BUFx16f_ASAP7_75t_SL
 set spine_master BUFx16f_ASAP7_75t_SL
@@ -111,6 +120,7 @@ if {$gates != 24} {
   utl::error FLW 65 "found $gates clock mux gates, expected 24"
 }
 
+map_sites
 set top_nets {}
 set drivers {}
 set spine_top [[[$block findInst u_lane4] getBBox] yMax]
@@ -120,10 +130,10 @@ foreach clock {clk_core clk_sonet clk_ring} {
   set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2 - $trunk_width / 2}]
   set x [expr {$pin_x - $spine_shift}]
 
-  set spot [free_spot $pin_x [[$block getDieArea] yMax] $trunk_width]
-  set trunk [clock_buffer ${clock}_trunk $trunk_master $spot $port_net]
-  set spot [free_spot $pin_x [expr {[lindex $spot 1] - $row_height}] $trunk_width]
-  dict set drivers "$clock top" [clock_buffer ${clock}_top $root_master $spot $port_net]
+  set spot [nearest_free_site {*}[free_spot $pin_x [[$block getDieArea] yMax] $trunk_width] $trunk_width]
+  set trunk [clock_buffer ${clock}_trunk $trunk_master $spot $port_net 0]
+  set spot [nearest_free_site {*}$spot [[$db findMaster $root_master] getWidth]]
+  dict set drivers "$clock top" [clock_buffer ${clock}_top $root_master $spot $port_net 0]
   lappend top_nets ${clock}_top_net
 
   set y [expr {$spine_top + [dict get $spine_rows $clock] * $row_height}]

@@ -1,6 +1,6 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 set round $::env(ECO_ROUND)
-# The second round mends only slew and capacitance on the first round's route.
+# Every round after the first mends only slew and capacitance on the route of the round before.
 set slew_only [expr {$round > 1}]
 load_design $::env(ECO_INPUT) 5_1_grt.sdc
 set block [ord::get_db_block]
@@ -79,6 +79,25 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 report_check_types -max_slew -max_capacitance -violators
+
+# NOTHING TO MEND
+# A slew-only round with nothing to mend after a clean route keeps that route, because a new one
+# would move the held nets again. eco_route.tcl then takes the earlier round's database over. The
+# choice is made here, on the earlier round's report and its extraction, before any repair: on
+# top-ring the third round's repair still added one buffer within its 10% margin after a clean
+# second round with no violator, and the round routed again.
+set skip_marker $::env(RESULTS_DIR)/5_4_eco_${round}_unchanged
+file delete $skip_marker
+set last_report $::env(REPORTS_DIR)/5_4_eco_[expr {$round - 1}]_drc.rpt
+if {$slew_only && [sta::max_slew_violation_count] == 0 && [sta::max_capacitance_violation_count] == 0 &&
+    [file exists $last_report] && [file size $last_report] == 0} {
+  utl::info FLW 55 "ECO round $round: no slew or capacitance violation and no routing violation left,\
+    so the route of round [expr {$round - 1}] stands"
+  set marker [open $skip_marker w]
+  puts $marker "round $round changed nothing"
+  close $marker
+  exit
+}
 
 # EXTRACTION OF UNCHANGED NETS
 # Pins of every net, by name
@@ -243,22 +262,6 @@ report_check_types -max_slew -max_capacitance -violators
 if {!$slew_only} {
   repair_timing -setup -verbose -skip_gate_cloning
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose -max_buffer_percent 10
-}
-
-# NOTHING TO MEND
-# A slew-only round with nothing to mend after a clean route keeps that route, because a new one
-# would move the held nets again. eco_route.tcl then takes the earlier round's database over.
-set skip_marker $::env(RESULTS_DIR)/5_4_eco_${round}_unchanged
-file delete $skip_marker
-set last_report $::env(REPORTS_DIR)/5_4_eco_[expr {$round - 1}]_drc.rpt
-if {$slew_only && $repaired == 0 && [sta::max_slew_violation_count] == 0 &&
-    [sta::max_capacitance_violation_count] == 0 && [file exists $last_report] && [file size $last_report] == 0} {
-  utl::info FLW 55 "ECO round $round: no slew or capacitance violation, no cell changed and no routing violation left,\
-    so the route of round [expr {$round - 1}] stands"
-  set marker [open $skip_marker w]
-  puts $marker "round $round changed nothing"
-  close $marker
-  exit
 }
 
 # LEGALIZE

@@ -7,9 +7,10 @@
 # slews of up to 0.52 ns on nets that the ECO's view of the first route had within the limit
 # (output3678/Y, 568 ps in the flow's view). The nets therefore keep the first route's guides
 # through the ECO: the new global route serves the nets that the ECO changed, and the detailed
-# router routes every other net again inside its old guides.
+# router routes every other net again inside its old guides. Each ECO round holds the nets of the
+# route before it (the first route for round 1, the round before for the later ones).
 #
-# A net is held unless the first route's report names it in a violation, which the router must
+# A net is held unless the earlier route's report names it in a violation, which the router must
 # be free to clear, a cell on it was added or resized by the ECO, whose pins may have moved, or
 # its pins changed (a buffer removed or pins swapped by the timing repair).
 #
@@ -19,7 +20,7 @@
 proc violation_nets {report} {
   set nets {}
   if {![file exists $report]} {
-    utl::error FLW 84 "no first-route violation report at $report"
+    utl::error FLW 84 "no violation report of the earlier route at $report"
   }
   set file [open $report]
   while {[gets $file line] >= 0} {
@@ -29,6 +30,16 @@ proc violation_nets {report} {
   }
   close $file
   return $nets
+}
+
+# The last round's route goes on to the threshold-voltage stage and sign-off, which route no wire,
+# so a violation that its router leaves stops the flow, with the nets that the report names.
+proc stop_on_route_violations {round report} {
+  set left [violation_nets $report]
+  if {[dict size $left] || [file size $report]} {
+    utl::error FLW 58 "ECO round $round, the last, left routing violations on [dict size $left] nets:\
+      [lrange [dict keys $left] 0 19] ([file tail $report])"
+  }
 }
 
 proc held_nets {block changed violations same} {

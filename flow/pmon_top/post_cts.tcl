@@ -90,7 +90,14 @@ utl::info FLW 95 "split $split leaves whose registers lay on both sides of a lan
 # 40 to 80 ps after the registers that write it, and with its own 50 ps of hold, 1,620 of its
 # 1,712 inputs missed hold after the tree. The same leaves gave the worst clock slew on top-spine
 # (97 ps at the typical corner).
+# The SRAM buffers do not hang on the tree's own net at that level. On top-ring they did, and
+# clknet_2_1_0 carried eight SRAM buffers along the die's north edge, up to 60 um from its driver,
+# besides its eight tree buffers. The wire to the tree buffers grew with them, and the registers of
+# counter units 0 to 2 were clocked up to 100 ps after the others: 505 ps against 321 ps at
+# global route, and 488.4 ps at sign-off. Each such net now has a twin, a buffer of the same kind
+# fed from the same net, placed amid its SRAM buffers and driving only them.
 set ::sram_clock_master BUFx24_ASAP7_75t_SL
+set ::sram_feed_master BUFx24_ASAP7_75t_SL
 set leaves {}
 foreach iterm [top_registers clk_core_top] {
   set net [$iterm getNet]
@@ -112,6 +119,7 @@ foreach entry $::sram_clock_pins {
   dict lappend srams [lindex $entry 0] [lindex $entry 1]
 }
 set master [[ord::get_db] findMaster $::sram_clock_master]
+set feeds {}
 dict for {name pins} $srams {
   set inst [$block findInst $name]
   set box [[$inst findITerm [lindex $pins 0]] getBBox]
@@ -139,12 +147,33 @@ dict for {name pins} $srams {
   $buffer setPlacementStatus PLACED
   set output [odb::dbNet_create $block ${name}_clock_net]
   $output setSigType CLOCK
-  [$buffer findITerm A] connect [lindex $best 0]
   [$buffer findITerm Y] connect $output
   foreach pin $pins {
     [$inst findITerm $pin] connect $output
     incr hung
   }
+  dict lappend feeds [[lindex $best 0] getName] $buffer
+}
+
+set feed_master [[ord::get_db] findMaster $::sram_feed_master]
+dict for {name buffers} $feeds {
+  set feed [$block findNet $name]
+  set parent [[[[$feed getFirstOutput] getInst] findITerm A] getNet]
+  set xs [lmap buffer $buffers {lindex [$buffer getLocation] 0}]
+  set ys [lmap buffer $buffers {lindex [$buffer getLocation] 1}]
+  lassign [nearest_free_site [expr {round([mean $xs])}] [expr {round([mean $ys])}] [$feed_master getWidth] 40.0] \
+    site_x site_y
+  set twin [odb::dbInst_create $block $feed_master sram_feed_[[[$feed getFirstOutput] getInst] getName]]
+  $twin setLocation $site_x $site_y
+  $twin setPlacementStatus PLACED
+  set output [odb::dbNet_create $block [$twin getName]_net]
+  $output setSigType CLOCK
+  [$twin findITerm A] connect $parent
+  [$twin findITerm Y] connect $output
+  foreach buffer $buffers {
+    [$buffer findITerm A] connect $output
+  }
+  utl::report "SRAM clocks: [$twin getName] beside [$feed getName] drives [llength $buffers] SRAM buffers"
 }
 if {$hung != 48} {
   utl::error FLW 73 "hung $hung SRAM clock pins on the tree, expected 48"
@@ -166,6 +195,11 @@ set_false_path -from [get_ports test_mode] -to [get_pins u_clock_mux*.u_gate_cor
 # clk_core is balanced at the slow corner, where its 1 ns period binds. clk_sonet is balanced at
 # the fast corner, where hold binds: balanced at the slow one, its padded top registers came 70 ps
 # ahead of the lanes at the fast corner, and 866 lane inputs missed hold in SONET on top-spine.
+# The tree stage estimates every clock wire as M6, but the top's leaf nets route on M2 to M5. With
+# the SRAM twins in, global routing put the top's registers 33.3 ps later than this estimate and
+# the lane branches 0.8 to 4.1 ps later, and the top's registers ended 40 ps behind the lane
+# branches that they were padded to. The top branch of clk_core is therefore balanced 30 ps late.
+set ::route_allowance {{clk_core top} 30.0}
 balance_clock clk_core max
 balance_clock clk_sonet min
 balance_clock clk_ring max

@@ -110,8 +110,9 @@ eco2-top: eco-top
 
 # A third round of the same kind frees the nets that the second round's router names in a
 # violation and routes again (top-ring ended round 2 with one M6 short at lane 5's west edge).
-# It keeps the second round's database only when that route is clean and it mends nothing, and
-# its slew margin usually finds a buffer to add, so it mostly routes again.
+# It keeps the second round's database when that route is clean and has no slew or capacitance
+# violation, a choice made before any repair. It is the last round (ECO_ROUNDS in config.mk), so
+# a routing violation that its own route leaves stops the flow.
 eco3-top: eco2-top
 	$(call run_top_stage,eco3,$(TOP_ECO_INPUTS),$(TOP_STAMPS)/eco2,$(TOP_RESULTS)/5_4_eco_3.odb,\
 	  $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/pmon_top/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_3 \
