@@ -1,13 +1,13 @@
 CI_OUT := $(abspath $(BUILD))/ci
 CI_JOBS ?= 4
 
-.PHONY: ci ci-model ci-rtl ci-rtl-lane ci-rtl-top ci-pin-order ci-top-early check-eco-faults
+.PHONY: ci ci-model ci-rtl ci-rtl-lane ci-rtl-top ci-pin-order ci-top-early
 
 # CI
 # .ci/run calls this with make -j 4. The RTL runs of the two levels and the lane's placement run
 # side by side, and the top's early check waits for the placed lane, whose views it reads.
-ci: ci-model ci-rtl ci-lane check-lane-faults check-eco-faults ci-pin-order ci-top-early
-	@echo "CI: 7 passed, 0 failed"
+ci: ci-model ci-rtl ci-lane check-lane-faults ci-pin-order ci-top-early
+	@echo "CI: 6 passed, 0 failed"
 
 ci-model:
 	python3 -m pytest -q tests/test_model.py
@@ -23,20 +23,6 @@ ci-rtl-top:
 	signoff run signoff/pmon_top.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(CI_OUT)/top_rtl
 
 check-lane-faults: ci-lane
-
-# The last ECO round goes on after an empty router report and stops on one that names a short.
-ECO_FAULTS := $(abspath $(BUILD))/eco_faults
-check-eco-faults:
-	mkdir -p $(ECO_FAULTS)
-	: > $(ECO_FAULTS)/clean_drc.rpt
-	echo 'source flow/pmon_top/held_nets.tcl; stop_on_route_violations 3 $(ECO_FAULTS)/clean_drc.rpt' \
-	  > $(ECO_FAULTS)/clean.tcl
-	openroad -no_splash -exit $(ECO_FAULTS)/clean.tcl > $(ECO_FAULTS)/clean.log 2>&1
-	echo 'source flow/pmon_top/held_nets.tcl; stop_on_route_violations 3 tests/fixtures/eco_short_drc.rpt' \
-	  > $(ECO_FAULTS)/short.tcl
-	! openroad -no_splash -exit $(ECO_FAULTS)/short.tcl > $(ECO_FAULTS)/short.log 2>&1
-	grep -q 'FLW-0058.*lane5_in_data' $(ECO_FAULTS)/short.log
-	@echo "the last ECO round's check stopped on the short"
 
 # The lane's pins are placed with its floorplan, so the placed lane serves the pin order check.
 ci-pin-order: ci-lane

@@ -88,6 +88,3 @@ export DETAILED_ROUTE_END_ITERATION = 6
 export ECO_HOLD_MARGIN = 15
 export ECO_SLEW_MARGIN = 10
 export ECO_ROUTE_ITERATIONS = 64
-# The number of ECO rounds that the make file runs. The last one stops the flow on any routing
-# violation that its route leaves, since no later stage routes again.
-export ECO_ROUNDS = 3

@@ -92,10 +92,9 @@ if {[llength $::sram_clock_pins] != 48} {
 # pins to two spine buffers in the channel above lane 4. One feeds the taps of lanes 0 to 3, the
 # other those of lanes 4 to 7, so no tap hangs more than four lanes from its driver. The trunk and
 # spine nets take double width and spacing. Each tap drives its lane's sinks along its channel.
-# The top's root buffer takes the nearest free site to the trunk driver. On top-ring it was placed
-# one row below it without a look at the row's cells, and legalization took it 27 um further down,
-# so the port net ran 75 um and took 42 to 50 ps at the slow corner. With both drivers beside the
-# pin instead, the longer trunk net put every lane 23 ps later at the tree stage.
+# The top's root buffer takes the nearest free site to the trunk driver, and goes back there
+# after the tree builder (post_cts.tcl). With both drivers beside the pin instead, the longer trunk
+# net put every lane 23 ps later at the tree stage.
 set trunk_master BUFx16f_ASAP7_75t_SL
 set root_master BUFx16f_ASAP7_75t_SL
 set spine_master BUFx16f_ASAP7_75t_SL

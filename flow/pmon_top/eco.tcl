@@ -83,9 +83,9 @@ report_check_types -max_slew -max_capacitance -violators
 # NOTHING TO MEND
 # A slew-only round with nothing to mend after a clean route keeps that route, because a new one
 # would move the held nets again. eco_route.tcl then takes the earlier round's database over. The
-# choice is made here, on the earlier round's report and its extraction, before any repair: on
-# top-ring the third round's repair still added one buffer within its 10% margin after a clean
-# second round with no violator, and the round routed again.
+# choice is made here, on the earlier round's report and its extraction, before any repair. On
+# top-ring the third round's repair added one buffer within its 10% margin although its report
+# before repair listed no violator.
 set skip_marker $::env(RESULTS_DIR)/5_4_eco_${round}_unchanged
 file delete $skip_marker
 set last_report $::env(REPORTS_DIR)/5_4_eco_[expr {$round - 1}]_drc.rpt

@@ -41,8 +41,8 @@ check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_${round}_antennas.log
 if {![design_is_routed]} {
   utl::error FLW 81 "ECO round $round: the design has unrouted nets"
 }
-if {$round == $::env(ECO_ROUNDS)} {
-  stop_on_route_violations $round $::env(REPORTS_DIR)/5_4_eco_${round}_drc.rpt
+if {[info exists ::env(ECO_LAST)]} {
+  warn_route_violations $round $::env(REPORTS_DIR)/5_4_eco_${round}_drc.rpt
 }
 
 # FILL

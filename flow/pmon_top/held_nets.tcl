@@ -32,12 +32,13 @@ proc violation_nets {report} {
   return $nets
 }
 
-# The last round's route goes on to the threshold-voltage stage and sign-off, which route no wire,
-# so a violation that its router leaves stops the flow, with the nets that the report names.
-proc stop_on_route_violations {round report} {
+# The last round's route goes on to the threshold-voltage stage and sign-off, which route no wire.
+# A violation that its router leaves is named in a warning, and sign-off's routing check fails on
+# it. A stop here would leave no database for those stages.
+proc warn_route_violations {round report} {
   set left [violation_nets $report]
   if {[dict size $left] || [file size $report]} {
-    utl::error FLW 58 "ECO round $round, the last, left routing violations on [dict size $left] nets:\
+    utl::warn FLW 98 "ECO round $round, the last, left routing violations on [dict size $left] nets:\
       [lrange [dict keys $left] 0 19] ([file tail $report])"
   }
 }

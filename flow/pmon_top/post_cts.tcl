@@ -95,7 +95,9 @@ utl::info FLW 95 "split $split leaves whose registers lay on both sides of a lan
 # besides its eight tree buffers. The wire to the tree buffers grew with them, and the registers of
 # counter units 0 to 2 were clocked up to 100 ps after the others: 505 ps against 321 ps at
 # global route, and 488.4 ps at sign-off. Each such net now has a twin, a buffer of the same kind
-# fed from the same net, placed amid its SRAM buffers and driving only them.
+# beside its driver and fed from the same net, which drives only the SRAM buffers. Placed amid
+# the SRAM buffers instead, the twins stretched the root net from 200 to 253 um and made every
+# register 16 to 27 ps later.
 set ::sram_clock_master BUFx24_ASAP7_75t_SL
 set ::sram_feed_master BUFx24_ASAP7_75t_SL
 set leaves {}
@@ -155,15 +157,23 @@ dict for {name pins} $srams {
   dict lappend feeds [[lindex $best 0] getName] $buffer
 }
 
+# A register on a level-5 net would make its leaf's feed the root net, one level early.
+dict for {name buffers} $feeds {
+  set driver [[[$block findNet $name] getFirstOutput] getInst]
+  set parent [[$driver findITerm A] getNet]
+  set above [[[[$parent getFirstOutput] getInst] findITerm A] getNet]
+  if {[$above getName] ne "clk_core_top_net"} {
+    utl::error FLW 77 "SRAM clock feed $name is not two levels below clk_core_top_net"
+  }
+}
+
 set feed_master [[ord::get_db] findMaster $::sram_feed_master]
 dict for {name buffers} $feeds {
   set feed [$block findNet $name]
-  set parent [[[[$feed getFirstOutput] getInst] findITerm A] getNet]
-  set xs [lmap buffer $buffers {lindex [$buffer getLocation] 0}]
-  set ys [lmap buffer $buffers {lindex [$buffer getLocation] 1}]
-  lassign [nearest_free_site [expr {round([mean $xs])}] [expr {round([mean $ys])}] [$feed_master getWidth] 40.0] \
-    site_x site_y
-  set twin [odb::dbInst_create $block $feed_master sram_feed_[[[$feed getFirstOutput] getInst] getName]]
+  set driver [[$feed getFirstOutput] getInst]
+  set parent [[$driver findITerm A] getNet]
+  lassign [nearest_free_site {*}[$driver getLocation] [$feed_master getWidth]] site_x site_y
+  set twin [odb::dbInst_create $block $feed_master sram_feed_[$driver getName]]
   $twin setLocation $site_x $site_y
   $twin setPlacementStatus PLACED
   set output [odb::dbNet_create $block [$twin getName]_net]
@@ -179,6 +189,18 @@ if {$hung != 48} {
   utl::error FLW 73 "hung $hung SRAM clock pins on the tree, expected 48"
 }
 global_connect
+
+# ROOT BUFFERS
+# The tree builder moves each root buffer to the root of the tree that it builds. clk_core_top went
+# from beside its trunk driver to 26 um lower and clk_ring_top to 104 um lower, into lane 3's
+# channel, and the port net that the chip's driver sees ran that much further. Each root buffer
+# goes back beside its trunk driver.
+foreach clock {clk_core clk_sonet clk_ring} {
+  set root [$block findInst ${clock}_top]
+  set trunk [$block findInst ${clock}_trunk]
+  lassign [nearest_free_site {*}[$trunk getLocation] [[$root getMaster] getWidth]] x y
+  $root setLocation $x $y
+}
 
 # CONSTRAINTS AFTER THE TREE
 # Port budgets now count from the mean register arrival, so the SDC is read again.

@@ -111,14 +111,14 @@ eco2-top: eco-top
 # A third round of the same kind frees the nets that the second round's router names in a
 # violation and routes again (top-ring ended round 2 with one M6 short at lane 5's west edge).
 # It keeps the second round's database when that route is clean and has no slew or capacitance
-# violation, a choice made before any repair. It is the last round (ECO_ROUNDS in config.mk), so
-# a routing violation that its own route leaves stops the flow.
+# violation, a choice made before any repair. It is the last round, so a routing violation that
+# its own route leaves is named in a warning, for sign-off's routing check to fail on.
 eco3-top: eco2-top
 	$(call run_top_stage,eco3,$(TOP_ECO_INPUTS),$(TOP_STAMPS)/eco2,$(TOP_RESULTS)/5_4_eco_3.odb,\
 	  $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/pmon_top/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_3 \
 	    ECO_ROUND=3 ECO_INPUT=5_4_eco_2.odb && \
 	  $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/pmon_top/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco_3_route \
-	    ECO_ROUND=3)
+	    ECO_ROUND=3 ECO_LAST=1)
 
 # The full route of the ECO moves the clock arrivals again, so the last hold and slew misses are
 # mended by threshold-voltage swaps on the routed database, which change no wire (eco_vt.tcl).
