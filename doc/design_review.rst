@@ -17,7 +17,10 @@ stage) was reviewed the same way (rows H1 onwards), and so were the split of clo
 straddle a lane and the ECO's extraction read after each repair pass (rows I1 onwards), and the
 second ECO round that followed (rows J1 onwards), and the pairing of the lane's ring pins with
 the pin limits in the lane's views and the ECO changes that came with them (rows K1 onwards), and
-the third ECO round that top-ring's router short called for (rows L1 onwards).
+the third ECO round that top-ring's router short called for (rows L1 onwards), and the change of
+the top's clock tree and ECO rounds that followed (SRAM clock twins, root buffers beside their
+trunks, a route allowance in the balance, the take-over and warning of the last round), whose
+fresh review gave rows M1 to M9. Row M10 came from the trials of that change.
 The table keeps the failing case, the
 fix or the reason for none, and the test or run that covers it. A run named
 ``test=...`` is a run of the top-level testbench.
@@ -399,8 +402,8 @@ fix or the reason for none, and the test or run that covers it. A run named
    * - L2
      - A violation left by the third round's route would go on through the threshold-voltage and final stages to sign-off, because ``eco_route.tcl`` stops only on unrouted nets.
      - major
-     - Not fixed in this pass, because the script is an input of every ECO stage and changing it would route the released database again. The last round should stop, naming the nets, when its report is not empty. Sign-off's routing check still fails on such a violation.
-     - open
+     - Fixed in the flow of commit 5e387ef. The last round names the nets of any violation in its router report in warning FLW-0098 and still writes its database, so that the threshold-voltage stage, the final stage and sign-off run, and sign-off's routing check fails on the violation. A stop, as first proposed, left no database for those stages (row M9).
+     - the warning run by hand on top-ring-r2's second-round report (one short, warning naming ``lane5_in_data[25]``) and on an empty report (no warning)
    * - L3
      - The third round changes timing that no stage repairs after it. In the flow's view, worst setup went from -19.3 to -21.8 ps, total negative slack from -410.4 to -624.0 ps and hold from 9.65 to 8.70 ps, and the threshold-voltage stage found nothing to swap.
      - minor
@@ -409,10 +412,60 @@ fix or the reason for none, and the test or run that covers it. A run named
    * - L4
      - After a clean second round the third round rarely takes that round over, because the 10% slew margin of its repair usually finds a buffer to add. On top-ring the report before repair listed no violator, and ``repair_design`` still inserted one buffer.
      - minor
-     - Not fixed. The take-over should be decided before the repair, on the second round's report and the slew and capacitance counts. The make file's comment now says how the round behaves.
-     - ``5_4_eco_3.log`` of top-ring
+     - Fixed in the flow of commit e83cfe4. A slew-only round decides before any repair, on the earlier round's router report and its slew and capacitance counts on the extraction, whether it takes the earlier route over.
+     - ``5_4_eco_3.log`` of the release run
    * - L5
      - Some comments and messages still assume two rounds (``eco.tcl``'s opening comment, ``held_nets.tcl`` and message FLW-0084, which say "first route").
      - minor
-     - Not changed, because both scripts are inputs of every ECO stage. The make file's comment and the README were corrected.
+     - Fixed in the flow of commit e83cfe4.
      - the flow scripts
+   * - M1
+     - The top's root buffers did not stay where the trunk stage put them. After ``cts.tcl`` placed ``clk_core_top`` beside its trunk driver at (140.994, 233.550) um, the tree builder moved it to (143.126, 203.309) um next to its own root buffer, and legalization left it exactly where top-ring had it. The port nets stayed at 74.8 um (``clk_core``), 65.9 um (``clk_sonet``) and 152.6 um (``clk_ring``).
+     - major
+     - Fixed. ``post_cts.tcl`` puts each root buffer back on the nearest free site to its trunk driver after the tree is built. At global route the ``clk_core`` port and its net took 24.1 to 28.3 ps late at the slow corner, against 34.6 to 38.1 ps without the move.
+     - trial runs top-twins-trial (g and h)
+   * - M2
+     - Placed amid their SRAM buffers, the twins all hang on ``clknet_0_clk_core_top_net``, which went from 4 to 8 loads and from 199.9 to 252.8 um of bounding box. With the twins removed in memory, the level-2 inputs arrived at 205.6 to 209.2 ps, against 224.1 to 242.7 ps with them, and the top's registers 16 to 27 ps earlier.
+     - major
+     - Fixed. Each twin sits beside the level-2 driver that it copies and drives the long wire to its SRAM buffers itself. At global route the top's own registers span 292.5 to 373.2 ps (81 ps), against 357.1 to 455.4 ps with the twins amid the SRAMs and 321.0 to 505.4 ps on top-ring's tree.
+     - trial runs top-twins-trial (e and h)
+   * - M3
+     - A register that hangs on a level-5 net makes its leaf's feed the root net, so an SRAM nearest to that leaf would get a twin on ``clk_core_top_net``, one level early (``u_counter_unit6.launch_address_octets[0]`` on ``clknet_5_26__leaf``).
+     - minor
+     - Fixed. The stage stops with FLW-0077 when an SRAM feed is not two levels below ``clk_core_top_net``. No trial hit the case.
+     - the tree stage's log
+   * - M4
+     - The 30 ps route allowance was fitted on a trial that ran without it.
+     - minor
+     - Checked at global route with the allowance in (trial f: the top's registers at a mean of 377.8 ps against lane branches of 333.4 to 372.4 ps). With the root buffers moved back (trials g and h) the top's mean lies up to 38.4 ps (g) and 71.7 ps (h) ahead of the lane branches at global route. Most of the difference between g and h is the trunk's route (row M10), and a pad is a 30 ps step.
+     - trial runs top-twins-trial (f, g and h)
+   * - M5
+     - The new comment in ``eco.tcl`` called top-ring's second round clean, but its router report holds the M6 short of row L1.
+     - minor
+     - Fixed. The comment now says only that the repair added a buffer although no violator was listed.
+     - the flow scripts
+   * - M6
+     - Message FLW-0058 was already used by ``lane_abstract.tcl``.
+     - minor
+     - Fixed. The warning is FLW-0098.
+     - the flow scripts
+   * - M7
+     - The CI fault case for the last round's check tested a build script, and its fixture was a router report copied from a build. Both are outside the requirements.
+     - minor
+     - Fixed. Both were removed. The warning was run once by hand on that report and on an empty one (row L2).
+     - row L2
+   * - M8
+     - ``ECO_ROUNDS`` in the top's settings repeated a fact that the make file holds, and, as a setting of every stage, reran synthesis, floorplan and placement.
+     - minor
+     - Fixed. The make file passes ``ECO_LAST=1`` on the third round's command line.
+     - the make file
+   * - M9
+     - A stop on the last round's router violation left no database, so the threshold-voltage stage, the final stage and sign-off could not run on the best routed top.
+     - minor
+     - Fixed. The round writes its database and names the violation in a warning (row L2).
+     - the flow scripts
+   * - M10
+     - The ``clk_core`` trunk net's global route changes between trials that do not touch it. Its load at the trunk driver was 27.9 to 43.8 fF, and the spine stage took 52.7 to 90.4 ps, which moved every lane branch by up to 30 ps at global route.
+     - minor
+     - Not fixed. The detailed route of the trunk follows its guides, so the final figure is the one that counts. A fixed route for the trunk (a routing layer range or a pre-route) would remove the spread.
+     - trial runs top-twins-trial (e to h)

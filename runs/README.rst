@@ -289,3 +289,23 @@ without taps. A record of each run sits beside this table.
      - 0 (router), drc pass
      - 5,837 (46,809 cells)
      - top_ring.rst
+   * - top-twins-trial
+     - top
+     - global route from top-ring's placement, seven variants of the clock tree (b to h)
+     - -68.4 (flow, global route, adopted variant h)
+     - not kept
+     - -16.2 (flow, global route)
+     - 252 (CUGR, h)
+     - n/a
+     - not kept
+     - top_twins.rst
+   * - lane-root-trial
+     - lane
+     - tree stage, one BUFx24 root in place of the first trunk level, not adopted
+     - +42.95 (tree stage)
+     - 0
+     - +10.0 (tree stage)
+     - n/a
+     - n/a
+     - not kept
+     - top_twins.rst

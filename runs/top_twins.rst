@@ -1,0 +1,95 @@
+SRAM clock twins and root buffers
+=================================
+
+These runs are the second and third attempts on review row F1, the ``clk_core`` insertion of at
+most 350 ps and spread of at most 80 ps over every register. On top-ring the latest register lay
+at 488.4 ps, in ``u_counter_unit2``, and 1,656 of the top's own registers (counter units 0 to 2)
+lay 80 to 100 ps behind the others. We traced the cause on top-ring's routed database.
+
+- The SRAM clock buffers hung on the tree's level-2 nets. ``clknet_2_1_0`` carried eight of them
+  along the die's north edge, up to 60 um from its driver, besides its eight tree buffers. The
+  stage through ``clkbuf_5_12__f`` then took 116.1 ps where its siblings took 51 to 63 ps.
+- The tree builder moves the root buffer of each clock (``clk_core_top``) to the root of its own
+  tree, 26 um below the trunk driver, so the clock port net that the chip's BUFx4 drives ran 75 um
+  and took 42 to 50 ps at the slow corner with 94 ps of slew.
+- The top's branch is padded on the tree stage's estimate, which takes every clock wire as M6,
+  while the top's leaf nets route on M2 to M5. At global route the top's registers came 33 to
+  48 ps later than that estimate and the lane branches 1 to 4 ps later.
+
+The change (commits e83cfe4 and 5e387ef) gives each such level-2 net a twin, a buffer of the same
+kind beside its driver that drives only the SRAM buffers, puts each root buffer back beside its
+trunk driver after the tree builder, and balances ``clk_core``'s top branch with a 30 ps route
+allowance.
+
+Trials at global route
+----------------------
+
+top-twins-trial ran the tree stage and CUGR's global route from top-ring's placed database, once
+per variant, on 8 threads (trial b on 4), and measured ``clk_core`` late at the slow corner in
+FAB. The flow's own constraints give the slack, so it counts scan and ``test_mode`` paths that
+sign-off holds constant.
+
+.. list-table:: ``clk_core`` at global route, top-twins-trial
+   :header-rows: 1
+
+   * - Trial
+     - Change against top-ring's flow
+     - Top registers (ps)
+     - Lane branches (ps)
+     - Port and net (ps)
+     - Flow setup, hold (ps)
+   * - b
+     - none
+     - 321.0 to 505.4
+     - 337.9 to 376.7
+     - not traced
+     - -128.5, -84.1
+   * - c
+     - trunk and root beside the pin, twins amid the SRAMs
+     - 388.7 to 481.7
+     - 353.7 to 390.2
+     - not traced
+     - -254.1, -172.1
+   * - d
+     - root next to the trunk at the tree stage, twins amid the SRAMs
+     - 411.1 to 495.6
+     - 392.7 to 432.6
+     - not traced
+     - -117.2, -16.4
+   * - e
+     - twins amid the SRAMs
+     - 357.1 to 455.4
+     - 337.3 to 377.1
+     - 34.6
+     - -176.8, -28.4
+   * - f
+     - e with the 30 ps allowance
+     - 335.3 to 438.9
+     - 333.4 to 372.4
+     - 38.1
+     - -86.1, -32.2
+   * - g
+     - f with the roots moved back after the tree builder
+     - 295.4 to 396.5
+     - 337.6 to 376.0
+     - 24.1
+     - -87.0, -42.5
+   * - h
+     - g with the twins beside their level-2 drivers (adopted)
+     - 292.5 to 373.2
+     - 366.4 to 404.8
+     - 28.3
+     - -68.4, -16.2
+
+Trial c put every lane 12 to 25 ps later at the tree stage, because the trunk net grew by the
+48 um between the old trunk row and the pin. In trial d the root buffer still ended where
+top-ring had it, since the tree builder moves it (review row M1). Trial e's twins amid the SRAMs
+stretched the root net (row M2). The lane branches of h lie about 30 ps above g's, and the
+trace puts the difference in the trunk net, which CUGR routed longer (a load of 43.8 fF against
+35.8 fF in g). The detailed route follows that net's guides (row M10). Trial d was not traced.
+
+The third attempt was on the lane. A trial of the lane's tree stage (lane-root-trial) let a
+BUFx24 root drive the eight trunk buffers along the middle row, without the two buffers of the
+first trunk level. On the tree stage's estimate the mean ``clk_lane`` latency fell from 151.4 to
+146.0 ps, but the latest register moved from 163.1 to 163.8 ps and the earliest from 145.8 to
+124.3 ps, so the latest register gained nothing and the lane was left as it was.
