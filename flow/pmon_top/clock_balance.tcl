@@ -2,7 +2,6 @@ set ::pad_master BUFx2_ASAP7_75t_R
 set ::lane_clock_pins {clk_core clk_core clk_ring clk_ring}
 array set ::clock_cases {clk_core {u_gate_core u_gate_sonet} clk_sonet {u_gate_sonet u_gate_core}}
 set ::branch_kinds {clk_core {pin gate flops} clk_sonet {gate flops} clk_ring {pin}}
-set ::route_allowance {}
 
 # New pads are legalized and their wires estimated before they are measured.
 proc refresh_parasitics {} {
@@ -326,26 +325,17 @@ proc add_pad {clock branch} {
   [$pad findITerm Y] connect $output
 }
 
-# Latency that a branch is balanced on, late latency with the branch's route allowance added
-proc balance_latency {clock branch side} {
-  set value [branch_latency $clock $branch $side]
-  if {$side eq "max" && [dict exists $::route_allowance "$clock $branch"]} {
-    set value [expr {$value + [dict get $::route_allowance "$clock $branch"]}]
-  }
-  return $value
-}
-
 # The first pad takes the flavour that brings its branch nearest the target.
 proc trim_pad {clock branch target side} {
   set count [pad_count $clock $branch]
   if {!$count} {
-    return [balance_latency $clock $branch $side]
+    return [branch_latency $clock $branch $side]
   }
   set pad [[ord::get_db_block] findInst ${clock}_${branch}_pad$count]
   set best {}
   foreach flavour {R L SL} {
     $pad swapMaster [[ord::get_db] findMaster BUFx2_ASAP7_75t_$flavour]
-    set value [balance_latency $clock $branch $side]
+    set value [branch_latency $clock $branch $side]
     if {$best eq {} || abs($value - $target) < abs([lindex $best 1] - $target)} {
       set best [list $flavour $value]
     }
@@ -364,7 +354,7 @@ proc balance_clock {clock {side max}} {
   hold_other_branch $clock
   set latency {}
   foreach branch [clock_branches $clock] {
-    dict set latency $branch [balance_latency $clock $branch $side]
+    dict set latency $branch [branch_latency $clock $branch $side]
   }
   set free {}
   dict for {branch value} $latency {
@@ -403,7 +393,7 @@ proc balance_clock {clock {side max}} {
     refresh_parasitics
     dict for {branch count} $changed {
       set before [dict get $latency $branch]
-      set value [balance_latency $clock $branch $side]
+      set value [branch_latency $clock $branch $side]
       dict set steps $branch [expr {max(3.0, ($value - $before) / $count)}]
       dict set latency $branch $value
     }

@@ -217,11 +217,6 @@ set_false_path -from [get_ports test_mode] -to [get_pins u_clock_mux*.u_gate_cor
 # clk_core is balanced at the slow corner, where its 1 ns period binds. clk_sonet is balanced at
 # the fast corner, where hold binds: balanced at the slow one, its padded top registers came 70 ps
 # ahead of the lanes at the fast corner, and 866 lane inputs missed hold in SONET on top-spine.
-# The tree stage estimates every clock wire as M6, but the top's leaf nets route on M2 to M5. With
-# the SRAM twins in, global routing put the top's registers 33.3 ps later than this estimate and
-# the lane branches 0.8 to 4.1 ps later, and the top's registers ended 40 ps behind the lane
-# branches that they were padded to. The top branch of clk_core is therefore balanced 30 ps late.
-set ::route_allowance {{clk_core top} 30.0}
 balance_clock clk_core max
 balance_clock clk_sonet min
 balance_clock clk_ring max
