@@ -397,7 +397,7 @@ fix or the reason for none, and the test or run that covers it. A run named
    * - L1
      - The second ECO round of top-ring ended with one router violation, an M6 short of ``lane5_in_data[25]`` 35 nm into ``u_lane5``'s M6 obstruction at x = 3.592 um, where the lane's 1 um edge band ends. Sign-off's routing check failed on it. The first round had ended with two shorts of the same kind at lane 3's west edge.
      - blocking
-     - A third round of the same kind frees the nets in the second round's report and routes again. On top-ring it added one buffer, freed 3 of 51,025 nets, and its route ended with no violation. The cause, a view obstruction that ends exactly at the band, is not fixed. Pulling it back from the band edge by the M6 spacing changes the lane's views and rebuilds the top.
+     - A third round of the same kind frees the nets in the second round's report and routes again. On top-ring it added one buffer, freed 3 of 51,025 nets, and its route ended with no violation. The cause, a view obstruction that ends exactly at the band, is not fixed. The lane's own M6 routes on lane-ring lie no nearer than 3.132 um to its west edge and 4.308 um to its east edge (route points in its final DEF), so the view's M6 obstruction from 1.0 um on is bloat and the short had no lane metal within about 2 um. Clipping the M6 obstruction to the lane's own M6 shapes plus the M6 spacing would give the top's routes beside the lane that room. It changes the lane's views and rebuilds the top, so it waits for the next full run.
      - ``5_4_eco_3_drc.rpt`` of top-ring (empty) and top-ring's sign-off (routing)
    * - L2
      - A violation left by the third round's route would go on through the threshold-voltage and final stages to sign-off, because ``eco_route.tcl`` stops only on unrouted nets.
@@ -437,8 +437,8 @@ fix or the reason for none, and the test or run that covers it. A run named
    * - M4
      - The 30 ps route allowance was fitted on a trial that ran without it.
      - minor
-     - Checked at global route with the allowance in (trial f: the top's registers at a mean of 377.8 ps against lane branches of 333.4 to 372.4 ps). With the root buffers moved back (trials g and h) the top's mean lies up to 38.4 ps (g) and 71.7 ps (h) ahead of the lane branches at global route. Most of the difference between g and h is the trunk's route (row M10), and a pad is a 30 ps step.
-     - trial runs top-twins-trial (f, g and h)
+     - Withdrawn in commit 8bb3755. With the allowance in (trial f) the top's registers sat at a mean of 377.8 ps against lane branches of 333.4 to 372.4 ps at global route. Once the root buffers moved back and the twins moved beside their drivers (trial h) the lane branches came out 43 ps later at global route than at the tree stage and the top's registers 19 ps later, so the top sat 33 to 72 ps ahead of the lanes. The first ECO round of the release run (top-twins-r1) then found 1,295 hold misses, most of them at lane inputs, inserted 2,553 hold buffers (610 on top-ring), legalization moved cells by 22,588 um in all (1,411 um on top-ring), and the ECO's route began with 413,199 violations, so the run was stopped. The growth from the tree stage to global route depends on the trunk's route (row M10), so a fixed allowance cannot stand for it.
+     - trial runs top-twins-trial (f and h), top-twins-r1
    * - M5
      - The new comment in ``eco.tcl`` called top-ring's second round clean, but its router report holds the M6 short of row L1.
      - minor

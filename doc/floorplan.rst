@@ -255,8 +255,11 @@ balanced to the clock at their gate. ``clk_core`` and ``clk_ring`` are balanced 
 corner, ``clk_sonet`` at the fast corner, where its hold binds, and the ECO then swaps pads of the
 top's ``clk_sonet`` branch to SLVT until it sits at most 90 ps behind the lanes at the slow corner.
 The SRAM clock pins are taken off before the tree is built. Each SRAM then gets its own BUFx24 in
-the channel its pins face, fed two levels above the nearest leaf of the ``clk_core`` tree, so
-that it is clocked a little ahead of the registers that write it. Clock nets that drive no
+the channel its pins face, fed from a twin of the level-2 tree buffer above its nearest leaf, so
+that it is clocked a little ahead of the registers that write it. The twin sits beside that
+tree buffer and drives only SRAM buffers, which keeps their long wires off the tree's own nets.
+The tree builder moves each root buffer to the root of its tree, so the root buffers are put back
+beside their trunk drivers after it, which keeps the port net short. Clock nets that drive no
 register route on M6 and M7 only. The top's own tree uses clusters of at most 24 sinks within
 40 um, because larger clusters left up to 265 ps of slew at the clock pins. The tree builder does
 not see the lanes, so a leaf whose registers lie on both sides of a lane is split after it. The
@@ -294,7 +297,19 @@ The top's share to the lane pins is 194.5 ps (lane 7) to 203.1 ps (lane 0), most
 the 255 um from the pins to lane 7. In the lane, the first trunk stage took 45 ps, the second
 51 ps and the leaves 31 ps. The latest register of the clock therefore lies just over 350 ps,
 and the split that the plan gave cannot hold with this structure. The double-width lane trunks
-were the one attempt of this pass (first trunk stage 52 to 45 ps, no change in the mean).
+were the first attempt (first trunk stage 52 to 45 ps, no change in the mean).
+
+The second attempt followed top-ring, where the latest register lay at 488.4 ps in counter
+unit 2. The SRAM buffers then hung on the tree's level-2 nets, and one such net carried eight of
+them along the die's north edge, so the registers of counter units 0 to 2 came up to 100 ps after
+the others. The SRAM twins and the root buffers beside their trunks, with a 30 ps allowance in
+the balance that was later withdrawn, took the top's own registers from 321 to 505 ps to 292 to
+373 ps at global route, and the ``clk_core`` port and its net from about 36 to 26 ps (the run
+record of top-twins-trial). The
+lane branches stay at 334 to 405 ps at global route, most of it in the trunk, spine, tap, mux
+gates and the lane's tree as in the table above. The third attempt, a lane tree whose root drives
+the eight trunk buffers directly, left the latest lane register where it was (163.1 to
+163.8 ps on the tree stage's estimate) and was not adopted.
 
 Channel rows
 ------------

@@ -309,3 +309,13 @@ without taps. A record of each run sits beside this table.
      - n/a
      - not kept
      - top_twins.rst
+   * - top-twins-r1
+     - lane and top
+     - ``make signoff`` of 5e387ef in a clean clone, lane equal to lane-ring, stopped in the top's first ECO round (2,553 hold buffers, 413,199 router violations in the first pass)
+     - -48.2 (flow, before the first ECO round)
+     - -951.9 (flow)
+     - -14.8 (flow)
+     - 42,100 (first ECO round's global route)
+     - 111,686 after 3 passes, stopped
+     - not kept
+     - top_twins.rst

@@ -17,9 +17,9 @@ lay 80 to 100 ps behind the others. We traced the cause on top-ring's routed dat
   48 ps later than that estimate and the lane branches 1 to 4 ps later.
 
 The change (commits e83cfe4 and 5e387ef) gives each such level-2 net a twin, a buffer of the same
-kind beside its driver that drives only the SRAM buffers, puts each root buffer back beside its
-trunk driver after the tree builder, and balances ``clk_core``'s top branch with a 30 ps route
-allowance.
+kind beside its driver that drives only the SRAM buffers, and puts each root buffer back beside
+its trunk driver after the tree builder. It also balanced ``clk_core``'s top branch with a 30 ps
+route allowance, which commit 8bb3755 withdrew (below).
 
 Trials at global route
 ----------------------
@@ -93,3 +93,22 @@ BUFx24 root drive the eight trunk buffers along the middle row, without the two 
 first trunk level. On the tree stage's estimate the mean ``clk_lane`` latency fell from 151.4 to
 146.0 ps, but the latest register moved from 163.1 to 163.8 ps and the earliest from 145.8 to
 124.3 ps, so the latest register gained nothing and the lane was left as it was.
+
+First release run
+-----------------
+
+top-twins-r1 was ``make signoff`` of commit 5e387ef in a clean clone with an empty build folder.
+It rebuilt the lane's database and netlist byte for byte (lane-ring's). At the top's global route
+it matched trial h. Its first ECO round found the top's registers ahead of the lanes and mended
+hold at the lane inputs::
+
+    [INFO RSZ-0046] Found 1295 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 2553 hold buffers.
+    total displacement      22588.1 u
+    [INFO DRT-0199]   Number of violations = 413199.
+
+On top-ring the same round inserted 610 hold buffers, legalization moved cells by 1,411 um and
+the route began with 17,499 violations. The channels above the lanes, where the lane input
+buffers sit, could not take the new buffers, and the round's global route overflowed on 42,100
+GCell edges (411 on top-ring). We stopped the run after three passes of the detailed router
+(111,686 violations) and withdrew the allowance (review row M4).
