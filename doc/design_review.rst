@@ -178,7 +178,7 @@ fix or the reason for none, and the test or run that covers it. A run named
      - ``clk_core`` insertion exceeds 350 ps. The lane tree from ``clk_lane`` takes 131 ps, so the top's share must stay within 219 ps, but the spine, taps and mux gates gave 229 to 249 ps at placement, and padding to the latest branch raised the top's own registers and the lane ``clk_core`` pins to about 380 ps. That leaves 90 ps of the FAB output budget for clock-to-output and the path.
      - major
      - Not fixed in this pass. Balance the top, lane pin and mux flop branches to a fixed target under 350 ps, the lane clock branches against their own limits, and drive the spines from a stronger buffer at the pin in place of the trunk stage.
-     - open: on top-outline the latest ``clk_core`` register in FAB lies at 425.0 ps flat, with a spread of 270.1 ps, and the mean over the top's registers at sign-off is 348.6 ps. The stage delays (the floorplan note, section Clock insertion) put lane 0's registers at about 346 ps on average. One of the three attempts that the closure asks for was made in this pass (double-width lane trunks: first trunk stage 52 to 45 ps, no change in the mean). On top-eco2 the latest register lies at 398.0 ps and the spread is 244.9 ps. The spread comes from the 16 clock-mux flops, which are clocked at their gate 160 to 180 ps ahead of the lane registers (row F2); over the other registers it is 66.0 ps. No further attempt was made
+     - open after three attempts: the double-width lane trunks (top-outline), the SRAM clock twins with the root buffers beside their trunks (top-twins), and a lane tree whose root drives the eight trunk buffers (lane-root-trial, not adopted, no gain at the latest register). On top-twins the latest ``clk_core`` register lies at 408.7 ps flat (488.4 ps on top-ring, 398.0 on top-eco2), in lane 3, and the spread over every register is 232.9 ps. The spread comes from the 16 clock mux flops, which are clocked at their gate at 175.8 to 190.5 ps (row F2); over the other registers it is 95.1 ps. The latest register lies behind the port, trunk, spine, tap, mux gates and the lane's own tree of about 139 ps (the floorplan note, section Clock insertion), so 350 ps cannot be met with this structure. The limit stays unmet. The project's pending list cannot carry it, because only 'tool:' rows may be added to that list
    * - F2
      - The mux flops were padded to the lane registers, about 166 ps behind their gate (the gate pair and the lane tree), which took about 80 pads and moved the enable change 220 ps into the low phase, leaving 0.04 ps of gating setup at lane 7 on the first global route.
      - minor

@@ -112,3 +112,108 @@ the route began with 17,499 violations. The channels above the lanes, where the 
 buffers sit, could not take the new buffers, and the round's global route overflowed on 42,100
 GCell edges (411 on top-ring). We stopped the run after three passes of the detailed router
 (111,686 violations) and withdrew the allowance (review row M4).
+
+Release run
+-----------
+
+top-twins is ``make signoff`` of commit 8bb3755, which withdrew the allowance, carried on in
+top-twins-r1's build folder. The lane and the top's synthesis, floorplan and placement found their
+inputs unchanged there, so they are that clean clone's, and every later stage ran again. The tree
+stage and the global route gave what trial h gave, less the allowance: the top's ``clk_core``
+registers at a mean of 358.9 ps against lane branches of 350.9 to 389.4 ps at global route.
+
+- The first ECO round found 647 hold misses and inserted 746 hold buffers. Legalization moved
+  cells by 1,079.7 um in all, and its route ended with no violation.
+- The second round mended four slew misses with 34 cells and routed again, with no violation.
+- The third round took the second round's database over before any repair::
+
+    [INFO FLW-0055] ECO round 3: no slew or capacitance violation and no routing violation left, so the route of round 2 stands
+
+- The threshold-voltage rounds found nothing to swap.
+
+The lane's sign-off passed. The top's sign-off passed every check but the record, since setup
+slack moved from the recorded +117.7 ps to +78.5 ps::
+
+    SIGNOFF PASS pmon_lane: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    fail setup_slack_ns: 0.078528, recorded as 0.11768 (within 0.02)
+    SIGNOFF FAIL pmon_top (not signed off): 29 passed; failed: record; not applicable: frozen, antenna, rebuilt, faults
+
+The worst setup path now runs from lane 4's ``scan_out[1]`` through the top's port buffer to
+``scan_out[13]``, whose 0.5 ns output budget counts from the top's mean register arrival. That
+arrival is about 40 ps earlier than on top-ring, because the top's registers are no longer
+clocked late behind the overloaded level-2 net, so the output budgets lost the same 40 ps.
+
+.. list-table:: top-ring and top-twins, FAB at the slow corner unless noted
+   :header-rows: 1
+
+   * - Figure
+     - top-ring
+     - top-twins
+   * - ``clk_core``, latest register of all (flat)
+     - 488.4 ps (``u_counter_unit2``)
+     - 408.7 ps (lane 3's registers)
+   * - ``clk_core``, spread over every register (flat)
+     - 319.6 ps
+     - 232.9 ps
+   * - The top's own registers, mux flops apart (flat)
+     - 323.5 to 488.4 ps, mean 393.9 ps
+     - 313.6 to 397.3 ps, mean 353.6 ps
+   * - Lane clocks, latest register (flat)
+     - 379.3 to 408.4 ps
+     - 382.3 to 408.7 ps
+   * - Setup slack (sign-off)
+     - +117.7 ps
+     - +78.5 ps
+   * - Hold slack (sign-off, fast corner)
+     - +8.1 ps
+     - +9.4 ps
+   * - Clock-pin slew (typical corner)
+     - 37.7 ps
+     - 34.6 ps
+   * - Hold buffers, tree stage and first ECO round
+     - 12,839 and 610
+     - 11,965 and 746
+   * - Cells placed, wire length
+     - 46,809, 298,248 um
+     - 45,332, 295,408 um
+   * - IR drop (top)
+     - 1.65%
+     - 1.65%
+
+``make targets`` still misses 6 of its 27 figures: the four ``clk_core`` figures of row F1, flat
+hold at the lanes' record FIFO synchronizers (-15.1 ps at the fast corner, as before) and the
+top's port registers on ``clk_sonet`` (175.8 ps from the mean, 171.6 ps on top-ring). The spread
+comes from the 16 clock mux flops, clocked at their gate at 175.8 to 190.5 ps (row F2). Over the
+other registers it is 95.1 ps.
+
+The routed top's cells by kind (``tests/targets/cell_growth.py`` on the final database, which now
+counts the SRAM twins as clock tree):
+
+.. list-table:: Cells of the routed top, top-twins
+   :header-rows: 1
+
+   * - Kind
+     - Cells
+     - Area (um2)
+   * - Synthesized
+     - 28,236
+     - 4,295.9
+   * - Port buffers
+     - 2,273
+     - 166.0
+   * - Clock tree
+     - 513
+     - 182.6
+   * - Hold buffers
+     - 12,711
+     - 926.6
+   * - Repair
+     - 1,599
+     - 159.7
+   * - All but taps and fill
+     - 45,332
+     - 5,730.8
+
+The picture shows M3 to M6 of the final GDS (``make picture-top PICTURE_UPPER=M6``).
+
+.. image:: top_twins.png

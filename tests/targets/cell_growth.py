@@ -11,7 +11,7 @@ KINDS = [
     ("taps and end caps", r"^(TAP_|PHY_|tapcell|WELLTAP)"),
     ("fill and decap", r"^(FILLER|DECAP|fill)"),
     ("port buffers", r"^(input|output)\d+$"),
-    ("clock tree", r"^(clkbuf_|clkload|clk_\w+_(root|trunk|spine|tap|top|leaf)|clk_\w+_pad\d+$|.*u_macro_clock$)"),
+    ("clock tree", r"^(clkbuf_|clkload|sram_feed_|clk_\w+_(root|trunk|spine|tap|top|leaf)|clk_\w+_pad\d+$|.*u_macro_clock$)"),
     ("hold buffers", r"^hold\d+$"),
     ("repair", r"^(place|rebuffer|split|wire|max_length|load_slew|gate_clone|clone)\d*"),
 ]
