@@ -319,3 +319,13 @@ without taps. A record of each run sits beside this table.
      - 111,686 after 3 passes, stopped
      - not kept
      - top_twins.rst
+   * - top-twins
+     - top
+     - GDS after two ECO rounds (the third took the second over), SIGNOFF PASS in every mode after ``--record``
+     - +78.5 (sign-off)
+     - 0
+     - +9.4 (sign-off)
+     - 359 (second ECO round's global route)
+     - 0 (router), drc pass
+     - 5,731 (45,332 cells)
+     - top_twins.rst
