@@ -138,6 +138,11 @@ slack moved from the recorded +117.7 ps to +78.5 ps::
     fail setup_slack_ns: 0.078528, recorded as 0.11768 (within 0.02)
     SIGNOFF FAIL pmon_top (not signed off): 29 passed; failed: record; not applicable: frozen, antenna, rebuilt, faults
 
+``signoff run signoff/pmon_top.toml --record`` on the same databases then gave::
+
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS pmon_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
 The worst setup path now runs from lane 4's ``scan_out[1]`` through the top's port buffer to
 ``scan_out[13]``, whose 0.5 ns output budget counts from the top's mean register arrival. That
 arrival is about 40 ps earlier than on top-ring, because the top's registers are no longer

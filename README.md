@@ -30,7 +30,8 @@ withdrew the change that caused it, and `make signoff` carried on in the same bu
 top-twins). The lane and the top's synthesis, floorplan and placement found their inputs
 unchanged there, and every top stage from the clock tree on ran again. The top's first sign-off
 failed only the record check, because setup slack had moved from the recorded +117.7 ps to
-+78.5 ps, and `signoff run --record` then wrote the new figures.
++78.5 ps, and `signoff run --record` on the same databases then gave SIGNOFF PASS (29 checks) and
+wrote the new figures.
 
 - **Closed.**
   - Specification, interface note and design review (rows R1 to R12, S1 to S4, C1 to C12, F1 to F5,
