@@ -21,7 +21,8 @@ signed off against the closure's own clock limits: the `clk_core` figures of rev
 after the three attempts that the closure allows (408.7 ps at the latest register against 350 ps,
 and a spread of 232.9 ps against 80 ps). The pending list cannot carry that item, since the
 project may add only 'tool:' rows to it. The later commits change only the README, the records,
-the notes and `runs/signoff.csv`.
+the notes, the cell count script and `runs/signoff.csv`. Release 1.0 was commit 4fefef7, with the
+top of run top-ring.
 
 The release run was `make signoff` in a clean clone with an empty build folder, first of commit
 5e387ef (run top-twins-r1), which rebuilt the lane's database and netlist byte for byte
