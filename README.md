@@ -63,7 +63,7 @@ wrote the new figures.
     lane inputs over 320 ps) pass. `make targets` misses 6 of its 27 figures (listed under Open
     and in the table), so `make signoff` ends with an error.
   - CI (`bash .ci/run`, `make -j 4 ci`) passed in a clean clone with an empty HOME at 5e387ef in
-    17.9 minutes. Commit 8bb3755 changes only the top's tree stage, which CI does not run.
+    17.9 minutes, and at 430f74d in 21.5 minutes beside the release's sign-off runs.
 - **Open.**
   - Review row F1, after three attempts: `clk_core` reaches 408.7 ps at the latest register
     (lane 3's) against 350 ps, and the spread over every register is 232.9 ps against 80 ps.
