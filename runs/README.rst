@@ -321,7 +321,7 @@ without taps. A record of each run sits beside this table.
      - top_twins.rst
    * - top-twins
      - top
-     - GDS after two ECO rounds (the third took the second over), SIGNOFF PASS in every mode after ``--record``
+     - GDS after two ECO rounds (the third took the second over), SIGNOFF PASS in every mode after ``--record``, ``--release`` run at both levels
      - +78.5 (sign-off)
      - 0
      - +9.4 (sign-off)

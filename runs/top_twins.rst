@@ -143,6 +143,9 @@ slack moved from the recorded +117.7 ps to +78.5 ps::
     N/A   record       16 figures were written to runs/signoff.csv, not compared
     SIGNOFF PASS pmon_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
+``signoff run --release`` on the same databases gave SIGNOFF PASS at the top (30 checks) and at the
+lane (28 checks).
+
 The worst setup path now runs from lane 4's ``scan_out[1]`` through the top's port buffer to
 ``scan_out[13]``, whose 0.5 ns output budget counts from the top's mean register arrival. That
 arrival is about 40 ps earlier than on top-ring, because the top's registers are no longer

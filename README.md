@@ -16,7 +16,8 @@ placed eight times, at 1.0 GHz at the slow corner.
 Release 1.1 is commit 8bb3755 (RTL frozen at c9ead74). Its figures come from the runs named
 beside them (records in `runs/`): the lane from lane-ring and the top from top-twins. `signoff
 run` gives SIGNOFF PASS in fab, sonet and shift at every corner for the lane and for the top,
-both recorded in `runs/signoff.csv`, and the pending list is empty. The design is still not
+both recorded in `runs/signoff.csv`, and the pending list is empty. `signoff run --release`
+passes at both levels on the release databases. The design is still not
 signed off against the closure's own clock limits: the `clk_core` figures of review row F1 miss
 after the three attempts that the closure allows (408.7 ps at the latest register against 350 ps,
 and a spread of 232.9 ps against 80 ps). The pending list cannot carry that item, since the
