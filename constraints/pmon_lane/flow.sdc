@@ -63,8 +63,34 @@ set_false_path -hold -from [get_ports {rst_lane_n rst_core_n}]
 # The record FIFO, the ring station and the configuration copy cross between the three clocks
 # through synchronizers. Every crossing is bounded to one core cycle and needs no hold check.
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_lane] -to [get_clocks {clk_core clk_ring}]
-set_false_path -hold -from [get_clocks clk_lane] -to [get_clocks {clk_core clk_ring}]
+set_false_path -hold -from [get_clocks clk_lane] -to [get_clocks clk_ring]
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks {clk_lane clk_ring}]
-set_false_path -hold -from [get_clocks clk_core] -to [get_clocks {clk_lane clk_ring}]
+set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_ring]
+
+# FIRST STAGES BETWEEN CLK_LANE AND CLK_CORE (flow only)
+# In FAB and shift the top drives clk_lane from clk_core through the lane's clock mux, so timed flat
+# across both levels the record FIFO's synchronizer first stages see a hold check. On top-twins the
+# flat skew from the lane's clk_core registers to its clk_lane registers reached 49.5 ps at the
+# fast corner, and these stages missed hold by up to 15.1 ps. The flow therefore gives each first
+# stage between the two clocks a path of at least 80 ps from the launching clock pin: 49.5 ps of
+# skew, 10 ps of uncertainty and 20 ps for the lane branches that the top's route moves (review
+# row M10). Sign-off's mode constraints keep the crossing free of hold, as the clocks are
+# asynchronous in SONET. Every other path between the two clocks keeps its hold exemption.
+foreach {from to ends} [list clk_core clk_lane [get_ports {out_* scan_out[0]}] clk_lane clk_core $core_outputs] {
+  set first_stages {}
+  set others $ends
+  foreach pin [all_registers -clock $to -data_pins] {
+    if {[string match {u_record_fifo.u_sync_*.stage1*} [get_full_name [get_cells -of_objects $pin]]]} {
+      lappend first_stages $pin
+    } else {
+      lappend others $pin
+    }
+  }
+  if {[llength $first_stages] == 0} {
+    error "flow.sdc: no record FIFO synchronizer first stage on $to"
+  }
+  set_false_path -hold -from [get_clocks $from] -to $others
+  set_min_delay 80 -ignore_clock_latency -from [get_clocks $from] -to $first_stages
+}
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_ring] -to [get_clocks {clk_lane clk_core}]
 set_false_path -hold -from [get_clocks clk_ring] -to [get_clocks {clk_lane clk_core}]

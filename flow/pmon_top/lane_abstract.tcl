@@ -33,214 +33,8 @@ write_timing_model -scene $corner -library_name pmon_lane_$corner -cell_name pmo
 
 # PIN LIMITS
 # The timing model has no pin limits, so they are added from the corner's cell libraries.
-proc liberty_limits {files masters} {
-  set limits {}
-  foreach path $files {
-    set file [open $path]
-    if {[string match *.gz $path]} {
-      zlib push gunzip $file
-    }
-    set default {}
-    set cell {}
-    set pin {}
-    while {[gets $file line] >= 0} {
-      if {[string first "_unit" $line] >= 0} {
-        if {[regexp {^\s*time_unit\s*:\s*"?([^";]+)"?\s*;} $line -> unit] && $unit ne "1ps"} {
-          utl::error FLW 32 "$path: time unit $unit, not 1ps"
-        }
-        if {[regexp {^\s*capacitive_load_unit\s*\(\s*(\S+)\s*,\s*(\w+)\s*\)} $line -> scale unit] &&
-            ($scale != 1 || [string tolower $unit] ne "ff")} {
-          utl::error FLW 33 "$path: capacitance unit $scale $unit, not 1 fF"
-        }
-      } elseif {[string first "default_max_transition" $line] >= 0} {
-        regexp {:\s*([-0-9.eE+]+)} $line -> default
-      } elseif {[string first "cell" $line] >= 0 &&
-                [regexp {^\s*cell\s*\(\s*"?([^")\s]+)"?\s*\)} $line -> name]} {
-        set cell [expr {[dict exists $masters $name] ? $name : {}}]
-        set pin {}
-        if {$cell ne "" && $default ne ""} {
-          dict set limits $cell * max_transition $default
-        }
-      } elseif {$cell eq ""} {
-        continue
-      } elseif {[string first "pin" $line] >= 0 && [regexp {^\s*pin\s*\(\s*"?([^")\s]+)"?\s*\)} $line -> name]} {
-        set pin $name
-      } elseif {$pin ne "" && [regexp {^\s*(max_transition|max_capacitance)\s*:\s*([-0-9.eE+]+)} $line -> kind value]} {
-        dict set limits $cell $pin $kind $value
-      }
-    }
-    close $file
-  }
-  return $limits
-}
-
-proc pin_limit {limits master pin kind} {
-  foreach key [list $pin *] {
-    if {[dict exists $limits $master $key $kind]} {
-      return [dict get $limits $master $key $kind]
-    }
-  }
-  utl::error FLW 34 "no $kind for $master/$pin in the corner's Liberty"
-}
-
-proc lane_port {name} {
-  set port [get_ports -quiet $name]
-  if {[llength $port] != 1} {
-    utl::error FLW 59 "no single timing port for $name"
-  }
-  return $port
-}
-
-proc timing_pin {iterm} {
-  set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-  if {$pin eq "NULL"} {
-    utl::error FLW 58 "no timing pin for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-  }
-  return $pin
-}
-
-set block [ord::get_db_block]
-set masters {}
-foreach bterm [$block getBTerms] {
-  if {[$bterm getSigType] in {POWER GROUND}} continue
-  foreach iterm [[$bterm getNet] getITerms] {
-    dict set masters [[[$iterm getInst] getMaster] getName] 1
-  }
-}
-set limits [liberty_limits $::env([string toupper $corner]_LIB_FILES) $masters]
-
-set clock_ports {}
-foreach clock [all_clocks] {
-  foreach source [get_property $clock sources] {
-    dict set clock_ports [get_full_name $source] 1
-  }
-}
-
-# The model's clock latency is a constant from an ideal edge at the pin. At 100 ps of slew the
-# root buffer (BUFx16f) is about 5 ps slower in rise than at 20 ps, so a clock pin takes 100 ps.
-set clock_pin_slew 100.0
-
-set pin_limits {}
-set unlimited {}
-set inputs {}
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  set name [$bterm getName]
-  if {[$bterm getSigType] in {POWER GROUND}} {
-    # write_timing_model writes the supply pins as plain inputs, which get no limit.
-    dict set unlimited $name 1
-  } elseif {[$bterm getIoType] eq "INPUT"} {
-    set loads {}
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set limit [pin_limit $limits [[[$iterm getInst] getMaster] getName] [[$iterm getMTerm] getName] max_transition]
-      lappend loads [timing_pin $iterm] $limit
-    }
-    if {[dict exists $clock_ports $name]} {
-      dict set pin_limits $name [format "max_transition : %.2f;" $clock_pin_slew]
-    } elseif {[llength $loads] == 0} {
-      utl::warn FLW 35 "lane input $name drives no cell and gets no limit"
-      dict set unlimited $name 1
-    } else {
-      dict set inputs $name $loads
-    }
-  } elseif {[$bterm getIoType] eq "OUTPUT"} {
-    set drivers [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}]
-    if {[llength $drivers] != 1} {
-      utl::error FLW 36 "lane output $name has [llength $drivers] drivers"
-    }
-    set driver [lindex $drivers 0]
-    set master [[[$driver getInst] getMaster] getName]
-    set mterm [[$driver getMTerm] getName]
-    set sta_net [sta::find_net [$net getName]]
-    if {$sta_net eq "NULL"} {
-      utl::error FLW 54 "no timing net for lane output $name"
-    }
-
-    # The load is the lane's own wire and pins, without the load that the SDC puts on the port.
-    set_load 0 [lane_port $name]
-    set load [expr {[$sta_net capacitance [sta::cmd_scene] max] / 1e-15}]
-    dict set pin_limits $name [format "max_transition : %.2f;\n      max_capacitance : %.2f;" \
-      [pin_limit $limits $master $mterm max_transition] \
-      [expr {[pin_limit $limits $master $mterm max_capacitance] - $load}]]
-  } else {
-    utl::error FLW 37 "lane pin $name is neither input nor output"
-  }
-}
-
-# An input buffer can sit up to 70 um from its pin, and its own wire adds up to 35 ps of slew.
-# Each input therefore takes the largest slew at the pin, found by bisection, that leaves every
-# lane cell on the net within its own limit.
-set low {}
-set high {}
-dict for {name loads} $inputs {
-  dict set low $name 0.0
-  dict set high $name [tcl::mathfunc::min {*}[dict values $loads]]
-}
-for {set step 0} {$step <= 10} {incr step} {
-  dict for {name loads} $inputs {
-    set slew [expr {$step == 0 ? [dict get $high $name] : ([dict get $low $name] + [dict get $high $name]) / 2}]
-    set_input_transition $slew [lane_port $name]
-    dict set trial $name $slew
-  }
-  dict for {name loads} $inputs {
-    set slew [dict get $trial $name]
-    set within 1
-    foreach {pin limit} $loads {
-      if {[get_property $pin slew_max] > $limit} {
-        set within 0
-      }
-    }
-    if {$within} {
-      dict set low $name $slew
-      if {$step == 0} {
-        dict set inputs $name {}
-      }
-    } elseif {$step > 0} {
-      dict set high $name $slew
-    }
-  }
-  set inputs [dict filter $inputs value ?*]
-}
-dict for {name slew} $low {
-  dict set pin_limits $name [format "max_transition : %.2f;" [expr {floor($slew)}]]
-}
-
-# The limits go in after each pin's direction, in the lane's Liberty units of ps and fF.
-set path $::env(LANE_VIEWS)/pmon_lane_$corner.lib
-set source [open $path]
-set text [read $source]
-close $source
-if {![regexp {time_unit\s*:\s*"1ps"} $text] || ![regexp {capacitive_load_unit\s*\(1,fF\)} $text]} {
-  utl::error FLW 38 "$path is not in ps and fF"
-}
-set written {}
-set lines {}
-set pin {}
-foreach line [split $text "\n"] {
-  lappend lines $line
-  if {[regexp {^\s*pin\("([^"]+)"\)\s*\{} $line -> name]} {
-    set pin $name
-  } elseif {$pin ne "" && [regexp {^\s*direction\s*:} $line]} {
-    if {[dict exists $unlimited $pin]} {
-      set pin {}
-      continue
-    }
-    if {![dict exists $pin_limits $pin]} {
-      utl::error FLW 39 "Liberty pin $pin is not a lane pin"
-    }
-    lappend lines "      [dict get $pin_limits $pin]"
-    dict set written $pin 1
-    set pin {}
-  }
-}
-if {[dict size $written] != [dict size $pin_limits]} {
-  utl::error FLW 52 "limits written for [dict size $written] of [dict size $pin_limits] lane pins"
-}
-set target [open $path w]
-puts -nonewline $target [join $lines "\n"]
-close $target
-utl::info FLW 53 "$corner: limits on [dict size $written] lane pins"
+source [file join [file dirname [info script]] view_limits.tcl]
+write_pin_limits $corner $::env([string toupper $corner]_LIB_FILES) $::env(LANE_VIEWS)/pmon_lane_$corner.lib lane
 
 # CLOCK INSERTION
 # The top balances its own registers against the lane's, so the mean register latency behind
@@ -270,6 +64,73 @@ if {[info exists ::env(LANE_LEF)]} {
   # The lane keeps its M6 wiring out of bands along its west and east edges, and the M6
   # obstructions leave those bands open for the top's routes beside the lane.
   set band $::env(LANE_EDGE_BAND)
+  # The bloated M6 obstruction reached the band although the lane's own M6 wiring on lane-ring
+  # keeps 3.132 um from its west edge and 4.308 um from its east edge, and top-ring's router left a
+  # short 35 nm inside it (review row L1). The M6 obstruction therefore ends 0.5 um (M6 width,
+  # via enclosure and spacing, with room) beyond the lane's outermost M6 wiring, read from the
+  # routed nets, and never inside the band. Supply shapes are pins and are not obstructions.
+  set m6_west [expr {$width - $band}]
+  set m6_east $band
+  set m6_points 0
+  set def $lef.def
+  write_def $def
+  set file [open $def]
+  set in_nets 0
+  set route_layer {}
+  while {[gets $file line] >= 0} {
+    if {[regexp {^NETS\s} $line]} {
+      set in_nets 1
+      continue
+    } elseif {[regexp {^END NETS} $line]} {
+      break
+    } elseif {!$in_nets} {
+      continue
+    }
+    if {![regexp {(?:ROUTED|NEW)\s+(\S+)\s+(\(.*)$} $line -> route_layer points]} {
+      continue
+    }
+    # A path on M6 counts with every point. A path on M5 or M7 counts only at a via that can
+    # reach M6, at its last point.
+    set xs {}
+    set x {}
+    foreach {all px} [regexp -all -inline {\(\s*(\S+)\s+\S+(?:\s+\S+)?\s*\)} $points] {
+      if {$px ne "*"} {
+        set x $px
+      }
+      lappend xs $x
+    }
+    set via [regexp {\)\s*(\S*(?:56|67)\S*)\s*;?\s*$} $points]
+    if {$route_layer eq "M6"} {
+      set used $xs
+    } elseif {$route_layer in {M5 M7} && $via && [llength $xs] > 0} {
+      set used [list [lindex $xs end]]
+    } else {
+      continue
+    }
+    foreach x $used {
+      set x [expr {$x / double([$block getDefUnits])}]
+      set m6_west [expr {min($m6_west, $x)}]
+      set m6_east [expr {max($m6_east, $x)}]
+      incr m6_points
+    }
+  }
+  close $file
+  file delete $def
+  # A lane without routes (the placed lane of the early views) keeps the obstruction up to the
+  # bands, since its route is still to come.
+  set m6_reach 0.5
+  if {$m6_points == 0} {
+    set m6_west [expr {$band + $m6_reach}]
+    set m6_east [expr {$width - $band - $m6_reach}]
+  }
+  set m6_low [expr {max($band, $m6_west - $m6_reach)}]
+  set m6_high [expr {min($width - $band, $m6_east + $m6_reach)}]
+  if {$m6_points == 0} {
+    utl::info FLW 60 [format "no M6 routes, M6 obstruction from %.3f to %.3f um" $m6_low $m6_high]
+  } else {
+    utl::info FLW 60 [format "M6 obstruction from %.3f to %.3f um (%d M6 route points, outermost at %.3f and %.3f um)" \
+      $m6_low $m6_high $m6_points $m6_west $m6_east]
+  }
   set in_obstruction 0
   set layer {}
   while {[gets $source line] >= 0} {
@@ -281,10 +142,11 @@ if {[info exists ::env(LANE_LEF)]} {
     regexp {^\s*LAYER\s+(\S+)\s*;} $line -> layer
     if {$in_obstruction && [regexp {^(\s*RECT\s+)(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> indent x1 y1 x2 y2]} {
       set margin [expr {$layer in {M1 M2} ? $rail : 0.0}]
-      set side [expr {$layer eq "M6" ? $band : 0.0}]
-      set x1 [expr {max($side, $x1)}]
+      set low [expr {$layer eq "M6" ? $m6_low : 0.0}]
+      set high [expr {$layer eq "M6" ? $m6_high : $width}]
+      set x1 [expr {max($low, $x1)}]
       set y1 [expr {max($margin, $y1)}]
-      set x2 [expr {min($width - $side, $x2)}]
+      set x2 [expr {min($high, $x2)}]
       set y2 [expr {min($height - $margin, $y2)}]
       if {$x2 <= $x1 || $y2 <= $y1} {
         continue

@@ -24,7 +24,7 @@ TOP_ORFS := env -u MAKEFLAGS -u MFLAGS $(MAKE) --no-print-directory -C $(FLOW_HO
 
 # STAGE INPUTS
 TOP_SOURCES := rtl/pmon_pkg.sv $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/top/*.sv))
-ABSTRACT_INPUTS = flow/pmon_top/lane_abstract.tcl constraints/pmon_lane/flow.sdc $(LANE_DB)
+ABSTRACT_INPUTS = flow/pmon_top/lane_abstract.tcl flow/pmon_top/view_limits.tcl constraints/pmon_lane/flow.sdc $(LANE_DB)
 TOP_SYNTH_INPUTS := $(TOP_SOURCES) $(TOP_SDC) flow/pmon_top/config.mk
 TOP_FLOORPLAN_INPUTS := flow/pmon_top/config.mk flow/pmon_top/floorplan.tcl flow/pmon_top/clock_muxes.tcl \
   flow/pmon_top/pdn.tcl flow/pmon_top/edge_rows.tcl flow/pmon_top/pins.tcl flow/scan/scan_swap.tcl
@@ -158,7 +158,7 @@ TOP_VIEW_FILES := $(TOP_VIEWS)/pmon_top.lef $(TOP_VIEWS)/pmon_top_slow.lib $(TOP
 abstract-top:
 	@test -f $(TOP_RESULTS)/6_final.odb || { echo "abstract-top: no final top database in $(TOP_RESULTS)"; exit 1; }
 	@mkdir -p $(TOP_VIEWS)
-	$(call run_top_stage,abstract_top,flow/pmon_top/top_abstract.tcl $(TOP_RESULTS)/6_final.odb,,$(TOP_VIEWS)/pmon_top_fast.lib,\
+	$(call run_top_stage,abstract_top,flow/pmon_top/top_abstract.tcl flow/pmon_top/view_limits.tcl $(TOP_RESULTS)/6_final.odb,,$(TOP_VIEWS)/pmon_top_fast.lib,\
 	  grep -v '^set_driving_cell' $(TOP_RESULTS)/6_final.sdc > $(TOP_VIEWS)/abstract.sdc && \
 	  $(TOP_ABSTRACT) CORNERS=slow RUN_LOG_NAME_STEM=abstract_slow TOP_LEF=$(TOP_VIEWS)/pmon_top.lef && \
 	  $(TOP_ABSTRACT) CORNERS=typical \

@@ -22,6 +22,12 @@ set_propagated_clock [all_clocks]
 write_timing_model -scene $corner -library_name pmon_top_$corner -cell_name pmon_top \
   $::env(TOP_VIEWS)/pmon_top_$corner.lib
 
+# PIN LIMITS
+# As in the lane's views: each signal pin gets the limits of the cells behind it, from the
+# corner's libraries, the lane's views among them.
+source [file join [file dirname [info script]] view_limits.tcl]
+write_pin_limits $corner $::env([string toupper $corner]_LIB_FILES) $::env(TOP_VIEWS)/pmon_top_$corner.lib top
+
 if {[info exists ::env(TOP_LEF)]} {
   write_abstract_lef -bloat_occupied_layers $::env(TOP_LEF)
 }
