@@ -67,15 +67,15 @@ set_false_path -hold -from [get_clocks clk_lane] -to [get_clocks clk_ring]
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks {clk_lane clk_ring}]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_ring]
 
-# FIRST STAGES BETWEEN CLK_LANE AND CLK_CORE (flow only)
-# In FAB and shift the top drives clk_lane from clk_core through the lane's clock mux, so timed flat
-# across both levels the record FIFO's synchronizer first stages see a hold check. On top-twins the
-# flat skew from the lane's clk_core registers to its clk_lane registers reached 49.5 ps at the
-# fast corner, and these stages missed hold by up to 15.1 ps. The flow therefore gives each first
-# stage between the two clocks a path of at least 80 ps from the launching clock pin: 49.5 ps of
-# skew, 10 ps of uncertainty and 20 ps for the lane branches that the top's route moves (review
-# row M10). Sign-off's mode constraints keep the crossing free of hold, as the clocks are
-# asynchronous in SONET. Every other path between the two clocks keeps its hold exemption.
+# FIRST STAGES BETWEEN CLK_LANE AND CLK_CORE
+# Flow only. In FAB and shift clk_lane comes from clk_core through the top's clock mux, so timed
+# flat the record FIFO's synchronizer first stages have a hold check, which missed by up to
+# 15.1 ps on top-twins. Each first stage therefore needs 80 ps plus its hold time from the
+# launching clock pin, against at most 88.9 ps that flat timing asked for there (slow corner, hold
+# time included). Sign-off keeps the crossing free of hold, since the clocks are asynchronous in
+# SONET, and so does the flow for every other path. The inputs timed on the other clock stay
+# exempt at the first stages.
+set crossing_inputs [dict create clk_core [concat $core_inputs [get_ports {scan_en test_mode}]] clk_lane $west]
 foreach {from to ends} [list clk_core clk_lane [get_ports {out_* scan_out[0]}] clk_lane clk_core $core_outputs] {
   set first_stages {}
   set others $ends
@@ -89,6 +89,7 @@ foreach {from to ends} [list clk_core clk_lane [get_ports {out_* scan_out[0]}] c
   if {[llength $first_stages] == 0} {
     error "flow.sdc: no record FIFO synchronizer first stage on $to"
   }
+  set_false_path -hold -from [dict get $crossing_inputs $from] -to $first_stages
   set_false_path -hold -from [get_clocks $from] -to $others
   set_min_delay 80 -ignore_clock_latency -from [get_clocks $from] -to $first_stages
 }

@@ -69,11 +69,9 @@ set ring_clock [at_mean_arrival clk_ring]
 set ring_inputs [concat [get_ports ring_in_*] $ring_scan_in]
 set ring_outputs [concat [get_ports ring_out_*] $ring_scan_out]
 set_input_delay {*}$ring_clock -max 4000 $ring_inputs
-# Flow only: ring input data may come 30 ps ahead of the reference edge. Timed flat across both
-# levels on top-twins, the reference register sat at the mean over the lanes' own ring registers
-# and the ring inputs to u_station had 19.7 ps less hold slack at the fast corner than sign-off
-# gave them with the lane views (-9.2 ps against +10.5 ps). The early arrival lets the top's hold
-# repair cover that difference with 10 ps to spare. Sign-off's mode constraints keep 0 ps.
+# Flow only. Ring input data may come 30 ps ahead of the reference edge, because flat timing
+# gave the ring inputs to u_station 20.3 ps less hold slack than sign-off on top-twins (-9.2 ps
+# against +11.1 ps at the fast corner). Sign-off keeps 0 ps.
 set_input_delay {*}$ring_clock -min -30 $ring_inputs
 set_output_delay {*}$ring_clock -max 4000 $ring_outputs
 set_output_delay {*}$ring_clock -min 0 $ring_outputs

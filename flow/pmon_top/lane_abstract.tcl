@@ -32,9 +32,11 @@ write_timing_model -scene $corner -library_name pmon_lane_$corner -cell_name pmo
   $::env(LANE_VIEWS)/pmon_lane_$corner.lib
 
 # PIN LIMITS
-# The timing model has no pin limits, so they are added from the corner's cell libraries.
+# The model's clock latency is a constant from an ideal edge at the pin. At 100 ps of slew the
+# lane's root buffer (BUFx16f) is about 5 ps slower in rise than at 20 ps, so a clock pin takes
+# 100 ps.
 source [file join [file dirname [info script]] view_limits.tcl]
-write_pin_limits $corner $::env([string toupper $corner]_LIB_FILES) $::env(LANE_VIEWS)/pmon_lane_$corner.lib lane
+write_pin_limits $corner $::env([string toupper $corner]_LIB_FILES) $::env(LANE_VIEWS)/pmon_lane_$corner.lib lane 100.0
 
 # CLOCK INSERTION
 # The top balances its own registers against the lane's, so the mean register latency behind
@@ -64,11 +66,10 @@ if {[info exists ::env(LANE_LEF)]} {
   # The lane keeps its M6 wiring out of bands along its west and east edges, and the M6
   # obstructions leave those bands open for the top's routes beside the lane.
   set band $::env(LANE_EDGE_BAND)
-  # The bloated M6 obstruction reached the band although the lane's own M6 wiring on lane-ring
-  # keeps 3.132 um from its west edge and 4.308 um from its east edge, and top-ring's router left a
-  # short 35 nm inside it (review row L1). The M6 obstruction therefore ends 0.5 um (M6 width,
-  # via enclosure and spacing, with room) beyond the lane's outermost M6 wiring, read from the
-  # routed nets, and never inside the band. Supply shapes are pins and are not obstructions.
+  # The bloated M6 obstruction reached the band, far past the lane's own M6 wiring, and the top's
+  # router once left a short just inside it. It now ends 0.5 um (width, via enclosure and spacing,
+  # with room) beyond the lane's outermost M6 route point and never inside the band. The M6
+  # supply shapes are pins.
   set m6_west [expr {$width - $band}]
   set m6_east $band
   set m6_points 0
@@ -77,6 +78,7 @@ if {[info exists ::env(LANE_LEF)]} {
   set file [open $def]
   set in_nets 0
   set route_layer {}
+  set options {(?:(?:TAPER|TAPERRULE\s+\S+|STYLE\s+\S+|MASK\s+\S+)\s+)*}
   while {[gets $file line] >= 0} {
     if {[regexp {^NETS\s} $line]} {
       set in_nets 1
@@ -86,7 +88,10 @@ if {[info exists ::env(LANE_LEF)]} {
     } elseif {!$in_nets} {
       continue
     }
-    if {![regexp {(?:ROUTED|NEW)\s+(\S+)\s+(\(.*)$} $line -> route_layer points]} {
+    if {![regexp "(?:ROUTED|FIXED|COVER|NOSHIELD|NEW)\\s+(\\S+)\\s+${options}(\\(.*)\$" $line -> route_layer points]} {
+      if {[regexp {(?:ROUTED|FIXED|COVER|NOSHIELD|NEW)\s+M[567]\M} $line]} {
+        utl::error FLW 100 "unparsed lane route: $line"
+      }
       continue
     }
     # A path on M6 counts with every point. A path on M5 or M7 counts only at a via that can

@@ -23,10 +23,11 @@ write_timing_model -scene $corner -library_name pmon_top_$corner -cell_name pmon
   $::env(TOP_VIEWS)/pmon_top_$corner.lib
 
 # PIN LIMITS
-# As in the lane's views: each signal pin gets the limits of the cells behind it, from the
-# corner's libraries, the lane's views among them.
+# Each clock port drives a BUFx2 pad of the top's own tree beside the trunk buffers. From 20 to
+# 100 ps of slew that pad is 20 ps slower at the slow corner, against 9 ps for the trunk's
+# BUFx16f, so the top's clock pins take 40 ps, where the two stay within about 5 ps.
 source [file join [file dirname [info script]] view_limits.tcl]
-write_pin_limits $corner $::env([string toupper $corner]_LIB_FILES) $::env(TOP_VIEWS)/pmon_top_$corner.lib top
+write_pin_limits $corner $::env([string toupper $corner]_LIB_FILES) $::env(TOP_VIEWS)/pmon_top_$corner.lib top 40.0
 
 if {[info exists ::env(TOP_LEF)]} {
   write_abstract_lef -bloat_occupied_layers $::env(TOP_LEF)

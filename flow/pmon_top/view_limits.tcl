@@ -1,10 +1,7 @@
-# PIN LIMITS OF A BLOCK'S LIBERTY VIEW
-# Sourced by the lane's and the top's view scripts. write_timing_model writes no pin limits, so
-# each signal pin of the block gets the limits of the cells behind it, from the corner's libraries:
-# an output the max_transition of its driver and that driver's max_capacitance less the block's
-# own load on the pin, an input the largest slew that keeps every cell on its net within its own
-# max_transition, and a clock pin a fixed slew. write_pin_limits adds them to the Liberty file at
-# PATH of one CORNER, read from LIB_FILES, with LEVEL naming the block in messages.
+# LIBERTY PIN LIMITS
+# write_timing_model writes no pin limits. An output takes its driver's max_transition and that
+# driver's max_capacitance less the block's own load, an input the largest slew that keeps every
+# cell on its net within its own limit, and a clock pin a fixed slew.
 proc liberty_limits {files masters} {
   set limits {}
   foreach path $files {
@@ -76,10 +73,7 @@ proc timing_pin {iterm} {
   return $pin
 }
 
-# The model's clock latency is a constant from an ideal edge at the pin. At 100 ps of slew the
-# lane's root buffer (BUFx16f) is about 5 ps slower in rise than at 20 ps, so a clock pin takes
-# 100 ps. The top's clock pins drive BUFx16f buffers too.
-proc write_pin_limits {corner lib_files path level {clock_pin_slew 100.0}} {
+proc write_pin_limits {corner lib_files path level clock_pin_slew} {
   set block [ord::get_db_block]
   set masters {}
   foreach bterm [$block getBTerms] {
