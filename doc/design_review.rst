@@ -20,7 +20,10 @@ the pin limits in the lane's views and the ECO changes that came with them (rows
 the third ECO round that top-ring's router short called for (rows L1 onwards), and the change of
 the top's clock tree and ECO rounds that followed (SRAM clock twins, root buffers beside their
 trunks, a route allowance in the balance, the take-over and warning of the last round), whose
-fresh review gave rows M1 to M9. Row M10 came from the trials of that change.
+fresh review gave rows M1 to M9. Row M10 came from the trials of that change. The flow-only
+hold requirements at the lane's record FIFO first stages and the top's ring inputs, the lane
+view's M6 obstruction clipped to the lane's own routes and the pin limits of the top's views were
+reviewed the same way (rows N1 to N7).
 The table keeps the failing case, the
 fix or the reason for none, and the test or run that covers it. A run named
 ``test=...`` is a run of the top-level testbench.
@@ -178,7 +181,7 @@ fix or the reason for none, and the test or run that covers it. A run named
      - ``clk_core`` insertion exceeds 350 ps. The lane tree from ``clk_lane`` takes 131 ps, so the top's share must stay within 219 ps, but the spine, taps and mux gates gave 229 to 249 ps at placement, and padding to the latest branch raised the top's own registers and the lane ``clk_core`` pins to about 380 ps. That leaves 90 ps of the FAB output budget for clock-to-output and the path.
      - major
      - Not fixed in this pass. Balance the top, lane pin and mux flop branches to a fixed target under 350 ps, the lane clock branches against their own limits, and drive the spines from a stronger buffer at the pin in place of the trunk stage.
-     - open after three attempts: the double-width lane trunks (top-outline), the SRAM clock twins with the root buffers beside their trunks (top-twins), and a lane tree whose root drives the eight trunk buffers (lane-root-trial, not adopted, no gain at the latest register). On top-twins the latest ``clk_core`` register lies at 408.7 ps flat (488.4 ps on top-ring, 398.0 on top-eco2), in lane 3, and the spread over every register is 232.9 ps. The spread comes from the 16 clock mux flops, which are clocked at their gate at 175.8 to 190.5 ps (row F2); over the other registers it is 95.1 ps. The latest register lies behind the port, trunk, spine, tap, mux gates and the lane's own tree of about 139 ps (the floorplan note, section Clock insertion), so 350 ps cannot be met with this structure. The limit stays unmet. The project's pending list cannot carry it, because only 'tool:' rows may be added to that list
+     - open after three attempts: the double-width lane trunks (top-outline), the SRAM clock twins with the root buffers beside their trunks (top-twins), and a lane tree whose root drives the eight trunk buffers (lane-root-trial, not adopted, no gain at the latest register). On top-flathold, the release run, the latest ``clk_core`` register lies at 406.7 ps flat (408.7 ps on top-twins, 488.4 ps on top-ring, 398.0 on top-eco2), in lane 3, and the spread over every register is 235.8 ps. The spread comes from the 16 clock mux flops, which are clocked at their gate at 170.9 to 186.0 ps (row F2). Over the other registers it is 65.6 ps. The latest register lies behind the port, trunk, spine, tap, mux gates and the lane's own tree of about 146 ps (the floorplan note, section Clock insertion), so 350 ps cannot be met with this structure. The limit stays unmet. The project's pending list cannot carry it, because only 'tool:' rows may be added to that list
    * - F2
      - The mux flops were padded to the lane registers, about 166 ps behind their gate (the gate pair and the lane tree), which took about 80 pads and moved the enable change 220 ps into the low phase, leaving 0.04 ps of gating setup at lane 7 on the first global route.
      - minor
@@ -397,8 +400,8 @@ fix or the reason for none, and the test or run that covers it. A run named
    * - L1
      - The second ECO round of top-ring ended with one router violation, an M6 short of ``lane5_in_data[25]`` 35 nm into ``u_lane5``'s M6 obstruction at x = 3.592 um, where the lane's 1 um edge band ends. Sign-off's routing check failed on it. The first round had ended with two shorts of the same kind at lane 3's west edge.
      - blocking
-     - A third round of the same kind frees the nets in the second round's report and routes again. On top-ring it added one buffer, freed 3 of 51,025 nets, and its route ended with no violation. The cause, a view obstruction that ends exactly at the band, is not fixed. The lane's own M6 routes on lane-ring lie no nearer than 3.132 um to its west edge and 4.308 um to its east edge (route points in its final DEF), so the view's M6 obstruction from 1.0 um on is bloat and the short had no lane metal within about 2 um. Clipping the M6 obstruction to the lane's own M6 shapes plus the M6 spacing would give the top's routes beside the lane that room. It changes the lane's views and rebuilds the top, so it waits for the next full run.
-     - ``5_4_eco_3_drc.rpt`` of top-ring (empty) and top-ring's sign-off (routing)
+     - A third round of the same kind frees the nets in the second round's report and routes again. On top-ring it added one buffer, freed 3 of 51,025 nets, and its route ended with no violation. The lane's own M6 routes on lane-ring lie no nearer than 3.132 um to its west edge and 4.308 um to its east edge (route points in its final DEF), so the view's M6 obstruction from 1.0 um on was bloat. Since commit 5110382 the view's M6 obstruction ends 0.5 um beyond the lane's outermost M6 route point (2.632 to 273.536 um on lane-flathold). On top-flathold the first and second ECO rounds' routes ended with no violation, and the third round took the second over. One clean run does not show that the short cannot come back.
+     - ``5_4_eco_3_drc.rpt`` of top-ring (empty), the router logs of top-flathold's ECO rounds, and sign-off's routing check on top-flathold
    * - L2
      - A violation left by the third round's route would go on through the threshold-voltage and final stages to sign-off, because ``eco_route.tcl`` stops only on unrouted nets.
      - major
@@ -469,3 +472,38 @@ fix or the reason for none, and the test or run that covers it. A run named
      - minor
      - Not fixed. The detailed route of the trunk follows its guides, so the final figure is the one that counts. A fixed route for the trunk (a routing layer range or a pre-route) would remove the spread.
      - trial runs top-twins-trial (e to h)
+   * - N1
+     - The derivation of the 80 ps path at the lane's record FIFO first stages did not hold at the slow corner. Flat timing on top-twins asked for 88.9 ps from the clock pin at lane 7's write reset stage (83.2 ps of skew, 18.3 ps of hold time and 10 ps of uncertainty, less 22.6 ps of reconvergence credit), more than 80 ps. OpenSTA adds the stage's hold time to ``set_min_delay``, so the constraint asks for about 86 to 98 ps.
+     - minor
+     - Fixed in commit abf3055. The comment gives the requirement as 80 ps plus the hold time, against the 88.9 ps that flat timing asked for.
+     - the lane's flow constraints timed on lane-ring's database (``80.00 min_delay``, ``6.74 library hold time``), and ``make targets`` on top-flathold
+   * - N2
+     - ``-from [get_clocks clk_core]`` also takes the inputs timed on ``clk_core``, so ``test_mode`` gained a hold check at the core reset synchronizer's first stage (+3.25 ps at the fast corner), where the clock-level exemption had none.
+     - minor
+     - Fixed in commit abf3055. The inputs timed on the other clock are exempt at the first stages. Exempting them from every register of the other clock, as first proposed, took the ``scan_en`` and ``test_mode`` hold arcs out of the lane's Liberty views, so the exemption stops at the first stages. The views written from lane-ring's database are byte-identical to lane-ring's.
+     - OpenSTA on lane-ring's database at the fast corner (no path from ``test_mode``), and ``cmp`` of the written views
+   * - N3
+     - Floorplan and placement read the constraints that synthesis wrote, when the registers had only D pins. The per-pin exemptions then miss the scan pins, and 3,110 scan enable pins fed from ``scan_en`` are hold-checked from ``clk_core`` up to the tree stage.
+     - minor
+     - Not changed. No hold repair runs before the tree stage, and the tree stage reads the flow constraints again on the scan-inserted netlist, so from there on only the 12 first stages are checked. Only placement-stage hold figures differ.
+     - OpenSTA on lane-ring's placed and final databases
+   * - N4
+     - The DEF parse for the lane's M6 obstruction skipped ``NEW M6 TAPER`` segments. On lane-ring 27 M6 route points of two trunk nets were skipped, all inside the outermost points.
+     - minor
+     - Fixed in commit abf3055. The parse takes ``TAPER``, ``TAPERRULE``, ``STYLE`` and ``MASK`` before the first point and stops with FLW-0100 on an M5 to M7 route that it cannot read. On lane-ring it reads 2,795 points, with the same outermost points (3.132 and 273.036 um).
+     - the abstract run on lane-ring's database, and the pattern run on five sample lines, of which one (``NEW M6 VIRTUAL``) stops
+   * - N5
+     - The comment on the top's clock-pin limit said that the top's clock ports drive BUFx16f buffers. Each also drives a BUFx2 pad of the top's own tree, whose rise delay grows by 20.4 ps at the slow corner from 20 to 100 ps of slew, against 8.6 ps for BUFx16f, so at 100 ps the top's registers move against the lanes by up to 12 ps that the views do not show.
+     - minor
+     - Fixed in commit abf3055. The top's clock pins take 40 ps.
+     - the top's written Liberty (``max_transition : 40.00`` on ``clk_core``)
+   * - N6
+     - The figures in the top's flow constraints did not match the reports. Sign-off gave +11.1 ps on ``ring_in_data[18]`` to ``u_station.chain_out_data[18]``, not +10.5 ps, so the difference from flat timing is 20.3 ps.
+     - minor
+     - Fixed in commit abf3055.
+     - top-twins' sign-off hold reports
+   * - N7
+     - The integration notes still said that the top's own Liberty views carry no pin limits.
+     - minor
+     - Fixed. The caveat now gives the limits of both levels and the clock pins' figures.
+     - the integration notes

@@ -113,7 +113,10 @@ Signal routing stays on M2 to M6, and off M6 within 1 um of the west and east ed
 view leaves M6 open in those bands, so that the top's routes along the edge columns can land V6
 cuts beside the lane. Without them, those routes took M7 tracks just inside the lanes' east edge
 and shorted to the lanes' M6 obstruction and supply straps (19 shorts on top-outline, none on
-top-band-1 and top-band-2).
+top-band-1 and top-band-2). The view's M6 obstruction ends 0.5 um beyond the lane's outermost
+M6 route point, and never inside the bands. The lane's own M6 routes keep 3.1 um from its west
+edge and 4.3 um from its east edge (lane-flathold), so the top gets 1.6 um and 2.8 um more of M6
+beside each lane than the bands alone give.
 
 Scan
 ~~~~
@@ -382,3 +385,22 @@ Every minimum budget is 0 ns, and every input is driven by a ``BUFx4_ASAP7_75t_R
 load is the top's edge buffer and a few um of wire. The 5 fF loads allow for the wire to the
 top's first repeater. Resets are asynchronous, bounded by a 1 ns maximum delay to their
 synchronizers, and have no hold check.
+
+Flow-only hold requirements
+---------------------------
+
+Sign-off times the top with the lane's views, and our own targets also time both levels flat.
+Two hold checks appear only in the flat timing, so the flow constraints carry them and the mode
+constraints do not.
+
+- In FAB and shift ``clk_lane`` comes from ``clk_core`` through the top's clock mux, so the
+  record FIFO's synchronizer first stages (12 per lane) get a hold check across the lane's two
+  clocks. On top-twins those clocks sat up to 83.2 ps apart there, and the worst stage needed
+  88.9 ps from the launching clock pin (lane 7's write reset at the slow corner, with hold time
+  and uncertainty). The lane's flow asks for 80 ps plus the stage's own hold time (6 to 18 ps)
+  and its 10 ps hold margin. Sign-off leaves the crossing without a hold check, because the
+  clocks are asynchronous in SONET.
+- The ring inputs' budgets count from a register at the mean arrival of ``clk_ring``. Flat, that
+  mean takes in the lanes' own ring registers, and on top-twins the ring inputs to ``u_station``
+  had 20.3 ps less hold slack at the fast corner than at sign-off. The top's flow lets ring data
+  arrive 30 ps before the reference edge.

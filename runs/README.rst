@@ -329,3 +329,23 @@ without taps. A record of each run sits beside this table.
      - 0 (router), drc pass
      - 5,731 (45,332 cells)
      - top_twins.rst
+   * - lane-flathold
+     - lane
+     - GDS in the release run, SIGNOFF PASS in every mode (record within its bounds), ``--release`` run
+     - +37.9 (sign-off)
+     - 0
+     - +5.1 (sign-off)
+     - not kept
+     - 0 (router), drc pass
+     - 3,045 (19,189 cells)
+     - top_flathold.rst
+   * - top-flathold
+     - top
+     - GDS in one uninterrupted release run (the third ECO round took the second over), SIGNOFF PASS in every mode (record within its bounds), ``--release`` run at both levels
+     - +82.7 (sign-off)
+     - 0
+     - +5.7 (sign-off)
+     - 197 (first global route)
+     - 0 (router), drc pass
+     - 5,684 (44,768 cells)
+     - top_flathold.rst

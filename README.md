@@ -9,112 +9,95 @@ configuration, over a daisy-chained register ring. The block is built in ASAP7 w
 OpenROAD-flow-scripts as a top level (`pmon_top`) holding one hardened lane (`pmon_lane`)
 placed eight times, at 1.0 GHz at the slow corner.
 
-![Routed top level on the freeze outline, M3 to M6 (run top-twins)](runs/top_twins.png)
+![Routed top level on the freeze outline, M3 to M6 (run top-flathold)](runs/top_flathold.png)
 
 ## Status
 
-Release 1.1 is commit 8bb3755 (RTL frozen at c9ead74). Its figures come from the runs named
-beside them (records in `runs/`): the lane from lane-ring and the top from top-twins. `signoff
-run` gives SIGNOFF PASS in fab, sonet and shift at every corner for the lane and for the top,
-both recorded in `runs/signoff.csv`, and the pending list is empty. `signoff run --release`
-passes at both levels on the release databases. The design is still not
-signed off against the closure's own clock limits: the `clk_core` figures of review row F1 miss
-after the three attempts that the closure allows (408.7 ps at the latest register against 350 ps,
-and a spread of 232.9 ps against 80 ps). The pending list cannot carry that item, since the
-project may add only 'tool:' rows to it. The later commits change only the README, the records,
-the notes, the cell count script and `runs/signoff.csv`. Release 1.0 was commit 4fefef7, with the
-top of run top-ring.
-
-The release run was `make signoff` in a clean clone with an empty build folder, first of commit
-5e387ef (run top-twins-r1), which rebuilt the lane's database and netlist byte for byte
-(lane-ring's) and was stopped in the top's first ECO round (review row M4). Commit 8bb3755
-withdrew the change that caused it, and `make signoff` carried on in the same build folder (run
-top-twins). The lane and the top's synthesis, floorplan and placement found their inputs
-unchanged there, and every top stage from the clock tree on ran again. The top's first sign-off
-failed only the record check, because setup slack had moved from the recorded +117.7 ps to
-+78.5 ps, and `signoff run --record` on the same databases then gave SIGNOFF PASS (29 checks) and
-wrote the new figures.
+Release 1.2 is commit abf3055 (RTL frozen at c9ead74). Its figures come from one uninterrupted
+`make signoff` of that commit in a clean clone with an empty build folder (records in `runs/`):
+the lane from run lane-flathold and the top from run top-flathold. `signoff run` gives SIGNOFF
+PASS in fab, sonet and shift at every corner for the lane (28 checks) and the top (30 checks),
+the record check included, and `signoff run --release` passes at both levels on the same
+databases. The pending list is empty. The design is still not signed off against the closure's
+own clock limits: the `clk_core` figures of review row F1 miss after the three attempts that the
+closure allows (406.7 ps at the latest register against 350 ps, and a spread of 235.8 ps against
+80 ps). The pending list cannot carry that item, since the project may add only 'tool:' rows to
+it. The later commits change only the README, the records and the notes. Release 1.1 was commit
+8bb3755 (top-twins) and release 1.0 commit 4fefef7 (top-ring).
 
 - **Closed.**
   - Specification, interface note and design review (rows R1 to R12, S1 to S4, C1 to C12, F1 to F5,
-    G1 to G16, H1 to H5, I1 to I5, J1 to J5, K1 to K8, L1 to L5 and M1 to M10, with the rows
-    still open marked so).
+    G1 to G16, H1 to H5, I1 to I5, J1 to J5, K1 to K8, L1 to L5, M1 to M10 and N1 to N7, with the
+    rows still open marked so).
   - Reference model, full RTL of both levels, the twelve-run testbench, and coverage and mutants
     at both levels in CI.
   - Constraints per mode, scan insertion, the lane pin order note (generated, and checked in CI)
     and the integration notes.
   - The lane, routed on its freeze outline (277.344 x 22.95 um, 6,365 um2 against the limit of
-    6,370 um2) with 573 hold buffers.
+    6,370 um2) with 637 hold buffers.
   - The top, routed on a die of 282.528 x 282.42 um (79,792 um2 against 79,900 um2). At sign-off it
-    meets setup by 78.5 ps and hold by 9.4 ps in every mode and corner, has no slew or
-    capacitance miss at any pin that carries a limit (the lane pins included), 34.6 ps of
+    meets setup by 82.7 ps and hold by 5.7 ps in every mode and corner, has no slew or
+    capacitance miss at any pin that carries a limit (the lane pins included), 38.0 ps of
     clock-pin slew against 60 ps, and passes routing, LVS, DRC and the IR drop (1.65%).
-  - The top's clock tree (record `runs/top_twins.rst`, review rows M1 to M10):
-    - Each SRAM clock buffer hangs on a twin of the level-2 tree buffer above it, so the tree's
-      own nets no longer carry the SRAM buffers' long wires. The top's own `clk_core` registers
-      span 313.6 to 397.3 ps flat, against 323.5 to 488.4 ps on top-ring.
-    - The root buffers go back beside their trunk drivers after the tree builder moves them, which
-      took the `clk_core` port net from about 36 to 26 ps at global route.
-  - The ECO's third round decides before any repair whether the second round's route stands,
-    and on top-twins it did (rows L4 and L5). The last round names any router violation that it
-    leaves in a warning (row L2).
+  - Flat timing over both levels now meets setup and hold in every mode and corner (+77.7 ps and
+    +5.1 ps). The lane's flow asks for 80 ps plus the hold time at the record FIFO's synchronizer
+    first stages, and the top's flow lets ring data arrive 30 ps early (the floorplan note,
+    section Flow-only hold requirements, and review rows N1 to N7). Flat hold had missed by
+    15.1 ps on top-twins.
+  - The lane view's M6 obstruction ends 0.5 um beyond the lane's own M6 routes, the cause of the
+    router short of row L1. The top's own Liberty views now carry pin limits as the lane's do.
   - `make signoff` ran every own check on the final netlists. The scan flush of all 26 top and 3
     lane chains, the four-state runs, the switch test (100 changes, shortest phase 500 ps), the
-    routed clock switch test, the reset glitch test and the lane input slew check (0 of 1,600
-    lane inputs over 320 ps) pass. `make targets` misses 6 of its 27 figures (listed under Open
-    and in the table), so `make signoff` ends with an error.
-  - CI (`bash .ci/run`, `make -j 4 ci`) passed in a clean clone with an empty HOME at 5e387ef in
-    17.9 minutes, and at 430f74d in 21.5 minutes beside the release's sign-off runs.
+    routed clock switch test, the reset glitch test and the lane input slew check pass. `make
+    targets` misses 5 of its 27 figures (listed under Open and in the table), so `make signoff`
+    ends with an error.
+  - `make views` wrote the 22 hand-off files from the same build. The integration notes' clock
+    tables, drop figures and the comparison of views against flat timing come from top-flathold
+    and lane-flathold.
+  - CI (`bash .ci/run`, `make -j 4 ci`) passed in a clean clone with an empty HOME at 5110382 in
+    15.4 minutes and at abf3055 in 15.6 minutes.
 - **Open.**
-  - Review row F1, after three attempts: `clk_core` reaches 408.7 ps at the latest register
-    (lane 3's) against 350 ps, and the spread over every register is 232.9 ps against 80 ps.
+  - Review row F1, after three attempts: `clk_core` reaches 406.7 ps at the latest register
+    (lane 3's) against 350 ps, and the spread over every register is 235.8 ps against 80 ps.
     - The lane registers lie behind the port, trunk, spine, tap, mux gates and the lane's own
-      tree of about 139 ps, so the structure cannot reach 350 ps.
-    - The spread comes from the 16 clock mux flops, clocked at their gate at 175.8 to 190.5 ps
-      (row F2). Over the other registers it is 95.1 ps.
-  - Flat hold misses by 15.1 ps at the fast corner (6.7 ps at the slow one) in FAB and shift, at
-    the first stages of the lanes' record FIFO synchronizers, which the lane exempts as a
-    crossing. In SONET at the fast corner it misses by 9.2 ps from `ring_in_data[18]` to
-    `u_station.chain_out_data[18]`, which sign-off times at +10.5 ps or more.
-  - The top's port registers on `clk_sonet` lie 175.8 ps from the mean in flat timing.
-  - The 500 ps phase limit of the switch test is met only as the steady phase (479.4 ps low at
-    lane 5, slow corner).
+      tree of about 146 ps, so the structure cannot reach 350 ps.
+    - The spread comes from the 16 clock mux flops, clocked at their gate at 170.9 to 186.0 ps
+      (row F2). Over the other registers it is 65.6 ps.
+  - The top's port registers on `clk_sonet` lie 181.0 ps from the mean in flat timing.
+  - The 500 ps phase limit of the switch test is met only as the steady phase (482.1 ps low at
+    lanes 3 to 5, slow corner).
   - The counter bit-26 mutant is caught only outside sign-off.
   - Rows J2 and J4 stand: each full route of the ECO still moves held nets, and the later rounds
     run no setup repair.
-  - The lane's view obstruction on M6 ends exactly at its 1 um edge band, where the top's router
-    left shorts on top-ring (row L1). The lane's own M6 routes lie at least 3.1 um from its
-    edges, so the obstruction can be clipped. That changes the lane's views and rebuilds the
-    top, so it waits for the next full run.
   - The `clk_core` trunk net's global route changes from run to run and moves every lane branch
     by up to 30 ps there (row M10).
-  - The top's own Liberty views carry no pin limits yet, unlike the lane's.
-  - A single uninterrupted clean run of 8bb3755 from the RTL has not been made (see above).
+  - Row N3: up to the tree stage the lane's flow checks hold on 3,110 scan enable pins from
+    `scan_en`, which only changes placement-stage figures.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Lane timing, slow corner | 1.0 GHz | setup +30.5 ps, hold +2.8 ps, every mode and corner | lane-ring |
-| Top timing (sign-off, top with lane views) | 1.0 GHz | setup +78.5 ps (FAB, SONET), +255.3 ps (shift); hold +9.4 ps at the fast corner in every mode | top-twins |
-| Flat timing across both levels | 1.0 GHz | setup +72.9 ps; hold -15.1 ps at the fast corner and -6.7 ps at the slow one in FAB and shift, at the first stages of the lanes' record FIFO synchronizers, which the lane exempts as a crossing, and -9.2 ps in SONET at the fast corner at `ring_in_data[18]` (missed) | top-twins, `make targets` |
+| Lane timing, slow corner | 1.0 GHz | setup +37.9 ps, hold +5.1 ps, every mode and corner | lane-flathold |
+| Top timing (sign-off, top with lane views) | 1.0 GHz | setup +82.7 ps (FAB, SONET), +251.5 ps (shift); hold +5.7 ps at the fast corner in every mode | top-flathold |
+| Flat timing across both levels | 1.0 GHz | setup +77.7 ps, hold +5.1 ps, every mode and corner | top-flathold, `make targets` |
 | Throughput | 16 bytes per lane cycle per lane | 16.00 | `test=workload`, RTL |
-| Lane latency | at most 10 lane cycles, equal in both modes | 8 in FAB and SONET | `make targets` on lane-ring and top-twins |
-| Lane cells | about 21,000 | 18,857 synthesized, 19,125 routed (573 hold buffers) | lane-ring |
-| Top cells | about 17,000 | 29,457 synthesized, 45,332 routed (12,711 hold buffers from the tree stage and the first ECO round; lanes and SRAMs apart) | top-twins |
-| `clk_lane` insertion and skew in the lane | 600 ps and 100 ps | 139.0 ps mean and 32.8 ps at the slow corner | lane-ring |
-| `clk_core` in FAB, every register, top and lanes | 350 ps, spread 80 ps | 408.7 ps at the latest register, spread 232.9 ps (missed after three attempts, review row F1) | top-twins, `make targets` |
-| `clk_sonet` in SONET, every register | 600 ps | 497.7 ps | top-twins, `make targets` |
-| Lane-clock insertion and skew from the top's pins | 600 ps and 100 ps | 441.2 ps (lane 4, SONET) and 35.4 ps | top-twins, `make targets` |
-| Clock-pin slew | 60 ps (ASAP7) | lane 56.2 ps, top 34.6 ps at the typical corner | lane-ring, top-twins |
-| Port registers from the mean clock arrival | 30 ps (sign-off), 40 ps (own check, flat) | sign-off: lane 12.1 ps, top 26.8 ps; flat: lane 13.4 ps, top 175.8 ps (`clk_sonet` in SONET, missed) | lane-ring, top-twins, `make targets` |
-| SLVT share | at most 35% of cells | lane 14.2%, top 5.9% | `make targets`, top-twins |
-| Static IR drop | 3% per rail (1% lane, 2% top) | lane 0.35% (VDD) and 0.29% (VSS), top 1.65%; together 2.00% and 1.94% | lane-ring, top-twins, `make targets` |
-| Utilization | lane 52%, top 54% | lane 48.1% at floorplan and 49.2% routed, top strip 43.9% at floorplan and 48.1% routed | `make targets`, top-twins |
-| Die | square; lane at most 6,370 um2, top at most 79,900 um2 | lane 277.344 x 22.95 um (6,365 um2); top 282.528 x 282.42 um (79,792 um2) | lane-ring, top-twins |
-| Channels between strips | at most 10 um | 3.0 um | top-twins |
-| Switch test | 100 changes, no phase under 500 ps, no counter or mark error | pass, shortest phase 500 ps | `make check-switch` on the routed netlists of lane-ring and top-twins |
-| Switch test with routed delays | no phase under 500 ps | no phase shorter than the steady one; the steady low phase is 479.4 ps at lane 5, slow corner (missed) | `make check-switch-timing`, top-twins |
-| Lane input slew | 320 ps (the lane's input cells, now in its views) | 0 of 1,600 lane inputs over | `make check-lane-slew`, top-twins |
-| Coverage | 90% of lines and branches | pass | `signoff` coverage, top-twins |
+| Lane latency | at most 10 lane cycles, equal in both modes | 8 in FAB and SONET | `make targets` on lane-flathold and top-flathold |
+| Lane cells | about 21,000 | 18,857 synthesized, 19,189 routed (637 hold buffers) | lane-flathold |
+| Top cells | about 17,000 | 29,457 synthesized, 44,768 routed (12,215 hold buffers from the tree stage and the ECO rounds; lanes and SRAMs apart) | top-flathold |
+| `clk_lane` insertion and skew in the lane | 600 ps and 100 ps | 145.7 ps mean and 28.1 ps at the slow corner | lane-flathold |
+| `clk_core` in FAB, every register, top and lanes | 350 ps, spread 80 ps | 406.7 ps at the latest register, spread 235.8 ps (missed after three attempts, review row F1) | top-flathold, `make targets` |
+| `clk_sonet` in SONET, every register | 600 ps | 512.6 ps | top-flathold, `make targets` |
+| Lane-clock insertion and skew from the top's pins | 600 ps and 100 ps | 459.1 ps (lane 4, SONET) and 30.6 ps | top-flathold, `make targets` |
+| Clock-pin slew | 60 ps (ASAP7) | lane 51.3 ps, top 38.0 ps at the typical corner | lane-flathold, top-flathold |
+| Port registers from the mean clock arrival | 30 ps (sign-off), 40 ps (own check, flat) | sign-off: lane 12.9 ps, top 26.6 ps; flat: lane 14.2 ps, top 181.0 ps (`clk_sonet` in SONET, missed) | lane-flathold, top-flathold, `make targets` |
+| SLVT share | at most 35% of cells | lane 14.1%, top 6.0% | `make targets`, top-flathold |
+| Static IR drop | 3% per rail (1% lane, 2% top) | lane 0.35% (VDD) and 0.29% (VSS), top 1.65%; together 2.00% and 1.94% | lane-flathold, top-flathold, `make targets` |
+| Utilization | lane 52%, top 54% | lane 48.1% at floorplan and 49.3% routed, top strip 43.9% at floorplan and 47.8% routed | `make targets`, top-flathold |
+| Die | square; lane at most 6,370 um2, top at most 79,900 um2 | lane 277.344 x 22.95 um (6,365 um2); top 282.528 x 282.42 um (79,792 um2) | lane-flathold, top-flathold |
+| Channels between strips | at most 10 um | 3.0 um | top-flathold |
+| Switch test | 100 changes, no phase under 500 ps, no counter or mark error | pass, shortest phase 500 ps | `make check-switch` on the routed netlists of lane-flathold and top-flathold |
+| Switch test with routed delays | no phase under 500 ps | no phase shorter than the steady one; the steady low phase is 482.1 ps at lanes 3 to 5, slow corner (missed) | `make check-switch-timing`, top-flathold |
+| Lane input slew | 320 ps (the lane's input cells, now in its views) | 0 of 1,600 lane inputs over | `make check-lane-slew`, top-flathold |
+| Coverage | 90% of lines and branches | pass | `signoff` coverage, top-flathold |
 
 The SRAM figures rest on the kit's typical-only Liberty of the register files, with a 10%
 derate, so every top figure that includes an SRAM path is an estimate.
