@@ -331,7 +331,7 @@ without taps. A record of each run sits beside this table.
      - top_twins.rst
    * - lane-flathold
      - lane
-     - GDS in the release run, SIGNOFF PASS in every mode (record within its bounds), ``--release`` run
+     - GDS in the release run, SIGNOFF PASS in every mode, ``--release`` run, recorded
      - +37.9 (sign-off)
      - 0
      - +5.1 (sign-off)
@@ -341,7 +341,7 @@ without taps. A record of each run sits beside this table.
      - top_flathold.rst
    * - top-flathold
      - top
-     - GDS in one uninterrupted release run (the third ECO round took the second over), SIGNOFF PASS in every mode (record within its bounds), ``--release`` run at both levels
+     - GDS in one uninterrupted release run (the third ECO round took the second over), SIGNOFF PASS in every mode, ``--release`` run at both levels, recorded
      - +82.7 (sign-off)
      - 0
      - +5.7 (sign-off)

@@ -4,14 +4,14 @@ Flat hold in the flow, clipped lane obstruction
 On top-twins the own targets' flat timing missed hold in every mode at the fast corner, while
 sign-off, which times the top with the lane's views, passed.
 
-- In FAB and shift the 20 worst misses (down to -15.1 ps) were the record FIFO's synchronizer
+- In FAB and shift 20 of the 32 misses (down to -15.1 ps) were the record FIFO's synchronizer
   first stages in the lanes. Their launching register sat on the lane's ``clk_core`` and the stage
   on ``clk_lane``, which in these modes comes from ``clk_core`` through the clock mux. The lane's
   constraints exempt the crossing from hold, because the clocks are asynchronous in SONET, so
   neither level repaired it. At the slow corner the write side missed by 6.7 ps.
-- In every mode 12 ring inputs to ``u_station`` missed by up to 9.2 ps. Their budget counts from
-  a register at the mean arrival of ``clk_ring``, which flat timing finds among the lanes' own
-  ring registers, 20.3 ps earlier than the views put it.
+- In every mode at the fast corner 12 ring inputs to ``u_station`` missed by up to 9.2 ps. Their
+  budget counts from a register at the mean arrival of ``clk_ring``, which flat timing finds among
+  the lanes' own ring registers, 20.3 ps earlier than the views put it.
 
 Commits 5110382 and abf3055 add both as flow-only requirements (the floorplan note, section
 Flow-only hold requirements). The lane's flow asks 80 ps plus the hold time at each of the 12
@@ -44,12 +44,17 @@ checks. ``make views`` and ``make integration-clocks`` then ran on the same buil
 
 - The threshold-voltage rounds slowed two cells on hold paths under 3 ps.
 
-Sign-off passed at both levels, the record check included, so nothing was recorded again::
+Sign-off passed at both levels, the record check against top-twins' and lane-ring's figures
+included::
 
     SIGNOFF PASS pmon_lane: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
     SIGNOFF PASS pmon_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
-``signoff run --release`` on the same databases passed at both levels.
+``signoff run --release`` on the same databases passed at both levels. ``signoff run --record``
+on them, from a second checkout of abf3055, then wrote this run's figures to ``runs/signoff.csv``::
+
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS pmon_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
 .. list-table:: top-twins and top-flathold, FAB at the slow corner unless noted
    :header-rows: 1

@@ -17,8 +17,9 @@ Release 1.2 is commit abf3055 (RTL frozen at c9ead74). Its figures come from one
 `make signoff` of that commit in a clean clone with an empty build folder (records in `runs/`):
 the lane from run lane-flathold and the top from run top-flathold. `signoff run` gives SIGNOFF
 PASS in fab, sonet and shift at every corner for the lane (28 checks) and the top (30 checks),
-the record check included, and `signoff run --release` passes at both levels on the same
-databases. The pending list is empty. The design is still not signed off against the closure's
+the record check against release 1.1's figures included, and `signoff run --release` passes at
+both levels on the same databases. `signoff run --record` on them then wrote this run's figures
+to `runs/signoff.csv` (SIGNOFF PASS, 27 and 29 checks). The pending list is empty. The design is still not signed off against the closure's
 own clock limits: the `clk_core` figures of review row F1 miss after the three attempts that the
 closure allows (406.7 ps at the latest register against 350 ps, and a spread of 235.8 ps against
 80 ps). The pending list cannot carry that item, since the project may add only 'tool:' rows to
