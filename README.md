@@ -56,7 +56,7 @@ it. The later commits change only the README, the records and the notes. Release
     tables, drop figures and the comparison of views against flat timing come from top-flathold
     and lane-flathold.
   - CI (`bash .ci/run`, `make -j 4 ci`) passed in a clean clone with an empty HOME at 5110382 in
-    15.4 minutes and at abf3055 in 15.6 minutes.
+    15.4 minutes, at abf3055 in 15.6 minutes and at 535b129 in 15.4 minutes.
 - **Open.**
   - Review row F1, after three attempts: `clk_core` reaches 406.7 ps at the latest register
     (lane 3's) against 350 ps, and the spread over every register is 235.8 ps against 80 ps.
