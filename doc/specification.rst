@@ -397,7 +397,7 @@ after the sign-off runs of the lane and the top.
    * - Every register on ``clk_sonet`` in SONET, top and lanes together, slow corner
      - insertion at most 600 ps
    * - Port registers against their level's mean clock arrival
-     - within 40 ps
+     - within 80% of sign-off's port window of 5% of the period (40 ps at 1 ns, 128 ps at 3.215 ns, 400 ps at 10 ns)
    * - SLVT cells of each level
      - at most 35% of its logic cells
    * - Utilization of the lane strip and of the top strip at the floorplan

@@ -174,6 +174,13 @@ targets-faults:
 	  --lane $(TARGETS_FAULTS)/late_port/lane_*.tsv > $(TARGETS_FAULTS)/port_registers.log 2>&1
 	grep "FAIL port registers from the mean, lane" $(TARGETS_FAULTS)/port_registers.log
 
+	mkdir -p $(TARGETS_FAULTS)/no_period
+	cp $(TARGETS_CHECKS)/flat_*.tsv $(TARGETS_CHECKS)/lane_*.tsv $(TARGETS_FAULTS)/no_period/
+	grep -v '^clock' $(TARGETS_CHECKS)/flat_sonet_slow.tsv > $(TARGETS_FAULTS)/no_period/flat_sonet_slow.tsv
+	! python3 tests/targets/port_registers.py --flat $(TARGETS_FAULTS)/no_period/flat_*.tsv \
+	  --lane $(TARGETS_FAULTS)/no_period/lane_*.tsv > $(TARGETS_FAULTS)/no_period.log 2>&1
+	grep "flat_sonet_slow.tsv gives no clock period" $(TARGETS_FAULTS)/no_period.log
+
 	echo 'read_db $(TARGETS_LANE_ODB); \
 	  foreach inst [[ord::get_db_block] getInsts] { \
 	    set twin [[ord::get_db] findMaster [regsub {_(R|L)$$} [[$$inst getMaster] getName] _SL]]; \

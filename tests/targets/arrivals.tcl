@@ -30,6 +30,19 @@ proc latencies {pin edge} {
   return $found
 }
 
+# One row per clock with its period in ps, which sets the port register window of that clock.
+proc write_clocks {channel} {
+  set count 0
+  foreach clock [all_clocks] {
+    puts $channel "clock\t[get_name $clock]\t[format %.1f [expr {1e12 * [$clock period]}]]"
+    incr count
+  }
+  if {!$count} {
+    error "no clock is defined"
+  }
+  return $count
+}
+
 proc write_registers {channel} {
   sta::worst_slack_cmd max
   set count 0

@@ -124,7 +124,7 @@ if {[catch {
 
   # ARRIVALS
   set dump [open $::env(TARGETS_DUMP) w]
-  puts "  [write_registers $dump] register clock pins, [write_port_registers $dump] port registers"
+  puts "  [write_clocks $dump] clocks, [write_registers $dump] register clock pins, [write_port_registers $dump] port registers"
   close $dump
 } message]} {
   give_up [lindex [split $message "\n"] 0]

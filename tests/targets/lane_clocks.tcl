@@ -37,7 +37,7 @@ if {[catch {
   set_propagated_clock [all_clocks]
 
   set dump [open $::env(TARGETS_DUMP) w]
-  puts "  lane, $mode, $corner: [write_registers $dump] register clock pins, [write_port_registers $dump] port registers"
+  puts "  lane, $mode, $corner: [write_clocks $dump] clocks, [write_registers $dump] register clock pins, [write_port_registers $dump] port registers"
   close $dump
 } message]} {
   puts "FAIL cannot run: [lindex [split $message "\n"] 0]"

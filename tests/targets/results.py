@@ -27,11 +27,38 @@ def read_dump(path):
                 raise CannotRun(f"{path}:{number}: no arrival in '{line}'")
         elif fields[0] == "port" and len(fields) == 2:
             ports.add(fields[1])
+        elif fields[0] == "clock" and len(fields) == 3:
+            continue
         else:
             raise CannotRun(f"{path}:{number}: cannot read '{line}'")
     if not registers:
         raise CannotRun(f"{path} lists no register")
     return registers, ports
+
+
+def read_periods(path):
+    """Period in ps of each clock of a dump."""
+    periods = {}
+    try:
+        with open(path) as stream:
+            lines = stream.read().splitlines()
+    except OSError as error:
+        raise CannotRun(f"cannot read {path}: {error.strerror}")
+    for number, line in enumerate(lines, 1):
+        fields = line.split("\t")
+        if fields[0] != "clock":
+            continue
+        if len(fields) != 3:
+            raise CannotRun(f"{path}:{number}: cannot read '{line}'")
+        try:
+            periods[fields[1]] = float(fields[2])
+        except ValueError:
+            raise CannotRun(f"{path}:{number}: no period in '{line}'")
+        if periods[fields[1]] <= 0:
+            raise CannotRun(f"{path}:{number}: period not above 0 in '{line}'")
+    if not periods:
+        raise CannotRun(f"{path} gives no clock period")
+    return periods
 
 
 def dump_label(path):
@@ -67,6 +94,11 @@ class Figures:
 
     def at_most(self, figure, limit, value, unit, where, digits=1):
         self._add(figure, f"at most {limit:g} {unit}", value, value <= limit, f"{value:.{digits}f} {unit}", where, value)
+
+    def within(self, figure, limit_text, limit, value, unit, where, digits=1):
+        """A value against a limit that changes with the clock, judged by its share of that limit."""
+        self._add(figure, limit_text, value, value <= limit, f"{value:.{digits}f} {unit} against {limit:g} {unit}",
+                  where, value / limit)
 
     def at_least(self, figure, limit, value, unit, where, digits=1):
         self._add(figure, f"at least {limit:g} {unit}", value, value >= limit, f"{value:.{digits}f} {unit}", where, -value)

@@ -64,7 +64,14 @@ it. The later commits change only the README, the records and the notes. Release
       tree of about 146 ps, so the structure cannot reach 350 ps.
     - The spread comes from the 16 clock mux flops, clocked at their gate at 170.9 to 186.0 ps
       (row F2). Over the other registers it is 65.6 ps.
-  - The top's port registers on `clk_sonet` lie 181.0 ps from the mean in flat timing.
+  - The top's port registers on `clk_sonet` lie 181.0 ps from the mean in flat timing, against
+    128 ps. The top's own `clk_sonet` registers are 16 clock mux flops, clocked at their gate, and
+    3 others, so their mean lies far ahead of the lanes' registers.
+  - Until release 1.2 the own check held every clock to 40 ps, the window at 1 ns, where the plan
+    gives 80% of sign-off's window of 5% of the period. Against 40 ps the lane registers on
+    `clk_ring` (80.4 ps flat, 10 ns period) also missed, which the README did not list. The check
+    now takes each clock's period from the timing session, so `clk_ring` is held to 400 ps and
+    `clk_sonet` to 128 ps.
   - The 500 ps phase limit of the switch test is met only as the steady phase (482.1 ps low at
     lanes 3 to 5, slow corner).
   - The counter bit-26 mutant is caught only outside sign-off.
@@ -89,7 +96,7 @@ it. The later commits change only the README, the records and the notes. Release
 | `clk_sonet` in SONET, every register | 600 ps | 512.6 ps | top-flathold, `make targets` |
 | Lane-clock insertion and skew from the top's pins | 600 ps and 100 ps | 459.1 ps (lane 4, SONET) and 30.6 ps | top-flathold, `make targets` |
 | Clock-pin slew | 60 ps (ASAP7) | lane 51.3 ps, top 38.0 ps at the typical corner | lane-flathold, top-flathold |
-| Port registers from the mean clock arrival | 30 ps (sign-off), 40 ps (own check, flat) | sign-off: lane 12.9 ps, top 26.6 ps; flat: lane 14.2 ps, top 181.0 ps (`clk_sonet` in SONET, missed) | lane-flathold, top-flathold, `make targets` |
+| Port registers from the mean clock arrival | 5% of the period at sign-off (50 ps at 1 ns); 80% of it in the own flat check (40 ps at 1 ns, 128 ps at 3.215 ns, 400 ps at 10 ns) | sign-off: lane 12.9 ps, top 26.6 ps; flat: lane 7.5 ps against 40 ps, top 181.0 ps against 128 ps (`clk_sonet` in SONET, slow corner, missed) | lane-flathold, top-flathold, `make targets` (the per-period check, run on these databases after release 1.2) |
 | SLVT share | at most 35% of cells | lane 14.1%, top 6.0% | `make targets`, top-flathold |
 | Static IR drop | 3% per rail (1% lane, 2% top) | lane 0.35% (VDD) and 0.29% (VSS), top 1.65%; together 2.00% and 1.94% | lane-flathold, top-flathold, `make targets` |
 | Utilization | lane 52%, top 54% | lane 48.1% at floorplan and 49.3% routed, top strip 43.9% at floorplan and 47.8% routed | `make targets`, top-flathold |
