@@ -178,8 +178,11 @@ proc branch_latency {clock branch side} {
         set pins [list u_clock_mux$lane.u_core_first/CLK u_clock_mux$lane.u_core_enable/CLK]
         return [expr {[mean [lmap pin $pins {pin_latency $pin fall fall $side $clock}]] + $behind}]
       }
+      # The SONET flops are balanced to the lane's registers instead, so that the top's mean
+      # clk_sonet arrival, which they dominate, lies with the lanes' port registers. Half a
+      # clk_sonet period leaves the gate's enable ample setup (the floorplan note, section Clock trunks).
       set pins [list u_clock_mux$lane.u_sonet_first/CLK u_clock_mux$lane.u_sonet_enable/CLK]
-      return [expr {[mean [lmap pin $pins {pin_latency $pin rise fall $side $clock}]] + $behind}]
+      return [mean [lmap pin $pins {pin_latency $pin rise fall $side $clock}]]
     }
   }
 }
@@ -349,15 +352,23 @@ proc trim_pad {clock branch target side} {
 # Pads go in by rounds, with fresh parasitics before each measurement, because new nets are timed
 # without their wires until the next estimate. The first round counts more per pad than a pad
 # takes, so that it stops short, because no pad is taken off again.
-proc balance_clock {clock {side max}} {
+# With kinds given (top, pin, gate, flops), only branches of those kinds are padded, against the
+# same target.
+proc balance_clock {clock {side max} {kinds {}}} {
   map_sites
   hold_other_branch $clock
   set latency {}
+  set measured {}
   foreach branch [clock_branches $clock] {
-    dict set latency $branch [branch_latency $clock $branch $side]
+    dict set measured $branch [branch_latency $clock $branch $side]
+    set kind $branch
+    regexp {^lane\d_(\w+)$} $branch -> kind
+    if {![llength $kinds] || $kind in $kinds} {
+      dict set latency $branch [dict get $measured $branch]
+    }
   }
   set free {}
-  dict for {branch value} $latency {
+  dict for {branch value} $measured {
     if {![pad_count $clock $branch]} {
       lappend free $value
     }
@@ -403,7 +414,7 @@ proc balance_clock {clock {side max}} {
     trim_pad $clock $branch $target $side
   }
   release_other_branch $clock
-  utl::info FLW 72 "$clock: [format %.1f $target] ps target ($side), $added pads added"
+  utl::info FLW 72 "$clock[expr {[llength $kinds] ? " $kinds" : ""}]: [format %.1f $target] ps target ($side), $added pads added"
 }
 
 # One line per branch: slow-late and fast-early latency of its registers
