@@ -227,7 +227,10 @@ the routed delays, where the clock path from the pin to each lane delays a
 falling edge more than a rising one. On top-spine the steady low phase of
 ``clk_core`` at the lane pins was 483.0 ps at the slow corner and 486.8 ps at
 the fast one, so that test takes the steady phase as its limit where it is
-under 500 ps, and the 500 ps figure itself is not met at the lane pins.
+under 500 ps, and the 500 ps figure itself is not met at the lane pins. The
+high and low times of a 1 GHz clock add up to 1000 ps, so both reach 500 ps
+only where the path from the pin delays a rising and a falling edge exactly
+alike.
 
 Resets
 ------
