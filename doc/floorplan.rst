@@ -258,11 +258,13 @@ are balanced to the clock at their gate, because at 1 ns a later clock left thei
 at the gate (design review, row F2). ``clk_core`` and ``clk_ring`` are balanced at the slow
 corner, ``clk_sonet`` at the fast corner, where its hold binds, and the ECO then swaps pads of the
 top's ``clk_sonet`` branch to SLVT until it sits at most 90 ps behind the lanes at the slow corner.
-The SONET side's mux flops are padded last, to the lanes' registers at the slow corner. They are
-16 of the top's 19 ``clk_sonet`` registers, so they set the mean arrival that the lane ports count
-from, and clocked at their gate they put it 181.0 ps ahead of the lanes' port registers on
-top-flathold. Their enable changes on the falling edge, so half a ``clk_sonet`` period (1.6 ns)
-is left for its setup at the gate.
+The SONET side's mux flops are padded last, to the latest lane's registers at the slow corner.
+They are 16 of the top's 19 ``clk_sonet`` registers, so they set the mean arrival against which
+the port registers are held, and clocked at their gate they put it 181.0 ps ahead of the lanes'
+port registers on top-flathold. The port budgets themselves count from the register nearest the
+mean that the clock reaches on a rising edge, and the mux flops take an inverted clock, so that
+register is one of the three others. Their enable changes on the falling edge, so half a
+``clk_sonet`` period (1.6 ns) is left for its setup at the gate.
 The SRAM clock pins are taken off before the tree is built. Each SRAM then gets its own BUFx24 in
 the channel its pins face, fed from a twin of the level-2 tree buffer above its nearest leaf, so
 that it is clocked a little ahead of the registers that write it. The twin sits beside that

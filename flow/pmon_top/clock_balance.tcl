@@ -180,7 +180,7 @@ proc branch_latency {clock branch side} {
       }
       # The SONET flops are balanced to the lane's registers instead, so that the top's mean
       # clk_sonet arrival, which they dominate, lies with the lanes' port registers. Half a
-      # clk_sonet period leaves the gate's enable ample setup (the floorplan note, section Clock trunks).
+      # clk_sonet period is left for the enable's setup at the gate.
       set pins [list u_clock_mux$lane.u_sonet_first/CLK u_clock_mux$lane.u_sonet_enable/CLK]
       return [mean [lmap pin $pins {pin_latency $pin rise fall $side $clock}]]
     }
@@ -352,32 +352,33 @@ proc trim_pad {clock branch target side} {
 # Pads go in by rounds, with fresh parasitics before each measurement, because new nets are timed
 # without their wires until the next estimate. The first round counts more per pad than a pad
 # takes, so that it stops short, because no pad is taken off again.
-# With kinds given (top, pin, gate, flops), only branches of those kinds are padded, against the
-# same target.
-proc balance_clock {clock {side max} {kinds {}}} {
+# With kinds given (top, pin, gate, flops), only branches of those kinds are padded. With against
+# given, the target is the latest branch of those kinds, padded or not.
+proc balance_clock {clock {side max} {kinds {}} {against {}}} {
   map_sites
   hold_other_branch $clock
   set latency {}
-  set measured {}
+  set target {}
   foreach branch [clock_branches $clock] {
-    dict set measured $branch [branch_latency $clock $branch $side]
+    set value [branch_latency $clock $branch $side]
     set kind $branch
     regexp {^lane\d_(\w+)$} $branch -> kind
     if {![llength $kinds] || $kind in $kinds} {
-      dict set latency $branch [dict get $measured $branch]
+      dict set latency $branch $value
     }
-  }
-  set free {}
-  dict for {branch value} $measured {
-    if {![pad_count $clock $branch]} {
-      lappend free $value
+    if {[llength $against] ? $kind in $against : ![pad_count $clock $branch]} {
+      if {$target eq {} || $value > $target} {
+        set target $value
+        set latest $branch
+      }
     }
-  }
-  set target [tcl::mathfunc::max {*}$free]
-  dict for {branch value} $latency {
     utl::report [format "%-10s %-12s %7.1f ps before padding, %d pads" $clock $branch $value \
       [pad_count $clock $branch]]
   }
+  if {$target eq {}} {
+    utl::error FLW 78 "$clock: no branch sets a target"
+  }
+  utl::report [format "%-10s target %.1f ps (%s), set by %s" $clock $target $side $latest]
 
   set added 0
   set steps {}

@@ -217,13 +217,14 @@ set_false_path -from [get_ports test_mode] -to [get_pins u_clock_mux*.u_gate_cor
 # clk_core is balanced at the slow corner, where its 1 ns period binds. clk_sonet is balanced at
 # the fast corner, where hold binds: balanced at the slow one, its padded top registers came 70 ps
 # ahead of the lanes at the fast corner, and 866 lane inputs missed hold in SONET on top-spine.
-# The SONET mux flops are then padded to the lanes' registers at the slow corner. They are 16 of
-# the top's 19 clk_sonet registers, so they set the mean arrival that the lane ports count from.
-# Balanced at the fast corner with the rest, their ten RVT pads put them about 120 ps behind the
-# lanes at the slow corner on the tree stage's estimate of top-flathold's placement.
+# The SONET mux flops are then padded to the latest lane's registers at the slow corner. They are
+# 16 of the top's 19 clk_sonet registers, so they set its mean arrival, against which the port
+# registers are held. Balanced at the fast corner with the rest, their ten RVT pads put them about
+# 120 ps behind the lanes at the slow corner on the tree stage's estimate of top-flathold's
+# placement.
 balance_clock clk_core max
 balance_clock clk_sonet min {top gate}
-balance_clock clk_sonet max {flops}
+balance_clock clk_sonet max {flops} {gate}
 balance_clock clk_ring max
 detailed_placement
 estimate_parasitics -placement
