@@ -23,7 +23,8 @@ trunks, a route allowance in the balance, the take-over and warning of the last 
 fresh review gave rows M1 to M9. Row M10 came from the trials of that change. The flow-only
 hold requirements at the lane's record FIFO first stages and the top's ring inputs, the lane
 view's M6 obstruction clipped to the lane's own routes and the pin limits of the top's views were
-reviewed the same way (rows N1 to N7).
+reviewed the same way (rows N1 to N7), and so was the balance of the SONET clock mux flops to the
+lanes' registers that followed release 1.2 (rows P1 to P5).
 The table keeps the failing case, the
 fix or the reason for none, and the test or run that covers it. A run named
 ``test=...`` is a run of the top-level testbench.
@@ -185,7 +186,7 @@ fix or the reason for none, and the test or run that covers it. A run named
    * - F2
      - The mux flops were padded to the lane registers, about 166 ps behind their gate (the gate pair and the lane tree), which took about 80 pads and moved the enable change 220 ps into the low phase, leaving 0.04 ps of gating setup at lane 7 on the first global route.
      - minor
-     - The mux flops are balanced to the clock at their gate, so the lane's tree and the gate delay are added to their measured latency.
+     - The mux flops are balanced to the clock at their gate, so the lane's tree and the gate delay are added to their measured latency. After release 1.2 this holds for the core side's flops only. The SONET side's are padded to the lanes' registers, since half a ``clk_sonet`` period leaves their enable 1.1 ns of setup at the gate (rows P1 to P5).
      - the clock balance report of the top's tree stage and global route
    * - F3
      - Pads were placed by a search that ignored placement blockages, so the first pad of every lane pin branch landed in the blocked row on the lane edge and later pads could be stacked on moved ones.
@@ -507,3 +508,28 @@ fix or the reason for none, and the test or run that covers it. A run named
      - minor
      - Fixed. The caveat now gives the limits of both levels and the clock pins' figures.
      - the integration notes
+   * - P1
+     - The change does not move the register that the SONET lane port budgets count from. ``at_mean_arrival`` takes the register nearest the mean that the clock reaches on a rising edge, and the mux flops take an inverted clock, so the reference stays with ``u_sonet_watch`` (at the tree stage 464.5 ps slow and 240.3 ps fast, 146.9 ps and 57.6 ps after the mean of 317.6 ps and 182.7 ps). The comments and the floorplan note said that the flops set the mean the ports count from.
+     - major
+     - The floorplan note and the comments now say that the flops set the mean against which the port registers are held, while the budgets count from the nearest rising-edge register, one of the three ``u_sonet_watch`` registers, which the ECO keeps at most 90 ps behind the lanes at the slow corner. The integration notes give that register's offset from the mean on the final run. The reference itself is not changed.
+     - OpenSTA on the trial tree stage (helper-31), and the integration notes' figures from the release run
+   * - P2
+     - The flops' pass padded to the latest unpadded branch. Lanes 4 and 5's gate branches had one pad each from the fast-corner pass and are the latest at the slow corner, so they set no target, and their flops ended 31.1 and 36.1 ps ahead of the lanes' registers.
+     - major
+     - Fixed in commit 682ceab. The flops' pass takes the latest gate branch, padded or not, as its target.
+     - the tree stage log of the release run (``target ... set by``)
+   * - P3
+     - The target that the flops' pass logged (309.7 ps) could not be reproduced on the tree stage's database (336.2 ps). Every branch read about 25 ps lower at the slow corner in the flow than afterwards.
+     - minor
+     - The cause was the trim step. A swapped master drops the estimated wires of the pad's nets, and the top branch's first pad sits on the port net, so after the fast-corner pass every branch read 26 to 33 ps early until the next estimate (lane 0's gate branch 335.5 ps, and 308.9 ps once that pad was swapped to the master it already had). The trim now estimates after each swap, which also corrects the flavour choices of the ``clk_core`` and ``clk_ring`` trims. Every pass logs each branch and the one that sets its target.
+     - an OpenROAD session on the trial tree stage's database, and the tree stage log of the release run
+   * - P4
+     - The floorplan note still said that every mux flop is balanced to the clock at its gate, and no row covered the new balance.
+     - minor
+     - Fixed. The floorplan note, section Clock trunks, gives the two rules and the SONET enable's setup (half a period).
+     - the floorplan note
+   * - P5
+     - The specification's Targets table held port registers within 40 ps, while the check used 128 ps at 3.215 ns.
+     - minor
+     - Fixed in commit 09b7602, before the review, which gives 80% of sign-off's window of 5% of the period as the plan does. The helper read the table as it stood at release 1.2.
+     - the specification, section Targets

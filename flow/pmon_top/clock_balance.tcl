@@ -328,23 +328,39 @@ proc add_pad {clock branch} {
   [$pad findITerm Y] connect $output
 }
 
-# The first pad takes the flavour that brings its branch nearest the target.
-proc trim_pad {clock branch target side} {
-  set count [pad_count $clock $branch]
-  if {!$count} {
-    return [branch_latency $clock $branch $side]
-  }
-  set pad [[ord::get_db_block] findInst ${clock}_${branch}_pad$count]
-  set best {}
-  foreach flavour {R L SL} {
-    $pad swapMaster [[ord::get_db] findMaster BUFx2_ASAP7_75t_$flavour]
-    set value [branch_latency $clock $branch $side]
-    if {$best eq {} || abs($value - $target) < abs([lindex $best 1] - $target)} {
-      set best [list $flavour $value]
+# The first pad of each branch takes the flavour that brings the branch nearest the target. A
+# swapped master drops the estimated wires of the pad's nets, and the top branch's first pad sits
+# on the port net, so every branch read 26 to 33 ps early at the slow corner until the next
+# estimate. Each flavour is therefore tried on every branch at once, with one estimate.
+proc trim_pads {clock branches target side} {
+  set block [ord::get_db_block]
+  set pads {}
+  foreach branch $branches {
+    set count [pad_count $clock $branch]
+    if {$count} {
+      dict set pads $branch [$block findInst ${clock}_${branch}_pad$count]
     }
   }
-  $pad swapMaster [[ord::get_db] findMaster BUFx2_ASAP7_75t_[lindex $best 0]]
-  return [lindex $best 1]
+  if {![dict size $pads]} {
+    return
+  }
+  set best {}
+  foreach flavour {R L SL} {
+    dict for {branch pad} $pads {
+      $pad swapMaster [[ord::get_db] findMaster BUFx2_ASAP7_75t_$flavour]
+    }
+    estimate_parasitics -placement
+    dict for {branch pad} $pads {
+      set value [branch_latency $clock $branch $side]
+      if {![dict exists $best $branch] || abs($value - $target) < abs([lindex [dict get $best $branch] 1] - $target)} {
+        dict set best $branch [list $flavour $value]
+      }
+    }
+  }
+  dict for {branch pad} $pads {
+    $pad swapMaster [[ord::get_db] findMaster BUFx2_ASAP7_75t_[lindex [dict get $best $branch] 0]]
+  }
+  estimate_parasitics -placement
 }
 
 # Pads every branch of a clock with buffers in front of its sinks until its registers meet the
@@ -411,9 +427,7 @@ proc balance_clock {clock {side max} {kinds {}} {against {}}} {
     }
   }
 
-  dict for {branch value} $latency {
-    trim_pad $clock $branch $target $side
-  }
+  trim_pads $clock [dict keys $latency] $target $side
   release_other_branch $clock
   utl::info FLW 72 "$clock[expr {[llength $kinds] ? " $kinds" : ""}]: [format %.1f $target] ps target ($side), $added pads added"
 }
