@@ -521,7 +521,7 @@ fix or the reason for none, and the test or run that covers it. A run named
    * - P3
      - The target that the flops' pass logged (309.7 ps) could not be reproduced on the tree stage's database (336.2 ps). Every branch read about 25 ps lower at the slow corner in the flow than afterwards.
      - minor
-     - The cause was the trim step. A swapped master drops the estimated wires of the pad's nets, and the top branch's first pad sits on the port net, so after the fast-corner pass every branch read 26 to 33 ps early until the next estimate (lane 0's gate branch 335.5 ps, and 308.9 ps once that pad was swapped to the master it already had). Fixed in commit cad7411. The trim now tries each flavour on every branch of the pass at once and estimates the wires before it measures, which also corrects the flavour choices of the ``clk_core`` and ``clk_ring`` passes (``clk_core`` spread 26.9 ps at the slow corner on the trial tree stage, 34.6 ps before). An estimate after each single swap took over 15 minutes for ``clk_core`` alone and was stopped. Every pass logs each branch and the one that sets its target.
+     - The cause was the trim step. A swapped master drops the estimated wires of the pad's nets, and the top branch's first pad sits on the port net, so after the fast-corner pass every branch read 26 to 33 ps early until the next estimate (lane 0's gate branch 335.5 ps, and 308.9 ps once that pad was swapped to the master it already had). Fixed in commit cad7411. The trim now tries each flavour on every branch of the pass at once and estimates the wires before it measures, which also corrects the flavour choices of the ``clk_core`` and ``clk_ring`` passes (``clk_core`` spread 26.9 ps at the slow corner on the trial tree stage, 34.6 ps before). An estimate after each single swap was still in the ``clk_core`` pass after 5 minutes, where the whole tree stage had taken 3.5 minutes, and that trial was stopped. Every pass logs each branch and the one that sets its target.
      - an OpenROAD session on the trial tree stage's database, and the tree stage log of the release run
    * - P4
      - The floorplan note still said that every mux flop is balanced to the clock at its gate, and no row covered the new balance.
