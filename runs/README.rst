@@ -349,3 +349,23 @@ without taps. A record of each run sits beside this table.
      - 0 (router), drc pass
      - 5,684 (44,768 cells)
      - top_flathold.rst
+   * - top-sonetflops-trial
+     - top
+     - tree stage on top-flathold's placement, three versions of the SONET flops' pass (with the rest, latest unpadded branch, latest gate branch with the trim estimate), the last adopted
+     - -0.29 (tree stage, flow)
+     - -0.29 (flow)
+     - +15.98 (tree stage)
+     - n/a
+     - n/a
+     - not kept
+     - top_sonetflops.rst
+   * - top-sonetflops
+     - top
+     - GDS in one uninterrupted release run (the third ECO round took the second over), SIGNOFF PASS in every mode after ``--record``
+     - +153.7 (sign-off)
+     - 0
+     - +6.6 (sign-off)
+     - 236 (first global route)
+     - 0 (router), drc pass
+     - 5,660 (44,493 cells)
+     - top_sonetflops.rst
