@@ -419,8 +419,11 @@ withdrawn: on top-spine the pin, trunk, spine, tap and mux gates alone took
 212 ps to lane 7's clock pin at the slow corner, mostly in wire over the
 255 um from the pins, and the lane's tree 142 ps behind it. Each mode's lane
 clock is now held over every register of that clock, so that the top's mean
-arrival is a true reference for the lane ports. The figures are read as
-follows.
+arrival is a true reference for the lane ports. The port budgets count from
+the register nearest that mean which the clock reaches on a rising edge, so
+for ``clk_sonet``, whose mux flops take an inverted clock, it is one of the
+top's three other registers (the integration notes, section Port budgets). The
+figures are read as follows.
 
 - Latency is the smallest number of registers on a path from an ``in_*`` pin
   to an ``out_*`` pin of the lane's final netlist, with ``scan_en`` low. Every

@@ -9,27 +9,30 @@ configuration, over a daisy-chained register ring. The block is built in ASAP7 w
 OpenROAD-flow-scripts as a top level (`pmon_top`) holding one hardened lane (`pmon_lane`)
 placed eight times, at 1.0 GHz at the slow corner.
 
-![Routed top level on the freeze outline, M3 to M6 (run top-flathold)](runs/top_flathold.png)
+![Routed top level on the freeze outline, M3 to M6 (run top-sonetflops)](runs/top_sonetflops.png)
 
 ## Status
 
-Release 1.2 is commit abf3055 (RTL frozen at c9ead74). Its figures come from one uninterrupted
+Release 1.3 is commit cad7411 (RTL frozen at c9ead74). Its figures come from one uninterrupted
 `make signoff` of that commit in a clean clone with an empty build folder (records in `runs/`):
-the lane from run lane-flathold and the top from run top-flathold. `signoff run` gives SIGNOFF
-PASS in fab, sonet and shift at every corner for the lane (28 checks) and the top (30 checks),
-the record check against release 1.1's figures included, and `signoff run --release` passes at
-both levels on the same databases. `signoff run --record` on them then wrote this run's figures
-to `runs/signoff.csv` (SIGNOFF PASS, 27 and 29 checks). The pending list is empty. The design is still not signed off against the closure's
-own clock limits: the `clk_core` figures of review row F1 miss after the three attempts that the
-closure allows (406.7 ps at the latest register against 350 ps, and a spread of 235.8 ps against
-80 ps). The pending list cannot carry that item, since the project may add only 'tool:' rows to
-it. The later commits change only the README, the records and the notes. Release 1.1 was commit
-8bb3755 (top-twins) and release 1.0 commit 4fefef7 (top-ring).
+the lane from run lane-flathold, whose database the clone rebuilt byte for byte, and the top from
+run top-sonetflops. The lane gives SIGNOFF PASS in fab, sonet and shift at every corner
+(28 checks). The top passed 29 of its 30 checks there and failed the record check only, because
+its setup slack rose from release 1.2's +82.7 ps to +153.7 ps, beyond the 2% of the period that
+the check allows. `signoff run --record` on the same databases wrote the new figures to
+`runs/signoff.csv`, and `signoff run` of the top then gave SIGNOFF PASS with the record check
+(30 checks). `signoff run --release` passes at both levels on the same databases. The pending
+list is empty. The design is still not signed off against the closure's own clock limits: the
+`clk_core` figures of review row F1 miss after the three attempts that the closure allows
+(406.9 ps at the latest register against 350 ps, and a spread of 246.2 ps against 80 ps). The
+pending list cannot carry that item, since the project may add only 'tool:' rows to it. The later
+commits change only the README, the records and the notes. Release 1.2 was commit abf3055
+(top-flathold), release 1.1 commit 8bb3755 (top-twins) and release 1.0 commit 4fefef7 (top-ring).
 
 - **Closed.**
   - Specification, interface note and design review (rows R1 to R12, S1 to S4, C1 to C12, F1 to F5,
-    G1 to G16, H1 to H5, I1 to I5, J1 to J5, K1 to K8, L1 to L5, M1 to M10 and N1 to N7, with the
-    rows still open marked so).
+    G1 to G16, H1 to H5, I1 to I5, J1 to J5, K1 to K8, L1 to L5, M1 to M10, N1 to N7 and P1 to P5,
+    with the rows still open marked so).
   - Reference model, full RTL of both levels, the twelve-run testbench, and coverage and mutants
     at both levels in CI.
   - Constraints per mode, scan insertion, the lane pin order note (generated, and checked in CI)
@@ -37,75 +40,79 @@ it. The later commits change only the README, the records and the notes. Release
   - The lane, routed on its freeze outline (277.344 x 22.95 um, 6,365 um2 against the limit of
     6,370 um2) with 637 hold buffers.
   - The top, routed on a die of 282.528 x 282.42 um (79,792 um2 against 79,900 um2). At sign-off it
-    meets setup by 82.7 ps and hold by 5.7 ps in every mode and corner, has no slew or
-    capacitance miss at any pin that carries a limit (the lane pins included), 38.0 ps of
+    meets setup by 153.7 ps and hold by 6.6 ps in every mode and corner, has no slew or
+    capacitance miss at any pin that carries a limit (the lane pins included), 33.0 ps of
     clock-pin slew against 60 ps, and passes routing, LVS, DRC and the IR drop (1.65%).
-  - Flat timing over both levels now meets setup and hold in every mode and corner (+77.7 ps and
-    +5.1 ps). The lane's flow asks for 80 ps plus the hold time at the record FIFO's synchronizer
-    first stages, and the top's flow lets ring data arrive 30 ps early (the floorplan note,
-    section Flow-only hold requirements, and review rows N1 to N7). Flat hold had missed by
-    15.1 ps on top-twins.
-  - The lane view's M6 obstruction ends 0.5 um beyond the lane's own M6 routes, the cause of the
-    router short of row L1. The top's own Liberty views now carry pin limits as the lane's do.
+  - The top's port registers on `clk_sonet` now lie 25.8 ps (slow) and 44.3 ps (fast) from the
+    top's mean arrival in flat timing, against 128 ps (181.0 ps on top-flathold). The tree stage
+    pads the 16 SONET clock mux flops, which are most of the top's own `clk_sonet` registers, to
+    the lanes' registers at the slow corner, and its trim step now estimates the wires after
+    swapping pad masters, which had read every branch up to 33 ps early (review rows P1 to P5).
+  - Flat timing over both levels meets setup and hold in every mode and corner (+104.9 ps and
+    +1.5 ps).
   - `make signoff` ran every own check on the final netlists. The scan flush of all 26 top and 3
     lane chains, the four-state runs, the switch test (100 changes, shortest phase 500 ps), the
     routed clock switch test, the reset glitch test and the lane input slew check pass. `make
-    targets` misses 5 of its 27 figures (listed under Open and in the table), so `make signoff`
+    targets` misses 4 of its 27 figures, the `clk_core` figures of row F1, so `make signoff`
     ends with an error.
   - `make views` wrote the 22 hand-off files from the same build. The integration notes' clock
-    tables, drop figures and the comparison of views against flat timing come from top-flathold
-    and lane-flathold.
-  - CI (`bash .ci/run`, `make -j 4 ci`) passed in a clean clone with an empty HOME at 5110382 in
-    15.4 minutes, at abf3055 in 15.6 minutes and at 535b129 in 15.4 minutes.
+    tables and the comparison of views against flat timing come from top-sonetflops and
+    lane-flathold.
+  - CI (`bash .ci/run`, `make -j 4 ci`) passed in a clean clone with an empty HOME at 8e5ae35.
 - **Open.**
-  - Review row F1, after three attempts: `clk_core` reaches 406.7 ps at the latest register
-    (lane 3's) against 350 ps, and the spread over every register is 235.8 ps against 80 ps.
-    - The lane registers lie behind the port, trunk, spine, tap, mux gates and the lane's own
-      tree of about 146 ps, so the structure cannot reach 350 ps.
-    - The spread comes from the 16 clock mux flops, clocked at their gate at 170.9 to 186.0 ps
-      (row F2). Over the other registers it is 65.6 ps.
-  - The top's port registers on `clk_sonet` lie 181.0 ps from the mean in flat timing, against
-    128 ps. The top's own `clk_sonet` registers are 16 clock mux flops, clocked at their gate, and
-    3 others, so their mean lies far ahead of the lanes' registers.
-  - Until release 1.2 the own check held every clock to 40 ps, the window at 1 ns, where the plan
-    gives 80% of sign-off's window of 5% of the period. Against 40 ps the lane registers on
-    `clk_ring` (80.4 ps flat, 10 ns period) also missed, which the README did not list. The check
-    now takes each clock's period from the timing session, so `clk_ring` is held to 400 ps and
-    `clk_sonet` to 128 ps.
+  - Review row F1, after three attempts: `clk_core` reaches 406.9 ps at the latest register
+    (counter unit 7's) against 350 ps, and the spread over every register is 246.2 ps against
+    80 ps.
+    - The lane registers (up to 397.7 ps) lie behind the port, trunk, spine, tap, mux gates and
+      the lane's own tree of about 146 ps, and the top's own registers are balanced to the same
+      insertion, so the structure cannot reach 350 ps.
+    - The spread comes from the 16 core-side clock mux flops, clocked at their gate at 160.6 to
+      176.8 ps (row F2). Over the other registers it is 72.5 ps.
+  - Until release 1.2 the own port register check held every clock to 40 ps, the window at 1 ns,
+    where the plan gives 80% of sign-off's window of 5% of the period. Against 40 ps the lane
+    registers on `clk_ring` (80.4 ps flat on top-flathold, 10 ns period) also missed, which the
+    README did not list. The check now takes each clock's period from the timing session.
   - The 500 ps phase limit of the switch test is met only as the steady phase (482.1 ps low at
-    lanes 3 to 5, slow corner).
-  - The counter bit-26 mutant is caught only outside sign-off.
+    lane 5, slow corner). At 1 GHz both phases reach 500 ps only with equal rise and fall delays
+    from the pin.
+  - The counter bit-26 mutant is caught only outside sign-off. As an extra sign-off bench the
+    preload run built for coverage but not for the mutant check, whose flattened design has no
+    hierarchy for it (the testbench note, section Mutants).
   - Rows J2 and J4 stand: each full route of the ECO still moves held nets, and the later rounds
-    run no setup repair.
+    run no setup repair. The flow's own worst setup after the ECO is -44.9 ps, on `scan_en`
+    paths into `u_station` that the mode constraints hold static.
   - The `clk_core` trunk net's global route changes from run to run and moves every lane branch
     by up to 30 ps there (row M10).
   - Row N3: up to the tree stage the lane's flow checks hold on 3,110 scan enable pins from
     `scan_en`, which only changes placement-stage figures.
+  - Flat hold is met by 1.5 ps, at the ring inputs to `u_station` at the fast corner, where the
+    top's flow allows ring data 30 ps early (the floorplan note, section Flow-only hold
+    requirements).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Lane timing, slow corner | 1.0 GHz | setup +37.9 ps, hold +5.1 ps, every mode and corner | lane-flathold |
-| Top timing (sign-off, top with lane views) | 1.0 GHz | setup +82.7 ps (FAB, SONET), +251.5 ps (shift); hold +5.7 ps at the fast corner in every mode | top-flathold |
-| Flat timing across both levels | 1.0 GHz | setup +77.7 ps, hold +5.1 ps, every mode and corner | top-flathold, `make targets` |
+| Top timing (sign-off, top with lane views) | 1.0 GHz | setup +153.7 ps (FAB), +161.6 ps (SONET), +254.9 ps (shift); hold +6.6 ps at the fast corner in every mode | top-sonetflops |
+| Flat timing across both levels | 1.0 GHz | setup +104.9 ps, hold +1.5 ps, every mode and corner | top-sonetflops, `make targets` |
 | Throughput | 16 bytes per lane cycle per lane | 16.00 | `test=workload`, RTL |
-| Lane latency | at most 10 lane cycles, equal in both modes | 8 in FAB and SONET | `make targets` on lane-flathold and top-flathold |
+| Lane latency | at most 10 lane cycles, equal in both modes | 8 in FAB and SONET | `make targets` on lane-flathold and top-sonetflops |
 | Lane cells | about 21,000 | 18,857 synthesized, 19,189 routed (637 hold buffers) | lane-flathold |
-| Top cells | about 17,000 | 29,457 synthesized, 44,768 routed (12,215 hold buffers from the tree stage and the ECO rounds; lanes and SRAMs apart) | top-flathold |
+| Top cells | about 17,000 | 29,457 synthesized, 44,493 routed (11,939 hold buffers from the tree stage and the ECO rounds; lanes and SRAMs apart) | top-sonetflops |
 | `clk_lane` insertion and skew in the lane | 600 ps and 100 ps | 145.7 ps mean and 28.1 ps at the slow corner | lane-flathold |
-| `clk_core` in FAB, every register, top and lanes | 350 ps, spread 80 ps | 406.7 ps at the latest register, spread 235.8 ps (missed after three attempts, review row F1) | top-flathold, `make targets` |
-| `clk_sonet` in SONET, every register | 600 ps | 512.6 ps | top-flathold, `make targets` |
-| Lane-clock insertion and skew from the top's pins | 600 ps and 100 ps | 459.1 ps (lane 4, SONET) and 30.6 ps | top-flathold, `make targets` |
-| Clock-pin slew | 60 ps (ASAP7) | lane 51.3 ps, top 38.0 ps at the typical corner | lane-flathold, top-flathold |
-| Port registers from the mean clock arrival | 5% of the period at sign-off (50 ps at 1 ns); 80% of it in the own flat check (40 ps at 1 ns, 128 ps at 3.215 ns, 400 ps at 10 ns) | sign-off: lane 12.9 ps, top 26.6 ps; flat: lane 7.5 ps against 40 ps, top 181.0 ps against 128 ps (`clk_sonet` in SONET, slow corner, missed) | lane-flathold, top-flathold, `make targets` (the per-period check, run on these databases after release 1.2) |
-| SLVT share | at most 35% of cells | lane 14.1%, top 6.0% | `make targets`, top-flathold |
-| Static IR drop | 3% per rail (1% lane, 2% top) | lane 0.35% (VDD) and 0.29% (VSS), top 1.65%; together 2.00% and 1.94% | lane-flathold, top-flathold, `make targets` |
-| Utilization | lane 52%, top 54% | lane 48.1% at floorplan and 49.3% routed, top strip 43.9% at floorplan and 47.8% routed | `make targets`, top-flathold |
-| Die | square; lane at most 6,370 um2, top at most 79,900 um2 | lane 277.344 x 22.95 um (6,365 um2); top 282.528 x 282.42 um (79,792 um2) | lane-flathold, top-flathold |
-| Channels between strips | at most 10 um | 3.0 um | top-flathold |
-| Switch test | 100 changes, no phase under 500 ps, no counter or mark error | pass, shortest phase 500 ps | `make check-switch` on the routed netlists of lane-flathold and top-flathold |
-| Switch test with routed delays | no phase under 500 ps | no phase shorter than the steady one; the steady low phase is 482.1 ps at lanes 3 to 5, slow corner (missed) | `make check-switch-timing`, top-flathold |
-| Lane input slew | 320 ps (the lane's input cells, now in its views) | 0 of 1,600 lane inputs over | `make check-lane-slew`, top-flathold |
-| Coverage | 90% of lines and branches | pass | `signoff` coverage, top-flathold |
+| `clk_core` in FAB, every register, top and lanes | 350 ps, spread 80 ps | 406.9 ps at the latest register, spread 246.2 ps (missed after three attempts, review row F1) | top-sonetflops, `make targets` |
+| `clk_sonet` in SONET, every register | 600 ps | 429.8 ps | top-sonetflops, `make targets` |
+| Lane-clock insertion and skew from the top's pins | 600 ps and 100 ps | 397.7 ps (lane 3, FAB) and 30.6 ps | top-sonetflops, `make targets` |
+| Clock-pin slew | 60 ps (ASAP7) | lane 51.3 ps, top 33.0 ps at the typical corner | lane-flathold, top-sonetflops |
+| Port registers from the mean clock arrival | 5% of the period at sign-off (50 ps at 1 ns); 80% of it in the own flat check (40 ps at 1 ns, 128 ps at 3.215 ns, 400 ps at 10 ns) | sign-off: lane 12.9 ps, top 34.3 ps (`clk_ring`, against 500 ps); flat: lane 7.5 ps against 40 ps, top 29.3 ps against 40 ps (`clk_core`), `clk_sonet` 44.3 ps against 128 ps | lane-flathold, top-sonetflops, `make targets` |
+| SLVT share | at most 35% of cells | lane 14.1%, top 6.0% | `make targets`, top-sonetflops |
+| Static IR drop | 3% per rail (1% lane, 2% top) | lane 0.35% (VDD) and 0.29% (VSS), top 1.65%; together 2.00% and 1.94% | lane-flathold, top-sonetflops, `make targets` |
+| Utilization | lane 52%, top 54% | lane 48.1% at floorplan and 49.3% routed, top strip 43.9% at floorplan and 47.8% routed | `make targets`, top-sonetflops |
+| Die | square; lane at most 6,370 um2, top at most 79,900 um2 | lane 277.344 x 22.95 um (6,365 um2); top 282.528 x 282.42 um (79,792 um2) | lane-flathold, top-sonetflops |
+| Channels between strips | at most 10 um | 3.0 um | top-sonetflops |
+| Switch test | 100 changes, no phase under 500 ps, no counter or mark error | pass, shortest phase 500 ps | `make check-switch` on the routed netlists of lane-flathold and top-sonetflops |
+| Switch test with routed delays | no phase under 500 ps | no phase shorter than the steady one; the steady low phase is 482.1 ps at lane 5, slow corner (missed) | `make check-switch-timing`, top-sonetflops |
+| Lane input slew | 320 ps (the lane's input cells, now in its views) | 0 of 1,600 lane inputs over | `make check-lane-slew`, top-sonetflops |
+| Coverage | 90% of lines and branches | pass | `signoff` coverage, top-sonetflops |
 
 The SRAM figures rest on the kit's typical-only Liberty of the register files, with a 10%
 derate, so every top figure that includes an SRAM path is an estimate.
