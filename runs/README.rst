@@ -361,7 +361,7 @@ without taps. A record of each run sits beside this table.
      - top_sonetflops.rst
    * - top-sonetflops
      - top
-     - GDS in one uninterrupted release run (the third ECO round took the second over), SIGNOFF PASS in every mode after ``--record``
+     - GDS in one uninterrupted release run (the third ECO round took the second over), SIGNOFF PASS in every mode after ``--record``, ``--release`` run at both levels
      - +153.7 (sign-off)
      - 0
      - +6.6 (sign-off)

@@ -90,7 +90,14 @@ period because it improved::
     SIGNOFF FAIL pmon_top (not signed off): 29 passed; failed: record; not applicable: frozen, antenna, rebuilt, faults
 
 ``signoff run --record`` on the same databases, from second checkouts of cad7411, wrote this
-run's figures to ``runs/signoff.csv``. The lane's rows did not change.
+run's figures to ``runs/signoff.csv``. The lane's rows did not change. With those figures
+committed (ae25542, records only), a plain ``signoff run`` of the top and ``signoff run
+--release`` at both levels, on the same databases, passed::
+
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS pmon_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+``make views`` and ``make integration-clocks`` then ran on the same build.
 
 .. list-table:: top-flathold and top-sonetflops, FAB at the slow corner unless noted
    :header-rows: 1

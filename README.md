@@ -58,7 +58,8 @@ commits change only the README, the records and the notes. Release 1.2 was commi
   - `make views` wrote the 22 hand-off files from the same build. The integration notes' clock
     tables and the comparison of views against flat timing come from top-sonetflops and
     lane-flathold.
-  - CI (`bash .ci/run`, `make -j 4 ci`) passed in a clean clone with an empty HOME at 8e5ae35.
+  - CI (`bash .ci/run`, `make -j 4 ci`) passed in a clean clone with an empty HOME at 8e5ae35 and
+    at a2a302b (22.8 minutes, while two top sign-off runs shared the machine).
 - **Open.**
   - Review row F1, after three attempts: `clk_core` reaches 406.9 ps at the latest register
     (counter unit 7's) against 350 ps, and the spread over every register is 246.2 ps against
