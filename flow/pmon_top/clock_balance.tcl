@@ -170,21 +170,35 @@ proc branch_latency {clock branch side} {
       return [expr {[pin_latency u_lane$lane/clk_lane rise rise $side $clock] + [dict get $lane_latency clk_lane]}]
     }
     flops {
-      # The mux flops are balanced to the clock at their gate, not to the lane's registers behind
-      # it. Their latency is therefore counted with the gate's delay and the lane's tree added.
-      set gate u_clock_mux$lane.[expr {$clock eq "clk_core" ? "u_gate_core" : "u_gate_sonet"}]/A
-      set behind [expr {[branch_latency $clock lane${lane}_gate $side] - [pin_latency $gate rise rise $side $clock]}]
+      # The mux flops take the falling edge of their clock (the SONET ones through an inverter),
+      # so their latency is that of the falling edge at their clock pins.
       if {$clock eq "clk_core"} {
         set pins [list u_clock_mux$lane.u_core_first/CLK u_clock_mux$lane.u_core_enable/CLK]
-        return [expr {[mean [lmap pin $pins {pin_latency $pin fall fall $side $clock}]] + $behind}]
+        return [mean [lmap pin $pins {pin_latency $pin fall fall $side $clock}]]
       }
-      # The SONET flops are balanced to the lane's registers instead, so that the top's mean
-      # clk_sonet arrival, which they dominate, lies with the lanes' port registers. Half a
-      # clk_sonet period is left for the enable's setup at the gate.
       set pins [list u_clock_mux$lane.u_sonet_first/CLK u_clock_mux$lane.u_sonet_enable/CLK]
       return [mean [lmap pin $pins {pin_latency $pin rise fall $side $clock}]]
     }
   }
+}
+
+# The core side's mux flops are padded to a lead ahead of the latest branch rather than to it.
+# Their enable changes on the falling edge and must settle at the gate before the next rising edge
+# there, and at sign-off of top-sonetflops, with the flops at their gate, it did so with 267 to
+# 353 ps to spare at the slow corner. Padded to the lane registers, about 190 ps later, little
+# would be left. At the gate, 165 ps after the pin, they set the clk_core spread over every
+# register to 246.2 ps flat against 80 ps, and 72.5 ps over the other registers. 50 ps ahead of
+# the latest branch they leave about 77 ps of that setup, and 30 ps of the spread limit for the
+# difference between the tree stage's estimate and the routed figure.
+set ::core_flop_lead 50.0
+
+# Latency that the balance pads a branch to the target with
+proc balance_latency {clock branch side} {
+  set value [branch_latency $clock $branch $side]
+  if {$clock eq "clk_core" && [string match *_flops $branch]} {
+    set value [expr {$value + $::core_flop_lead}]
+  }
+  return $value
 }
 
 # While a clock is measured, the other branch of every clock mux is held off, as in its mode,
@@ -351,7 +365,7 @@ proc trim_pads {clock branches target side} {
     }
     estimate_parasitics -placement
     dict for {branch pad} $pads {
-      set value [branch_latency $clock $branch $side]
+      set value [balance_latency $clock $branch $side]
       if {![dict exists $best $branch] || abs($value - $target) < abs([lindex [dict get $best $branch] 1] - $target)} {
         dict set best $branch [list $flavour $value]
       }
@@ -376,7 +390,7 @@ proc balance_clock {clock {side max} {kinds {}} {against {}}} {
   set latency {}
   set target {}
   foreach branch [clock_branches $clock] {
-    set value [branch_latency $clock $branch $side]
+    set value [balance_latency $clock $branch $side]
     set kind $branch
     regexp {^lane\d_(\w+)$} $branch -> kind
     if {![llength $kinds] || $kind in $kinds} {
@@ -421,7 +435,7 @@ proc balance_clock {clock {side max} {kinds {}} {against {}}} {
     refresh_parasitics
     dict for {branch count} $changed {
       set before [dict get $latency $branch]
-      set value [branch_latency $clock $branch $side]
+      set value [balance_latency $clock $branch $side]
       dict set steps $branch [expr {max(3.0, ($value - $before) / $count)}]
       dict set latency $branch $value
     }
