@@ -182,15 +182,15 @@ proc branch_latency {clock branch side} {
   }
 }
 
-# The core side's mux flops are padded to a lead ahead of the latest branch rather than to it.
-# Their enable changes on the falling edge and must settle at the gate before the next rising edge
-# there, and at sign-off of top-sonetflops, with the flops at their gate, it did so with 267 to
-# 353 ps to spare at the slow corner. Padded to the lane registers, about 190 ps later, little
-# would be left. At the gate, 165 ps after the pin, they set the clk_core spread over every
-# register to 246.2 ps flat against 80 ps, and 72.5 ps over the other registers. 50 ps ahead of
-# the latest branch they leave about 77 ps of that setup, and 30 ps of the spread limit for the
-# difference between the tree stage's estimate and the routed figure.
-set ::core_flop_lead 50.0
+# The core side's mux flops are padded to 15 ps ahead of the latest lane at the fast corner. Their
+# enable changes on the falling edge and must settle at the gate before the next rising edge, and
+# at their gate they put the clk_core spread at 246.2 ps on top-sonetflops. Routed, the top's own
+# registers lie 72 ps apart at both corners, and from the tree stage they came up to 60 ps later
+# while the flops' pad chains moved about 6 ps. A pad chain keeps only 0.36 (RVT) or 0.42 (SLVT)
+# of its slow delay at the fast corner, against about 0.6 for the taps and trees, so the flops are
+# balanced where they fall earliest, with SLVT pads, and lie about 30 ps behind the lanes at the
+# slow corner.
+set ::core_flop_lead 15.0
 
 # Latency that the balance pads a branch to the target with
 proc balance_latency {clock branch side} {
@@ -199,6 +199,13 @@ proc balance_latency {clock branch side} {
     set value [expr {$value + $::core_flop_lead}]
   }
   return $value
+}
+
+proc pad_master {clock branch} {
+  if {$clock eq "clk_core" && [string match *_flops $branch]} {
+    return BUFx2_ASAP7_75t_SL
+  }
+  return $::pad_master
 }
 
 # While a clock is measured, the other branch of every clock mux is held off, as in its mode,
@@ -318,7 +325,7 @@ proc nearest_free_site {x y width {reach 20.0}} {
 # had been estimated again in the same session.
 proc add_pad {clock branch} {
   set block [ord::get_db_block]
-  set master [[ord::get_db] findMaster $::pad_master]
+  set master [[ord::get_db] findMaster [pad_master $clock $branch]]
   lassign [sink_location [lindex [branch_sinks $clock $branch] 0]] x y
   lassign [free_site [ord::microns_to_dbu $x] [ord::microns_to_dbu $y] [$master getWidth]] x y
 
@@ -433,10 +440,14 @@ proc balance_clock {clock {side max} {kinds {}} {against {}}} {
     }
     global_connect
     refresh_parasitics
-    dict for {branch count} $changed {
-      set before [dict get $latency $branch]
+
+    # Every branch is measured again, because pads on one branch change the load on the tap that
+    # it shares with the others.
+    dict for {branch before} $latency {
       set value [balance_latency $clock $branch $side]
-      dict set steps $branch [expr {max(3.0, ($value - $before) / $count)}]
+      if {[dict exists $changed $branch]} {
+        dict set steps $branch [expr {max(3.0, ($value - $before) / [dict get $changed $branch])}]
+      }
       dict set latency $branch $value
     }
   }

@@ -107,16 +107,18 @@ create_ndr -name clock_spine -width {M6:0.064 M7:0.064} -spacing {M6:0.064 M7:0.
 
 # The mux gates are the kit's AND2 and OR2 as the RTL names them, in SLVT. From the tap to the
 # lane 7 clock pin the RVT pair and its wires took 67 ps at the slow corner and the SLVT pair 41,
-# and that path is the latest branch, which every register must meet.
+# and that path is the latest branch, which every register must meet. The core side's mux flops
+# take SLVT too. They are padded about 200 ps behind their gate at the slow corner, and with the
+# RVT flop's 155 ps from clock to output the enable met its gating setup at lane 3 by 31 ps.
 set gates 0
 foreach inst [$block getInsts] {
-  if {[regexp {^u_clock_mux\d[.]u_gate_(core|sonet|lane)$} [$inst getName]]} {
+  if {[regexp {^u_clock_mux\d[.]u_(gate_(core|sonet|lane)|core_(first|enable))$} [$inst getName]]} {
     replace_cell [$inst getName] [string map {_75t_R _75t_SL} [[$inst getMaster] getName]]
     incr gates
   }
 }
-if {$gates != 24} {
-  utl::error FLW 65 "found $gates clock mux gates, expected 24"
+if {$gates != 40} {
+  utl::error FLW 65 "found $gates clock mux gates and core-side flops, expected 40"
 }
 
 map_sites

@@ -214,7 +214,8 @@ estimate_parasitics -placement
 set_false_path -from [get_ports test_mode] -to [get_pins u_clock_mux*.u_gate_core/B]
 
 # BALANCE
-# clk_core is balanced at the slow corner, where its 1 ns period binds. clk_sonet is balanced at
+# clk_core is balanced at the slow corner, where its 1 ns period binds, and its mux flops after
+# the rest at the fast corner (clock_balance.tcl, core_flop_lead). clk_sonet is balanced at
 # the fast corner, where hold binds: balanced at the slow one, its padded top registers came 70 ps
 # ahead of the lanes at the fast corner, and 866 lane inputs missed hold in SONET on top-spine.
 # The SONET mux flops are then padded to the latest lane's registers at the slow corner. They are
@@ -222,7 +223,8 @@ set_false_path -from [get_ports test_mode] -to [get_pins u_clock_mux*.u_gate_cor
 # registers are held. Balanced at the fast corner with the rest, their ten RVT pads put them about
 # 120 ps behind the lanes at the slow corner on the tree stage's estimate of top-flathold's
 # placement.
-balance_clock clk_core max
+balance_clock clk_core max {top pin gate} {top pin gate}
+balance_clock clk_core min {flops} {gate}
 balance_clock clk_sonet min {top gate}
 balance_clock clk_sonet max {flops} {gate}
 balance_clock clk_ring max
