@@ -24,7 +24,10 @@ fresh review gave rows M1 to M9. Row M10 came from the trials of that change. Th
 hold requirements at the lane's record FIFO first stages and the top's ring inputs, the lane
 view's M6 obstruction clipped to the lane's own routes and the pin limits of the top's views were
 reviewed the same way (rows N1 to N7), and so was the balance of the SONET clock mux flops to the
-lanes' registers that followed release 1.2 (rows P1 to P5).
+lanes' registers that followed release 1.2 (rows P1 to P5). After release 1.3 the core side's mux
+flops were padded towards the other ``clk_core`` registers. The first form of that change was
+reviewed (rows Q1 to Q4), and the form that answered it was reviewed again (rows Q5 onwards).
+Row V1 traces the difference between the top timed with the lane's views and flat timing.
 The table keeps the failing case, the
 fix or the reason for none, and the test or run that covers it. A run named
 ``test=...`` is a run of the top-level testbench.
@@ -533,3 +536,28 @@ fix or the reason for none, and the test or run that covers it. A run named
      - minor
      - Fixed in commit 09b7602, before the review, which gives 80% of sign-off's window of 5% of the period as the plan does. The helper read the table as it stood at release 1.2.
      - the specification, section Targets
+   * - Q1
+     - Padded to 50 ps ahead of the latest branch mean at the slow corner, the core-side mux flops lay at 283.4 to 296.8 ps on the trial tree stage. From the tree stage to the routed top, release 1.3's own registers came 3.4 to 59.7 ps later and the flops' pad chains 5.6 to 7.5 ps, so the routed spread over every ``clk_core`` register would be about 117.0 ps at the slow corner and 97.4 ps at the fast one. The balance report's 62.7 ps was a spread of branch means, not of registers.
+     - blocking
+     - Fixed in commit 672d996. The flops are padded after the rest of ``clk_core``, at the fast corner, to 15 ps ahead of the latest gate branch. On the trial tree stage they lie at 369.5 to 395.4 ps slow and 202.4 to 213.2 ps fast, inside the window that release 1.3's other registers leave routed (about 327 to 407 ps and 194 to 283 ps). The balance report still gives branch means, and ``make targets`` gives the figure over registers.
+     - OpenSTA on the trial tree stage and on release 1.3's (helper-32), the tree stage log of commit 672d996's trial, and ``make targets`` on the release run of that commit
+   * - Q2
+     - A BUFx2 pad chain balanced at the slow corner keeps only 0.42 of its delay at the fast corner, against 0.64 to 0.67 for the rest of the tree, so the flops would stay early at the fast corner.
+     - major
+     - Fixed in commit 672d996 by balancing the chain at the fast corner. The SLVT pads that it uses keep 0.42 of their slow delay at the fast corner and the RVT pads 0.36 on the trials, so the pad kind alone does not mend this. Balanced at the fast corner with RVT pads, the flops reached 403.9 to 422.6 ps at the slow corner, later than every other register, and with SLVT pads 369.5 to 395.4 ps.
+     - the tree stage logs of the trials with RVT and SLVT pads
+   * - Q3
+     - The flops no longer set the ``clk_core`` target (354.3 ps on release 1.3, 344.4 ps now), and lanes 3 to 5's gate branches lost the pad that they had, ending up to 25.7 ps under the latest branch, because only the padded branches were measured again after each round.
+     - major
+     - Fixed in commit 672d996. Every branch is measured again after each round. Lane 4's gate branch takes its pad again. Lanes 3 and 5 stay 16.6 and 18.6 ps under the target at the slow corner, less than half a pad, which the balance rounds away. The target itself is still taken once, before any pad.
+     - the tree stage log of commit 672d996's trial (``clk_core`` spread of branch means 69.5 ps slow with the flops, 18.1 ps without)
+   * - Q4
+     - The change's comment gave the enable about 77 ps of gating setup where the trial had 136.7 ps, and kept 30 ps of the spread limit for routing where the other registers already took 72.5 ps of it.
+     - minor
+     - Fixed in commit 672d996. The comment gives the routed window and the pads' corner ratios, and the floorplan note, section Clock trunks, the gating setup.
+     - the comment in clock_balance.tcl and the floorplan note
+   * - V1
+     - On top-sonetflops, sign-off (the top with the lane's Liberty views) gave the path from ``scan_in[18]`` into lane 6 25.3 ps more setup slack than flat timing (153.7 against 128.4 ps, FAB, slow). The views' setup arcs leave out the 5% OCV derate inside the lane (14.1 ps on this path) and assume ideal edges at the lane's pins (17.7 ps), and the view gives ``clk_lane`` its late load only (1.4 ps). Flat timing also launches the port from another reference register, because it averages the lanes' registers into the mean arrival (8.0 ps the other way).
+     - major
+     - Not changed. Flat timing, which ``make signoff`` runs in every mode and corner, times these paths with the derate and the real slews, and it meets setup and hold. Kept on the data ports in the abstract's constraints, the driving cells would put the slew part into the arc (20.25 ps in place of 2.55 ps on this arc). ``write_timing_model`` drops the derate with or without them. The hold arcs, the other lane pins and the fast corner were not traced.
+     - OpenSTA sessions of the lane alone, of the flat design and of the top with the lane's view (helper-33): a copy of the view with the derate, the slews and the clock pin's early load put in gives 120.41 ps, against 120.40 ps flat with sign-off's reference register
