@@ -182,15 +182,15 @@ proc branch_latency {clock branch side} {
   }
 }
 
-# The core side's mux flops are padded to 15 ps ahead of the latest lane at the fast corner. Their
+# The core side's mux flops are padded to 25 ps ahead of the latest lane at the fast corner. Their
 # enable changes on the falling edge and must settle at the gate before the next rising edge, and
-# at their gate they put the clk_core spread at 246.2 ps on top-sonetflops. Routed, the top's own
-# registers lie 72 ps apart at both corners, and from the tree stage they came up to 60 ps later
-# while the flops' pad chains moved about 6 ps. A pad chain keeps only 0.36 (RVT) or 0.42 (SLVT)
-# of its slow delay at the fast corner, against about 0.6 for the taps and trees, so the flops are
-# balanced where they fall earliest, with SLVT pads, and lie about 30 ps behind the lanes at the
-# slow corner.
-set ::core_flop_lead 15.0
+# at their gate they put the clk_core spread at 246.2 ps on top-sonetflops. Routed, the other
+# registers lie 72 ps apart at both corners and leave the flops a window of about 327 to 407 ps
+# slow and 194 to 283 ps fast. A BUFx2 chain keeps 0.42 (RVT) to 0.5 (SLVT) of its slow delay at
+# the fast corner, against about 0.65 for the taps and trees, so a chain balanced at the slow
+# corner left the flops early at the fast one. Balanced at the fast corner with SLVT pads, and
+# rounded towards early, they land near the middle of both windows.
+set ::core_flop_lead 25.0
 
 # Latency that the balance pads a branch to the target with
 proc balance_latency {clock branch side} {
@@ -353,7 +353,7 @@ proc add_pad {clock branch} {
 # swapped master drops the estimated wires of the pad's nets, and the top branch's first pad sits
 # on the port net, so every branch read 26 to 33 ps early at the slow corner until the next
 # estimate. Each flavour is therefore tried on every branch at once, with one estimate.
-proc trim_pads {clock branches target side} {
+proc trim_pads {clock branches target side rounding} {
   set block [ord::get_db_block]
   set pads {}
   foreach branch $branches {
@@ -373,8 +373,12 @@ proc trim_pads {clock branches target side} {
     estimate_parasitics -placement
     dict for {branch pad} $pads {
       set value [balance_latency $clock $branch $side]
-      if {![dict exists $best $branch] || abs($value - $target) < abs([lindex [dict get $best $branch] 1] - $target)} {
-        dict set best $branch [list $flavour $value]
+      set miss [expr {abs($value - $target)}]
+      if {$rounding eq "early" && $value > $target} {
+        set miss [expr {1e6 + $value}]
+      }
+      if {![dict exists $best $branch] || $miss < [lindex [dict get $best $branch] 1]} {
+        dict set best $branch [list $flavour $miss]
       }
     }
   }
@@ -390,8 +394,9 @@ proc trim_pads {clock branches target side} {
 # without their wires until the next estimate. The first round counts more per pad than a pad
 # takes, so that it stops short, because no pad is taken off again.
 # With kinds given (top, pin, gate, flops), only branches of those kinds are padded. With against
-# given, the target is the latest branch of those kinds, padded or not.
-proc balance_clock {clock {side max} {kinds {}} {against {}}} {
+# given, the target is the latest branch of those kinds, padded or not. Pad counts and the last
+# pad's flavour go to the nearest figure, or with rounding early never past the target.
+proc balance_clock {clock {side max} {kinds {}} {against {}} {rounding nearest}} {
   map_sites
   hold_other_branch $clock
   set latency {}
@@ -423,7 +428,7 @@ proc balance_clock {clock {side max} {kinds {}} {against {}}} {
     set changed {}
     dict for {branch value} $latency {
       set step [expr {[dict exists $steps $branch] ? [dict get $steps $branch] : ($side eq "max" ? 35.0 : 16.0)}]
-      set count [expr {int(floor(($target - $value) / $step + 0.5))}]
+      set count [expr {int(floor(($target - $value) / $step + ($rounding eq "early" ? 0.0 : 0.5)))}]
       for {set pad 0} {$pad < $count} {incr pad} {
         if {[pad_count $clock $branch] == 30} {
           utl::error FLW 74 "$clock $branch still [format %.1f [expr {$target - $value}]] ps early after 30 pads"
@@ -452,7 +457,7 @@ proc balance_clock {clock {side max} {kinds {}} {against {}}} {
     }
   }
 
-  trim_pads $clock [dict keys $latency] $target $side
+  trim_pads $clock [dict keys $latency] $target $side $rounding
   release_other_branch $clock
   utl::info FLW 72 "$clock[expr {[llength $kinds] ? " $kinds" : ""}]: [format %.1f $target] ps target ($side), $added pads added"
 }

@@ -224,7 +224,7 @@ set_false_path -from [get_ports test_mode] -to [get_pins u_clock_mux*.u_gate_cor
 # 120 ps behind the lanes at the slow corner on the tree stage's estimate of top-flathold's
 # placement.
 balance_clock clk_core max {top pin gate} {top pin gate}
-balance_clock clk_core min {flops} {gate}
+balance_clock clk_core min {flops} {gate} early
 balance_clock clk_sonet min {top gate}
 balance_clock clk_sonet max {flops} {gate}
 balance_clock clk_ring max
