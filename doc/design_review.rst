@@ -556,6 +556,36 @@ fix or the reason for none, and the test or run that covers it. A run named
      - minor
      - Fixed in commit 672d996. The comment gives the routed window and the pads' corner ratios, and the floorplan note, section Clock trunks, the gating setup.
      - the comment in clock_balance.tcl and the floorplan note
+   * - Q5
+     - Balanced at the fast corner to 15 ps ahead of the latest gate branch (commit 672d996), the flops lay at 369.5 to 395.4 ps slow on the trial tree stage, predicted at 375.9 to 402.7 ps routed from release 1.3's shifts. That left 11.7 ps before the spread limit and 4.2 ps before lane 4's flops became the latest register, while release 1.3's padded SONET flops had moved 6.3 to 16.6 ps from the tree stage to the routed top. A chain balanced at the fast corner lies 2 ps late at the slow corner for every picosecond that it lies late at the fast one.
+     - major
+     - Fixed in commit b825c28. The lead is 25 ps and the pass rounds towards early (row Q6). On the trial tree stage the flops lie at 347.4 to 360.8 ps slow and 189.1 to 195.3 ps fast (early), so 16.6 ps of routing shift would put them at 377.4 ps at most, inside the window at both ends.
+     - the tree stage log of commit b825c28's trial, and ``make targets`` on the release run of that commit
+   * - Q6
+     - The flops' pass rounded pad counts to the nearest pad and trimmed the last pad to the nearest figure on either side, so six of the eight branches ended past the target, by up to 9.7 ps at the fast corner (lanes 3 and 4), about 19 ps at the slow corner.
+     - major
+     - Fixed in commit b825c28. With rounding early the pass counts pads down and the trim keeps only flavours that leave the branch at or before the target. On the trial the flops end 4.4 ps before to 1.8 ps past the target of 193.5 ps (fast), the last after the final legalization and estimate.
+     - the tree stage log of commit b825c28's trial
+   * - Q7
+     - The target is taken once, before any pad. Pads on the other branches change the load on the taps, and the branch that set the first pass's target (lane 0's gate, 344.5 ps) read 335.9 ps afterwards.
+     - minor
+     - Not changed. Pads are never taken off, so a target measured again could fall below branches already padded to it. The first pass's branch means end 18.1 ps apart at the slow corner on the trial.
+     - the tree stage log of commit b825c28's trial
+   * - Q8
+     - The trim tries RVT, LVT and SLVT on the last pad of each branch, so the flops' SLVT chains ended with 2 LVT pads on the trial of commit 672d996.
+     - minor
+     - Accepted. Only the last pad of a chain of 9 to 11 can change flavour, which moves the chain's corner ratio little, and the pass then balances at the fast corner on the figure that the chain gives.
+     - the tree stage log of commit b825c28's trial (flops within 6.2 ps of each other at the fast corner)
+   * - Q9
+     - The comment in the balance script gave the flops' routing shift as that of pad chains (release 1.3 had none on the core side), the SLVT chain's corner ratio as 0.42 where the trial gave 0.49 to 0.50, and the slow window's end as 407 ps, which is where a flop would set the insertion figure, while the spread limit allows 414.4 ps.
+     - minor
+     - Fixed in commit b825c28.
+     - the comment in clock_balance.tcl
+   * - Q10
+     - The 16 flops, at 160.6 to 176.8 ps before, now lie over the 350 ps insertion limit, which any later fix of row F1 must bring down with the rest.
+     - minor
+     - Accepted. The insertion limit was already missed at 406.9 ps, and row F1 names the flops with the other registers.
+     - row F1
    * - V1
      - On top-sonetflops, sign-off (the top with the lane's Liberty views) gave the path from ``scan_in[18]`` into lane 6 25.3 ps more setup slack than flat timing (153.7 against 128.4 ps, FAB, slow). The views' setup arcs leave out the 5% OCV derate inside the lane (14.1 ps on this path) and assume ideal edges at the lane's pins (17.7 ps), and the view gives ``clk_lane`` its late load only (1.4 ps). Flat timing also launches the port from another reference register, because it averages the lanes' registers into the mean arrival (8.0 ps the other way).
      - major

@@ -267,20 +267,21 @@ register is one of the three others. Their enable changes on the falling edge, s
 ``clk_sonet`` period (1.6 ns) is left for its setup at the gate.
 
 The core side's mux flops are padded after the rest of ``clk_core``, at the fast corner, to
-15 ps ahead of the latest lane's registers there. Until release 1.3 they were clocked at their
-gate, about 165 ps from the pin, which put the ``clk_core`` spread over every register at
-246.2 ps. The other registers alone lay 72 ps apart routed at both corners, so the flops must
-land inside the window that those leave (about 327 to 407 ps at the slow corner and 194 to 283 ps
-at the fast one on release 1.3). A chain of BUFx2 pads keeps only 0.36 (RVT) to 0.42 (SLVT) of
-its slow-corner delay at the fast corner, against about 0.6 for the taps and trees, so a chain
-balanced at the slow corner left the flops early at the fast one, and the chain is balanced
-where they fall earliest, with SLVT pads. The flops then sit about 30 to 50 ps behind the lanes'
-registers at the slow corner. Their enable changes on the falling edge and must settle at the
-gate before the next rising edge there. At the gate the flops left it 267 ps of setup or more at
-sign-off of top-sonetflops. Padded, and with RVT flops, lane 3 kept 31.1 ps at the tree stage, so
-the 16 flops are SLVT, as the mux gates are. That cut the enable's clock-to-output from 155 ps to
-82 ps at the slow corner, and every lane kept 98.5 ps or more at the tree stage (design review,
-rows Q1 onwards).
+25 ps ahead of the latest lane's registers there, with pad counts rounded down. Until release 1.3
+they were clocked at their gate, about 165 ps from the pin, which put the ``clk_core`` spread over
+every register at 246.2 ps. The other registers alone lay 72 ps apart routed at both corners, so
+the flops must land inside the window that those leave (about 327 to 414 ps at the slow corner,
+and below 407 ps to stay off the insertion figure, and 194 to 283 ps at the fast one on release
+1.3). A chain of BUFx2 pads keeps 0.42 (RVT) to 0.5 (SLVT) of its slow-corner delay at the fast
+corner, against about 0.65 for the taps and trees, so a chain balanced at the slow corner left the
+flops early at the fast one. The chain is therefore balanced at the fast corner, with SLVT pads,
+and the flops then sit 12 to 26 ps behind their lane's registers at the slow corner on the tree
+stage. Their enable changes on the falling edge and must settle at the gate before the next
+rising edge there. At the gate the flops left it 267 ps of setup or more at sign-off of
+top-sonetflops. Padded, and with RVT flops, lane 3 kept 31.1 ps at the tree stage, so the 16 flops
+are SLVT, as the mux gates are. That cut the enable's clock-to-output from 155 ps to 82 ps at the
+slow corner, and every lane kept 137.0 ps or more at the tree stage (design review, rows Q1 to
+Q10).
 
 The SRAM clock pins are taken off before the tree is built. Each SRAM then gets its own BUFx24 in
 the channel its pins face, fed from a twin of the level-2 tree buffer above its nearest leaf, so
