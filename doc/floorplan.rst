@@ -429,4 +429,5 @@ constraints do not.
 - The ring inputs' budgets count from a register at the mean arrival of ``clk_ring``. Flat, that
   mean takes in the lanes' own ring registers, and on top-twins the ring inputs to ``u_station``
   had 20.3 ps less hold slack at the fast corner than at sign-off. The top's flow lets ring data
-  arrive 30 ps before the reference edge.
+  arrive 30 ps before the reference edge. On top-coreflops that was 2.8 ps short at the fast
+  corner (``ring_in_addr[10]`` into ``u_station``), so the allowance must grow.

@@ -369,3 +369,23 @@ without taps. A record of each run sits beside this table.
      - 0 (router), drc pass
      - 5,660 (44,493 cells)
      - top_sonetflops.rst
+   * - top-coreflops-trial
+     - top
+     - tree stage on top-sonetflops' placement, six versions of the core-side mux flops' balance (slow or fast corner, RVT or SLVT pads and flops, lead, rounding), the last adopted
+     - -0.29 (tree stage, flow)
+     - -0.29 (flow)
+     - +15.98 (tree stage)
+     - n/a
+     - n/a
+     - not kept
+     - top_coreflops.rst
+   * - top-coreflops
+     - top
+     - GDS in one uninterrupted run of b825c28 in a clean clone (the third ECO round took the second over), every sign-off check but the record passed at the top, ``--record`` run, ``--release`` of the top stopped unfinished; not a release (flat hold -2.8 ps)
+     - +117.8 (sign-off)
+     - 0
+     - +3.6 (sign-off)
+     - 202 (first global route)
+     - 0 (router), drc pass
+     - 5,652 (44,347 cells)
+     - top_coreflops.rst

@@ -25,14 +25,38 @@ the check allows. `signoff run --record` on the same databases wrote the new fig
 list is empty. The design is still not signed off against the closure's own clock limits: the
 `clk_core` figures of review row F1 miss after the three attempts that the closure allows
 (406.9 ps at the latest register against 350 ps, and a spread of 246.2 ps against 80 ps). The
-pending list cannot carry that item, since the project may add only 'tool:' rows to it. The later
-commits change only the README, the records and the notes. Release 1.2 was commit abf3055
-(top-flathold), release 1.1 commit 8bb3755 (top-twins) and release 1.0 commit 4fefef7 (top-ring).
+pending list cannot carry that item, since the project may add only 'tool:' rows to it. Release
+1.2 was commit abf3055 (top-flathold), release 1.1 commit 8bb3755 (top-twins) and release 1.0
+commit 4fefef7 (top-ring).
 
-- **Closed.**
+After release 1.3 the flow changed in the top's clock balance only (commits 672d996 and b825c28,
+design review rows Q1 to Q10). The 16 core-side clock mux flops are no longer clocked at their
+gate but padded at the fast corner to 25 ps ahead of the lanes' registers, with SLVT pads, and
+the flops themselves are SLVT. One uninterrupted `make signoff` of b825c28 in a clean clone gave
+run top-coreflops (the lane again lane-flathold, byte for byte). Its figures are below where a
+row names that run, and they are the state of the flow at the head of this branch. The commits
+after b825c28 change only the README, the records and the notes.
+
+- The flops now lie at 361.2 to 383.3 ps at the slow corner, among the other registers, and the
+  `clk_core` spread over every register fell from 246.2 ps to 80.8 ps. It still misses 80 ps by
+  0.8 ps, now set by the top's own tree (324.0 to 404.8 ps). The latest register lies at 404.8 ps.
+- The lane gave SIGNOFF PASS, and its `signoff run --release` passed (28 checks). The top's
+  sign-off passed 29 of 30 checks and failed the record check only (setup +117.8 ps
+  against the recorded +153.7 ps). `signoff run --record` wrote the run's figures. A
+  `signoff run --release` of the top with those figures was stopped unfinished at the end of the
+  session, after 26 of its checks had passed (DRC, LVS, slack, clocks and electrical among them),
+  so the record check with the new figures has not been run.
+- Flat hold now misses by 2.8 ps in every mode at the fast corner, at the ring inputs to
+  `u_station` (+1.5 ps on top-sonetflops). This is why the run was not declared a release.
+  `make targets` misses 5 of its 27 figures (the four `clk_core` figures of row F1 and flat hold).
+- The scan flush of every chain, the four-state runs, the switch test, the switch test with routed
+  delays (steady low phase 482.3 ps), the reset glitch test and the lane input slew check pass on
+  the run's final netlists.
+
+- **Closed** (release 1.3 unless a run is named).
   - Specification, interface note and design review (rows R1 to R12, S1 to S4, C1 to C12, F1 to F5,
-    G1 to G16, H1 to H5, I1 to I5, J1 to J5, K1 to K8, L1 to L5, M1 to M10, N1 to N7 and P1 to P5,
-    with the rows still open marked so).
+    G1 to G16, H1 to H5, I1 to I5, J1 to J5, K1 to K8, L1 to L5, M1 to M10, N1 to N7, P1 to P5,
+    Q1 to Q10 and V1, with the rows still open marked so).
   - Reference model, full RTL of both levels, the twelve-run testbench, and coverage and mutants
     at both levels in CI.
   - Constraints per mode, scan insertion, the lane pin order note (generated, and checked in CI)
@@ -58,8 +82,9 @@ commits change only the README, the records and the notes. Release 1.2 was commi
   - `make views` wrote the 22 hand-off files from the same build. The integration notes' clock
     tables and the comparison of views against flat timing come from top-sonetflops and
     lane-flathold.
-  - CI (`bash .ci/run`, `make -j 4 ci`) passed in a clean clone with an empty HOME at 8e5ae35 and
-    at a2a302b (22.8 minutes, while two top sign-off runs shared the machine).
+  - CI (`bash .ci/run`, `make -j 4 ci`) passed in a clean clone with an empty HOME at 8e5ae35, at
+    a2a302b (22.8 minutes, while two top sign-off runs shared the machine), and at 243bfd2 and
+    10a4aba, which carry the flow of top-coreflops.
 - **Open.**
   - Review row F1, after three attempts: `clk_core` reaches 406.9 ps at the latest register
     (counter unit 7's) against 350 ps, and the spread over every register is 246.2 ps against
@@ -69,6 +94,9 @@ commits change only the README, the records and the notes. Release 1.2 was commi
       insertion, so the structure cannot reach 350 ps.
     - The spread comes from the 16 core-side clock mux flops, clocked at their gate at 160.6 to
       176.8 ps (row F2). Over the other registers it is 72.5 ps.
+    - On top-coreflops, with the flops padded, the spread is 80.8 ps at the slow corner and
+      79.8 ps at the fast one, set by the top's own tree (324.0 to 404.8 ps), and the latest
+      register lies at 404.8 ps.
   - Until release 1.2 the own port register check held every clock to 40 ps, the window at 1 ns,
     where the plan gives 80% of sign-off's window of 5% of the period. Against 40 ps the lane
     registers on `clk_ring` (80.4 ps flat on top-flathold, 10 ns period) also missed, which the
@@ -88,19 +116,23 @@ commits change only the README, the records and the notes. Release 1.2 was commi
     `scan_en`, which only changes placement-stage figures.
   - Flat hold is met by 1.5 ps, at the ring inputs to `u_station` at the fast corner, where the
     top's flow allows ring data 30 ps early (the floorplan note, section Flow-only hold
-    requirements).
+    requirements). On top-coreflops it misses there by 2.8 ps in every mode, which we did not
+    trace beyond the reference register that flat timing takes.
+  - The lane's Liberty views leave out the OCV derate inside the lane and assume ideal edges at
+    its pins, so sign-off of the top is optimistic by up to about 33 ps on paths into the lanes
+    (row V1). Flat timing covers those paths.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Lane timing, slow corner | 1.0 GHz | setup +37.9 ps, hold +5.1 ps, every mode and corner | lane-flathold |
-| Top timing (sign-off, top with lane views) | 1.0 GHz | setup +153.7 ps (FAB), +161.6 ps (SONET), +254.9 ps (shift); hold +6.6 ps at the fast corner in every mode | top-sonetflops |
-| Flat timing across both levels | 1.0 GHz | setup +104.9 ps, hold +1.5 ps, every mode and corner | top-sonetflops, `make targets` |
+| Top timing (sign-off, top with lane views) | 1.0 GHz | setup +153.7 ps (FAB), +161.6 ps (SONET), +254.9 ps (shift); hold +6.6 ps at the fast corner in every mode. On top-coreflops setup +117.8 ps, hold +3.6 ps | top-sonetflops, top-coreflops |
+| Flat timing across both levels | 1.0 GHz | setup +104.9 ps, hold +1.5 ps, every mode and corner. On top-coreflops hold -2.8 ps at the ring inputs to `u_station`, fast corner (missed) | top-sonetflops, top-coreflops, `make targets` |
 | Throughput | 16 bytes per lane cycle per lane | 16.00 | `test=workload`, RTL |
 | Lane latency | at most 10 lane cycles, equal in both modes | 8 in FAB and SONET | `make targets` on lane-flathold and top-sonetflops |
 | Lane cells | about 21,000 | 18,857 synthesized, 19,189 routed (637 hold buffers) | lane-flathold |
 | Top cells | about 17,000 | 29,457 synthesized, 44,493 routed (11,939 hold buffers from the tree stage and the ECO rounds; lanes and SRAMs apart) | top-sonetflops |
 | `clk_lane` insertion and skew in the lane | 600 ps and 100 ps | 145.7 ps mean and 28.1 ps at the slow corner | lane-flathold |
-| `clk_core` in FAB, every register, top and lanes | 350 ps, spread 80 ps | 406.9 ps at the latest register, spread 246.2 ps (missed after three attempts, review row F1) | top-sonetflops, `make targets` |
+| `clk_core` in FAB, every register, top and lanes | 350 ps, spread 80 ps | 406.9 ps at the latest register, spread 246.2 ps (missed after three attempts, review row F1). On top-coreflops 404.8 ps and 80.8 ps (both missed) | top-sonetflops, top-coreflops, `make targets` |
 | `clk_sonet` in SONET, every register | 600 ps | 429.8 ps | top-sonetflops, `make targets` |
 | Lane-clock insertion and skew from the top's pins | 600 ps and 100 ps | 397.7 ps (lane 3, FAB) and 30.6 ps | top-sonetflops, `make targets` |
 | Clock-pin slew | 60 ps (ASAP7) | lane 51.3 ps, top 33.0 ps at the typical corner | lane-flathold, top-sonetflops |
