@@ -381,7 +381,7 @@ without taps. A record of each run sits beside this table.
      - top_coreflops.rst
    * - top-coreflops
      - top
-     - GDS in one uninterrupted run of b825c28 in a clean clone (the third ECO round took the second over), every sign-off check but the record passed at the top, ``--record`` run, ``--release`` of the top stopped unfinished; not a release (flat hold -2.8 ps)
+     - GDS in one uninterrupted run of b825c28 in a clean clone (the third ECO round took the second over), every sign-off check but the record passed at the top, then SIGNOFF PASS with ``--release`` after ``--record``; not a release (flat hold -2.8 ps)
      - +117.8 (sign-off)
      - 0
      - +3.6 (sign-off)

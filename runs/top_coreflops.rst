@@ -108,9 +108,11 @@ compares with release 1.3's figures, and the top's setup slack fell by more than
 
 ``signoff run --record`` on the same databases, from a second checkout of b825c28, wrote this
 run's figures to ``runs/signoff.csv`` (the lane's did not change) and passed its other 29 checks.
-A ``signoff run --release`` of the top with those figures was started from a third checkout and
-stopped unfinished at the end of the session, after 26 checks had passed and before the mutants,
-levels, goals and record checks, so the record check with the new figures was not run.
+With those figures committed (ffe6f67, records only), ``signoff run --release`` of the top on
+the same databases, from a third checkout, passed::
+
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS pmon_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
 ``make targets`` misses 5 of its 27 figures::
 

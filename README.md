@@ -42,10 +42,9 @@ after b825c28 change only the README, the records and the notes.
   0.8 ps, now set by the top's own tree (324.0 to 404.8 ps). The latest register lies at 404.8 ps.
 - The lane gave SIGNOFF PASS, and its `signoff run --release` passed (28 checks). The top's
   sign-off passed 29 of 30 checks and failed the record check only (setup +117.8 ps
-  against the recorded +153.7 ps). `signoff run --record` wrote the run's figures. A
-  `signoff run --release` of the top with those figures was stopped unfinished at the end of the
-  session, after 26 of its checks had passed (DRC, LVS, slack, clocks and electrical among them),
-  so the record check with the new figures has not been run.
+  against the recorded +153.7 ps). `signoff run --record` wrote the run's figures, and
+  `signoff run --release` of the top on the same databases then gave SIGNOFF PASS with the record
+  check (30 checks).
 - Flat hold now misses by 2.8 ps in every mode at the fast corner, at the ring inputs to
   `u_station` (+1.5 ps on top-sonetflops). This is why the run was not declared a release.
   `make targets` misses 5 of its 27 figures (the four `clk_core` figures of row F1 and flat hold).
