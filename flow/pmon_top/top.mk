@@ -123,11 +123,19 @@ eco3-top: eco2-top
 # The full route of the ECO moves the clock arrivals again, so the last hold and slew misses are
 # mended by threshold-voltage swaps on the routed database, which change no wire (eco_vt.tcl).
 # Each round is a session of its own, and the third only reports and mends what the second left.
-TOP_VT_INPUTS := flow/pmon_top/config.mk flow/pmon_top/eco_vt.tcl
+# Two rounds ahead of them slow the leaf buffers of the top's earliest clk_core registers by one
+# threshold-voltage step each (eco_clock_vt.tcl), since routing spreads the top's tree from about
+# 38 ps to 81 ps.
+TOP_VT_INPUTS := flow/pmon_top/config.mk flow/pmon_top/eco_vt.tcl flow/pmon_top/eco_clock_vt.tcl \
+  flow/pmon_top/clock_balance.tcl
 TOP_VT = $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/pmon_top/eco_vt.tcl VT_SPEF=$(TOP_RESULTS)/5_4_eco_3_after.spef
+TOP_CLOCK_VT = $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/pmon_top/eco_clock_vt.tcl \
+  VT_SPEF=$(TOP_RESULTS)/5_4_eco_3_after.spef
 vt-top: eco3-top
 	$(call run_top_stage,vt,$(TOP_VT_INPUTS),$(TOP_STAMPS)/eco3,$(TOP_RESULTS)/5_5_vt_3.odb,\
-	  $(TOP_VT) RUN_LOG_NAME_STEM=5_5_vt_1 VT_ROUND=1 VT_INPUT=5_4_eco_3.odb VT_OUTPUT=5_5_vt_1.odb && \
+	  $(TOP_CLOCK_VT) RUN_LOG_NAME_STEM=5_5_clock_1 VT_ROUND=1 VT_INPUT=5_4_eco_3.odb VT_OUTPUT=5_5_clock_1.odb && \
+	  $(TOP_CLOCK_VT) RUN_LOG_NAME_STEM=5_5_clock_2 VT_ROUND=2 VT_INPUT=5_5_clock_1.odb VT_OUTPUT=5_5_clock_2.odb && \
+	  $(TOP_VT) RUN_LOG_NAME_STEM=5_5_vt_1 VT_ROUND=1 VT_INPUT=5_5_clock_2.odb VT_OUTPUT=5_5_vt_1.odb && \
 	  $(TOP_VT) RUN_LOG_NAME_STEM=5_5_vt_2 VT_ROUND=2 VT_INPUT=5_5_vt_1.odb VT_OUTPUT=5_5_vt_2.odb && \
 	  $(TOP_VT) RUN_LOG_NAME_STEM=5_5_vt_3 VT_ROUND=3 VT_INPUT=5_5_vt_2.odb VT_OUTPUT=5_5_vt_3.odb && \
 	  cp $(TOP_RESULTS)/5_5_vt_3.odb $(TOP_RESULTS)/5_route.odb)
