@@ -389,3 +389,13 @@ without taps. A record of each run sits beside this table.
      - 0 (router), drc pass
      - 5,652 (44,347 cells)
      - top_coreflops.rst
+   * - top-leafvt-trial
+     - top
+     - the two leaf rounds of the vt stage on top-coreflops' eco-3 database, then its three hold and slew rounds, timed with top-coreflops' sign-off extraction
+     - -7.99 (flow, unchanged)
+     - -125.42 (flow, unchanged)
+     - +3.61 (flow, unchanged)
+     - n/a
+     - n/a
+     - not kept
+     - top_leafvt.rst

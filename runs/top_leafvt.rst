@@ -1,0 +1,79 @@
+Top leaf buffers slowed for the clk_core spread, and a larger ring allowance
+============================================================================
+
+On top-coreflops the ``clk_core`` spread over every register was 80.8 ps flat at the slow corner
+(79.8 ps fast), against 80 ps, and flat hold missed by 2.8 ps at the ring inputs to
+``u_station`` at the fast corner. Both misses stopped that run from being a release. Flat, the
+earliest and the latest ``clk_core`` registers were both the top's own. At the tree stage those
+registers lay within 37.9 ps of each other, so the spread came from routing.
+
+Cause
+-----
+
+We dumped the arrival of each of the top's 6,080 ``clk_core`` registers on the tree-stage
+database (placement estimate) and on the final one (sign-off extraction), grouped by leaf buffer.
+The western leaves came out where the tree stage had put them, and the eastern ones about 50 ps
+later::
+
+    leaf                              x, y (um)   tree stage (mean)   routed (max)
+    clkbuf_leaf_90_clk_core_top_net   123, 253    326.8 ps            325.4 ps
+    clkbuf_leaf_228_clk_core_top_net  250, 242    346.5 ps            404.8 ps
+
+Along the path to the latest register the level-2 net ``clknet_2_3_0_clk_core_top_net`` made the
+difference. Its wire delay to ``clkbuf_5_28__f`` rose from 8.9 ps on the estimate to 33.1 ps
+routed (slow, late), with the slew at that buffer's input from 48.8 to 109.8 ps. The net's eight
+sinks lie within a box of 96 x 48 um round its driver, and two of them 38 um away, but the router
+ran it 144 um on M6 and 158 um on M7, down from y = 234 um to y = 210 um along the strip and back
+up. The net has no non-default rule, and clock nets that drive no register route on M6 and M7
+only. We did not find why the router took the southern track.
+
+Fix
+---
+
+Commit f11d844 adds two rounds ahead of the vt stage's hold and slew rounds
+(``flow/pmon_top/eco_clock_vt.tcl``). Each slows the leaf buffers of the earliest top registers by
+one step of threshold voltage, which keeps the footprint, the pins and every wire. A leaf is
+slowed when its earliest register lies more than 70 ps before the latest ``clk_core`` register at
+either corner and its latest register at least 25 ps before it. The latest register is taken over
+the top's registers and the lane branches (clock pin plus the view's mean latency plus 15.3 ps,
+half the lane's skew). Commit 6f1dd7d lets ring input data arrive 45 ps rather than 30 ps ahead
+of the reference edge in the top's flow constraints, for hold repair only.
+
+Trial
+-----
+
+The two rounds ran on top-coreflops' ``5_4_eco_3.odb`` with the flow's extraction of that
+database, followed by the three hold and slew rounds as in the flow (run top-leafvt-trial). We
+timed the results with top-coreflops' sign-off extraction, which fits the database since no wire
+changed::
+
+    [INFO FLW-0091] VT clock round 1: latest clk_core register 404.8 ps slow, 241.5 ps fast, 18 of 257 top leaves slowed
+    [INFO FLW-0091] VT clock round 2: latest clk_core register 404.8 ps slow, 241.5 ps fast, 16 of 257 top leaves slowed
+    [INFO FLW-0090] VT ECO round 1: 1 hold paths under 3.0 ps, 1 cells slowed, 0 paths without a cell that may be slowed; ...
+
+.. list-table:: Top's own clk_core registers, top-coreflops' database and sign-off extraction
+   :header-rows: 1
+
+   * - Database
+     - Slow, late
+     - Fast, early
+     - Worst clock-pin slew behind the slowed leaves (slow)
+   * - top-coreflops, final
+     - 324.0 to 404.8 ps (80.8 ps)
+     - 171.7 to 237.6 ps (65.9 ps)
+     - 25.9 ps
+   * - after round 1 (18 leaves SLVT to LVT)
+     - 329.0 to 404.8 ps (75.8 ps)
+     - not measured
+     - not measured
+   * - after round 2 (16 of them LVT to RVT)
+     - 334.9 to 404.8 ps (69.9 ps)
+     - 176.1 to 237.6 ps (61.5 ps)
+     - 28.6 ps
+
+The 432 registers behind the slowed leaves moved by 4.7 to 5.5 ps in the first step and 8.6 to
+9.4 ps in the second at the slow corner, and by 3.9 to 4.8 ps over both at the fast corner. No
+other register moved. The hold and slew rounds behind them gave the same figures as on
+top-coreflops (flow setup -7.99 ps, hold -0.59 ps before and +3.61 ps after one swap, TNS
+-125.42 ps). These figures are the top's registers alone, in a session with both corners loaded.
+The lane registers and flat timing come from the full run.
