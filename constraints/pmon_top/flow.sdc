@@ -69,12 +69,12 @@ set ring_clock [at_mean_arrival clk_ring]
 set ring_inputs [concat [get_ports ring_in_*] $ring_scan_in]
 set ring_outputs [concat [get_ports ring_out_*] $ring_scan_out]
 set_input_delay {*}$ring_clock -max 4000 $ring_inputs
-# Flow only. Ring input data may come 45 ps ahead of the reference edge, because flat timing
-# gave the ring inputs to u_station 20.3 ps less hold slack than sign-off on top-twins (-9.2 ps
-# against +11.1 ps at the fast corner). With 30 ps, flat hold on top-coreflops missed by 2.8 ps
-# there (ring_in_addr[10], fast corner), and it had moved by 4.3 ps from one release to the
-# next, so the allowance takes 15 ps more. Sign-off keeps 0 ps.
-set_input_delay {*}$ring_clock -min -45 $ring_inputs
+# Flow only. Ring input data may come 60 ps ahead of the reference edge. Flat timing takes the
+# reference from a lane's ring register, 46.6 ps ahead of the top register that the flow takes
+# (140.9 against 187.5 ps at the fast corner on top-coreflops), so flat hold at the ring inputs
+# equals the flow's minus 46.6 ps plus this allowance. With 60 ps the flow's last hold target of
+# 3 ps leaves about 16 ps flat. Sign-off keeps 0 ps.
+set_input_delay {*}$ring_clock -min -60 $ring_inputs
 set_output_delay {*}$ring_clock -max 4000 $ring_outputs
 set_output_delay {*}$ring_clock -min 0 $ring_outputs
 

@@ -1,12 +1,9 @@
 # CLOCK SPREAD BY THRESHOLD VOLTAGE ON THE ROUTED DATABASE
-# The tree stage sees the top's clk_core registers within about 38 ps of each other, but routed
-# they spread to 81 ps (324.0 to 404.8 ps at the slow corner on top-coreflops): the router takes
-# some upper tree nets round the top strip (clknet_2_3_0_clk_core_top_net runs 303 um on M6 and
-# M7, down to y = 210 um and back, for sinks 38 um from its driver), which puts 27 to 33 ps of
-# wire on the eastern leaves where the estimate had 7 to 9. The western leaves are early by
-# the same amount. This step slows the leaf buffers of the early registers by one step of
-# threshold voltage (SL to L to R, same footprint and pins), which changes no wire, so the
-# routed database's extraction stays valid. The latest register is not moved.
+# Routing spreads the top's own clk_core tree from about 38 ps at the tree stage to 81 ps. The
+# router takes some level-2 nets round the top strip, so the leaves behind them come out late,
+# while the others come out where the tree stage put them. The latest register is left alone, and
+# the leaf buffers of the earliest registers are slowed by one step of threshold voltage (SL to L
+# to R, same footprint and pins), which changes no wire, so the routed extraction stays valid.
 #
 # One session is one round, as in eco_vt.tcl: it times the database, chooses its swaps, makes
 # them and writes the result, and no timing query follows a swap.
@@ -23,14 +20,32 @@ foreach corner {slow fast} {
 # BOUNDS
 # In ps. A leaf is slowed if its earliest register lies more than spread_goal before the latest
 # clk_core register at either corner, and only if its latest register lies at least room before
-# the latest at both corners, so that one step (about 5 to 15 ps on a BUFx24 leaf) cannot make it
-# the latest. The goal keeps 10 ps of the specification's 80 ps for the difference between this
-# estimate and flat timing. The lane registers enter through their clock pins and the mean
-# register latency of the lane's views, and the lane's own registers lie up to about half the lane
-# skew (30.6 ps on lane-flathold) after that mean, which lane_half_skew adds.
+# the latest at both corners. One step moved a BUFx24 leaf's registers by 5 to 9.4 ps at the slow
+# corner and up to 6 ps at the fast one on top-coreflops.
 set spread_goal 70.0
 set room 25.0
-set lane_half_skew 15.3
+
+# Late clock arrival at a pin at one corner. With both corners loaded, pin_latency's late side is
+# the slow corner's and its early side the fast corner's, where the flat check takes the late
+# arrival at each corner.
+proc corner_latency {name corner} {
+  set pin [sta::find_pin $name]
+  set best {}
+  set paths [[lindex [$pin vertices] 0] path_iterator rise max]
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {![string match "* $corner *clk_core * (clock prop) *" [$path tag]]} continue
+    set arrival [$path arrival]
+    if {$best eq {} || $arrival > $best} {
+      set best $arrival
+    }
+  }
+  $paths finish
+  if {$best eq {}} {
+    utl::error FLW 101 "clk_core does not reach $name at the $corner corner"
+  }
+  return [sta::time_sta_ui $best]
+}
 
 proc slower_twin {master} {
   set order {R L SL}
@@ -48,30 +63,31 @@ proc slower_twin {master} {
   return $name
 }
 
-# Arrivals of every top clk_core register by leaf driver, and the latest clk_core register, per
-# corner
+# ARRIVALS
+# The lanes enter at their clock pins plus their view's mean register latency. Flat, their
+# latest register lay about 35 ps after that on top-coreflops, so the latest is never
+# overestimated, and a low estimate only slows fewer leaves.
 set leaves {}
 set latest {}
-foreach {side corner} {max slow min fast} {
-  sta::find_timing_cmd 0
+sta::find_timing_cmd 0
+foreach corner {slow fast} {
   set last -1e9
   foreach iterm [top_registers clk_core_top] {
-    set arrival [pin_latency [iterm_name $iterm] rise rise $side clk_core]
+    set arrival [corner_latency [iterm_name $iterm] $corner]
     set driver [[[$iterm getNet] getFirstOutput] getInst]
     dict lappend leaves [$driver getName] $corner $arrival
     set last [expr {max($last, $arrival)}]
   }
-  foreach branch [clock_branches clk_core] {
-    if {$branch eq "top"} continue
-    set value [branch_latency clk_core $branch $side]
-    if {![string match *_flops $branch]} {
-      set value [expr {$value + $lane_half_skew}]
-    }
-    set last [expr {max($last, $value)}]
+  set lane_latency [lane_latency $corner]
+  for {set lane 0} {$lane < 8} {incr lane} {
+    set pin [expr {[corner_latency u_lane$lane/clk_core $corner] + [dict get $lane_latency clk_core]}]
+    set gate [expr {[corner_latency u_lane$lane/clk_lane $corner] + [dict get $lane_latency clk_lane]}]
+    set last [expr {max($last, $pin, $gate)}]
   }
   dict set latest $corner $last
 }
 
+# CHOICE
 set swaps {}
 set report [open $::env(REPORTS_DIR)/5_5_clock_$::env(VT_ROUND).txt w]
 foreach {name values} $leaves {
@@ -98,7 +114,7 @@ foreach {name values} $leaves {
   set inst [$block findInst $name]
   set master [[$inst getMaster] getName]
   set slower [slower_twin $master]
-  if {$early && !$late && $slower ne "" && [$inst getName] ne "clk_core_top"} {
+  if {$early && !$late && $slower ne "" && $name ne "clk_core_top"} {
     dict set swaps $name [list $inst $master $slower]
   }
 }
@@ -111,6 +127,6 @@ dict for {name swap} $swaps {
   $inst swapMaster [$db findMaster $slower]
 }
 close $report
-utl::info FLW 91 [format "VT clock round %s: latest clk_core register %.1f ps slow, %.1f ps fast, %d of %d top leaves slowed" \
+utl::info FLW 102 [format "VT clock round %s: latest clk_core register %.1f ps slow, %.1f ps fast, %d of %d top leaves slowed" \
   $::env(VT_ROUND) [dict get $latest slow] [dict get $latest fast] [dict size $swaps] [expr {[llength $leaves] / 2}]]
 orfs_write_db $::env(RESULTS_DIR)/$::env(VT_OUTPUT)
