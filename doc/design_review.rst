@@ -28,6 +28,9 @@ lanes' registers that followed release 1.2 (rows P1 to P5). After release 1.3 th
 flops were padded towards the other ``clk_core`` registers. The first form of that change was
 reviewed (rows Q1 to Q4), and the form that answered it was reviewed again (rows Q5 onwards).
 Row V1 traces the difference between the top timed with the lane's views and flat timing.
+After top-coreflops the vt stage began to slow the leaf buffers of the top's earliest ``clk_core``
+registers, and the flow's ring input allowance grew. A fresh review of that change gave rows W1
+to W9.
 The table keeps the failing case, the
 fix or the reason for none, and the test or run that covers it. A run named
 ``test=...`` is a run of the top-level testbench.
@@ -591,3 +594,48 @@ fix or the reason for none, and the test or run that covers it. A run named
      - major
      - Not changed. Flat timing, which ``make signoff`` runs in every mode and corner, times these paths with the derate and the real slews, and it meets setup and hold. Kept on the data ports in the abstract's constraints, the driving cells would put the slew part into the arc (20.25 ps in place of 2.55 ps on this arc). ``write_timing_model`` drops the derate with or without them. The hold arcs, the other lane pins and the fast corner were not traced.
      - OpenSTA sessions of the lane alone, of the flat design and of the top with the lane's view (helper-33): a copy of the view with the derate, the slews and the clock pin's early load put in gives 120.41 ps, against 120.40 ps flat with sign-off's reference register
+   * - W1
+     - The leaf step's fast-corner test read the fast corner's early arrivals, because with both corners in one session the early side of ``pin_latency`` is the fast corner's, while flat timing takes the late arrival at each corner. On top-coreflops the same registers spread 65.9 ps early and 79.8 ps late at the fast corner, so the test never fired (earliest 171.7 ps against 241.5 - 70 = 171.5 ps).
+     - major
+     - Fixed in commit 4d72d7b. The step takes each corner's late arrival from the tags of the paths at the pin. It then reads 278.0 ps as the latest at the fast corner, as flat timing does.
+     - top-leafvt-trial (second version), top-leafvt
+   * - W2
+     - The lanes entered the latest register as pin plus view mean plus 15.3 ps (half the lane skew, typed in). Flat, every lane's latest register lay 19.6 to 19.8 ps later than that, since the view's mean is 14.7 ps under the flat mean (row V1) and the latest lies 20.3 ps after the flat mean. Where a lane is latest, the step would have worked against a latest about 20 ps too early.
+     - minor
+     - Fixed in commit 4d72d7b. The lanes enter at pin plus view mean only, so the latest can only be underestimated, and a low estimate only slows fewer leaves. On top-coreflops a top register is the latest at both corners (404.8 and 278.0 ps against 390.9 and 272.5 ps for lane 4).
+     - top-leafvt-trial
+   * - W3
+     - The 45 ps ring allowance was not derived from the data. Flat timing takes the ring inputs' reference from a lane ring register 46.6 ps ahead of the top register that the flow takes (140.9 against 187.5 ps, fast), and the data path is the same 96.4 ps in both, so flat hold there is the flow's minus 46.6 ps plus the allowance. This predicts all five flat misses of top-coreflops. With 45 ps the vt stage's 3 ps hold target would leave 1.4 ps flat. The gap between flat and sign-off there moved by 23.2 ps from top-twins to top-coreflops.
+     - major
+     - Fixed in commit 4d72d7b. The allowance is 60 ps, which leaves about 16 ps flat at the 3 ps target. A move of the reference like the 23.2 ps above would still take most of that.
+     - flat hold of ``make targets`` on top-leafvt
+   * - W4
+     - The trial ran with top-coreflops' flow constraints (30 ps), so it says nothing about the new allowance. The flow constraints are a synthesis input, so the top is rebuilt from synthesis and the detour, the leaf set and the figures will differ from the trial's.
+     - minor
+     - Accepted. The full run top-leafvt is the test of both.
+     - top-leafvt
+   * - W5
+     - The step slows the leaves that routing left on time, not the late ones. The 18 slowed leaves routed within -2.2 to +3.9 ps of their tree-stage estimate, and the eastern leaves came out 53.5 to 55.5 ps late. The latest register, and so the 404.8 ps insertion of row F1, stays where it is.
+     - minor
+     - Accepted. The step is aimed at the spread. The late side comes from the router's detour on ``clknet_2_3_0_clk_core_top_net``, which we did not find a cause for, and row F1 stays open. The script's comment said the western leaves were early, and it now says the eastern ones are late (commit 4d72d7b).
+     - row F1
+   * - W6
+     - Hold through the slowed registers: 346 endpoints captured by them lose up to 5.88 ps (worst of them 18.97 to 14.07 ps) and setup falls by up to 15.26 ps at 1,336 endpoints launched from them (least 141.1 ps). No hold path from a slowed register into an unslowed one loses slack, and worst hold stays +3.61 ps.
+     - fine
+     - No change.
+     - helper-35's sessions in FAB and shift with sign-off's constraints and extraction
+   * - W7
+     - Swapping a clock buffer on the routed database: the BUFx24 SLVT, LVT and RVT cells differ only in the implant layer of their obstruction, so footprint, pins and wires stay and the extraction holds. The worst clock-pin slew behind a slowed leaf rises from 25.9 to 28.6 ps (worst of the top 39.5 ps, limit 60 ps at the typical corner), and 18 SLVT cells fewer.
+     - fine
+     - No change.
+     - helper-35's reading of the LEF and sessions, top-leafvt-trial
+   * - W8
+     - The extra hold buffers on the ring inputs cannot hurt their setup: the least ring-input setup slack is 4,803 ps in the flow and 4,808 ps at sign-off (4,000 ps input delay on a 10 ns clock), against about 30 ps per BUFx2.
+     - fine
+     - No change.
+     - helper-35's session with the flow constraints
+   * - W9
+     - The message number FLW 91 of the leaf step was already used by three other flow scripts and is quoted in run records, and its comment gave one step as 5 to 15 ps where the trial gave 4.9 to 5.5 ps and 8.6 to 9.4 ps at the slow corner.
+     - minor
+     - Fixed in commit 4d72d7b (FLW 101 and 102, and the measured steps in the comment).
+     - the leaf step's script

@@ -297,22 +297,27 @@ leaf crossed lane 0 on top-band-3 and gave 71.6 ps of clock-pin slew.
 
 Routing spreads the top's own tree. On top-coreflops its ``clk_core`` registers lay within
 37.9 ps of each other at the tree stage (323.8 to 361.7 ps at the slow corner) and within 80.8 ps
-routed (324.0 to 404.8 ps), which made them the spread over every register. The eastern half took
-the extra delay. The router ran the level-2 net that feeds it (``clknet_2_3_0_clk_core_top_net``)
-303 um on M6 and M7, down to y = 210 um and back, for sinks that lie within 38 um of its driver,
-and that net's wire delay to its far buffers rose from 7 to 9 ps on the estimate to 27 to 33 ps.
-The western registers came out where the tree stage had put them. The vt stage therefore starts
-with two rounds that slow the leaf buffers of the earliest top registers by one step of threshold
-voltage each (BUFx24 from SLVT to LVT, then to RVT), which changes no wire. A leaf is slowed when
-its earliest register lies more than 70 ps before the latest ``clk_core`` register at either
-corner and its latest register at least 25 ps before it. The lanes enter through their clock
-pins and their views' mean latency, plus 15.3 ps for half the lane's skew. On top-coreflops'
-routed database with its sign-off extraction, the two rounds slowed 18 leaves and then 16, which
-took the top's registers to 334.9 to 404.8 ps (69.9 ps) at the slow corner. The 432 registers
-behind the slowed leaves moved by 4.7 to 5.5 ps in the first step and 8.6 to 9.4 ps in the
-second at the slow corner, but by only 3.9 to 4.8 ps over both steps at the fast corner (early),
-and no other register moved. The hold rounds behind them found the same single miss as before,
-and the worst clock-pin slew behind a slowed leaf rose from 25.9 to 28.6 ps at the slow corner.
+routed (324.0 to 404.8 ps), which made them the spread over every register. The eastern half came
+out about 50 ps late. The router ran the level-2 net that feeds it
+(``clknet_2_3_0_clk_core_top_net``) 303 um on M6 and M7, down to y = 210 um and back, for sinks
+that lie within 38 um of its driver, and that net's wire delay to its far buffers rose from 7 to
+9 ps on the estimate to 27 to 33 ps. The western registers came out where the tree stage had put
+them. The vt stage therefore starts with two rounds that slow the leaf buffers of the earliest
+top registers by one step of threshold voltage each (BUFx24 from SLVT to LVT, then to RVT), which
+changes no wire. A leaf is slowed when its earliest register lies more than 70 ps before the
+latest ``clk_core`` register at either corner, with late arrivals at each corner as flat timing
+takes them, and its latest register at least 25 ps before it. The lanes enter at their clock pins
+plus their views' mean latency, which lies about 35 ps under their latest register flat, so the
+latest can only be underestimated, and that only slows fewer leaves. This step leaves the latest
+register, and so the insertion of row F1, where it is.
+
+On top-coreflops' routed database with its sign-off extraction, both rounds slowed the same 18
+leaves, all in counter unit 3. Their 432 registers moved by 13.3 to 15.1 ps at the slow corner
+and by 4.9 to 6.3 ps at the fast one, and no other register moved. The top's registers then lay
+at 336.2 to 404.8 ps (68.6 ps) slow and 203.5 to 278.0 ps (74.5 ps) fast. The fast corner stays
+above the 70 ps goal, since RVT is the slowest step. The hold rounds behind them found the same
+single miss as before, and the worst clock-pin slew behind a slowed leaf rose from 25.9 to 28.6 ps
+at the slow corner.
 
 Clock insertion
 ---------------
@@ -448,6 +453,10 @@ constraints do not.
 - The ring inputs' budgets count from a register at the mean arrival of ``clk_ring``. Flat, that
   mean takes in the lanes' own ring registers, and on top-twins the ring inputs to ``u_station``
   had 20.3 ps less hold slack at the fast corner than at sign-off. The top's flow lets ring data
-  arrive 45 ps before the reference edge. The first allowance of 30 ps was 2.8 ps short at the
-  fast corner on top-coreflops (``ring_in_addr[10]`` into ``u_station``), after a change of
-  4.3 ps from release 1.3, so it took 15 ps more.
+  arrive 60 ps before the reference edge. Flat timing takes its reference from a lane's ring
+  register, which on top-coreflops lay 46.6 ps ahead of the top register that the flow takes
+  (140.9 against 187.5 ps at the fast corner), so flat hold at the ring inputs is the flow's minus
+  46.6 ps plus the allowance. The first allowance of 30 ps left five ring inputs up to 2.8 ps short
+  flat (``ring_in_addr[10]`` into ``u_station``). With 60 ps the vt stage's hold target of 3 ps
+  leaves about 16 ps flat, which covers a move of the reference like the 23.2 ps seen between
+  top-twins and top-coreflops only in part.

@@ -30,14 +30,25 @@ only. We did not find why the router took the southern track.
 Fix
 ---
 
-Commit f11d844 adds two rounds ahead of the vt stage's hold and slew rounds
+Commit f11d844 added two rounds ahead of the vt stage's hold and slew rounds
 (``flow/pmon_top/eco_clock_vt.tcl``). Each slows the leaf buffers of the earliest top registers by
 one step of threshold voltage, which keeps the footprint, the pins and every wire. A leaf is
 slowed when its earliest register lies more than 70 ps before the latest ``clk_core`` register at
-either corner and its latest register at least 25 ps before it. The latest register is taken over
-the top's registers and the lane branches (clock pin plus the view's mean latency plus 15.3 ps,
-half the lane's skew). Commit 6f1dd7d lets ring input data arrive 45 ps rather than 30 ps ahead
-of the reference edge in the top's flow constraints, for hold repair only.
+either corner and its latest register at least 25 ps before it. Commit 6f1dd7d let ring input
+data arrive 45 ps rather than 30 ps ahead of the reference edge in the top's flow constraints, for
+hold repair only.
+
+A fresh review of both commits (design review, rows W1 to W8) found three faults. With both
+corners in one session the script took the fast corner's early arrivals, where flat timing takes
+the late ones (65.9 ps of spread against 79.8 ps on the same registers), so its fast test never
+fired. Its lane term (view mean plus 15.3 ps) lay about 20 ps under the lanes' latest register
+flat. And the 45 ps allowance was not derived from the data. Flat timing takes the ring inputs'
+reference from a lane ring register 46.6 ps ahead of the flow's, so flat hold there is the flow's
+minus 46.6 ps plus the allowance, and with 45 ps the vt stage's 3 ps target would have left only
+1.4 ps flat. The first start of ``make signoff`` of these commits was stopped in the lane's global
+route. Commit 4d72d7b takes each corner's late arrivals from the paths' tags, enters the lanes at
+their views' mean without the added 15.3 ps, so the latest can only be underestimated, and raises
+the allowance to 60 ps (about 16 ps flat at the 3 ps target).
 
 Trial
 -----
@@ -45,35 +56,37 @@ Trial
 The two rounds ran on top-coreflops' ``5_4_eco_3.odb`` with the flow's extraction of that
 database, followed by the three hold and slew rounds as in the flow (run top-leafvt-trial). We
 timed the results with top-coreflops' sign-off extraction, which fits the database since no wire
-changed::
+changed, late at each corner as flat timing does::
 
-    [INFO FLW-0091] VT clock round 1: latest clk_core register 404.8 ps slow, 241.5 ps fast, 18 of 257 top leaves slowed
-    [INFO FLW-0091] VT clock round 2: latest clk_core register 404.8 ps slow, 241.5 ps fast, 16 of 257 top leaves slowed
+    [INFO FLW-0102] VT clock round 1: latest clk_core register 404.8 ps slow, 278.0 ps fast, 18 of 257 top leaves slowed
+    [INFO FLW-0102] VT clock round 2: latest clk_core register 404.8 ps slow, 278.0 ps fast, 18 of 257 top leaves slowed
     [INFO FLW-0090] VT ECO round 1: 1 hold paths under 3.0 ps, 1 cells slowed, 0 paths without a cell that may be slowed; ...
 
-.. list-table:: Top's own clk_core registers, top-coreflops' database and sign-off extraction
+.. list-table:: Top's own clk_core registers, top-coreflops' database and sign-off extraction, late arrivals
    :header-rows: 1
 
    * - Database
-     - Slow, late
-     - Fast, early
+     - Slow
+     - Fast
      - Worst clock-pin slew behind the slowed leaves (slow)
    * - top-coreflops, final
      - 324.0 to 404.8 ps (80.8 ps)
-     - 171.7 to 237.6 ps (65.9 ps)
+     - 198.1 to 278.0 ps (79.9 ps)
      - 25.9 ps
-   * - after round 1 (18 leaves SLVT to LVT)
-     - 329.0 to 404.8 ps (75.8 ps)
-     - not measured
-     - not measured
-   * - after round 2 (16 of them LVT to RVT)
+   * - first version (f11d844), 18 leaves to LVT and 16 on to RVT
      - 334.9 to 404.8 ps (69.9 ps)
-     - 176.1 to 237.6 ps (61.5 ps)
+     - not measured late (61.5 ps early)
+     - 28.6 ps
+   * - 4d72d7b, the same 18 leaves to LVT and on to RVT
+     - 336.2 to 404.8 ps (68.6 ps)
+     - 203.5 to 278.0 ps (74.5 ps)
      - 28.6 ps
 
-The 432 registers behind the slowed leaves moved by 4.7 to 5.5 ps in the first step and 8.6 to
-9.4 ps in the second at the slow corner, and by 3.9 to 4.8 ps over both at the fast corner. No
-other register moved. The hold and slew rounds behind them gave the same figures as on
-top-coreflops (flow setup -7.99 ps, hold -0.59 ps before and +3.61 ps after one swap, TNS
--125.42 ps). These figures are the top's registers alone, in a session with both corners loaded.
-The lane registers and flat timing come from the full run.
+The 432 registers behind the slowed leaves, all in counter unit 3, moved by 13.3 to 15.1 ps at the
+slow corner and by 4.9 to 6.3 ps at the fast one. No other register moved. The fast corner stays
+above the script's 70 ps goal because RVT is the slowest step. The hold and slew rounds behind
+them gave the same figures as on top-coreflops (flow setup -7.99 ps, hold -0.59 ps before and
++3.61 ps after one swap, TNS -125.42 ps). These figures are the top's registers alone. The lane
+registers lie inside that range (345.1 to 390.9 ps slow flat on top-coreflops), and flat timing
+comes from the full run. The trial used the old ring allowance, and the new one changes the top's
+flow constraints, so the full run rebuilds the top from synthesis and its figures will differ.
