@@ -18,6 +18,7 @@ report_worst_slack -min
 # miss a pin (RSZ-0074), and after a slew repair the incremental reroute of the changed nets left
 # clk_core paths 270 ps short, where CUGR's own routes failed only scan paths.
 
+source [file join [file dirname [info script]] trunk_guides.tcl]
 write_guides $::env(RESULTS_DIR)/route.guide
 source $::env(POST_GLOBAL_ROUTE_TCL)
 

@@ -32,6 +32,7 @@ TOP_PLACE_INPUTS := flow/pmon_top/config.mk flow/scan/scan_stitch.tcl flow/pmon_
 TOP_CTS_INPUTS := flow/pmon_top/config.mk flow/pmon_top/cts.tcl flow/pmon_top/post_cts.tcl \
   flow/pmon_top/clock_balance.tcl
 TOP_ROUTE_INPUTS := flow/pmon_top/config.mk flow/pmon_top/route_global.tcl flow/pmon_top/global_route.tcl \
+  flow/pmon_top/trunk_guides.tcl \
   flow/pmon_top/post_global_route.tcl
 TOP_FINAL_INPUTS := flow/pmon_top/config.mk flow/pmon_top/net_names.tcl $(LANE_GDS)
 
