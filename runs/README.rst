@@ -399,3 +399,13 @@ without taps. A record of each run sits beside this table.
      - n/a
      - not kept
      - top_leafvt.rst
+   * - top-leafvt-1
+     - top
+     - ``make signoff`` of 4d72d7b in a clean clone, stopped in the first ECO round's route: CUGR took the ``clk_sonet`` trunk 422 um round the die's west edge, 377 ps of slew at the spine buffers, lane input hold at -70.6 ps on 1,367 endpoints
+     - -27.96 (first route, flow)
+     - -404.43 (flow)
+     - -70.61 (first route, flow)
+     - 201 (first global route)
+     - 489 (first detailed route)
+     - not kept
+     - top_leafvt.rst

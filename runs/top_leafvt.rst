@@ -90,3 +90,40 @@ them gave the same figures as on top-coreflops (flow setup -7.99 ps, hold -0.59 
 registers lie inside that range (345.1 to 390.9 ps slow flat on top-coreflops), and flat timing
 comes from the full run. The trial used the old ring allowance, and the new one changes the top's
 flow constraints, so the full run rebuilds the top from synthesis and its figures will differ.
+
+First run of the change
+-----------------------
+
+``make signoff`` of 4d72d7b started in a clean clone with an empty build folder (run
+top-leafvt-1). The lane came out byte-identical to lane-flathold again, and the top's tree stage
+added the same pads as on top-coreflops, with 11,338 hold buffers (11,185) for the larger ring
+allowance. After the first detailed route the first ECO round read much worse hold than on
+top-coreflops::
+
+    worst slack min -70.61                      (top-coreflops: -30.51)
+    [INFO RSZ-0046] Found 1367 endpoints with hold violations.      (446)
+        final |       0 |     316 |            0 |    +0.4% | -37.064 | -24270.385 | u_lane3/in_data[84]
+    [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+
+Every lane's data inputs missed hold, and the slew report named the SONET spine buffers::
+
+    clk_sonet_spine_south/A               320.00  377.35  -57.35 (VIOLATED)
+    clk_sonet_spine_north/A               320.00  376.93  -56.93 (VIOLATED)
+
+CUGR had routed ``clk_sonet_trunk_net`` from the trunk buffer at (142, 233) um west along the
+top strip on M6 to the die's edge, down the edge column on M7 and back east to the spine
+buffers at (112, 105) um. Its guides held 280 um of M6 and 142 um of M7, against 88 um and
+143 um on top-coreflops, and the routed net carried 50.9 fF of wire against 29.7 fF. The straight
+route is about 158 um. The three trunk nets' guides came to 200, 422 and 161 um (``clk_core``,
+``clk_sonet``, ``clk_ring``) on this run and 219, 230 and 161 um on top-coreflops, while every
+spine net kept its length. The tree stage balances on the straight route, so each detour leaves
+the lanes of that clock behind the top's own registers by its wire delay. That is row M10's
+case, now for ``clk_sonet`` and far larger. We stopped the run during the first ECO round's
+route.
+
+Commit a5cdc9a replaces the M6 and M7 guides of the three trunk nets after CUGR with a straight
+route five GCells wide: along the trunk driver's row on M6 to the north spine buffer's column,
+down that column on M7 and along the spines' row on M6. The three trunks share the column at
+x = 111.15 um, which lies between two M7 straps. The same ``make signoff`` was then started again
+in that build folder (run top-leafvt), where the lane's stages and the top's stages up to the tree
+stage found their inputs unchanged, so only global routing onwards ran again.
