@@ -477,8 +477,8 @@ fix or the reason for none, and the test or run that covers it. A run named
    * - M10
      - The ``clk_core`` trunk net's global route changes between trials that do not touch it. Its load at the trunk driver was 27.9 to 43.8 fF, and the spine stage took 52.7 to 90.4 ps, which moved every lane branch by up to 30 ps at global route.
      - minor
-     - Not fixed. The detailed route of the trunk follows its guides, so the final figure is the one that counts. A fixed route for the trunk (a routing layer range or a pre-route) would remove the spread.
-     - trial runs top-twins-trial (e to h)
+     - Fixed in commit a5cdc9a, after run top-leafvt-1, where CUGR took the ``clk_sonet`` trunk 422 um round the die's west edge (straight about 158 um), with 377 ps of slew at its spine buffers and lane input hold at -70.6 ps on 1,367 endpoints. After CUGR the three trunk nets' M6 and M7 guides are replaced by the straight route, five GCells wide, which the detailed router follows. On top-leafvt the first ECO round then read -28.3 ps of flow hold before repair (-30.5 ps on top-coreflops) and no slew miss at a spine buffer.
+     - trial runs top-twins-trial (e to h), top-leafvt-1, top-leafvt
    * - N1
      - The derivation of the 80 ps path at the lane's record FIFO first stages did not hold at the slow corner. Flat timing on top-twins asked for 88.9 ps from the clock pin at lane 7's write reset stage (83.2 ps of skew, 18.3 ps of hold time and 10 ps of uncertainty, less 22.6 ps of reconvergence credit), more than 80 ps. OpenSTA adds the stage's hold time to ``set_min_delay``, so the constraint asks for about 86 to 98 ps.
      - minor

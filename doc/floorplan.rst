@@ -251,6 +251,15 @@ The trunk keeps clear of the column over the lanes' north pins because the lane 
 M7 there. On the first routed top a single trunk from the pin to lane 7 jogged on M6 round
 them and reached lane 7 186 ps after lane 0.
 
+Global routing does not keep the trunks straight on its own. CUGR ran the three trunk nets 200 to
+422 um where the straight route is about 158 um, and the detours changed from run to run (design
+review, row M10). The worst took the ``clk_sonet`` trunk down the die's west edge, with 377 ps of
+slew at the spine buffers, and left every lane's ``clk_sonet`` branch far behind the balance
+that the tree stage had made on the straight route (run top-leafvt-1). After CUGR the flow
+therefore replaces each trunk's M6 and M7 guides with the straight route, five GCells wide: along
+the driver's row on M6, down the north spine buffer's column on M7 and along the spines' row on
+M6. The three trunks share that column at x = 111.15 um, between two M7 straps.
+
 Lanes nearer the spine, and the top's own tree, are padded with buffers in front of those sinks
 until every register of the clock, counting the lane's tree from its view, sees the same
 insertion as the latest branch, on placement estimates after the tree. Each padding round
