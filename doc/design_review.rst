@@ -30,7 +30,8 @@ reviewed (rows Q1 to Q4), and the form that answered it was reviewed again (rows
 Row V1 traces the difference between the top timed with the lane's views and flat timing.
 After top-coreflops the vt stage began to slow the leaf buffers of the top's earliest ``clk_core``
 registers, and the flow's ring input allowance grew. A fresh review of that change gave rows W1
-to W9.
+to W9. The straight guides for the clock trunk nets that followed run top-leafvt-1 were reviewed
+the same way on the first detailed route of run top-leafvt (rows T1 to T9).
 The table keeps the failing case, the
 fix or the reason for none, and the test or run that covers it. A run named
 ``test=...`` is a run of the top-level testbench.
@@ -639,3 +640,48 @@ fix or the reason for none, and the test or run that covers it. A run named
      - minor
      - Fixed in commit 4d72d7b (FLW 101 and 102, and the measured steps in the comment).
      - the leaf step's script
+   * - T1
+     - The three trunk guides share one M7 column, and the router put the trunks of three asynchronous clocks on adjacent M7 tracks (x = 112.720, 112.784 and 112.848 um) for about 125 um. The ``clk_sonet`` trunk has 19.6 fF of its 32.1 fF as coupling to the other two. Beside it the ``clk_ring`` trunk takes 53.0 ps with 161.7 ps of slew, where CUGR's own straight route on top-leafvt-1 gave 27.2 ps and 85.2 ps, so every lane's ring pin comes 31 ps later at the slow corner and 25 ps later at the fast one, and the ``clk_sonet`` lanes 14 to 16 ps later than on top-coreflops. The timer grounds the coupling, so crosstalk between these clocks is in no figure.
+     - major
+     - Open. Run top-leafvt keeps the shared column. The fix is a column of its own for each trunk between the M7 straps at 109.1 and 119.2 um, about 2 um apart. On top-coreflops two trunks also ran side by side (x = 91.77 and 92.34 um down the lanes), so the coupling is not new, but it is larger now.
+     - helper-36's extraction of top-leafvt's first detailed route
+   * - T2
+     - The ``clock_spine`` rule of the top's trunk and spine nets (and the lane's ``lane_trunk`` rule) does not exist as written: ``create_ndr -width {M6:0.064 M7:0.064}`` reads each entry as a layer range, the tree stage logs ODB-1009 ten times, and every routed trunk segment is 32 nm wide with default spacing. The floorplan note said double width and spacing.
+     - major
+     - Open. The rule has never taken effect in any run, so every figure so far comes from default-width trunks. The floorplan note now says so. Fixing it changes the tree stage at the top and the lane's whole build, so it waits for the next full run.
+     - 4_1_cts.log of the top and the lane
+   * - T3
+     - The ``clk_core`` and ``clk_ring`` trunk drivers' pins lie under the M6 strap pair at y = 233.60 to 234.27 um, so the router left them on M2, M4 and M5 outside every guide (11.8, 7.3 and 18.7 um of off-guide wire for the three trunks, against 1.3 to 2.3 um on top-coreflops), and the ``clk_ring`` trunk's resistance rose from 2,228 to 2,606 ohm.
+     - minor
+     - Open. A driver row clear of the straps, or the guide's M6 run moved off the strap pair, would remove the escape.
+     - helper-36's database queries
+   * - T4
+     - The trunk guides are laid after the global route's slack report and clock balance report, so ``5_1_grt.log`` describes CUGR's discarded detour (hold -83.90 ps, ``clk_sonet`` lanes at 486.6 ps slow on top-leafvt).
+     - minor
+     - Open. Run records take the trunk figures from the detailed route's extraction, as this table and the run record do.
+     - 5_1_grt.log of top-leafvt
+   * - T5
+     - A trunk net that an ECO round frees (a violation on it, or a resized trunk or spine buffer) is routed again by plain CUGR in ``eco_route.tcl``, which does not lay the straight guides, so the detour could return without a message.
+     - minor
+     - Open. On top-leafvt no trunk or spine net was named in a violation in the first round, and every trunk kept its 18 guides into the first round's placed database.
+     - helper-36's query of 5_4_eco_1_placed.odb
+   * - T6
+     - The ECO's ``clk_sonet`` pad step runs before the extraction is read, and it printed the same 151.6 ps and swapped the same seven pads on top-coreflops, top-leafvt-1 and top-leafvt, whose ``clk_sonet`` lanes differ by up to 100 ps.
+     - minor
+     - Open. The step does not see the route it is meant to correct.
+     - the first ECO round's logs of the three runs
+   * - T7
+     - The comment and commit message gave the trunks as 230 and 422 um (213.9 and 402.4 um of M6 and M7, 215.2 and 408.9 um in all) and the straight route as 158 um (163.2 to 167.6 um routed), said that the tree stage balances on the straight route (routed, the ``clk_sonet`` lanes land 33 ps slow and 24 ps fast after the tree stage, ``clk_ring`` 28 and 22 ps, mostly from row T1), and the message prints the column's GCell edge (111.15 um) where the trunks run at 112.72 to 112.85 um. The script also opened with run history.
+     - minor
+     - Accepted for run top-leafvt, whose flow is kept as run. The measured figures are in the run record, and the comment is to be cut to the hazard and its action with the next flow change.
+     - the trunk guide script
+   * - T8
+     - Hold at the first ECO round before repair: -28.30 ps on 453 endpoints (``u_station.hold_cycles[22]/SI``), against -30.51 ps on 446 on top-coreflops and -70.61 ps on 1,367 on top-leafvt-1. Hold TNS at the start of repair is 42% above top-coreflops' (-221.3 against -155.8 ps), which we did not trace.
+     - fine
+     - No change.
+     - 5_4_eco_1.log of the three runs
+   * - T9
+     - The guides are connected, contain CUGR's pin stacks and keep the column between the M7 straps (about 44 tracks), and the detailed route ends at 489 violations on M3 to M5 with a report identical to top-leafvt-1's, none on a trunk or spine net (482 on top-coreflops).
+     - fine
+     - No change.
+     - 5_2_route.log and 5_route_drc.rpt of top-leafvt

@@ -243,8 +243,10 @@ Clock trunks
 in the first free rows below the SRAMs, a trunk buffer and a root buffer share the short port
 net. The root buffer drives the top's own tree. The trunk buffer drives one net that drops 27 um
 west of the pins to two spine buffers in the channel above lane 4. The north spine drives the taps of lanes 0 to 3 and the south spine those of lanes 4 to
-7, so no tap hangs more than four lanes from its driver. Trunk and spine nets are routed at
-double width and spacing on M6 and M7. Each tap sits in the channel above its lane, at the
+7, so no tap hangs more than four lanes from its driver. Trunk and spine nets route on M6 and
+M7 at the default width. The flow asks for double width and spacing, but its rule is written so
+that the tool reads each entry as a layer range (ODB-1009), and the rule has never taken effect
+(design review, row T2). Each tap sits in the channel above its lane, at the
 spine's x, and drives that lane's clock pin, clock mux gate and mux flops along the channel.
 
 The trunk keeps clear of the column over the lanes' north pins because the lane crossings fill
@@ -258,7 +260,9 @@ slew at the spine buffers, and left every lane's ``clk_sonet`` branch far behind
 that the tree stage had made on the straight route (run top-leafvt-1). After CUGR the flow
 therefore replaces each trunk's M6 and M7 guides with the straight route, five GCells wide: along
 the driver's row on M6, down the north spine buffer's column on M7 and along the spines' row on
-M6. The three trunks share that column at x = 111.15 um, between two M7 straps.
+M6. The three trunks share that column, between two M7 straps, and the router put them on
+adjacent tracks, where the ``clk_sonet`` trunk's capacitance is mostly coupling to the other two
+and the ``clk_ring`` trunk is about 25 ps slower than CUGR's own straight route (row T1).
 
 Lanes nearer the spine, and the top's own tree, are padded with buffers in front of those sinks
 until every register of the clock, counting the lane's tree from its view, sees the same
