@@ -363,7 +363,9 @@ The top's share to the lane pins is 194.5 ps (lane 7) to 203.1 ps (lane 0), most
 the 255 um from the pins to lane 7. In the lane, the first trunk stage took 45 ps, the second
 51 ps and the leaves 31 ps. The latest register of the clock therefore lies just over 350 ps,
 and the split that the plan gave cannot hold with this structure. The double-width lane trunks
-were the first attempt (first trunk stage 52 to 45 ps, no change in the mean).
+were the first attempt (first trunk stage 52 to 45 ps, no change in the mean). Their rule never
+took effect (design review, row T2), so the trunks stayed at the default width, and that attempt
+did not test wider trunks.
 
 The second attempt followed top-ring, where the latest register lay at 488.4 ps in counter
 unit 2. The SRAM buffers then hung on the tree's level-2 nets, and one such net carried eight of
