@@ -409,3 +409,13 @@ without taps. A record of each run sits beside this table.
      - 489 (first detailed route)
      - not kept
      - top_leafvt.rst
+   * - top-leafvt
+     - top
+     - GDS at a5cdc9a from global routing onwards, in the build folder of top-leafvt-1 (the third ECO round took the second over), SIGNOFF PASS in every mode with the record check, ``--release`` run at both levels; release 1.4
+     - +127.7 (sign-off)
+     - 0
+     - +0.6 (sign-off)
+     - 201 (first global route)
+     - 0 (router), drc pass
+     - 5,666 (44,528 cells)
+     - top_leafvt.rst

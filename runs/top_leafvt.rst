@@ -127,3 +127,140 @@ down that column on M7 and along the spines' row on M6. The three trunks share t
 x = 111.15 um, which lies between two M7 straps. The same ``make signoff`` was then started again
 in that build folder (run top-leafvt), where the lane's stages and the top's stages up to the tree
 stage found their inputs unchanged, so only global routing onwards ran again.
+
+Run
+---
+
+The top's stages from global routing onwards ran again at a5cdc9a in the same build folder, at
+the pinned thread counts, from 09:58. The lane and the top's stages up to the tree stage were
+kept, because their inputs are the same at 4d72d7b and a5cdc9a, which their content stamps
+check. No clean run of a5cdc9a was made.
+
+- Global route: 201 of wire overflow, as on top-leafvt-1, since the guides are laid after it.
+  Its slack report still describes CUGR's detour (row T4).
+- First detailed route: 489 violations, none on a trunk or spine net. The first ECO round read
+  -28.30 ps of flow hold on 453 endpoints before repair (top-coreflops -30.51 ps on 446),
+  inserted 166 hold buffers (494) and changed 757 cells, and its route ended clean. The second
+  round read -11.49 ps of flow setup and +4.14 ps of flow hold, and the third took the second
+  over::
+
+    [INFO FLW-0055] ECO round 3: no slew or capacitance violation and no routing violation left, so the route of round 2 stands
+
+- The vt stage's leaf rounds slowed no leaf. The top's own registers now lay within 70 ps of the
+  latest, which had moved later::
+
+    [INFO FLW-0102] VT clock round 1: latest clk_core register 415.8 ps slow, 279.9 ps fast, 0 of 257 top leaves slowed
+
+  Its hold rounds took the flow's hold from -12.69 ps to +0.58 ps with three swaps, and left one
+  path under their 3 ps target with no cell that may be slowed.
+
+Sign-off passed at both levels, the top's record check included, since every recorded figure
+lies within 2% of top-coreflops'::
+
+    SIGNOFF PASS pmon_lane: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS pmon_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The worst hold at sign-off and flat is +0.6 ps, at the fast corner in every mode, from
+``u_counter_unit0.launch_address_class[0]`` to the read address of ``u_counter_unit0``'s class
+SRAM, whose 50 ps hold time comes from the typical-only register file view. ``make targets``
+meets 25 of its 27 figures::
+
+    clk_core skew                 at most 80 ps   70.3 ps (fab, slow)                pass
+    clk_core insertion            at most 350 ps  415.8 ps (fab, slow)               FAIL
+    clk_core spread, every register  at most 80 ps  72.6 ps (fab, slow)             pass
+    flat hold WNS                 at least 0 ps   0.6 ps, TNS 0.0 ps (fab, fast)     pass
+
+The ring inputs to ``u_station`` are no longer among the worst flat hold paths. The top's own
+``clk_core`` registers lie at 353.6 to 415.8 ps at the slow corner (324.0 to 404.8 ps on
+top-coreflops), about 30 ps later in the west and 11 ps later in the east. The west's root path
+took the delay: the port net's first pad stage went from 38.5 to 47.7 ps (its load from 0.9 to
+3.6 fF) and the root's wire to the level-2 buffer from 19.0 to 25.4 ps, next to the trunk guides'
+M6 run along the driver row. We did not trace it further. The latest register, in counter unit 7,
+sets the insertion figure of row F1.
+
+.. list-table:: top-coreflops and top-leafvt, FAB at the slow corner unless noted
+   :header-rows: 1
+
+   * - Figure
+     - top-coreflops
+     - top-leafvt
+   * - ``clk_core``, spread over every register (flat)
+     - 80.8 ps
+     - 72.6 ps
+   * - ``clk_core``, latest register of all (flat)
+     - 404.8 ps
+     - 415.8 ps
+   * - ``clk_sonet``, latest register (flat, SONET)
+     - 424.3 ps
+     - 453.1 ps
+   * - Setup slack (sign-off)
+     - +117.8 ps
+     - +127.7 ps
+   * - Hold slack (sign-off, fast corner)
+     - +3.6 ps
+     - +0.6 ps
+   * - Flat setup and hold, worst
+     - +104.9 ps, -2.8 ps
+     - +104.9 ps, +0.6 ps
+   * - Top port registers from the mean (flat)
+     - 24.2 ps (``clk_core``), 44.6 ps (``clk_sonet``, fast)
+     - 27.5 ps (``clk_core``), 42.5 ps (``clk_sonet``, fast)
+   * - Clock-pin slew (typical corner)
+     - 37.2 ps
+     - 40.0 ps
+   * - SLVT share, top
+     - 6.3%
+     - 6.3%
+   * - Hold buffers at the top
+     - 11,679
+     - 11,841
+   * - Cells placed at the top, wire length
+     - 44,347, 293,656 um
+     - 44,528, 292,519 um
+
+The routed top's cells by kind (``tests/targets/cell_growth.py`` on the final database):
+
+.. list-table:: Cells of the routed top, top-leafvt
+   :header-rows: 1
+
+   * - Kind
+     - Cells
+     - Area (um2)
+   * - Synthesized
+     - 28,236
+     - 4,295.9
+   * - Port buffers
+     - 2,272
+     - 166.0
+   * - Clock tree
+     - 621
+     - 188.5
+   * - Hold buffers
+     - 11,841
+     - 863.2
+   * - Repair
+     - 1,558
+     - 152.6
+   * - All but taps and fill
+     - 44,528
+     - 5,666.3
+
+A ``signoff run --record`` of the top from a second checkout, started while ``make signoff`` was
+still signing off the lane in the default folder, failed its levels check (no lane run had
+judged the GDS at that moment) and gave a power figure without the lanes (182.0 mW against
+234.3 mW), so its figures were not committed. ``signoff run --release`` of the top and of the lane on the
+same databases, each from a checkout of a5cdc9a with an output folder of its own, passed::
+
+    SIGNOFF PASS pmon_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS pmon_lane: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+The checks on the final netlists pass: the scan flush of all 3 lane and 26 top chains, the
+four-state runs, the switch test (shortest phase 500 ps), the switch test with routed delays
+(steady low phase 482.1 ps at lane 1, slow corner, and no phase shorter than the steady one), the
+reset glitch test and the lane input slew check (0 of 1,600 inputs over 320 ps). ``make views``
+wrote the 22 hand-off files from this build.
+
+The picture shows M3 to M6 of the final GDS (``make picture-top PICTURE_UPPER=M6``).
+
+.. image:: top_leafvt.png
