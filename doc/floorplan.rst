@@ -330,7 +330,9 @@ and by 4.9 to 6.3 ps at the fast one, and no other register moved. The top's reg
 at 336.2 to 404.8 ps (68.6 ps) slow and 203.5 to 278.0 ps (74.5 ps) fast. The fast corner stays
 above the 70 ps goal, since RVT is the slowest step. The hold rounds behind them found the same
 single miss as before, and the worst clock-pin slew behind a slowed leaf rose from 25.9 to 28.6 ps
-at the slow corner.
+at the slow corner. On top-leafvt, with the trunk guides, the top's registers came out
+within 62.2 ps of each other (353.6 to 415.8 ps), so the step slowed no leaf, and the spread over
+every register was 72.6 ps flat.
 
 Clock insertion
 ---------------
