@@ -81,8 +81,9 @@ T1 to T9).
   - `make views` wrote the 22 hand-off files from the same build. The integration notes' clock
     tables, drop figures and the comparison of views against flat timing come from top-leafvt and
     lane-flathold.
-  - CI (`bash .ci/run`, `make -j 4 ci`) passed in a clean clone with an empty HOME at ee42ae7,
-    which carries the flow of release 1.4.
+  - CI (`bash .ci/run`, `make -j 4 ci`) passed in a clean clone with an empty HOME at ee42ae7
+    and at da87ab5, which carry the flow of release 1.4. The later commits change only the notes
+    and the README.
 - **Open.**
   - Review row F1, after three attempts: `clk_core` reaches 415.8 ps at the latest register (counter
     unit 7's) against 350 ps (406.9 ps on release 1.3, 404.8 ps on top-coreflops).
