@@ -3,6 +3,19 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 
+# Stops the stage unless the rule gives each layer the width and spacing asked for
+proc check_ndr {name widths} {
+  set rule [[ord::get_db_block] findNonDefaultRule $name]
+  foreach {layer width} $widths {
+    set layer_rule [$rule getLayerRule [[[ord::get_db] getTech] findLayer $layer]]
+    set value [ord::microns_to_dbu $width]
+    if {$layer_rule eq "NULL" || [$layer_rule getWidth] != $value || [$layer_rule getSpacing] != $value} {
+      utl::error FLW 105 "rule $name does not give $layer a width and spacing of $width um"
+    }
+  }
+  utl::info FLW 106 "rule $name: [join [lmap {layer width} $widths {string cat $layer " " $width " um"}] {, }] width and spacing"
+}
+
 # Highest row at or below y that holds a cell of this width at x, which keeps the trunk drivers
 # out of the rows that are cut around the SRAMs.
 proc free_spot {x y width} {
@@ -103,7 +116,11 @@ set trunk_width [[$db findMaster $trunk_master] getWidth]
 set tap_rows {clk_core 3 clk_sonet 4 clk_ring 5}
 set spine_rows {clk_core 8 clk_sonet 9 clk_ring 10}
 set spine_shift [ord::microns_to_dbu 27.0]
-create_ndr -name clock_spine -width {M6:0.064 M7:0.064} -spacing {M6:0.064 M7:0.064}
+# create_ndr takes layer and value in pairs. An entry written M6:0.064 names a layer range and
+# leaves no value: the tool warns (ODB-1009) and the rule holds no width (review row T2). The
+# rule is read back, so that a rule that did not take stops the stage.
+create_ndr -name clock_spine -width {M6 0.064 M7 0.064} -spacing {M6 0.064 M7 0.064}
+check_ndr clock_spine {M6 0.064 M7 0.064}
 
 # The mux gates are the kit's AND2 and OR2 as the RTL names them, in SLVT. From the tap to the
 # lane 7 clock pin the RVT pair and its wires took 67 ps at the slow corner and the SLVT pair 41,

@@ -19,6 +19,11 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 set spef $::env(RESULTS_DIR)/5_4_eco_${round}_before.spef
 write_spef $spef
+# The pad step below measures the route, so the extraction is read before it (review row T6:
+# measured without it, the step printed the same excess on every route).
+foreach corner {slow fast} {
+  read_spef -corner $corner $spef
+}
 
 # CLK_SONET PADS
 # The tree stage balances clk_sonet at the fast corner, where its hold binds. Its top registers
@@ -68,8 +73,8 @@ for {set pad 1} {$pad <= [pad_count clk_sonet top]} {incr pad} {
 utl::report [format "clk_sonet top branch: %d pads to SLVT, then %.1f ps behind at the slow corner, %.1f at the fast one" $swapped $slow $fast]
 
 # The resizer estimates the nets that it changes from placement, and every other net keeps its
-# extracted parasitics, so the estimate runs first and the SPEF is read over it. The swaps above
-# go in before the estimate, which the resizer would otherwise find out of date (EST-0104).
+# extracted parasitics, so the estimate runs first and the SPEF is read over it again. The swaps
+# above go in before the estimate, which the resizer would otherwise find out of date (EST-0104).
 estimate_parasitics -placement
 foreach corner {slow fast} {
   read_spef -corner $corner $spef

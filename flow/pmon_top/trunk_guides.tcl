@@ -1,12 +1,14 @@
 # TRUNK GUIDES
 # CUGR routes each clock trunk net (trunk driver under the pin to the two spine buffers 128 um
-# below) round whatever its congestion cost avoids, and the detour changes from run to run: the
-# clk_sonet trunk took 230 um of M6 and M7 on top-coreflops and 422 um on the next run, down the
-# die's west edge, which left 377 ps of slew at the spine buffers and every lane's clk_sonet branch
-# far behind the tree stage's balance. The tree stage balances on the straight route, so each
-# trunk's M6 and M7 guides are replaced by that route: along its driver's row on M6 to the north
-# spine buffer's column, down that column on M7, and along the spines' row on M6. Each run is
-# five GCells wide, since the three trunks share the column and the rows, and the guides of the pins on M1 to M5 stay as CUGR made them.
+# below) round whatever its congestion cost avoids, and its detour changes from run to run, down
+# to the die's west edge, which leaves the spine buffers with a slew far over the limit and every
+# lane's branch of that clock far behind the tree stage's balance. So each trunk's M6 and M7
+# guides are replaced by a straight route: along its driver's row on M6, down a column on M7, and
+# along the spines' row on M6 to both spine buffers. The three clocks are asynchronous, and in one
+# shared column the router laid their trunks on adjacent tracks for 125 um (review row T1), so
+# each trunk takes a column of its own: the gap between the M7 straps either side of the north
+# spine buffers is cut in three, and each column is three GCells wide. The M6 runs are five GCells
+# wide, and the guides of the pins on M1 to M5 stay as CUGR made them.
 proc gcell_index {lines value} {
   set index 0
   for {set i 0} {$i < [llength $lines]} {incr i} {
@@ -17,12 +19,12 @@ proc gcell_index {lines value} {
   return $index
 }
 
-proc gcell_box {xs ys first_x first_y last_x last_y} {
+proc gcell_box {xs ys first_x first_y last_x last_y {margin 2}} {
   set die [[ord::get_db_block] getDieArea]
-  set x0 [expr {max(0, min($first_x, $last_x) - 2)}]
-  set x1 [expr {min([llength $xs] - 1, max($first_x, $last_x) + 2)}]
-  set y0 [expr {max(0, min($first_y, $last_y) - 2)}]
-  set y1 [expr {min([llength $ys] - 1, max($first_y, $last_y) + 2)}]
+  set x0 [expr {max(0, min($first_x, $last_x) - $margin)}]
+  set x1 [expr {min([llength $xs] - 1, max($first_x, $last_x) + $margin)}]
+  set y0 [expr {max(0, min($first_y, $last_y) - $margin)}]
+  set y1 [expr {min([llength $ys] - 1, max($first_y, $last_y) + $margin)}]
   set x_end [expr {$x1 + 1 < [llength $xs] ? [lindex $xs [expr {$x1 + 1}]] : [$die xMax]}]
   set y_end [expr {$y1 + 1 < [llength $ys] ? [lindex $ys [expr {$y1 + 1}]] : [$die yMax]}]
   return [odb::new_Rect [lindex $xs $x0] [lindex $ys $y0] $x_end $y_end]
@@ -41,7 +43,39 @@ set m7 [$tech findLayer M7]
 set grid [$block getGCellGrid]
 set xs [$grid getGridX]
 set ys [$grid getGridY]
-foreach clock {clk_core clk_sonet clk_ring} {
+
+# The M7 straps' x spans
+set straps {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} continue
+  foreach swire [$net getSWires] {
+    foreach wire [$swire getWires] {
+      if {[$wire isVia] || [$wire getTechLayer] ne $m7} continue
+      lappend straps [list [$wire xMin] [$wire xMax]]
+    }
+  }
+}
+
+# The gap between the straps either side of the north spine buffers, which share a column
+set north_box [[[$block findInst clk_core_spine_north] findITerm A] getBBox]
+set north_pin_x [expr {([$north_box xMin] + [$north_box xMax]) / 2}]
+set gap_west {}
+set gap_east {}
+foreach strap $straps {
+  lassign $strap low high
+  if {$high <= $north_pin_x && ($gap_west eq {} || $high > $gap_west)} {
+    set gap_west $high
+  }
+  if {$low >= $north_pin_x && ($gap_east eq {} || $low < $gap_east)} {
+    set gap_east $low
+  }
+}
+if {$gap_west eq {} || $gap_east eq {}} {
+  utl::error FLW 108 "no M7 strap on both sides of the north spine buffers"
+}
+
+set clocks {clk_core clk_sonet clk_ring}
+foreach clock $clocks {
   set net [$block findNet ${clock}_trunk_net]
   lassign [pin_gcell $xs $ys [[$block findInst ${clock}_trunk] findITerm Y]] driver_x driver_y
   lassign [pin_gcell $xs $ys [[$block findInst ${clock}_spine_north] findITerm A]] north_x spine_y
@@ -49,6 +83,9 @@ foreach clock {clk_core clk_sonet clk_ring} {
   if {$south_y != $spine_y} {
     utl::error FLW 103 "$clock spine buffers lie in different GCell rows"
   }
+  set third [expr {($gap_east - $gap_west) / 3.0}]
+  set column_x [expr {round($gap_west + ([lsearch $clocks $clock] + 0.5) * $third)}]
+  set column [gcell_index $xs $column_x]
   set removed 0
   foreach guide [$net getGuides] {
     if {[[$guide getLayer] getName] in {M6 M7}} {
@@ -56,9 +93,13 @@ foreach clock {clk_core clk_sonet clk_ring} {
       incr removed
     }
   }
-  odb::dbGuide_create $net $m6 $m7 [gcell_box $xs $ys $driver_x $driver_y $north_x $driver_y] 0
-  odb::dbGuide_create $net $m7 $m7 [gcell_box $xs $ys $north_x $spine_y $north_x $driver_y] 0
-  odb::dbGuide_create $net $m6 $m7 [gcell_box $xs $ys $north_x $spine_y $south_x $spine_y] 0
-  utl::info FLW 104 [format "%s trunk: %d M6 and M7 guides replaced by a straight route down x = %.2f um" \
-    $clock $removed [ord::dbu_to_microns [lindex $xs $north_x]]]
+  set west [expr {min($column, $north_x)}]
+  set east [expr {max($column, $south_x)}]
+  odb::dbGuide_create $net $m6 $m7 [gcell_box $xs $ys $driver_x $driver_y $column $driver_y] 0
+  odb::dbGuide_create $net $m7 $m7 [gcell_box $xs $ys $column $spine_y $column $driver_y 1] 0
+  odb::dbGuide_create $net $m6 $m7 [gcell_box $xs $ys $west $spine_y $east $spine_y] 0
+  set box [gcell_box $xs $ys $column $spine_y $column $driver_y 1]
+  utl::info FLW 104 [format "%s trunk: %d M6 and M7 guides replaced by a straight route, M7 column %.2f to %.2f um between straps at %.2f and %.2f um" \
+    $clock $removed [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box xMax]] \
+    [ord::dbu_to_microns $gap_west] [ord::dbu_to_microns $gap_east]]
 }
