@@ -120,30 +120,9 @@ build_clock_tree clk_core BUFx16f_ASAP7_75t_SL {} BUFx12f_ASAP7_75t_SL 24 1
 build_clock_tree clk_ring BUFx16f_ASAP7_75t_SL {} BUFx12f_ASAP7_75t_SL 30 2
 global_connect
 
-# WIDE TRUNKS
-# On lane-signoff the trunk stages took 51 and 52 ps at the slow corner for about 40 fF each,
-# twice what their length needs on M6, because they ran at minimum width. The nets above the
-# leaves take double width and spacing, and global routing keeps them on M5 and M6.
-# create_ndr takes layer and value in pairs. An entry written M5:0.048 names a layer range and
-# leaves no value: the tool warns (ODB-1009) and the rule holds no width (review row T2). The
-# rule is read back, so that a rule that did not take stops the stage.
-create_ndr -name lane_trunk -width {M5 0.048 M6 0.064} -spacing {M5 0.048 M6 0.064}
-set trunk_rule [[ord::get_db_block] findNonDefaultRule lane_trunk]
-foreach {layer width} {M5 0.048 M6 0.064} {
-  set layer_rule [$trunk_rule getLayerRule [[[ord::get_db] getTech] findLayer $layer]]
-  set value [ord::microns_to_dbu $width]
-  if {$layer_rule eq "NULL" || [$layer_rule getWidth] != $value || [$layer_rule getSpacing] != $value} {
-    utl::error FLW 107 "rule lane_trunk does not give $layer a width and spacing of $width um"
-  }
-}
-set trunk_nets 0
-foreach net [[ord::get_db_block] getNets] {
-  if {[regexp {^clk_(lane|core|ring)_(root|trunk\d+_\d+)_net$} [$net getName]]} {
-    assign_ndr -ndr lane_trunk -net [$net getName]
-    incr trunk_nets
-  }
-}
-utl::info FLW 93 "$trunk_nets clock trunk nets at double width"
+# Trunks keep the default width. The kit's width table allows no double width (24 or 120 nm on M5,
+# 32 or 160 nm on M6), and the placement estimates that the tree is judged on would not see a
+# wider rule.
 
 # The stock clock_tree_synthesis that follows would build a tree under every net of these
 # trees, so it is told to leave the three clocks alone.

@@ -3,19 +3,6 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 
-# Stops the stage unless the rule gives each layer the width and spacing asked for
-proc check_ndr {name widths} {
-  set rule [[ord::get_db_block] findNonDefaultRule $name]
-  foreach {layer width} $widths {
-    set layer_rule [$rule getLayerRule [[[ord::get_db] getTech] findLayer $layer]]
-    set value [ord::microns_to_dbu $width]
-    if {$layer_rule eq "NULL" || [$layer_rule getWidth] != $value || [$layer_rule getSpacing] != $value} {
-      utl::error FLW 105 "rule $name does not give $layer a width and spacing of $width um"
-    }
-  }
-  utl::info FLW 106 "rule $name: [join [lmap {layer width} $widths {string cat $layer " " $width " um"}] {, }] width and spacing"
-}
-
 # Highest row at or below y that holds a cell of this width at x, which keeps the trunk drivers
 # out of the rows that are cut around the SRAMs.
 proc free_spot {x y width} {
@@ -104,7 +91,8 @@ if {[llength $::sram_clock_pins] != 48} {
 # net short (52 ps at the pin with the driver 27 um away), and its net drops 27 um west of the
 # pins to two spine buffers in the channel above lane 4. One feeds the taps of lanes 0 to 3, the
 # other those of lanes 4 to 7, so no tap hangs more than four lanes from its driver. The trunk and
-# spine nets take double width and spacing. Each tap drives its lane's sinks along its channel.
+# spine nets keep the default width, since the kit's width table allows only 32 or 160 nm on M6
+# and M7. Each tap drives its lane's sinks along its channel.
 # The top's root buffer takes the nearest free site to the trunk driver, and goes back there
 # after the tree builder (post_cts.tcl). With both drivers beside the pin instead, the longer trunk
 # net put every lane 23 ps later at the tree stage.
@@ -116,11 +104,6 @@ set trunk_width [[$db findMaster $trunk_master] getWidth]
 set tap_rows {clk_core 3 clk_sonet 4 clk_ring 5}
 set spine_rows {clk_core 8 clk_sonet 9 clk_ring 10}
 set spine_shift [ord::microns_to_dbu 27.0]
-# create_ndr takes layer and value in pairs. An entry written M6:0.064 names a layer range and
-# leaves no value: the tool warns (ODB-1009) and the rule holds no width (review row T2). The
-# rule is read back, so that a rule that did not take stops the stage.
-create_ndr -name clock_spine -width {M6 0.064 M7 0.064} -spacing {M6 0.064 M7 0.064}
-check_ndr clock_spine {M6 0.064 M7 0.064}
 
 # The mux gates are the kit's AND2 and OR2 as the RTL names them, in SLVT. From the tap to the
 # lane 7 clock pin the RVT pair and its wires took 67 ps at the slow corner and the SLVT pair 41,
@@ -157,9 +140,6 @@ foreach clock {clk_core clk_sonet clk_ring} {
   set y [expr {$spine_top + [dict get $spine_rows $clock] * $row_height}]
   set north [clock_buffer ${clock}_spine_north $spine_master [list [expr {$x - 2 * $trunk_width}] $y] $trunk]
   set south [clock_buffer ${clock}_spine_south $spine_master [list [expr {$x + 2 * $trunk_width}] $y] $trunk]
-  foreach net [list $trunk $north $south] {
-    assign_ndr -ndr clock_spine -net [$net getName]
-  }
 
   for {set lane 0} {$lane < 8} {incr lane} {
     set lane_top [[[$block findInst u_lane$lane] getBBox] yMax]

@@ -71,6 +71,9 @@ for {set pad 1} {$pad <= [pad_count clk_sonet top]} {incr pad} {
   incr swapped
 }
 utl::report [format "clk_sonet top branch: %d pads to SLVT, then %.1f ps behind at the slow corner, %.1f at the fast one" $swapped $slow $fast]
+if {!$slew_only && $slow > $slow_excess} {
+  utl::warn FLW 110 [format "clk_sonet top branch still %.1f ps behind the lanes at the slow corner, over %d ps" $slow $slow_excess]
+}
 
 # The resizer estimates the nets that it changes from placement, and every other net keeps its
 # extracted parasitics, so the estimate runs first and the SPEF is read over it again. The swaps

@@ -6,9 +6,9 @@
 # guides are replaced by a straight route: along its driver's row on M6, down a column on M7, and
 # along the spines' row on M6 to both spine buffers. The three clocks are asynchronous, and in one
 # shared column the router laid their trunks on adjacent tracks for 125 um (review row T1), so
-# each trunk takes a column of its own: the gap between the M7 straps either side of the north
-# spine buffers is cut in three, and each column is three GCells wide. The M6 runs are five GCells
-# wide, and the guides of the pins on M1 to M5 stay as CUGR made them.
+# each trunk takes an M7 column of its own, three GCells wide, in the gap between the straps
+# beside the north spine buffers and clear of the spines. The M6 runs are five GCells wide, and
+# the guides of the pins on M1 to M5 stay as CUGR made them.
 proc gcell_index {lines value} {
   set index 0
   for {set i 0} {$i < [llength $lines]} {incr i} {
@@ -74,8 +74,58 @@ if {$gap_west eq {} || $gap_east eq {}} {
   utl::error FLW 108 "no M7 strap on both sides of the north spine buffers"
 }
 
+# The spines run on M7 down the taps' column in the same gap, so the trunks keep a GCell clear of
+# it as well.
 set clocks {clk_core clk_sonet clk_ring}
+set band_west {}
+set band_east {}
 foreach clock $clocks {
+  for {set lane 0} {$lane < 8} {incr lane} {
+    set box [[[$block findInst ${clock}_tap$lane] findITerm A] getBBox]
+    if {$band_west eq {} || [$box xMin] < $band_west} {
+      set band_west [$box xMin]
+    }
+    if {$band_east eq {} || [$box xMax] > $band_east} {
+      set band_east [$box xMax]
+    }
+  }
+}
+set gcell_width [expr {[lindex $xs 1] - [lindex $xs 0]}]
+set band_west [expr {$band_west - $gcell_width}]
+set band_east [expr {$band_east + $gcell_width}]
+
+# COLUMNS
+# Centres of every three-GCell column that fits the gap clear of the spines. The three trunks take
+# the first, the last and the one nearest the middle, each at least a GCell clear of the next.
+set centres {}
+for {set i 1} {$i + 2 < [llength $xs]} {incr i} {
+  set west [lindex $xs [expr {$i - 1}]]
+  set east [lindex $xs [expr {$i + 2}]]
+  if {$west < $gap_west || $east > $gap_east} continue
+  if {$east > $band_west && $west < $band_east} continue
+  lappend centres $i
+}
+set columns {}
+if {[llength $centres] >= 3} {
+  set first [lindex $centres 0]
+  set last [lindex $centres end]
+  set middle {}
+  foreach centre $centres {
+    if {$centre - $first < 4 || $last - $centre < 4} continue
+    if {$middle eq {} || abs(2 * $centre - $first - $last) < abs(2 * $middle - $first - $last)} {
+      set middle $centre
+    }
+  }
+  if {$middle ne {}} {
+    set columns [list $first $middle $last]
+  }
+}
+if {$columns eq {}} {
+  utl::error FLW 109 "no three M7 columns a GCell apart clear of the straps and spines\
+    between [ord::dbu_to_microns $gap_west] and [ord::dbu_to_microns $gap_east] um"
+}
+
+foreach clock $clocks column $columns {
   set net [$block findNet ${clock}_trunk_net]
   lassign [pin_gcell $xs $ys [[$block findInst ${clock}_trunk] findITerm Y]] driver_x driver_y
   lassign [pin_gcell $xs $ys [[$block findInst ${clock}_spine_north] findITerm A]] north_x spine_y
@@ -83,9 +133,6 @@ foreach clock $clocks {
   if {$south_y != $spine_y} {
     utl::error FLW 103 "$clock spine buffers lie in different GCell rows"
   }
-  set third [expr {($gap_east - $gap_west) / 3.0}]
-  set column_x [expr {round($gap_west + ([lsearch $clocks $clock] + 0.5) * $third)}]
-  set column [gcell_index $xs $column_x]
   set removed 0
   foreach guide [$net getGuides] {
     if {[[$guide getLayer] getName] in {M6 M7}} {
@@ -95,11 +142,12 @@ foreach clock $clocks {
   }
   set west [expr {min($column, $north_x)}]
   set east [expr {max($column, $south_x)}]
-  odb::dbGuide_create $net $m6 $m7 [gcell_box $xs $ys $driver_x $driver_y $column $driver_y] 0
-  odb::dbGuide_create $net $m7 $m7 [gcell_box $xs $ys $column $spine_y $column $driver_y 1] 0
-  odb::dbGuide_create $net $m6 $m7 [gcell_box $xs $ys $west $spine_y $east $spine_y] 0
   set box [gcell_box $xs $ys $column $spine_y $column $driver_y 1]
-  utl::info FLW 104 [format "%s trunk: %d M6 and M7 guides replaced by a straight route, M7 column %.2f to %.2f um between straps at %.2f and %.2f um" \
+  odb::dbGuide_create $net $m6 $m7 [gcell_box $xs $ys $driver_x $driver_y $column $driver_y] 0
+  odb::dbGuide_create $net $m7 $m7 $box 0
+  odb::dbGuide_create $net $m6 $m7 [gcell_box $xs $ys $west $spine_y $east $spine_y] 0
+  utl::info FLW 104 [format "%s trunk: %d M6 and M7 guides replaced by a straight route, M7 column %.2f to %.2f um between straps at %.2f and %.2f um, spines at %.2f to %.2f um" \
     $clock $removed [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box xMax]] \
-    [ord::dbu_to_microns $gap_west] [ord::dbu_to_microns $gap_east]]
+    [ord::dbu_to_microns $gap_west] [ord::dbu_to_microns $gap_east] \
+    [ord::dbu_to_microns [expr {$band_west + $gcell_width}]] [ord::dbu_to_microns [expr {$band_east - $gcell_width}]]]
 }
