@@ -4,17 +4,14 @@
 set_routing_layers -clock M6-M7
 
 # LAYER ADJUSTMENTS
-# Only M7 crosses the lanes. With 0.1 below M6, CUGR took lane crossings round the die's edge on
-# M3 and M4 (380 um for a 107 um drop, rec_ready missing setup by 523 ps), because a via stack to
-# M7 cost more than the detour. With 0.75 below M6 the same net runs 107 um on M7. The cut stops
-# at the lanes' north edge. Over the top strip it pushed the signal nets onto M6 and M7, where the
-# top's own clock tree must route, and CUGR ran that tree's upper nets more than twice their length.
-set lanes_top [[[[ord::get_db_block] findInst u_lane0] getBBox] yMax]
-set die [[ord::get_db_block] getDieArea]
-set lanes_region [list 0 0 [ord::dbu_to_microns [$die xMax]] [ord::dbu_to_microns $lanes_top]]
+# M2 to M5 carry no capacity cut. A cut of 0.75 over the whole die sent the lane crossings up to
+# M7, but it also pushed the top strip's signal nets onto M6 and M7, where the top's own clock tree
+# must route, and CUGR ran that tree's upper nets more than twice their length. CUGR reads no
+# region adjustment, so the cut cannot be kept over the lanes alone. Without it three crossings
+# from the channel between lanes 1 and 2 run round the west edge on M3 and M4, and the ECO's slew
+# repair buffers them.
 foreach layer {M2 M3 M4 M5} {
   set_global_routing_layer_adjustment $layer 0.0
-  set_global_routing_region_adjustment $lanes_region -layer $layer -adjustment 0.75
 }
 foreach layer {M6 M7} {
   set_global_routing_layer_adjustment $layer 0.0
