@@ -31,7 +31,12 @@ Row V1 traces the difference between the top timed with the lane's views and fla
 After top-coreflops the vt stage began to slow the leaf buffers of the top's earliest ``clk_core``
 registers, and the flow's ring input allowance grew. A fresh review of that change gave rows W1
 to W9. The straight guides for the clock trunk nets that followed run top-leafvt-1 were reviewed
-the same way on the first detailed route of run top-leafvt (rows T1 to T9).
+the same way on the first detailed route of run top-leafvt (rows T1 to T9). After release 1.4
+the trunk rules were rewritten so that they would take effect, each trunk got an M7 column of its
+own, and the ECO's ``clk_sonet`` pad step was moved after the extraction. A fresh review of that
+change (rows U1 to U6) showed that the kit allows no double width, and the rules were taken out.
+The capacity cut below M6 that the global route applied over the whole die was then asked for
+over the lanes alone, and a fresh review of that change gave rows X1 to X4.
 The table keeps the failing case, the
 fix or the reason for none, and the test or run that covers it. A run named
 ``test=...`` is a run of the top-level testbench.
@@ -189,7 +194,7 @@ fix or the reason for none, and the test or run that covers it. A run named
      - ``clk_core`` insertion exceeds 350 ps. The lane tree from ``clk_lane`` takes 131 ps, so the top's share must stay within 219 ps, but the spine, taps and mux gates gave 229 to 249 ps at placement, and padding to the latest branch raised the top's own registers and the lane ``clk_core`` pins to about 380 ps. That leaves 90 ps of the FAB output budget for clock-to-output and the path.
      - major
      - Not fixed in this pass. Balance the top, lane pin and mux flop branches to a fixed target under 350 ps, the lane clock branches against their own limits, and drive the spines from a stronger buffer at the pin in place of the trunk stage.
-     - open after three attempts: the double-width lane trunks (top-outline, whose rule never took effect, row T2, so that attempt did not test wider trunks), the SRAM clock twins with the root buffers beside their trunks (top-twins), and a lane tree whose root drives the eight trunk buffers (lane-root-trial, not adopted, no gain at the latest register). On top-sonetflops, the release run of release 1.3, the latest ``clk_core`` register lies at 406.9 ps flat, in counter unit 7 (406.7 ps in lane 3 on top-flathold, 408.7 ps on top-twins, 488.4 ps on top-ring, 398.0 on top-eco2), and the spread over every register is 246.2 ps. The spread comes from the 16 core-side clock mux flops, which are clocked at their gate at 160.6 to 176.8 ps (row F2). Over the other registers it is 72.5 ps. The lane registers (up to 397.7 ps) lie behind the port, trunk, spine, tap, mux gates and the lane's own tree of about 146 ps (the floorplan note, section Clock insertion), and the top's own registers are balanced to them, so 350 ps cannot be met with this structure. The limit stays unmet. The project's pending list cannot carry it, because only 'tool:' rows may be added to that list. The flow since commit b825c28 pads the core-side flops into the other registers' window (rows Q1 to Q10). On its run, top-coreflops, the flops lie at 361.2 to 383.3 ps slow and 229.4 to 241.4 ps fast, and the spread over every register is 80.8 ps slow and 79.8 ps fast, now set by the top's own tree (324.0 to 404.8 ps at the slow corner, 334.4 to 406.9 ps on top-sonetflops). The latest register lies at 404.8 ps. On top-leafvt, the run of release 1.4, the spread over every register is 72.6 ps at the slow corner, within the limit, and the latest register, in counter unit 7, lies at 415.8 ps. The top's own registers came out about 30 ps later in the west than on top-coreflops (353.6 to 415.8 ps), and we did not trace why (run record of top-leafvt).
+     - open after three attempts: the double-width lane trunks (top-outline, whose rule never took effect, row T2, so that attempt did not test wider trunks), the SRAM clock twins with the root buffers beside their trunks (top-twins), and a lane tree whose root drives the eight trunk buffers (lane-root-trial, not adopted, no gain at the latest register). On top-sonetflops, the release run of release 1.3, the latest ``clk_core`` register lies at 406.9 ps flat, in counter unit 7 (406.7 ps in lane 3 on top-flathold, 408.7 ps on top-twins, 488.4 ps on top-ring, 398.0 on top-eco2), and the spread over every register is 246.2 ps. The spread comes from the 16 core-side clock mux flops, which are clocked at their gate at 160.6 to 176.8 ps (row F2). Over the other registers it is 72.5 ps. The lane registers (up to 397.7 ps) lie behind the port, trunk, spine, tap, mux gates and the lane's own tree of about 146 ps (the floorplan note, section Clock insertion), and the top's own registers are balanced to them, so 350 ps cannot be met with this structure. The limit stays unmet. The project's pending list cannot carry it, because only 'tool:' rows may be added to that list. The flow since commit b825c28 pads the core-side flops into the other registers' window (rows Q1 to Q10). On its run, top-coreflops, the flops lie at 361.2 to 383.3 ps slow and 229.4 to 241.4 ps fast, and the spread over every register is 80.8 ps slow and 79.8 ps fast, now set by the top's own tree (324.0 to 404.8 ps at the slow corner, 334.4 to 406.9 ps on top-sonetflops). The latest register lies at 404.8 ps. On top-leafvt, the run of release 1.4, the spread over every register is 72.6 ps at the slow corner, within the limit, and the latest register, in counter unit 7, lies at 415.8 ps. The top's own registers came out about 30 ps later in the west than on top-coreflops (353.6 to 415.8 ps), and we did not trace why (run record of top-leafvt). Run top-columns-2 showed a cause of that kind at a larger scale, which may also explain top-leafvt's 30 ps: the global route's capacity cut below M6 pushed the top strip's signal nets onto M6 and M7, and CUGR ran the top tree's upper nets, which route on M6 and M7 only, round them (the top's registers 150 ps behind the tree stage). With the cut gone (commits 0e80dc6 and 6819ab4, rows X1 and X2), on top-region, the run of release 1.5, the top's own registers lie within 348.4 ps, the spread over every register is 46.4 ps, and the latest register, in lane 4, lies at 357.9 ps, 7.9 ps over the limit. Lane 4's gate branch carries the one pad that the tree stage added to it, which routed leaves its clock pin 16.6 to 18.0 ps behind its neighbours'. That pad is LVT, and SLVT would take only 3.6 ps, so the fix is an ECO step that takes it off and routes the net again (run record of top-region).
    * - F2
      - The mux flops were padded to the lane registers, about 166 ps behind their gate (the gate pair and the lane tree), which took about 80 pads and moved the enable change 220 ps into the low phase, leaving 0.04 ps of gating setup at lane 7 on the first global route.
      - minor
@@ -643,12 +648,12 @@ fix or the reason for none, and the test or run that covers it. A run named
    * - T1
      - The three trunk guides share one M7 column, and the router put the trunks of three asynchronous clocks on adjacent M7 tracks (x = 112.720, 112.784 and 112.848 um) for about 125 um. The ``clk_sonet`` trunk has 19.6 fF of its 32.1 fF as coupling to the other two. Beside it the ``clk_ring`` trunk takes 53.0 ps with 161.7 ps of slew, where CUGR's own straight route on top-leafvt-1 gave 27.2 ps and 85.2 ps, so every lane's ring pin comes 31 ps later at the slow corner and 25 ps later at the fast one, and the ``clk_sonet`` lanes 14 to 16 ps later than on top-coreflops. The timer grounds the coupling, so crosstalk between these clocks is in no figure.
      - major
-     - Open. Run top-leafvt keeps the shared column. The fix is a column of its own for each trunk between the M7 straps at 109.1 and 119.2 um, about 2 um apart. On top-coreflops two trunks also ran side by side (x = 91.77 and 92.34 um down the lanes), so the coupling is not new, but it is larger now.
+     - Fixed in commit 4e22725. Each trunk takes an M7 column of three GCells between the straps at 109.09 and 119.17 um, clear of the spines' column by a GCell and of each other by at least one (109.44 to 111.15, 115.14 to 116.85 and 117.42 to 119.13 um on top-leafvt's global route). The first form of the fix cut the gap in three and put ``clk_sonet`` on the spines (row U3). The M6 runs along the driver row and the spines' row stay shared (row U4). Run top-columns is the first with the fix.
      - helper-36's extraction of top-leafvt's first detailed route
    * - T2
      - The ``clock_spine`` rule of the top's trunk and spine nets (and the lane's ``lane_trunk`` rule) does not exist as written: ``create_ndr -width {M6:0.064 M7:0.064}`` reads each entry as a layer range, the tree stage logs ODB-1009 ten times, and every routed trunk segment is 32 nm wide with default spacing. The floorplan note said double width and spacing.
      - major
-     - Open. The rule has never taken effect in any run, so every figure so far comes from default-width trunks. The floorplan note now says so. Fixing it changes the tree stage at the top and the lane's whole build, so it waits for the next full run.
+     - Closed by removal in commit 4e22725. Commit a29bf1d wrote the rules as layer and value pairs and read them back (the read-back stopped the stage on the old form), but the kit's width table allows no double width (row U1), and the tree stage's estimates would not see a wider rule (row U2). The trunks keep the default width that every run has had, and the comments and the floorplan note say so. A trial of the lane with trunks at the next allowed widths (120 nm on M5, 160 nm on M6) is recorded as run lane-widetrunk-trial.
      - 4_1_cts.log of the top and the lane
    * - T3
      - The ``clk_core`` and ``clk_ring`` trunk drivers' pins lie under the M6 strap pair at y = 233.60 to 234.27 um, so the router left them on M2, M4 and M5 outside every guide (11.8, 7.3 and 18.7 um of off-guide wire for the three trunks, against 1.3 to 2.3 um on top-coreflops), and the ``clk_ring`` trunk's resistance rose from 2,228 to 2,606 ohm.
@@ -668,12 +673,12 @@ fix or the reason for none, and the test or run that covers it. A run named
    * - T6
      - The ECO's ``clk_sonet`` pad step runs before the extraction is read, and it printed the same 151.6 ps and swapped the same seven pads on top-coreflops, top-leafvt-1 and top-leafvt, whose ``clk_sonet`` lanes differ by up to 100 ps.
      - minor
-     - Open. The step does not see the route it is meant to correct.
+     - Fixed in commit a29bf1d. The round reads its extraction before the step. On top-leafvt's first route the step then reads 132.6 ps slow and -4.4 ps fast and swaps five pads, where it read 151.6 and 28.1 ps without parasitics and swapped seven (row U6 for the warning that followed).
      - the first ECO round's logs of the three runs
    * - T7
      - The comment and commit message gave the trunks as 230 and 422 um (213.9 and 402.4 um of M6 and M7, 215.2 and 408.9 um in all) and the straight route as 158 um (163.2 to 167.6 um routed), said that the tree stage balances on the straight route (routed, the ``clk_sonet`` lanes land 33 ps slow and 24 ps fast after the tree stage, ``clk_ring`` 28 and 22 ps, mostly from row T1), and the message prints the column's GCell edge (111.15 um) where the trunks run at 112.72 to 112.85 um. The script also opened with run history.
      - minor
-     - Accepted for run top-leafvt, whose flow is kept as run. The measured figures are in the run record, and the comment is to be cut to the hazard and its action with the next flow change.
+     - Fixed in commit a29bf1d. The script's comment gives the hazard and its action without run history or figures, and the run record of top-leafvt keeps the measured figures.
      - the trunk guide script
    * - T8
      - Hold at the first ECO round before repair: -28.30 ps on 453 endpoints (``u_station.hold_cycles[22]/SI``), against -30.51 ps on 446 on top-coreflops and -70.61 ps on 1,367 on top-leafvt-1. Hold TNS at the start of repair is 42% above top-coreflops' (-221.3 against -155.8 ps), which we did not trace.
@@ -685,3 +690,53 @@ fix or the reason for none, and the test or run that covers it. A run named
      - fine
      - No change.
      - 5_2_route.log and 5_route_drc.rpt of top-leafvt
+   * - U1
+     - The kit's technology LEF restricts wire width by a width table: 24, 120, 216 nm and so on for M5, and 32, 160, 288 nm and so on for M6 and M7. The rewritten rules asked for 48 nm on M5 and 64 nm on M6 and M7. The detailed router does not check the table, but the flow's DRC deck does (M5.W.3, M6.W.3, M7.W.3), and those rules fail sign-off's DRC. Redrawn at the rules' widths, the trunk nets of release 1.4 gave 60 M5.W.3 and 8 M6.W.3 markers in the lane and 94 M6.W.3 and 6 M7.W.3 at the top, none at the drawn width. Long runs pass. The markers lie on pieces shorter than the check window (the spines' stubs to the taps, the trunks' jogs).
+     - major
+     - Fixed in commit 4e22725 by taking both rules out. The first start of ``make signoff`` of a29bf1d was stopped in the lane's detailed route.
+     - helper-37's DRC deck runs on redrawn copies of release 1.4's trunk nets and on test shapes
+   * - U2
+     - The tree stage balances on ``estimate_parasitics -placement``, which takes R and C per layer and ignores a net's rule. On the tree-stage database of top-leafvt a double-width rule on the ``clk_sonet`` trunk and north spine left their wire capacitance (27.91 and 18.34 fF) and every branch latency unchanged. Routed wide, those nets would make the lanes earlier than the balance assumed, while the top's own tree stays the same, against 7.4 ps of margin in the ``clk_core`` spread.
+     - major
+     - Fixed by the removal in row U1. Any later wide-trunk rule needs the balance to take the trunk and spine delays from an extraction or from R and C scaled to the rule.
+     - helper-37's estimate on 4_cts.odb of top-leafvt
+   * - U3
+     - The first form of the column fix cut the strap gap in three. The middle third (113.43 to 115.14 um) lay on the three north spines, which run on M7 at x = 113.81 to 114.06 um from y = 105 to 207.5 um because every tap sits at x = 113.78 to 113.99 um. The ``clk_sonet`` trunk would have run about 100 um beside the ``clk_core`` and ``clk_ring`` spines, which moves row T1's hazard to other nets.
+     - major
+     - Fixed in commit 4e22725. The columns keep a GCell clear of the taps' column and of each other, and the stage stops (FLW 109) when three such columns do not fit. FLW 109 was seen to stop the script on a gap narrowed by 5 um.
+     - helper-37's queries of top-leafvt's routed database and the trunk guide log
+   * - U4
+     - Only the M7 run has a column of its own. The three trunks' M6 guides along the driver row overlap for about 25 um and along the spines' row for up to 8 um, so asynchronous trunks can still take adjacent M6 tracks there.
+     - minor
+     - Accepted. The driver row lies under the pins and the spines' row holds all six spine buffers, and the shared runs are about a fifth of each trunk. The script's comment says that only the M7 runs are separate.
+     - helper-37's reading of the guides on top-leafvt's global route
+   * - U5
+     - The rules' spacing (48 nm on M5, 64 nm on M6 and M7) lay under the kit's spacing beside a wide wire (72 nm), so the router would have used the table and the read-back checked a value that had no effect.
+     - minor
+     - Closed by the removal in row U1.
+     - the kit's spacing tables
+   * - U6
+     - Two checks passed without proving the result. The rule read-back proved the rule's contents but not that the routed trunks were wide. The ``clk_sonet`` pad step stops on its fast bound with only a report line, so a route that starts more than about 150 ps behind at the slow corner ends over the 90 ps bound without a warning.
+     - minor
+     - Fixed in commit 4e22725 for the pad step, which now warns (FLW 110) when it ends over its slow bound. The read-back went with the rules.
+     - helper-37's replay of the pad step on top-leafvt's first route
+   * - X1
+     - The global route's capacity cut on M2 to M5 was asked for by ``set_global_routing_region_adjustment`` over the lanes and channels only. CUGR reads no region adjustment. With the region over the lanes, over the whole die, over the top strip alone, or with no region, the guide files on top-columns-2's tree-stage database are byte-identical (overflow 104, 311,515 um). The change therefore removed the cut everywhere, and its comment and commit message described a cut that did not exist. Nothing in the stage checked that the cut took effect.
+     - major
+     - Fixed in commit 6819ab4. The region call is gone and the comment says that M2 to M5 carry no cut. The global route of the same database then writes a byte-identical ``5_1_grt.odb`` and guide file, so run top-region, made at 0e80dc6, stands for 6819ab4.
+     - helper-38's global routes of the tree-stage database with five settings, and a route with the corrected script
+   * - X2
+     - Without the cut three lane crossings lost their M7 runs. ``net6749`` to ``net6751`` (drivers ``place6750`` to ``place6752`` in the channel between lanes 1 and 2, loads in counter unit 2 at about (100, 232) um) run about 316 um on M4 and M3, down the die's west edge column, where the old cut gave them 119 to 170 um on M7. Their loads are the ten worst slew pins of the global route (627 to 636 ps against 320 ps), and the worst path through them takes 387.8 ps from the lane pin to ``_33068_/Y`` against 124.2 ps. They are the only such nets among 564 signal nets that cross a lane.
+     - major
+     - Open. The ECO's repair takes these nets' slew, and the release run's figures show what is left. The fix at the cause is a straight M7 guide for each lane crossing that has none, as the trunks have, or a stop that lists them. A die-wide cut of 0.5 (five detours, setup -175.4 ps) and M3 and M5 blocked in the edge columns (overflow 982, hold -132.5 ps) did worse.
+     - helper-38's guide analysis of the tree-stage database's global routes
+   * - X3
+     - The commit message gave overflow as 104 against 211. The 211 is counted against the capacity that the cut left, and the 104 against the full one. Counted against the full capacity on both, the tracks over capacity fall from 152.5 to 117.7.
+     - minor
+     - Fixed in the run record of top-region, which gives both counts.
+     - helper-38's reading of the GCell capacity and usage stored in the database
+   * - X4
+     - The region call left 726 ``GRT-0113`` warnings in every global route and ECO round, which buried the other warnings of those logs.
+     - minor
+     - Fixed in commit 6819ab4 with the call.
+     - 5_1_grt.log of top-region

@@ -244,9 +244,9 @@ in the first free rows below the SRAMs, a trunk buffer and a root buffer share t
 net. The root buffer drives the top's own tree. The trunk buffer drives one net that drops 27 um
 west of the pins to two spine buffers in the channel above lane 4. The north spine drives the taps of lanes 0 to 3 and the south spine those of lanes 4 to
 7, so no tap hangs more than four lanes from its driver. Trunk and spine nets route on M6 and
-M7 at the default width. The flow asks for double width and spacing, but its rule is written so
-that the tool reads each entry as a layer range (ODB-1009), and the rule has never taken effect
-(design review, row T2). Each tap sits in the channel above its lane, at the
+M7 at the default width. The kit's width table allows no double width (32 nm, then 160 nm on M6
+and M7), and the rule that the flow once gave these nets never took effect (design review, rows T2
+and U1). Each tap sits in the channel above its lane, at the
 spine's x, and drives that lane's clock pin, clock mux gate and mux flops along the channel.
 
 The trunk keeps clear of the column over the lanes' north pins because the lane crossings fill
@@ -258,11 +258,14 @@ Global routing does not keep the trunks straight on its own. CUGR ran the three 
 review, row M10). The worst took the ``clk_sonet`` trunk down the die's west edge, with 377 ps of
 slew at the spine buffers, and left every lane's ``clk_sonet`` branch far behind the balance
 that the tree stage had made on the straight route (run top-leafvt-1). After CUGR the flow
-therefore replaces each trunk's M6 and M7 guides with the straight route, five GCells wide: along
-the driver's row on M6, down the north spine buffer's column on M7 and along the spines' row on
-M6. The three trunks share that column, between two M7 straps, and the router put them on
-adjacent tracks, where the ``clk_sonet`` trunk's capacitance is mostly coupling to the other two
-and the ``clk_ring`` trunk is about 25 ps slower than CUGR's own straight route (row T1).
+therefore replaces each trunk's M6 and M7 guides with the straight route: along the driver's row
+on M6, down an M7 column and along the spines' row on M6. In one shared column the router put the
+three trunks on adjacent tracks, where the ``clk_sonet`` trunk's capacitance was mostly coupling
+to the other two and the ``clk_ring`` trunk took about 25 ps more than CUGR's own straight route
+(row T1, run top-leafvt). Since commit 4e22725 each trunk has a column of its own, three GCells
+wide, between the M7 straps beside the north spine buffers. The columns keep a GCell clear of each
+other and of the taps' column, where the spines run on M7 (rows U3 and U4). The M6 runs along
+the driver row and the spines' row stay shared.
 
 Lanes nearer the spine, and the top's own tree, are padded with buffers in front of those sinks
 until every register of the clock, counting the lane's tree from its view, sees the same
@@ -332,7 +335,8 @@ above the 70 ps goal, since RVT is the slowest step. The hold rounds behind them
 single miss as before, and the worst clock-pin slew behind a slowed leaf rose from 25.9 to 28.6 ps
 at the slow corner. On top-leafvt, with the trunk guides, the top's registers came out
 within 62.2 ps of each other (353.6 to 415.8 ps), so the step slowed no leaf, and the spread over
-every register was 72.6 ps flat.
+every register was 72.6 ps flat. On top-region they lie within 36.9 ps (the slow corner), and the
+step again slowed no leaf.
 
 Clock insertion
 ---------------
@@ -380,6 +384,16 @@ lane branches stay at 334 to 405 ps at global route, most of it in the trunk, sp
 gates and the lane's tree as in the table above. The third attempt, a lane tree whose root drives
 the eight trunk buffers directly, left the latest lane register where it was (163.1 to
 163.8 ps on the tree stage's estimate) and was not adopted.
+
+The largest step came from the global route. Its capacity cut of 0.75 on M2 to M5 over the whole
+die pushed the top strip's signal nets onto M6 and M7, where the top tree's upper nets must route,
+and CUGR ran those nets round them, by 150 ps on top-columns-2. CUGR reads no region adjustment,
+so M2 to M5 now carry no cut at all (design review, rows X1 and X2). On top-region, the run of
+release 1.5, the top's own ``clk_core`` registers lie within 348.4 ps and the spread over every
+register is 46.4 ps. The latest register lies in lane 4, at 357.9 ps, because lane 4's gate branch
+carries the one pad that the tree stage gave it and the routed branch ends 16.6 to 18.0 ps behind
+its neighbours. Lane trunks at 120 nm on M5 and 160 nm on M6, the next widths that the kit allows,
+took 8.7 ps off the lane's ``clk_lane`` tree (run lane-widetrunk-trial) and were not adopted.
 
 Channel rows
 ------------

@@ -419,3 +419,73 @@ without taps. A record of each run sits beside this table.
      - 0 (router), drc pass
      - 5,666 (44,528 cells)
      - top_leafvt.rst
+   * - top-columns-1
+     - lane
+     - ``make signoff`` of a29bf1d in a clean clone, stopped in the lane's detailed route: the trunk rules asked for 48 and 64 nm, which the kit's width table does not allow (design review, row U1)
+     - not kept
+     - not kept
+     - not kept
+     - 0 (lane global route)
+     - not kept
+     - not kept
+     - top_region.rst
+   * - lane-widetrunk-trial
+     - lane
+     - GDS and views at 4e22725 with the 13 trunk nets at 120 nm on M5 and 160 nm on M6, added by hand and not committed, 4 threads; ``clk_lane`` latency 125.7 ps slow against 134.4 ps at the default width
+     - not kept
+     - not kept
+     - not kept
+     - 0
+     - 0 (router), drc pass (36 of 84 windows)
+     - not kept
+     - top_region.rst
+   * - top-columns-2
+     - top
+     - ``make signoff`` of 4e22725 in a clean clone, stopped in the first ECO round: the top's ``clk_core`` tree 150 ps behind the tree stage at global route, its registers up to 520.9 ps routed
+     - -175.56 (first route, flow)
+     - -38,758.57 (flow)
+     - -123.16 (first route, flow)
+     - 211 (first global route)
+     - 518 (seventh pass of the first detailed route)
+     - not kept
+     - top_region.rst
+   * - top-region-trial
+     - top
+     - four global routes of top-columns-2's tree-stage database (cut below M6 over the whole die, clocks on M4 to M7, cut asked for over the lanes only, both), scratch folders, 3 threads each
+     - -48.35 (global route, cut over the lanes asked for, which CUGR ignores)
+     - not kept
+     - -2.73 (global route)
+     - 104
+     - n/a
+     - n/a
+     - top_region.rst
+   * - lane-norule
+     - lane
+     - GDS at 0e80dc6 in a clean clone (the same lane as top-columns-2's), SIGNOFF PASS in every mode with the record check, ``--release`` run
+     - +37.2 (sign-off)
+     - 0
+     - +7.3 (sign-off)
+     - 0
+     - 0 (router), drc pass
+     - 3,043.7 (19,166 cells)
+     - top_region.rst
+   * - top-region
+     - top
+     - GDS at 0e80dc6 from one uninterrupted ``make signoff`` in a clean clone with an empty build folder (the second and third ECO rounds took the first over), sign-off passed every check but the record (wire length 14% below the recorded figure)
+     - +136.5 (sign-off)
+     - 0
+     - +14.4 (sign-off)
+     - 104 (first global route)
+     - 0 (router), drc pass
+     - 5,620.1 (44,128 cells)
+     - top_region.rst
+   * - top-region-pad-trial
+     - top
+     - lane 4's gate pad swapped from LVT to SLVT on top-region's final database, timed with its sign-off extraction: ``u_lane4/clk_lane`` 3.6 ps earlier
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - not kept
+     - top_region.rst
