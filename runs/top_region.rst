@@ -288,7 +288,13 @@ reset glitch test and the lane input slew check (0 of 1,600 inputs over 320 ps).
 wrote the 22 hand-off files from this build, and ``make integration-clocks`` the clock tables of
 the integration notes.
 
-RELEASE_RUNS_PLACEHOLDER
+``signoff run --release`` of the lane from a second checkout of 0e80dc6, with an output folder of
+its own, passed::
+
+    SIGNOFF PASS pmon_lane: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+``signoff run`` refuses ``--record`` and ``--release`` together, so the top's figures are recorded
+in one run and released in the next, from the same checkout.
 
 The picture shows M3 to M6 of the final GDS (``make picture-top PICTURE_UPPER=M6``).
 

@@ -26,16 +26,17 @@ later commits change only the records, the notes and the README. Release 1.4 was
   check included.
 - In `make signoff` the top passed 29 of its 30 checks and failed the record check alone, because
   its wire length fell by 14% (252,849 um against the 293,656 um recorded for top-coreflops).
-  `signoff run --record` from a second checkout of 0e80dc6 wrote the new figures to
-  `runs/signoff.csv`, and `signoff run --release` of the top then gave SIGNOFF PASS (30 checks).
+  `signoff run --record` from a second checkout of 0e80dc6 is to write the new figures to
+  `runs/signoff.csv`, and `signoff run --release` of the top is to follow. Until both have passed,
+  `runs/signoff.csv` holds top-coreflops' figures for the top and the top is not released.
   Setup is met by 136.5 ps and hold by 14.4 ps (0.6 ps on release 1.4).
 - `make targets` meets 26 of its 27 figures. The top's own `clk_core` registers now lie within
   350 ps (348.4 ps at the latest), the spread over every `clk_core` register is 46.4 ps against
   80 ps, and flat timing meets setup and hold in every mode and corner (+100.5 ps and +7.3 ps).
   The one miss is the insertion over every register of review row F1: lane 4's registers lie at
   357.9 ps against 350 ps.
-- `signoff run --release` passes at both levels on the same databases, each run from a checkout
-  of 0e80dc6 with an output folder of its own.
+- `signoff run --release` of the lane passes (28 checks) from a checkout of 0e80dc6 with an output
+  folder of its own. The top's release run waits for its record run.
 - `make signoff` ran every own check on the final netlists. The scan flush of all 26 top and 3
   lane chains, the four-state runs, the switch test (100 changes, shortest phase 500 ps), the
   switch test with routed delays, the reset glitch test and the lane input slew check (0 of
