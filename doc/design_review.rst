@@ -723,7 +723,7 @@ fix or the reason for none, and the test or run that covers it. A run named
    * - X1
      - The global route's capacity cut on M2 to M5 was asked for by ``set_global_routing_region_adjustment`` over the lanes and channels only. CUGR reads no region adjustment. With the region over the lanes, over the whole die, over the top strip alone, or with no region, the guide files on top-columns-2's tree-stage database are byte-identical (overflow 104, 311,515 um). The change therefore removed the cut everywhere, and its comment and commit message described a cut that did not exist. Nothing in the stage checked that the cut took effect.
      - major
-     - Fixed in commit 6819ab4. The region call is gone and the comment says that M2 to M5 carry no cut. The global route of the same database then writes a byte-identical ``5_1_grt.odb`` and guide file, so run top-region, made at 0e80dc6, stands for 6819ab4.
+     - Fixed in commit 6819ab4. The region call is gone and the comment says that M2 to M5 carry no cut. The global route of the same database then writes a byte-identical ``5_1_grt.odb`` and guide file. The ECO rounds read the same script through CUGR, and we did not run them at 6819ab4.
      - helper-38's global routes of the tree-stage database with five settings, and a route with the corrected script
    * - X2
      - Without the cut three lane crossings lost their M7 runs. ``net6749`` to ``net6751`` (drivers ``place6750`` to ``place6752`` in the channel between lanes 1 and 2, loads in counter unit 2 at about (100, 232) um) run about 316 um on M4 and M3, down the die's west edge column, where the old cut gave them 119 to 170 um on M7. Their loads are the ten worst slew pins of the global route (627 to 636 ps against 320 ps), and the worst path through them takes 387.8 ps from the lane pin to ``_33068_/Y`` against 124.2 ps. They are the only such nets among 564 signal nets that cross a lane.

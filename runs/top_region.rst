@@ -1,5 +1,5 @@
-Trunk columns, trunk rules, and the global route's cut below M6 over the lanes only
-===================================================================================
+Trunk columns, trunk rules, and a global route without a cut below M6
+=====================================================================
 
 Release 1.4 left four trunk rows of the design review open. The three asynchronous clock trunks
 shared one M7 column (row T1), the double-width rules of the lane's and the top's trunks had

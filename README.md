@@ -17,8 +17,9 @@ Release 1.5 is commit 0e80dc6 (RTL frozen at c9ead74). Its figures come from one
 `make signoff` of that commit in a clean clone with an empty build folder (runs lane-norule and
 top-region, records in `runs/`). Commit 6819ab4, right after it, drops a global route call that
 CUGR ignores and corrects that script's comment. Its global route of the same tree-stage
-database writes a byte-identical database and guide file, so the figures stand for it too. The
-later commits change only the records, the notes and the README. Release 1.4 was commit a5cdc9a
+database writes a byte-identical database and guide file. The ECO rounds read that script too,
+through CUGR, and were not run at 6819ab4. The later commits change only the records, the notes
+and the README. Release 1.4 was commit a5cdc9a
 (top-leafvt), release 1.3 commit cad7411 (top-sonetflops), release 1.2 commit abf3055
 (top-flathold), release 1.1 commit 8bb3755 (top-twins) and release 1.0 commit 4fefef7 (top-ring).
 
