@@ -18,16 +18,16 @@ pmon_lane,wire_length_um,137834
 pmon_top,bench_cycles,105094
 pmon_top,bench_lane_bytes_per_cycle,16
 pmon_top,bench_read_latency_ns,240
-pmon_top,cell_area_um2,5651.7
+pmon_top,cell_area_um2,5620.08
 pmon_top,core_area_um2,79105
 pmon_top,die_area_um2,79791.6
 pmon_top,excepted_endpoints,2268
 pmon_top,exceptions,32
-pmon_top,hold_slack_ns,0.003611
+pmon_top,hold_slack_ns,0.014424
 pmon_top,max_delays_ns,1
 pmon_top,period_ns,1
-pmon_top,power_mw,234.353
-pmon_top,setup_slack_ns,0.117841
+pmon_top,power_mw,233.796
+pmon_top,setup_slack_ns,0.136507
 pmon_top,synth_cells,29457
 pmon_top,timed_endpoints,51090
-pmon_top,wire_length_um,293656
+pmon_top,wire_length_um,252849

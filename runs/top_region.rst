@@ -293,8 +293,11 @@ its own, passed::
 
     SIGNOFF PASS pmon_lane: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
 
-``signoff run`` refuses ``--record`` and ``--release`` together, so the top's figures are recorded
-in one run and released in the next, from the same checkout.
+``signoff run`` refuses ``--record`` and ``--release`` together, so the top's figures were
+recorded in one run and released in the next, from the same checkout. The record run passed::
+
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS pmon_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
 The picture shows M3 to M6 of the final GDS (``make picture-top PICTURE_UPPER=M6``).
 

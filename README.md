@@ -27,9 +27,9 @@ and the README. Release 1.4 was commit a5cdc9a
   check included.
 - In `make signoff` the top passed 29 of its 30 checks and failed the record check alone, because
   its wire length fell by 14% (252,849 um against the 293,656 um recorded for top-coreflops).
-  `signoff run --record` from a second checkout of 0e80dc6 is to write the new figures to
-  `runs/signoff.csv`, and `signoff run --release` of the top is to follow. Until both have passed,
-  `runs/signoff.csv` holds top-coreflops' figures for the top and the top is not released.
+  `signoff run --record` from a second checkout of 0e80dc6 wrote the new figures to
+  `runs/signoff.csv` (SIGNOFF PASS, 29 checks, the record check not compared), and
+  `signoff run --release` of the top is to follow. Until it has passed, the top is not released.
   Setup is met by 136.5 ps and hold by 14.4 ps (0.6 ps on release 1.4).
 - `make targets` meets 26 of its 27 figures. The top's own `clk_core` registers now lie within
   350 ps (348.4 ps at the latest), the spread over every `clk_core` register is 46.4 ps against
