@@ -471,7 +471,7 @@ without taps. A record of each run sits beside this table.
      - top_region.rst
    * - top-region
      - top
-     - GDS at 0e80dc6 from one uninterrupted ``make signoff`` in a clean clone with an empty build folder (the second and third ECO rounds took the first over), sign-off passed every check but the record (wire length 14% below the recorded figure)
+     - GDS at 0e80dc6 from one uninterrupted ``make signoff`` in a clean clone with an empty build folder (the second and third ECO rounds took the first over), sign-off passed every check but the record (wire length 14% below the recorded figure), then ``--record`` and ``--release`` (SIGNOFF PASS, 30 checks) from a second checkout; release 1.5
      - +136.5 (sign-off)
      - 0
      - +14.4 (sign-off)

@@ -299,6 +299,11 @@ recorded in one run and released in the next, from the same checkout. The record
     N/A   record       16 figures were written to runs/signoff.csv, not compared
     SIGNOFF PASS pmon_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
+The release run then passed against the new figures::
+
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS pmon_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
 The picture shows M3 to M6 of the final GDS (``make picture-top PICTURE_UPPER=M6``).
 
 .. image:: top_region.png

@@ -29,15 +29,15 @@ and the README. Release 1.4 was commit a5cdc9a
   its wire length fell by 14% (252,849 um against the 293,656 um recorded for top-coreflops).
   `signoff run --record` from a second checkout of 0e80dc6 wrote the new figures to
   `runs/signoff.csv` (SIGNOFF PASS, 29 checks, the record check not compared), and
-  `signoff run --release` of the top is to follow. Until it has passed, the top is not released.
+  `signoff run --release` of the top then gave SIGNOFF PASS (30 checks) against those figures.
   Setup is met by 136.5 ps and hold by 14.4 ps (0.6 ps on release 1.4).
 - `make targets` meets 26 of its 27 figures. The top's own `clk_core` registers now lie within
   350 ps (348.4 ps at the latest), the spread over every `clk_core` register is 46.4 ps against
   80 ps, and flat timing meets setup and hold in every mode and corner (+100.5 ps and +7.3 ps).
   The one miss is the insertion over every register of review row F1: lane 4's registers lie at
   357.9 ps against 350 ps.
-- `signoff run --release` of the lane passes (28 checks) from a checkout of 0e80dc6 with an output
-  folder of its own. The top's release run waits for its record run.
+- `signoff run --release` passes at both levels on the same databases (30 checks at the top, 28 in
+  the lane), each run from a checkout of 0e80dc6 with an output folder of its own.
 - `make signoff` ran every own check on the final netlists. The scan flush of all 26 top and 3
   lane chains, the four-state runs, the switch test (100 changes, shortest phase 500 ps), the
   switch test with routed delays, the reset glitch test and the lane input slew check (0 of
@@ -82,7 +82,8 @@ the run record of top-region).
     tables, drop figures and the comparison of views against flat timing come from top-region and
     lane-norule.
   - CI (`bash .ci/run`, `make -j 4 ci`) passed in a clean clone with an empty HOME at 0e80dc6, the
-    release commit.
+    release commit, and at 8284620 (15 minutes), which carries the new record. The later commits
+    change only the README, the records and the notes.
 - **Open.**
   - Review row F1, after three attempts: `clk_core` reaches 357.9 ps at the latest register, in
     lane 4, against 350 ps (415.8 ps on release 1.4). The tree stage put one pad on lane 4's gate
