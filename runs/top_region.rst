@@ -194,8 +194,11 @@ to its target, and routed, that pad's 23.6 ps leaves ``u_lane4/clk_lane`` 18.0 p
 and 16.6 ps behind lane 5's at the slow corner (sign-off extraction). The pad is already LVT. On
 the final database with the sign-off extraction, swapping it to SLVT took only 3.6 ps off
 ``u_lane4/clk_lane`` (run top-region-pad-trial, no wire changed), so the pad must come off, which
-needs a new route of that net in an ECO round. That change, and the sign-off, record and release
-runs after it, did not fit this session.
+needs a new route of that net in an ECO round. From the tap's output to the gate's output lane 4's
+branch takes 40.6 ps, against 18.7 ps on lane 3's and 19.1 ps on lane 5's, so without the pad
+lane 4 would reach its gate about 22 ps earlier, and the top's own 348.4 ps would be the latest
+register. That figure is an estimate from the stage arrivals, and no route was made to confirm
+it. The change, and the sign-off, record and release runs after it, did not fit this session.
 
 .. list-table:: top-leafvt and top-region, FAB at the slow corner unless noted
    :header-rows: 1

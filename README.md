@@ -19,9 +19,9 @@ top-region, records in `runs/`). Commit 6819ab4, right after it, drops a global 
 CUGR ignores and corrects that script's comment. Its global route of the same tree-stage
 database writes a byte-identical database and guide file. The ECO rounds read that script too,
 through CUGR, and were not run at 6819ab4. The later commits change only the records, the notes
-and the README. Release 1.4 was commit a5cdc9a
-(top-leafvt), release 1.3 commit cad7411 (top-sonetflops), release 1.2 commit abf3055
-(top-flathold), release 1.1 commit 8bb3755 (top-twins) and release 1.0 commit 4fefef7 (top-ring).
+and the README. Release 1.4 was commit a5cdc9a (top-leafvt), release 1.3 commit cad7411
+(top-sonetflops), release 1.2 commit abf3055 (top-flathold), release 1.1 commit 8bb3755
+(top-twins) and release 1.0 commit 4fefef7 (top-ring).
 
 - The lane gives SIGNOFF PASS in fab, sonet and shift at every corner (28 checks), its record
   check included.
@@ -89,7 +89,9 @@ the run record of top-region).
     lane 4, against 350 ps (415.8 ps on release 1.4). The tree stage put one pad on lane 4's gate
     branch, and routed, that branch's clock pin lies 16.6 to 18.0 ps behind its neighbours'. The
     pad is already LVT, and SLVT takes only 3.6 ps (run top-region-pad-trial), so the fix is an
-    ECO step that takes the pad off and routes the net again. The pending list cannot carry this
+    ECO step that takes the pad off and routes the net again. By the stage arrivals on the
+    sign-off extraction, the branch would then reach its gate about 22 ps earlier, and the top's
+    own 348.4 ps would be the latest register. No route was made to confirm that estimate. The pending list cannot carry this
     item, since the project may add only 'tool:' rows to it.
   - Row X2: three lane crossings (`net6749` to `net6751`) run round the die's west edge on M3 and
     M4, about 316 um for a 120 um span, since the global route no longer cuts the lower layers.
