@@ -489,3 +489,13 @@ without taps. A record of each run sits beside this table.
      - n/a
      - not kept
      - top_region.rst
+   * - top-region-padoff-trial
+     - top
+     - lane 4's gate pad taken off on top-region's routed database and routed again by the ECO round's script, 12 threads: ``u_lane4/clk_lane`` 22.7 ps earlier on the flow's extraction
+     - -0.42 (flow)
+     - -1.07 (flow)
+     - +10.46 (flow)
+     - n/a
+     - 0 (router)
+     - not kept
+     - top_region.rst

@@ -197,8 +197,40 @@ the final database with the sign-off extraction, swapping it to SLVT took only 3
 needs a new route of that net in an ECO round. From the tap's output to the gate's output lane 4's
 branch takes 40.6 ps, against 18.7 ps on lane 3's and 19.1 ps on lane 5's, so without the pad
 lane 4 would reach its gate about 22 ps earlier, and the top's own 348.4 ps would be the latest
-register. That figure is an estimate from the stage arrivals, and no route was made to confirm
-it. The change, and the sign-off, record and release runs after it, did not fit this session.
+register.
+
+A trial then took the pad off on top-region's routed database and routed it again with the ECO
+round's own script (run top-region-padoff-trial, 12 threads, scratch folder). Its route ended
+with no violation, and the flow's extraction of the result gave::
+
+    ECO round 9 after repair
+    worst slack max -0.42
+    worst slack min 10.46
+
+(-0.18 and +11.26 ps before). With the lanes entered at their clock pins plus their views' mean
+latency, on the flow's extraction of each database:
+
+.. list-table:: ``clk_core`` at the slow corner, FAB, flow extraction
+   :header-rows: 1
+
+   * - Database
+     - Lane 4
+     - Latest other lane (lane 1)
+     - Top's own registers
+   * - top-region, final
+     - 326.1 ps
+     - 317.1 ps
+     - 311.5 to 348.4 ps
+   * - pad taken off
+     - 303.4 ps
+     - 317.1 ps
+     - 311.9 to 348.6 ps
+
+Flat, lane 1's latest register lies 31.8 ps after this figure (348.9 ps), so the latest register
+would be lane 1's or the top's, at about 349 ps, within the limit by about 1 ps. These figures come
+from the flow's extraction and the lanes' views, not from sign-off or flat timing, and the trial
+did not run them. The change, an ECO step in the flow, and the sign-off, record and release runs
+after it did not fit this session.
 
 .. list-table:: top-leafvt and top-region, FAB at the slow corner unless noted
    :header-rows: 1

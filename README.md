@@ -89,9 +89,11 @@ the run record of top-region).
     lane 4, against 350 ps (415.8 ps on release 1.4). The tree stage put one pad on lane 4's gate
     branch, and routed, that branch's clock pin lies 16.6 to 18.0 ps behind its neighbours'. The
     pad is already LVT, and SLVT takes only 3.6 ps (run top-region-pad-trial), so the fix is an
-    ECO step that takes the pad off and routes the net again. By the stage arrivals on the
-    sign-off extraction, the branch would then reach its gate about 22 ps earlier, and the top's
-    own 348.4 ps would be the latest register. No route was made to confirm that estimate. The pending list cannot carry this
+    ECO step that takes the pad off and routes the net again. A trial of that on the routed
+    database (run top-region-padoff-trial, no route violation) moved lane 4's clock pin 22.7 ps
+    earlier on the flow's extraction, which would leave the latest register at about 349 ps
+    (lane 1 or the top's own), within the limit by about 1 ps. Sign-off and flat timing were not
+    run on it, and the step is not in the flow. The pending list cannot carry this
     item, since the project may add only 'tool:' rows to it.
   - Row X2: three lane crossings (`net6749` to `net6751`) run round the die's west edge on M3 and
     M4, about 316 um for a 120 um span, since the global route no longer cuts the lower layers.
