@@ -194,7 +194,7 @@ fix or the reason for none, and the test or run that covers it. A run named
      - ``clk_core`` insertion exceeds 350 ps. The lane tree from ``clk_lane`` takes 131 ps, so the top's share must stay within 219 ps, but the spine, taps and mux gates gave 229 to 249 ps at placement, and padding to the latest branch raised the top's own registers and the lane ``clk_core`` pins to about 380 ps. That leaves 90 ps of the FAB output budget for clock-to-output and the path.
      - major
      - Not fixed in this pass. Balance the top, lane pin and mux flop branches to a fixed target under 350 ps, the lane clock branches against their own limits, and drive the spines from a stronger buffer at the pin in place of the trunk stage.
-     - open after three attempts: the double-width lane trunks (top-outline, whose rule never took effect, row T2, so that attempt did not test wider trunks), the SRAM clock twins with the root buffers beside their trunks (top-twins), and a lane tree whose root drives the eight trunk buffers (lane-root-trial, not adopted, no gain at the latest register). On top-sonetflops, the release run of release 1.3, the latest ``clk_core`` register lies at 406.9 ps flat, in counter unit 7 (406.7 ps in lane 3 on top-flathold, 408.7 ps on top-twins, 488.4 ps on top-ring, 398.0 on top-eco2), and the spread over every register is 246.2 ps. The spread comes from the 16 core-side clock mux flops, which are clocked at their gate at 160.6 to 176.8 ps (row F2). Over the other registers it is 72.5 ps. The lane registers (up to 397.7 ps) lie behind the port, trunk, spine, tap, mux gates and the lane's own tree of about 146 ps (the floorplan note, section Clock insertion), and the top's own registers are balanced to them, so 350 ps cannot be met with this structure. The limit stays unmet. The project's pending list cannot carry it, because only 'tool:' rows may be added to that list. The flow since commit b825c28 pads the core-side flops into the other registers' window (rows Q1 to Q10). On its run, top-coreflops, the flops lie at 361.2 to 383.3 ps slow and 229.4 to 241.4 ps fast, and the spread over every register is 80.8 ps slow and 79.8 ps fast, now set by the top's own tree (324.0 to 404.8 ps at the slow corner, 334.4 to 406.9 ps on top-sonetflops). The latest register lies at 404.8 ps. On top-leafvt, the run of release 1.4, the spread over every register is 72.6 ps at the slow corner, within the limit, and the latest register, in counter unit 7, lies at 415.8 ps. The top's own registers came out about 30 ps later in the west than on top-coreflops (353.6 to 415.8 ps), and we did not trace why (run record of top-leafvt). Run top-columns-2 showed a cause of that kind at a larger scale, which may also explain top-leafvt's 30 ps: the global route's capacity cut below M6 pushed the top strip's signal nets onto M6 and M7, and CUGR ran the top tree's upper nets, which route on M6 and M7 only, round them (the top's registers 150 ps behind the tree stage). With the cut gone (commits 0e80dc6 and 6819ab4, rows X1 and X2), on top-region, the run of release 1.5, the top's own registers lie within 348.4 ps, the spread over every register is 46.4 ps, and the latest register, in lane 4, lies at 357.9 ps, 7.9 ps over the limit. Lane 4's gate branch carries the one pad that the tree stage added to it, which routed leaves its clock pin 16.6 to 18.0 ps behind its neighbours'. That pad is LVT, and SLVT would take only 3.6 ps, so the fix is an ECO step that takes it off and routes the net again (run record of top-region).
+     - open after three attempts: the double-width lane trunks (top-outline, whose rule never took effect, row T2, so that attempt did not test wider trunks), the SRAM clock twins with the root buffers beside their trunks (top-twins), and a lane tree whose root drives the eight trunk buffers (lane-root-trial, not adopted, no gain at the latest register). On top-sonetflops, the release run of release 1.3, the latest ``clk_core`` register lies at 406.9 ps flat, in counter unit 7 (406.7 ps in lane 3 on top-flathold, 408.7 ps on top-twins, 488.4 ps on top-ring, 398.0 on top-eco2), and the spread over every register is 246.2 ps. The spread comes from the 16 core-side clock mux flops, which are clocked at their gate at 160.6 to 176.8 ps (row F2). Over the other registers it is 72.5 ps. The lane registers (up to 397.7 ps) lie behind the port, trunk, spine, tap, mux gates and the lane's own tree of about 146 ps (the floorplan note, section Clock insertion), and the top's own registers are balanced to them, so 350 ps cannot be met with this structure. The limit stays unmet. The project's pending list cannot carry it, because only 'tool:' rows may be added to that list. The flow since commit b825c28 pads the core-side flops into the other registers' window (rows Q1 to Q10). On its run, top-coreflops, the flops lie at 361.2 to 383.3 ps slow and 229.4 to 241.4 ps fast, and the spread over every register is 80.8 ps slow and 79.8 ps fast, now set by the top's own tree (324.0 to 404.8 ps at the slow corner, 334.4 to 406.9 ps on top-sonetflops). The latest register lies at 404.8 ps. On top-leafvt, the run of release 1.4, the spread over every register is 72.6 ps at the slow corner, within the limit, and the latest register, in counter unit 7, lies at 415.8 ps. The top's own registers came out about 30 ps later in the west than on top-coreflops (353.6 to 415.8 ps), and we did not trace why (run record of top-leafvt). Run top-columns-2 showed a cause of that kind at a larger scale, which may also explain top-leafvt's 30 ps: the global route's capacity cut below M6 pushed the top strip's signal nets onto M6 and M7, and CUGR ran the top tree's upper nets, which route on M6 and M7 only, round them (the top's registers 150 ps behind the tree stage). With the cut gone (commits 0e80dc6 and 6819ab4, rows X1 and X2), on top-region, the run of release 1.5, the top's own registers lie within 348.4 ps, the spread over every register is 46.4 ps, and the latest register, in lane 4, lies at 357.9 ps, 7.9 ps over the limit. Lane 4's gate branch carries the one pad that the tree stage added to it, which routed leaves its clock pin 16.6 to 18.0 ps behind its neighbours'. That pad is LVT, and SLVT would take only 3.6 ps, so the fix is an ECO step that takes it off and routes the net again. A trial of that on the routed database moved lane 4's clock pin 22.7 ps earlier on the flow's extraction, which would leave the latest register at about 349 ps, but the step is not in the flow, and sign-off and flat timing were not run on the trial (run record of top-region).
    * - F2
      - The mux flops were padded to the lane registers, about 166 ps behind their gate (the gate pair and the lane tree), which took about 80 pads and moved the enable change 220 ps into the low phase, leaving 0.04 ps of gating setup at lane 7 on the first global route.
      - minor
