@@ -75,6 +75,82 @@ if {!$slew_only && $slow > $slow_excess} {
   utl::warn FLW 110 [format "clk_sonet top branch still %.1f ps behind the lanes at the slow corner, over %d ps" $slow $slow_excess]
 }
 
+# CLK_CORE GATE PADS
+# The tree stage pads each lane's gate branch up to the latest lane on its wire estimates, for the
+# spread alone. On top-region it added one pad, on lane 4 (15.2 ps early at the tree stage), which
+# routed took 23.6 ps and left lane 4's registers the latest of all (357.9 ps flat against 350 ps),
+# while the spread had 33.6 ps to spare. So on the first route a gate branch gives up its pads,
+# the one nearest the tap first, as long as it lies behind the latest unpadded gate branch at the
+# slow corner. A pad's share is the arrival after it less the arrival at its input. The pad's input
+# net gets new pins, so the ECO's route takes that net again.
+proc gate_pad_gain {lane pad} {
+  set after [expr {$pad > 1 ? "clk_core_lane${lane}_gate_pad[expr {$pad - 1}]/A" : "u_clock_mux$lane.u_gate_core/A"}]
+  return [expr {[pin_latency $after rise rise max clk_core] -
+    [pin_latency clk_core_lane${lane}_gate_pad$pad/A rise rise max clk_core]}]
+}
+
+proc remove_head_pad {block lane} {
+  set count [pad_count clk_core lane${lane}_gate]
+  set pad [$block findInst clk_core_lane${lane}_gate_pad$count]
+  set input [[$pad findITerm A] getNet]
+  set output [[$pad findITerm Y] getNet]
+  set sinks {}
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] ne $pad} {
+      lappend sinks $iterm
+    }
+  }
+  if {![llength $sinks] || [llength [$output getBTerms]]} {
+    utl::error FLW 111 "pad [$pad getName] drives no pin or a port"
+  }
+  foreach iterm $sinks {
+    $iterm disconnect
+    $iterm connect $input
+  }
+  [$pad findITerm A] disconnect
+  [$pad findITerm Y] disconnect
+  odb::dbInst_destroy $pad
+  odb::dbNet_destroy $output
+}
+
+if {!$slew_only} {
+  hold_other_branch clk_core
+  set unpadded {}
+  set padded {}
+  for {set lane 0} {$lane < 8} {incr lane} {
+    set latency [branch_latency clk_core lane${lane}_gate max]
+    set count [pad_count clk_core lane${lane}_gate]
+    if {$count} {
+      set gains {}
+      for {set pad $count} {$pad >= 1} {incr pad -1} {
+        lappend gains [gate_pad_gain $lane $pad]
+      }
+      dict set padded $lane [list $latency $gains]
+    } else {
+      lappend unpadded $latency
+    }
+  }
+  release_other_branch clk_core
+  set removed 0
+  if {[llength $unpadded] && [dict size $padded]} {
+    set reference [tcl::mathfunc::max {*}$unpadded]
+    dict for {lane values} $padded {
+      lassign $values latency gains
+      set taken 0
+      foreach gain $gains {
+        if {$latency <= $reference} break
+        remove_head_pad $block $lane
+        set latency [expr {$latency - $gain}]
+        incr taken
+      }
+      incr removed $taken
+      utl::report [format "clk_core lane%d gate branch: %.1f ps against %.1f ps at the latest unpadded gate, %d of %d pads taken off, about %.1f ps after" \
+        $lane [lindex $values 0] $reference $taken [llength $gains] $latency]
+    }
+  }
+  utl::info FLW 112 "ECO round $round: $removed clk_core gate pads taken off"
+}
+
 # The resizer estimates the nets that it changes from placement, and every other net keeps its
 # extracted parasitics, so the estimate runs first and the SPEF is read over it again. The swaps
 # above go in before the estimate, which the resizer would otherwise find out of date (EST-0104).
