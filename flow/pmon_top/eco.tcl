@@ -25,164 +25,6 @@ foreach corner {slow fast} {
   read_spef -corner $corner $spef
 }
 
-# CLK_SONET PADS
-# The tree stage balances clk_sonet at the fast corner, where its hold binds. Its top registers
-# then sit behind the lanes at the slow corner, by 188.6 ps on the first route, and the lane
-# outputs, whose SONET hold counts from the top's mean arrival, missed hold by 22.9 ps there. A
-# BUFx2 pad in SLVT is about 9 ps faster than in RVT at the slow corner and 3 ps at the fast one,
-# so pads of the top branch are swapped to SLVT until the slow excess is within bounds, as long as
-# the fast corner does not fall too far behind the lanes.
-source [file join [file dirname [info script]] clock_balance.tcl]
-proc sonet_excess {} {
-  hold_other_branch clk_sonet
-  set slow {}
-  set fast {}
-  foreach branch [clock_branches clk_sonet] {
-    if {$branch eq "top"} continue
-    lappend slow [branch_latency clk_sonet $branch max]
-    lappend fast [branch_latency clk_sonet $branch min]
-  }
-  set excess [list [expr {[branch_latency clk_sonet top max] - [tcl::mathfunc::max {*}$slow]}] \
-    [expr {[branch_latency clk_sonet top min] - [tcl::mathfunc::max {*}$fast]}]]
-  release_other_branch clk_sonet
-  return $excess
-}
-
-# Bounds in ps on how far the top's registers may sit behind the lanes at the slow corner and
-# ahead of them at the fast one
-set slow_excess 90
-set fast_deficit 20
-lassign [sonet_excess] slow fast
-utl::report [format "clk_sonet top branch: %.1f ps behind the latest lane branch at the slow corner, %.1f at the fast one" $slow $fast]
-set swapped 0
-for {set pad 1} {$pad <= [pad_count clk_sonet top]} {incr pad} {
-  if {$slew_only || $slow <= $slow_excess} break
-  set inst [$block findInst clk_sonet_top_pad$pad]
-  set master [$inst getMaster]
-  if {[$master getName] eq "BUFx2_ASAP7_75t_SL"} continue
-  $inst swapMaster [[ord::get_db] findMaster BUFx2_ASAP7_75t_SL]
-  lassign [sonet_excess] next_slow next_fast
-  if {$next_fast < -$fast_deficit} {
-    $inst swapMaster $master
-    break
-  }
-  set slow $next_slow
-  set fast $next_fast
-  incr swapped
-}
-utl::report [format "clk_sonet top branch: %d pads to SLVT, then %.1f ps behind at the slow corner, %.1f at the fast one" $swapped $slow $fast]
-if {!$slew_only && $slow > $slow_excess} {
-  utl::warn FLW 110 [format "clk_sonet top branch still %.1f ps behind the lanes at the slow corner, over %d ps" $slow $slow_excess]
-}
-
-# CLK_CORE GATE PADS
-# The tree stage pads each lane's gate branch up to the latest lane on its wire estimates, for the
-# spread alone. On top-region it added one pad, on lane 4 (15.2 ps early at the tree stage), which
-# routed took 23.6 ps and left lane 4's registers the latest of all (357.9 ps flat against 350 ps),
-# while the spread had 33.6 ps to spare. So on the first route a gate branch gives up its pads,
-# the one nearest the tap first, as long as it lies behind the latest unpadded gate branch at the
-# slow corner. A pad's share is the arrival after it less the arrival at its input. The pad's input
-# net gets new pins, so the ECO's route takes that net again.
-proc gate_pad_gain {lane pad} {
-  set after [expr {$pad > 1 ? "clk_core_lane${lane}_gate_pad[expr {$pad - 1}]/A" : "u_clock_mux$lane.u_gate_core/A"}]
-  return [expr {[pin_latency $after rise rise max clk_core] -
-    [pin_latency clk_core_lane${lane}_gate_pad$pad/A rise rise max clk_core]}]
-}
-
-proc remove_head_pad {block lane} {
-  set count [pad_count clk_core lane${lane}_gate]
-  set pad [$block findInst clk_core_lane${lane}_gate_pad$count]
-  set input [[$pad findITerm A] getNet]
-  set output [[$pad findITerm Y] getNet]
-  set sinks {}
-  foreach iterm [$output getITerms] {
-    if {[$iterm getInst] ne $pad} {
-      lappend sinks $iterm
-    }
-  }
-  if {![llength $sinks] || [llength [$output getBTerms]]} {
-    utl::error FLW 111 "pad [$pad getName] drives no pin or a port"
-  }
-  foreach iterm $sinks {
-    $iterm disconnect
-    $iterm connect $input
-  }
-  [$pad findITerm A] disconnect
-  [$pad findITerm Y] disconnect
-  odb::dbInst_destroy $pad
-  odb::dbNet_destroy $output
-}
-
-if {!$slew_only} {
-  hold_other_branch clk_core
-  set unpadded {}
-  set padded {}
-  for {set lane 0} {$lane < 8} {incr lane} {
-    set latency [branch_latency clk_core lane${lane}_gate max]
-    set count [pad_count clk_core lane${lane}_gate]
-    if {$count} {
-      set gains {}
-      for {set pad $count} {$pad >= 1} {incr pad -1} {
-        lappend gains [gate_pad_gain $lane $pad]
-      }
-      dict set padded $lane [list $latency $gains]
-    } else {
-      lappend unpadded $latency
-    }
-  }
-  release_other_branch clk_core
-  set removed 0
-  if {[llength $unpadded] && [dict size $padded]} {
-    set reference [tcl::mathfunc::max {*}$unpadded]
-    dict for {lane values} $padded {
-      lassign $values latency gains
-      set taken 0
-      foreach gain $gains {
-        if {$latency <= $reference} break
-        remove_head_pad $block $lane
-        set latency [expr {$latency - $gain}]
-        incr taken
-      }
-      incr removed $taken
-      utl::report [format "clk_core lane%d gate branch: %.1f ps against %.1f ps at the latest unpadded gate, %d of %d pads taken off, about %.1f ps after" \
-        $lane [lindex $values 0] $reference $taken [llength $gains] $latency]
-    }
-  }
-  utl::info FLW 112 "ECO round $round: $removed clk_core gate pads taken off"
-}
-
-# The resizer estimates the nets that it changes from placement, and every other net keeps its
-# extracted parasitics, so the estimate runs first and the SPEF is read over it again. The swaps
-# above go in before the estimate, which the resizer would otherwise find out of date (EST-0104).
-estimate_parasitics -placement
-foreach corner {slow fast} {
-  read_spef -corner $corner $spef
-}
-puts "ECO round $round before repair"
-report_worst_slack -max
-report_worst_slack -min
-report_tns
-report_check_types -max_slew -max_capacitance -violators
-
-# NOTHING TO MEND
-# A slew-only round with nothing to mend after a clean route keeps that route, because a new one
-# would move the held nets again. eco_route.tcl then takes the earlier round's database over. The
-# choice is made here, on the earlier round's report and its extraction, before any repair. On
-# top-ring the third round's repair added one buffer within its 10% margin although its report
-# before repair listed no violator.
-set skip_marker $::env(RESULTS_DIR)/5_4_eco_${round}_unchanged
-file delete $skip_marker
-set last_report $::env(REPORTS_DIR)/5_4_eco_[expr {$round - 1}]_drc.rpt
-if {$slew_only && [sta::max_slew_violation_count] == 0 && [sta::max_capacitance_violation_count] == 0 &&
-    [file exists $last_report] && [file size $last_report] == 0} {
-  utl::info FLW 55 "ECO round $round: no slew or capacitance violation and no routing violation left,\
-    so the route of round [expr {$round - 1}] stands"
-  set marker [open $skip_marker w]
-  puts $marker "round $round changed nothing"
-  close $marker
-  exit
-}
-
 # EXTRACTION OF UNCHANGED NETS
 # Pins of every net, by name
 proc net_pin_sets {block} {
@@ -303,6 +145,172 @@ proc signal_wire_rc {} {
   return [list $r $c]
 }
 
+# CLK_SONET PADS
+# The tree stage balances clk_sonet at the fast corner, where its hold binds. Its top registers
+# then sit behind the lanes at the slow corner, by 188.6 ps on the first route, and the lane
+# outputs, whose SONET hold counts from the top's mean arrival, missed hold by 22.9 ps there. A
+# BUFx2 pad in SLVT is about 9 ps faster than in RVT at the slow corner and 3 ps at the fast one,
+# so pads of the top branch are swapped to SLVT until the slow excess is within bounds, as long as
+# the fast corner does not fall too far behind the lanes.
+source [file join [file dirname [info script]] clock_balance.tcl]
+proc sonet_excess {} {
+  hold_other_branch clk_sonet
+  set slow {}
+  set fast {}
+  foreach branch [clock_branches clk_sonet] {
+    if {$branch eq "top"} continue
+    lappend slow [branch_latency clk_sonet $branch max]
+    lappend fast [branch_latency clk_sonet $branch min]
+  }
+  set excess [list [expr {[branch_latency clk_sonet top max] - [tcl::mathfunc::max {*}$slow]}] \
+    [expr {[branch_latency clk_sonet top min] - [tcl::mathfunc::max {*}$fast]}]]
+  release_other_branch clk_sonet
+  return $excess
+}
+
+# Bounds in ps on how far the top's registers may sit behind the lanes at the slow corner and
+# ahead of them at the fast one
+set slow_excess 90
+set fast_deficit 20
+lassign [sonet_excess] slow fast
+utl::report [format "clk_sonet top branch: %.1f ps behind the latest lane branch at the slow corner, %.1f at the fast one" $slow $fast]
+set swapped 0
+for {set pad 1} {$pad <= [pad_count clk_sonet top]} {incr pad} {
+  if {$slew_only || $slow <= $slow_excess} break
+  set inst [$block findInst clk_sonet_top_pad$pad]
+  set master [$inst getMaster]
+  if {[$master getName] eq "BUFx2_ASAP7_75t_SL"} continue
+  $inst swapMaster [[ord::get_db] findMaster BUFx2_ASAP7_75t_SL]
+  lassign [sonet_excess] next_slow next_fast
+  if {$next_fast < -$fast_deficit} {
+    $inst swapMaster $master
+    break
+  }
+  set slow $next_slow
+  set fast $next_fast
+  incr swapped
+}
+utl::report [format "clk_sonet top branch: %d pads to SLVT, then %.1f ps behind at the slow corner, %.1f at the fast one" $swapped $slow $fast]
+if {!$slew_only && $slow > $slow_excess} {
+  utl::warn FLW 110 [format "clk_sonet top branch still %.1f ps behind the lanes at the slow corner, over %d ps" $slow $slow_excess]
+}
+
+# CLK_CORE GATE PADS
+# The tree stage pads the lanes' gate branches towards the latest one on its wire estimates, which
+# only narrows the spread. Routed, a pad can make its lane the latest of all (top-region: lane 4's
+# one pad took 23.6 ps and put its registers at 357.9 ps against 350 ps). A padded gate branch
+# that lies behind the latest unpadded one on the first route therefore gives up its pads, the one
+# nearest the tap first. The pin sets are taken before, so the tap net counts as changed, loses its
+# guides and its old extraction, and is routed again.
+proc gate_pad_gain {lane pad} {
+  set after [expr {$pad > 1 ? "clk_core_lane${lane}_gate_pad[expr {$pad - 1}]/A" : "u_clock_mux$lane.u_gate_core/A"}]
+  return [expr {[pin_latency $after rise rise max clk_core] -
+    [pin_latency clk_core_lane${lane}_gate_pad$pad/A rise rise max clk_core]}]
+}
+
+proc remove_head_pad {block lane} {
+  set count [pad_count clk_core lane${lane}_gate]
+  set pad [$block findInst clk_core_lane${lane}_gate_pad$count]
+  set input [[$pad findITerm A] getNet]
+  set output [[$pad findITerm Y] getNet]
+  set sinks {}
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] ne $pad} {
+      lappend sinks $iterm
+    }
+  }
+  if {![llength $sinks] || [llength [$output getBTerms]]} {
+    utl::error FLW 111 "pad [$pad getName] drives no pin or a port"
+  }
+  foreach iterm $sinks {
+    $iterm disconnect
+    $iterm connect $input
+  }
+  [$pad findITerm A] disconnect
+  [$pad findITerm Y] disconnect
+  odb::dbInst_destroy $pad
+  odb::dbNet_destroy $output
+}
+
+set pins_before [net_pin_sets $block]
+set filtered $::env(RESULTS_DIR)/5_4_eco_${round}_kept.spef
+set removed 0
+if {!$slew_only} {
+  hold_other_branch clk_core
+  set unpadded {}
+  set padded {}
+  for {set lane 0} {$lane < 8} {incr lane} {
+    set latency [branch_latency clk_core lane${lane}_gate max]
+    set count [pad_count clk_core lane${lane}_gate]
+    if {$count} {
+      set gains {}
+      for {set pad $count} {$pad >= 1} {incr pad -1} {
+        lappend gains [gate_pad_gain $lane $pad]
+      }
+      dict set padded $lane [list $latency $gains]
+    } else {
+      lappend unpadded $latency
+    }
+  }
+  release_other_branch clk_core
+  if {![llength $unpadded] && [dict size $padded]} {
+    utl::warn FLW 113 "every clk_core gate branch is padded, so no pad is taken off"
+  }
+  if {[llength $unpadded] && [dict size $padded]} {
+    set reference [tcl::mathfunc::max {*}$unpadded]
+    dict for {lane values} $padded {
+      lassign $values latency gains
+      set taken 0
+      foreach gain $gains {
+        if {$latency <= $reference} break
+        remove_head_pad $block $lane
+        set latency [expr {$latency - $gain}]
+        incr taken
+      }
+      incr removed $taken
+      utl::report [format "clk_core lane%d gate branch: %.1f ps against %.1f ps at the latest unpadded gate, %d of %d pads taken off, about %.1f ps after" \
+        $lane [lindex $values 0] $reference $taken [llength $gains] $latency]
+    }
+  }
+  utl::info FLW 112 "ECO round $round: $removed clk_core gate pads taken off"
+}
+
+# The resizer estimates the nets that it changes from placement, and every other net keeps its
+# extracted parasitics, so the estimate runs first and the SPEF is read over it again. The swaps
+# above go in before the estimate, which the resizer would otherwise find out of date (EST-0104).
+estimate_parasitics -placement
+if {$removed} {
+  read_kept_extraction $block $spef $filtered $pins_before
+} else {
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
+}
+puts "ECO round $round before repair"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_check_types -max_slew -max_capacitance -violators
+
+# NOTHING TO MEND
+# A slew-only round with nothing to mend after a clean route keeps that route, because a new one
+# would move the held nets again. eco_route.tcl then takes the earlier round's database over. The
+# choice is made here, on the earlier round's report and its extraction, before any repair. On
+# top-ring the third round's repair added one buffer within its 10% margin although its report
+# before repair listed no violator.
+set skip_marker $::env(RESULTS_DIR)/5_4_eco_${round}_unchanged
+file delete $skip_marker
+set last_report $::env(REPORTS_DIR)/5_4_eco_[expr {$round - 1}]_drc.rpt
+if {$slew_only && [sta::max_slew_violation_count] == 0 && [sta::max_capacitance_violation_count] == 0 &&
+    [file exists $last_report] && [file size $last_report] == 0} {
+  utl::info FLW 55 "ECO round $round: no slew or capacitance violation and no routing violation left,\
+    so the route of round [expr {$round - 1}] stands"
+  set marker [open $skip_marker w]
+  puts $marker "round $round changed nothing"
+  close $marker
+  exit
+}
+
 # REPAIR
 # The routes of the next pass differ from these, so slew, capacitance and hold are repaired with
 # margins. Loading a database does not bar the flow's dont-use cells, and a hold repair without
@@ -319,8 +327,6 @@ foreach inst [$block getInsts] {
 # pins are unchanged. The resizer also buffers on its own wire model, which found nothing to do
 # on 57 such nets, so from the second pass the model's signal capacitance is 4.6 times the
 # platform's (the 99th percentile of extracted over estimated on the first route's two-pin nets).
-set pins_before [net_pin_sets $block]
-set filtered $::env(RESULTS_DIR)/5_4_eco_${round}_kept.spef
 lassign [signal_wire_rc] wire_r wire_c
 set coupling_factor 4.6
 set repaired 0
