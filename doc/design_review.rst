@@ -37,6 +37,9 @@ own, and the ECO's ``clk_sonet`` pad step was moved after the extraction. A fres
 change (rows U1 to U6) showed that the kit allows no double width, and the rules were taken out.
 The capacity cut below M6 that the global route applied over the whole die was then asked for
 over the lanes alone, and a fresh review of that change gave rows X1 to X4.
+After release 1.5 the first ECO round began to take the pads off a lane's ``clk_core`` gate
+branch when the routed branch lies behind the latest unpadded one, and a fresh review of that
+change gave rows Y1 to Y7.
 The table keeps the failing case, the
 fix or the reason for none, and the test or run that covers it. A run named
 ``test=...`` is a run of the top-level testbench.
@@ -194,7 +197,7 @@ fix or the reason for none, and the test or run that covers it. A run named
      - ``clk_core`` insertion exceeds 350 ps. The lane tree from ``clk_lane`` takes 131 ps, so the top's share must stay within 219 ps, but the spine, taps and mux gates gave 229 to 249 ps at placement, and padding to the latest branch raised the top's own registers and the lane ``clk_core`` pins to about 380 ps. That leaves 90 ps of the FAB output budget for clock-to-output and the path.
      - major
      - Not fixed in this pass. Balance the top, lane pin and mux flop branches to a fixed target under 350 ps, the lane clock branches against their own limits, and drive the spines from a stronger buffer at the pin in place of the trunk stage.
-     - open after three attempts: the double-width lane trunks (top-outline, whose rule never took effect, row T2, so that attempt did not test wider trunks), the SRAM clock twins with the root buffers beside their trunks (top-twins), and a lane tree whose root drives the eight trunk buffers (lane-root-trial, not adopted, no gain at the latest register). On top-sonetflops, the release run of release 1.3, the latest ``clk_core`` register lies at 406.9 ps flat, in counter unit 7 (406.7 ps in lane 3 on top-flathold, 408.7 ps on top-twins, 488.4 ps on top-ring, 398.0 on top-eco2), and the spread over every register is 246.2 ps. The spread comes from the 16 core-side clock mux flops, which are clocked at their gate at 160.6 to 176.8 ps (row F2). Over the other registers it is 72.5 ps. The lane registers (up to 397.7 ps) lie behind the port, trunk, spine, tap, mux gates and the lane's own tree of about 146 ps (the floorplan note, section Clock insertion), and the top's own registers are balanced to them, so 350 ps cannot be met with this structure. The limit stays unmet. The project's pending list cannot carry it, because only 'tool:' rows may be added to that list. The flow since commit b825c28 pads the core-side flops into the other registers' window (rows Q1 to Q10). On its run, top-coreflops, the flops lie at 361.2 to 383.3 ps slow and 229.4 to 241.4 ps fast, and the spread over every register is 80.8 ps slow and 79.8 ps fast, now set by the top's own tree (324.0 to 404.8 ps at the slow corner, 334.4 to 406.9 ps on top-sonetflops). The latest register lies at 404.8 ps. On top-leafvt, the run of release 1.4, the spread over every register is 72.6 ps at the slow corner, within the limit, and the latest register, in counter unit 7, lies at 415.8 ps. The top's own registers came out about 30 ps later in the west than on top-coreflops (353.6 to 415.8 ps), and we did not trace why (run record of top-leafvt). Run top-columns-2 showed a cause of that kind at a larger scale, which may also explain top-leafvt's 30 ps: the global route's capacity cut below M6 pushed the top strip's signal nets onto M6 and M7, and CUGR ran the top tree's upper nets, which route on M6 and M7 only, round them (the top's registers 150 ps behind the tree stage). With the cut gone (commits 0e80dc6 and 6819ab4, rows X1 and X2), on top-region, the run of release 1.5, the top's own registers lie within 348.4 ps, the spread over every register is 46.4 ps, and the latest register, in lane 4, lies at 357.9 ps, 7.9 ps over the limit. Lane 4's gate branch carries the one pad that the tree stage added to it, which routed leaves its clock pin 16.6 to 18.0 ps behind its neighbours'. That pad is LVT, and SLVT would take only 3.6 ps, so the fix is an ECO step that takes it off and routes the net again. A trial of that on the routed database moved lane 4's clock pin 22.7 ps earlier on the flow's extraction, which would leave the latest register at about 349 ps, but the step is not in the flow, and sign-off and flat timing were not run on the trial (run record of top-region).
+     - closed on top-gatepad, the run of release 1.6, where the first ECO round takes lane 4's gate pad off (rows Y1 to Y7). Every ``clk_core`` register lies within 346.6 ps flat (lane 1's latest, 3.4 ps under the limit; lane 4's latest 334.9 ps, the top's own 345.9 ps), and the spread over every register is 39.8 ps. The history follows. Open after three attempts: the double-width lane trunks (top-outline, whose rule never took effect, row T2, so that attempt did not test wider trunks), the SRAM clock twins with the root buffers beside their trunks (top-twins), and a lane tree whose root drives the eight trunk buffers (lane-root-trial, not adopted, no gain at the latest register). On top-sonetflops, the release run of release 1.3, the latest ``clk_core`` register lies at 406.9 ps flat, in counter unit 7 (406.7 ps in lane 3 on top-flathold, 408.7 ps on top-twins, 488.4 ps on top-ring, 398.0 on top-eco2), and the spread over every register is 246.2 ps. The spread comes from the 16 core-side clock mux flops, which are clocked at their gate at 160.6 to 176.8 ps (row F2). Over the other registers it is 72.5 ps. The lane registers (up to 397.7 ps) lie behind the port, trunk, spine, tap, mux gates and the lane's own tree of about 146 ps (the floorplan note, section Clock insertion), and the top's own registers are balanced to them, so 350 ps cannot be met with this structure. The limit stays unmet. The project's pending list cannot carry it, because only 'tool:' rows may be added to that list. The flow since commit b825c28 pads the core-side flops into the other registers' window (rows Q1 to Q10). On its run, top-coreflops, the flops lie at 361.2 to 383.3 ps slow and 229.4 to 241.4 ps fast, and the spread over every register is 80.8 ps slow and 79.8 ps fast, now set by the top's own tree (324.0 to 404.8 ps at the slow corner, 334.4 to 406.9 ps on top-sonetflops). The latest register lies at 404.8 ps. On top-leafvt, the run of release 1.4, the spread over every register is 72.6 ps at the slow corner, within the limit, and the latest register, in counter unit 7, lies at 415.8 ps. The top's own registers came out about 30 ps later in the west than on top-coreflops (353.6 to 415.8 ps), and we did not trace why (run record of top-leafvt). Run top-columns-2 showed a cause of that kind at a larger scale, which may also explain top-leafvt's 30 ps: the global route's capacity cut below M6 pushed the top strip's signal nets onto M6 and M7, and CUGR ran the top tree's upper nets, which route on M6 and M7 only, round them (the top's registers 150 ps behind the tree stage). With the cut gone (commits 0e80dc6 and 6819ab4, rows X1 and X2), on top-region, the run of release 1.5, the top's own registers lie within 348.4 ps, the spread over every register is 46.4 ps, and the latest register, in lane 4, lies at 357.9 ps, 7.9 ps over the limit. Lane 4's gate branch carries the one pad that the tree stage added to it, which routed leaves its clock pin 16.6 to 18.0 ps behind its neighbours'. That pad is LVT, and SLVT would take only 3.6 ps, so the fix is an ECO step that takes it off and routes the net again. A trial of that on the routed database moved lane 4's clock pin 22.7 ps earlier on the flow's extraction, which would leave the latest register at about 349 ps, but the step is not in the flow, and sign-off and flat timing were not run on the trial (run record of top-region).
    * - F2
      - The mux flops were padded to the lane registers, about 166 ps behind their gate (the gate pair and the lane tree), which took about 80 pads and moved the enable change 220 ps into the low phase, leaving 0.04 ps of gating setup at lane 7 on the first global route.
      - minor
@@ -740,3 +743,38 @@ fix or the reason for none, and the test or run that covers it. A run named
      - minor
      - Fixed in commit 6819ab4 with the call.
      - 5_1_grt.log of top-region
+   * - Y1
+     - The first form of the gate pad step (commit 771397e) took the pad off before the round recorded its nets' pin sets. The tap net of lane 4's gate (``clk_core_tap4_net``) then counted as unchanged, so it kept its guides, which covered the gate's input gcell on M6 only, and its extraction from before the edit, which ends at the removed pad's input and leaves ``u_clock_mux4.u_gate_core/A`` without a wire for the round's repair and hold repair.
+     - major
+     - Fixed in commit d418d9d. The pin sets are taken before the step, and after a removal the round reads the kept extraction, which estimates the changed nets. On top-gatepad the round reads the extraction of 48,266 nets and estimates one, the tap net, which loses its guides and is routed again. The first start of ``make signoff`` of 771397e and its incremental start were stopped before the ECO's route.
+     - helper-39's reading of the step against the first route's guides and SPEF of top-region, and 5_4_eco_1.log of top-gatepad
+   * - Y2
+     - The step compares a padded gate branch with the latest unpadded gate branch, not with the limit on the latest register (350 ps) or with the spread over every register. With the global route's branch figures of top-region (where the balance's figures for the mux flops and lane pins lie later than the gates), it would take lane 4's pad off without moving the latest register and make lane 4 the earliest branch.
+     - minor
+     - Accepted for this form. In flat timing of top-region the latest register (``u_lane4/u_analysis.u_crc_terms.open_residue[20]``, 357.9 ps) lies behind lane 4's gate, and the balance's flop figures carry a 25 ps lead that flat timing does not see. The flat targets check both limits after the step, and their result on top-gatepad is in the run record. A form that tests the limit itself would need flat figures in the ECO round.
+     - helper-39's case on 5_1_grt.log of top-region, and flat_fab_slow of top-region
+   * - Y3
+     - Pads come off until the branch is at or below the reference, with no rounding to the nearest, so a branch can end almost one pad early.
+     - minor
+     - Accepted. On top-gatepad lane 4's branch lay 8.5 ps behind the reference, and its pad's share was 21.8 ps, so rounding to the nearest would have kept the pad and with it the miss of the 350 ps limit. The spread over every register, which an early branch widens, is checked by the flat targets. On top-gatepad lane 4's earliest register became the earliest of all (306.8 ps, 1.9 ps before the top's own), and the spread fell from 46.4 to 39.8 ps.
+     - helper-39's case, and 5_4_eco_1.log of top-gatepad
+   * - Y4
+     - With every gate branch padded there is no reference, and the step did nothing without a warning. It also gives no warning when the reference itself lies over 350 ps.
+     - minor
+     - The first case warns (FLW 113) since commit d418d9d. The second stays open, because the branch figure uses the lane view's mean register latency and not the latest register, so it cannot be held to 350 ps.
+     - helper-39's reading of the step
+   * - Y5
+     - The step decides at the slow corner only. Taking a pad off also makes the lane's clock earlier at the fast corner (roughly 10 to 15 ps for a 23.6 ps pad), so the lane's east outputs and ``scan_out`` lose hold margin.
+     - minor
+     - The round's own hold repair runs after the step on the new extraction (65 endpoints before repair, 3 hold buffers, as on top-region). On top-gatepad hold is met by 14.3 ps at sign-off and by 7.3 ps flat at the fast corner, as on top-region (14.4 and 7.3 ps). We did not list the slack at lane 4's east outputs.
+     - helper-39's reading of the step, and 5_4_eco_1.log of top-gatepad
+   * - Y6
+     - Each pad's share is measured with every pad in place, so for the second pad of a chain and later ones the share is an estimate, and the figure that the report line gives after the removal is not measured again. The step's comment says that the tree stage pads gate branches towards the latest one, while it pads the top, lane pin and gate branches towards the latest of those three kinds.
+     - minor
+     - Accepted. Only single pads occur on the gate branches in our runs. The comment stays as it is in the release commit, so that the ECO stage's inputs do not change after the release run.
+     - helper-39's reading of the step and of post_cts.tcl
+   * - Y7
+     - The kept extraction still carries the coupling capacitors of other nets to the removed pad's output net, and each read of it gives one ``STA-1650`` warning per such capacitor (144 in the first round of top-gatepad). Those couplings are dropped until the round's new route.
+     - minor
+     - Accepted. The capacitors are a few of the neighbours' coupling, and the new route extracts every net again.
+     - 5_4_eco_1.log of top-gatepad

@@ -395,6 +395,14 @@ carries the one pad that the tree stage gave it and the routed branch ends 16.6 
 its neighbours. Lane trunks at 120 nm on M5 and 160 nm on M6, the next widths that the kit allows,
 took 8.7 ps off the lane's ``clk_lane`` tree (run lane-widetrunk-trial) and were not adopted.
 
+The gate pads only narrow the spread, so the first ECO round takes a lane's gate pads off when
+the routed branch lies behind the latest unpadded gate branch (design review, rows Y1 to Y7). On
+top-gatepad, the run of release 1.6, that moved lane 4's latest register to 334.9 ps. Every
+``clk_core`` register then lies within 346.6 ps (lane 1), the top's own within 345.9 ps, and the
+spread over every register is 39.8 ps. The margin to the 350 ps limit is 3.4 ps, and the top's
+own registers moved by 2.5 ps between two routes of the same tree, so a later change to the top
+strip's routing can take it.
+
 Channel rows
 ------------
 

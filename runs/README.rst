@@ -499,3 +499,43 @@ without taps. A record of each run sits beside this table.
      - 0 (router)
      - not kept
      - top_region.rst
+   * - top-gatepad-1
+     - both
+     - ``make signoff`` of 771397e in a clean clone, stopped in the lane's detailed route, and an incremental run of the same commit on a copy of release 1.5's build, stopped in the first ECO round's repair: the gate pad step ran before the round took its pin sets (design review, row Y1)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - not kept
+     - top_gatepad.rst
+   * - top-gatepad-preview
+     - top
+     - incremental run of d418d9d on a copy of release 1.5's build from the global route on (the global route script had changed at 6819ab4), 12 threads, sign-off SIGNOFF PASS (30 checks) and every own check; databases byte-identical to top-gatepad's
+     - +136.1 (sign-off)
+     - 0
+     - +14.3 (sign-off)
+     - 104 (first global route)
+     - 0 (router), drc pass
+     - 5,620.0 (44,127 cells)
+     - top_gatepad.rst
+   * - lane-gatepad
+     - lane
+     - GDS at d418d9d in a clean clone (byte-identical to lane-norule), SIGNOFF PASS in every mode with the record check, ``--release`` run
+     - +37.2 (sign-off)
+     - 0
+     - +7.3 (sign-off)
+     - 0
+     - 0 (router), drc pass
+     - 3,043.7 (19,166 cells)
+     - top_gatepad.rst
+   * - top-gatepad
+     - top
+     - GDS at d418d9d from one uninterrupted ``make signoff`` in a clean clone with an empty build folder, SIGNOFF PASS (30 checks, the record check included) and all 27 own targets, then ``--release`` from a second checkout; release 1.6
+     - +136.1 (sign-off)
+     - 0
+     - +14.3 (sign-off)
+     - 104 (first global route)
+     - 0 (router), drc pass
+     - 5,620.0 (44,127 cells)
+     - top_gatepad.rst

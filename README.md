@@ -9,59 +9,48 @@ configuration, over a daisy-chained register ring. The block is built in ASAP7 w
 OpenROAD-flow-scripts as a top level (`pmon_top`) holding one hardened lane (`pmon_lane`)
 placed eight times, at 1.0 GHz at the slow corner.
 
-![Routed top level on the freeze outline, M3 to M6 (run top-region)](runs/top_region.png)
+![Routed top level on the freeze outline, M3 to M6 (run top-gatepad)](runs/top_gatepad.png)
 
 ## Status
 
-Release 1.5 is commit 0e80dc6 (RTL frozen at c9ead74). Its figures come from one uninterrupted
-`make signoff` of that commit in a clean clone with an empty build folder (runs lane-norule and
-top-region, records in `runs/`). Commit 6819ab4, right after it, drops a global route call that
-CUGR ignores and corrects that script's comment. Its global route of the same tree-stage
-database writes a byte-identical database and guide file. The ECO rounds read that script too,
-through CUGR, and were not run at 6819ab4. The later commits change only the records, the notes
-and the README. Release 1.4 was commit a5cdc9a (top-leafvt), release 1.3 commit cad7411
-(top-sonetflops), release 1.2 commit abf3055 (top-flathold), release 1.1 commit 8bb3755
-(top-twins) and release 1.0 commit 4fefef7 (top-ring).
+Release 1.6 is commit d418d9d (RTL frozen at c9ead74). Its figures come from one uninterrupted
+`make signoff` of that commit in a clean clone with an empty build folder (runs lane-gatepad and
+top-gatepad, records in `runs/`). The later commits change only the records, the notes and the
+README. Release 1.5 was commit 0e80dc6 (top-region), release 1.4 commit a5cdc9a (top-leafvt),
+release 1.3 commit cad7411 (top-sonetflops), release 1.2 commit abf3055 (top-flathold), release
+1.1 commit 8bb3755 (top-twins) and release 1.0 commit 4fefef7 (top-ring).
+
+One `make signoff` gave SIGNOFF PASS at both levels and passed every own script, which is the
+project's definition of signed off. The open items below remain, among them the switch test's
+500 ps, which is met only as the steady phase.
+
 
 - The lane gives SIGNOFF PASS in fab, sonet and shift at every corner (28 checks), its record
   check included.
-- In `make signoff` the top passed 29 of its 30 checks and failed the record check alone, because
-  its wire length fell by 14% (252,849 um against the 293,656 um recorded for top-coreflops).
-  `signoff run --record` from a second checkout of 0e80dc6 wrote the new figures to
-  `runs/signoff.csv` (SIGNOFF PASS, 29 checks, the record check not compared), and
-  `signoff run --release` of the top then gave SIGNOFF PASS (30 checks) against those figures.
-  Setup is met by 136.5 ps and hold by 14.4 ps (0.6 ps on release 1.4).
-- `make targets` meets 26 of its 27 figures. The top's own `clk_core` registers now lie within
-  350 ps (348.4 ps at the latest), the spread over every `clk_core` register is 46.4 ps against
-  80 ps, and flat timing meets setup and hold in every mode and corner (+100.5 ps and +7.3 ps).
-  The one miss is the insertion over every register of review row F1: lane 4's registers lie at
-  357.9 ps against 350 ps.
+- The top gives SIGNOFF PASS (30 checks), its record check included. Setup is met by 136.1 ps and
+  hold by 14.3 ps at the fast corner in every mode.
+- `make targets` meets all 27 of its figures. The latest `clk_core` register lies at 346.6 ps
+  against 350 ps (357.9 ps on release 1.5), the spread over every `clk_core` register is 39.8 ps
+  against 80 ps, and flat timing meets setup and hold in every mode and corner (+100.5 ps and
+  +7.3 ps).
+- The scan flush of all 26 top and 3 lane chains, the four-state runs, the switch test (100
+  changes, shortest phase 500 ps), the switch test with routed delays, the reset glitch test and
+  the lane input slew check (0 of 1,600 inputs over 320 ps) pass on the final netlists.
 - `signoff run --release` passes at both levels on the same databases (30 checks at the top, 28 in
-  the lane), each run from a checkout of 0e80dc6 with an output folder of its own.
-- `make signoff` ran every own check on the final netlists. The scan flush of all 26 top and 3
-  lane chains, the four-state runs, the switch test (100 changes, shortest phase 500 ps), the
-  switch test with routed delays, the reset glitch test and the lane input slew check (0 of
-  1,600 inputs over 320 ps) pass. `make signoff` ends with an error, because the top's record
-  check and `make targets` (the F1 figure) fail.
+  the lane), each run from a checkout of d418d9d with an output folder of its own.
 
-Two changes since release 1.4 gave this result (design review, rows U1 to U6 and X1 to X4, and
-the run record of top-region).
+One change since release 1.5 gave this result (design review, rows Y1 to Y7, and the run record
+of top-gatepad). The tree stage pads the lanes' gate branches to narrow the spread, on its wire
+estimates. On release 1.5 the one such pad, on lane 4, took 23.6 ps routed and made lane 4's
+registers the latest of all. The first ECO round now takes a gate branch's pads off while the
+routed branch lies behind the latest unpadded one, and routes that net again. Lane 4's latest
+register moved from 357.9 to 334.9 ps.
 
-- The global route no longer cuts the capacity of M2 to M5. Over the whole die the cut pushed the
-  top strip's signal nets onto M6 and M7, where the upper nets of the top's own clock tree must
-  route, and CUGR ran those nets round them. On the first run of the trunk columns that left the
-  top's registers 150 ps behind the tree stage. The same mechanism on a smaller scale may explain
-  the 30 ps that top-leafvt lost in the west, which we did not trace (row F1). The cut had kept
-  lane crossings on M7. Without it three crossings go round the die's west edge (row X2), and the
-  ECO's slew repair buffers them.
-- Each clock trunk takes an M7 column of its own, clear of the spines (rows T1 and U3), and the
-  ECO's `clk_sonet` pad step measures the route's extraction (row T6). The double-width trunk
-  rules, which the kit's width table does not allow, are gone (rows T2 and U1).
-
-- **Closed** (release 1.5 unless a run is named).
+- **Closed** (release 1.6 unless a run is named).
   - Specification, interface note and design review (rows R1 to R12, S1 to S4, C1 to C12, F1 to F5,
     G1 to G16, H1 to H5, I1 to I5, J1 to J5, K1 to K8, L1 to L5, M1 to M10, N1 to N7, P1 to P5,
-    Q1 to Q10, V1, W1 to W9, T1 to T9, U1 to U6 and X1 to X4, with the rows still open marked so).
+    Q1 to Q10, V1, W1 to W9, T1 to T9, U1 to U6, X1 to X4 and Y1 to Y7, with the rows still open
+    marked so).
   - Reference model, full RTL of both levels, the twelve-run testbench, and coverage and mutants
     at both levels in CI.
   - Constraints per mode, scan insertion, the lane pin order note (generated, and checked in CI)
@@ -69,32 +58,26 @@ the run record of top-region).
   - The lane, routed on its freeze outline (277.344 x 22.95 um, 6,365 um2 against the limit of
     6,370 um2) with 614 hold buffers.
   - The top, routed on a die of 282.528 x 282.42 um (79,792 um2 against 79,900 um2). At sign-off it
-    meets setup by 136.5 ps and hold by 14.4 ps in every mode and corner, has no slew or
-    capacitance miss at any pin that carries a limit (the lane pins included), 29.9 ps of
+    meets setup by 136.1 ps and hold by 14.3 ps in every mode and corner, has no slew or
+    capacitance miss at any pin that carries a limit (the lane pins included), 29.8 ps of
     clock-pin slew against 60 ps, and passes routing, LVS, DRC and the IR drop (1.65%).
-  - The `clk_core` spread over every register, 46.4 ps flat against 80 ps (72.6 ps on release
-    1.4), and the top's own `clk_core` registers within 350 ps (348.4 ps).
-  - The top's port registers lie within 25.8 ps of the mean arrival on `clk_core` (against 40 ps)
-    and 44.5 ps on `clk_sonet` (against 128 ps) in flat timing.
+  - Review row F1: every `clk_core` register lies within 350 ps flat (346.6 ps at the latest, in
+    lane 1, and 345.9 ps over the top's own registers), and the spread over every register is
+    39.8 ps against 80 ps. The margin to 350 ps is 3.4 ps.
+  - The top's port registers lie within 24.2 ps of the mean arrival on `clk_core` (against 40 ps)
+    and 44.7 ps on `clk_sonet` (against 128 ps) in flat timing.
   - Flat timing over both levels meets setup and hold in every mode and corner (+100.5 ps and
     +7.3 ps).
   - `make views` wrote the 22 hand-off files from the same build. The integration notes' clock
-    tables, drop figures and the comparison of views against flat timing come from top-region and
-    lane-norule.
-  - CI (`bash .ci/run`, `make -j 4 ci`) passed in a clean clone with an empty HOME at 0e80dc6, the
-    release commit, and at 8284620 (15 minutes), which carries the new record. The later commits
-    change only the README, the records and the notes.
+    tables, drop figures and the comparison of views against flat timing come from top-gatepad and
+    lane-gatepad.
+  - CI (`bash .ci/run`, `make -j 4 ci`) passed in a clean clone with an empty HOME at d418d9d, the
+    release commit, in 16 minutes.
 - **Open.**
-  - Review row F1, after three attempts: `clk_core` reaches 357.9 ps at the latest register, in
-    lane 4, against 350 ps (415.8 ps on release 1.4). The tree stage put one pad on lane 4's gate
-    branch, and routed, that branch's clock pin lies 16.6 to 18.0 ps behind its neighbours'. The
-    pad is already LVT, and SLVT takes only 3.6 ps (run top-region-pad-trial), so the fix is an
-    ECO step that takes the pad off and routes the net again. A trial of that on the routed
-    database (run top-region-padoff-trial, no route violation) moved lane 4's clock pin 22.7 ps
-    earlier on the flow's extraction, which would leave the latest register at about 349 ps
-    (lane 1 or the top's own), within the limit by about 1 ps. Sign-off and flat timing were not
-    run on it, and the step is not in the flow. The pending list cannot carry this
-    item, since the project may add only 'tool:' rows to it.
+  - The gate pad step of the first ECO round compares a lane's gate branch with the other gate
+    branches on the lane views' mean latency, not with the 350 ps limit, and it may leave a lane
+    almost one pad early (rows Y2 to Y4). The flat targets check both clock limits after it. Its
+    comment gives the tree stage's padding target loosely (row Y6).
   - Row X2: three lane crossings (`net6749` to `net6751`) run round the die's west edge on M3 and
     M4, about 316 um for a 120 um span, since the global route no longer cuts the lower layers.
     The ECO's slew repair buffers them, and every sign-off figure is met. A straight M7 guide for
@@ -105,7 +88,7 @@ the run record of top-region).
     where the plan gives 80% of sign-off's window of 5% of the period. Against 40 ps the lane
     registers on `clk_ring` (80.4 ps flat on top-flathold, 10 ns period) also missed, which the
     README did not list. The check now takes each clock's period from the timing session.
-  - The 500 ps phase limit of the switch test is met only as the steady phase (484.5 ps low at
+  - The 500 ps phase limit of the switch test is met only as the steady phase (484.3 ps low at
     lane 1, slow corner). At 1 GHz both phases reach 500 ps only with equal rise and fall delays
     from the pin.
   - The counter bit-26 mutant is caught only outside sign-off. As an extra sign-off bench the
@@ -120,34 +103,34 @@ the run record of top-region).
     (row V1). Flat timing covers those paths.
   - The leaf step of the vt stage keeps 10 ps under the spread limit as its goal, and at the fast
     corner it cannot reach that goal once its leaves are RVT (row W1). It slows the on-time side
-    of the top's tree, not the late one (row W5). On top-region it slowed no leaf.
+    of the top's tree, not the late one (row W5). On top-region and top-gatepad it slowed no leaf.
   - Wider lane trunks (120 nm on M5, 160 nm on M6) took 8.7 ps off the lane's tree in a trial and
     were not adopted, because the top's balance would not see them (row U2).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Lane timing, slow corner | 1.0 GHz | setup +37.2 ps, hold +7.3 ps, every mode and corner | lane-norule |
-| Top timing (sign-off, top with lane views) | 1.0 GHz | setup +136.5 ps (FAB), +156.3 ps (SONET), +349.9 ps (shift); hold +14.4 ps at the fast corner in every mode | top-region |
-| Flat timing across both levels | 1.0 GHz | setup +100.5 ps, hold +7.3 ps, every mode and corner | top-region, `make targets` |
+| Lane timing, slow corner | 1.0 GHz | setup +37.2 ps, hold +7.3 ps, every mode and corner | lane-gatepad |
+| Top timing (sign-off, top with lane views) | 1.0 GHz | setup +136.1 ps (FAB), +154.0 ps (SONET), +349.7 ps (shift); hold +14.3 ps at the fast corner in every mode | top-gatepad |
+| Flat timing across both levels | 1.0 GHz | setup +100.5 ps, hold +7.3 ps, every mode and corner | top-gatepad, `make targets` |
 | Throughput | 16 bytes per lane cycle per lane | 16.00 | `test=workload`, RTL |
-| Lane latency | at most 10 lane cycles, equal in both modes | 8 in FAB and SONET | `make targets` on lane-norule and top-region |
-| Lane cells | about 21,000 | 18,857 synthesized, 19,166 routed (614 hold buffers) | lane-norule |
-| Top cells | about 17,000 | 29,457 synthesized, 44,128 routed (11,691 hold buffers from the tree stage and the ECO rounds; lanes and SRAMs apart) | top-region |
-| `clk_lane` insertion and skew in the lane | 600 ps and 100 ps | 143.0 ps mean and 26.3 ps at the slow corner | lane-norule |
-| `clk_core` in FAB, every register, top and lanes | 350 ps, spread 80 ps | 357.9 ps at the latest register, in lane 4 (missed after three attempts, review row F1), 348.4 ps over the top's own registers, spread 46.4 ps | top-region, `make targets` |
-| `clk_sonet` in SONET, every register | 600 ps | 424.6 ps | top-region, `make targets` |
-| Lane-clock insertion and skew from the top's pins | 600 ps and 100 ps | 367.2 ps (lane 4, SONET) and 26.7 ps | top-region, `make targets` |
-| Clock-pin slew | 60 ps (ASAP7) | lane 51.2 ps, top 29.9 ps | lane-norule, top-region |
-| Port registers from the mean clock arrival | 5% of the period at sign-off (50 ps at 1 ns); 80% of it in the own flat check (40 ps at 1 ns, 128 ps at 3.215 ns, 400 ps at 10 ns) | sign-off: lane 14.4 ps, top 13.4 ps; flat: lane 9.3 ps against 40 ps, top 25.8 ps against 40 ps (`clk_core`), `clk_sonet` 44.5 ps against 128 ps | lane-norule, top-region, `make targets` |
-| SLVT share | at most 35% of cells | lane 14.1%, top 6.3% | `make targets`, top-region |
-| Static IR drop | 3% per rail (1% lane, 2% top) | lane 0.35% (VDD) and 0.29% (VSS), top 1.64% and 1.65%; together 1.99% and 1.94% | lane-norule, top-region, `make targets` |
-| Utilization | lane 52%, top 54% | lane 48.1% at floorplan and 49.3% routed, top strip 43.9% at floorplan and 47.7% routed | `make targets`, top-region |
-| Die | square; lane at most 6,370 um2, top at most 79,900 um2 | lane 277.344 x 22.95 um (6,365 um2); top 282.528 x 282.42 um (79,792 um2) | lane-norule, top-region |
-| Channels between strips | at most 10 um | 3.0 um | top-region |
-| Switch test | 100 changes, no phase under 500 ps, no counter or mark error | pass, shortest phase 500 ps | `make check-switch` on the routed netlists of lane-norule and top-region |
-| Switch test with routed delays | no phase under 500 ps | no phase shorter than the steady one; the steady low phase is 484.5 ps at lane 1, slow corner (missed) | `make check-switch-timing`, top-region |
-| Lane input slew | 320 ps (the lane's input cells, now in its views) | 0 of 1,600 lane inputs over | `make check-lane-slew`, top-region |
-| Coverage | 90% of lines and branches | pass | `signoff` coverage, top-region |
+| Lane latency | at most 10 lane cycles, equal in both modes | 8 in FAB and SONET | `make targets` on lane-gatepad and top-gatepad |
+| Lane cells | about 21,000 | 18,857 synthesized, 19,166 routed (614 hold buffers) | lane-gatepad |
+| Top cells | about 17,000 | 29,457 synthesized, 44,127 routed (11,691 hold buffers from the tree stage and the ECO rounds; lanes and SRAMs apart) | top-gatepad |
+| `clk_lane` insertion and skew in the lane | 600 ps and 100 ps | 143.0 ps mean and 26.3 ps at the slow corner | lane-gatepad |
+| `clk_core` in FAB, every register, top and lanes | 350 ps, spread 80 ps | 346.6 ps at the latest register, in lane 1, 345.9 ps over the top's own registers, spread 39.8 ps | top-gatepad, `make targets` |
+| `clk_sonet` in SONET, every register | 600 ps | 423.7 ps | top-gatepad, `make targets` |
+| Lane-clock insertion and skew from the top's pins | 600 ps and 100 ps | 367.9 ps (lane 4, SONET) and 26.7 ps | top-gatepad, `make targets` |
+| Clock-pin slew | 60 ps (ASAP7) | lane 51.2 ps, top 29.8 ps | lane-gatepad, top-gatepad |
+| Port registers from the mean clock arrival | 5% of the period at sign-off (50 ps at 1 ns); 80% of it in the own flat check (40 ps at 1 ns, 128 ps at 3.215 ns, 400 ps at 10 ns) | sign-off: lane 14.4 ps, top 13.4 ps; flat: lane 9.3 ps against 40 ps, top 24.2 ps against 40 ps (`clk_core`), `clk_sonet` 44.7 ps against 128 ps | lane-gatepad, top-gatepad, `make targets` |
+| SLVT share | at most 35% of cells | lane 14.1%, top 6.3% | `make targets`, top-gatepad |
+| Static IR drop | 3% per rail (1% lane, 2% top) | lane 0.35% (VDD) and 0.29% (VSS), top 1.64% and 1.65%; together 1.99% and 1.94% | lane-gatepad, top-gatepad, `make targets` |
+| Utilization | lane 52%, top 54% | lane 48.1% at floorplan and 49.3% routed, top strip 43.9% at floorplan and 47.7% routed | `make targets`, top-gatepad |
+| Die | square; lane at most 6,370 um2, top at most 79,900 um2 | lane 277.344 x 22.95 um (6,365 um2); top 282.528 x 282.42 um (79,792 um2) | lane-gatepad, top-gatepad |
+| Channels between strips | at most 10 um | 3.0 um | top-gatepad |
+| Switch test | 100 changes, no phase under 500 ps, no counter or mark error | pass, shortest phase 500 ps | `make check-switch` on the routed netlists of lane-gatepad and top-gatepad |
+| Switch test with routed delays | no phase under 500 ps | no phase shorter than the steady one; the steady low phase is 484.3 ps at lane 1, slow corner (missed) | `make check-switch-timing`, top-gatepad |
+| Lane input slew | 320 ps (the lane's input cells, now in its views) | 0 of 1,600 lane inputs over | `make check-lane-slew`, top-gatepad |
+| Coverage | 90% of lines and branches | pass | `signoff` coverage, top-gatepad |
 
 The SRAM figures rest on the kit's typical-only Liberty of the register files, with a 10%
 derate, so every top figure that includes an SRAM path is an estimate.
