@@ -35,6 +35,7 @@ pin_access
 source $::env(PRE_GLOBAL_ROUTE_TCL)
 global_route -use_cugr -allow_congestion
 restore_guides $held
+source [file join [file dirname [info script]] crossing_guides.tcl]
 detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_${round}_drc.rpt \
   -output_maze $::env(RESULTS_DIR)/maze_eco_$round.log -droute_end_iter $::env(ECO_ROUTE_ITERATIONS) -verbose 1
 check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_${round}_antennas.log

@@ -19,6 +19,7 @@ report_worst_slack -min
 # clk_core paths 270 ps short, where CUGR's own routes failed only scan paths.
 
 source [file join [file dirname [info script]] trunk_guides.tcl]
+source [file join [file dirname [info script]] crossing_guides.tcl]
 write_guides $::env(RESULTS_DIR)/route.guide
 source $::env(POST_GLOBAL_ROUTE_TCL)
 

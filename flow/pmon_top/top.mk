@@ -32,7 +32,7 @@ TOP_PLACE_INPUTS := flow/pmon_top/config.mk flow/scan/scan_stitch.tcl flow/pmon_
 TOP_CTS_INPUTS := flow/pmon_top/config.mk flow/pmon_top/cts.tcl flow/pmon_top/post_cts.tcl \
   flow/pmon_top/clock_balance.tcl
 TOP_ROUTE_INPUTS := flow/pmon_top/config.mk flow/pmon_top/route_global.tcl flow/pmon_top/global_route.tcl \
-  flow/pmon_top/trunk_guides.tcl \
+  flow/pmon_top/trunk_guides.tcl flow/pmon_top/crossing_guides.tcl \
   flow/pmon_top/post_global_route.tcl
 TOP_FINAL_INPUTS := flow/pmon_top/config.mk flow/pmon_top/net_names.tcl $(LANE_GDS)
 
@@ -89,7 +89,8 @@ route-top: cts-top
 # full second round on its result moved 5,897 um of cells in legalization, and its route did not
 # converge (6,671 violations after 7 passes), so the second round below repairs slew alone.
 TOP_ECO_INPUTS := flow/pmon_top/config.mk flow/pmon_top/eco.tcl flow/pmon_top/eco_route.tcl \
-  flow/pmon_top/global_route.tcl flow/pmon_top/clock_balance.tcl flow/pmon_top/held_nets.tcl
+  flow/pmon_top/global_route.tcl flow/pmon_top/clock_balance.tcl flow/pmon_top/held_nets.tcl \
+  flow/pmon_top/crossing_guides.tcl
 eco-top: route-top
 	$(call run_top_stage,eco,$(TOP_ECO_INPUTS),$(TOP_STAMPS)/route,$(TOP_RESULTS)/5_4_eco_1.odb,\
 	  $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/pmon_top/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_1 \
