@@ -39,7 +39,8 @@ The capacity cut below M6 that the global route applied over the whole die was t
 over the lanes alone, and a fresh review of that change gave rows X1 to X4.
 After release 1.5 the first ECO round began to take the pads off a lane's ``clk_core`` gate
 branch when the routed branch lies behind the latest unpadded one, and a fresh review of that
-change gave rows Y1 to Y7.
+change gave rows Y1 to Y7. The straight route for lane crossings without M7 that followed
+release 1.6 was reviewed the same way (rows Z1 to Z7).
 The table keeps the failing case, the
 fix or the reason for none, and the test or run that covers it. A run named
 ``test=...`` is a run of the top-level testbench.
@@ -731,7 +732,7 @@ fix or the reason for none, and the test or run that covers it. A run named
    * - X2
      - Without the cut three lane crossings lost their M7 runs. ``net6749`` to ``net6751`` (drivers ``place6750`` to ``place6752`` in the channel between lanes 1 and 2, loads in counter unit 2 at about (100, 232) um) run about 316 um on M4 and M3, down the die's west edge column, where the old cut gave them 119 to 170 um on M7. Their loads are the ten worst slew pins of the global route (627 to 636 ps against 320 ps), and the worst path through them takes 387.8 ps from the lane pin to ``_33068_/Y`` against 124.2 ps. They are the only such nets among 564 signal nets that cross a lane.
      - major
-     - Open. The ECO's repair takes these nets' slew, and the release run's figures show what is left. The fix at the cause is a straight M7 guide for each lane crossing that has none, as the trunks have, or a stop that lists them. A die-wide cut of 0.5 (five detours, setup -175.4 ps) and M3 and M5 blocked in the edge columns (overflow 982, hold -132.5 ps) did worse.
+     - Fixed in commit f01c005, after release 1.6. A lane crossing without an M7 guide after the global route or an ECO round's route gets a straight route with an M7 column at its driver, as the trunks do. On the first route the three nets' load slew fell from 306 to 417 ps to 173 to 235 ps, and run top-crossings passed the top's sign-off and the own targets from the global route on. No clean ``make signoff`` has run at that commit. A fresh review of the change gave rows Z1 to Z7, whose two major rows are latent on top-crossings. Before that fix the ECO's repair took these nets' slew. A die-wide cut of 0.5 (five detours, setup -175.4 ps) and M3 and M5 blocked in the edge columns (overflow 982, hold -132.5 ps) did worse.
      - helper-38's guide analysis of the tree-stage database's global routes
    * - X3
      - The commit message gave overflow as 104 against 211. The 211 is counted against the capacity that the cut left, and the 104 against the full one. Counted against the full capacity on both, the tracks over capacity fall from 152.5 to 117.7.
@@ -778,3 +779,38 @@ fix or the reason for none, and the test or run that covers it. A run named
      - minor
      - Accepted. The capacitors are a few of the neighbours' coupling, and the new route extracts every net again.
      - 5_4_eco_1.log of top-gatepad
+   * - Z1
+     - The crossing test takes a net as crossing lane k only with pins below the lane's lower edge and above its upper edge. Lane pins on a lane's north face lie 0.096 um inside the lane, so a net from below lane k to a pin on its north face is never examined (``ring_ack[2]``, from lane 1's ``ring_out_ack`` at y = 180.53 um to lane 2's ``ring_in_ack`` at y = 154.61 um). Of 379 such nets the test finds 8, and the whole ring daisy chain is missed. All 371 have M7 guides on release 1.6 and on top-crossings.
+     - major
+     - Open. The test must count a pin within a GCell of a lane's edge as outside that lane. The change is latent on today's routes, where every missed net has an M7 guide. A global route of the tree-stage database with a 1 um margin found 876 lane crossings against 505, and the same three without M7 (row Z2).
+     - helper-40's queries of the 5_1_grt.odb of top-crossings and top-gatepad
+   * - Z2
+     - The M7 column is one GCell wide at the driver's column and ignores the power straps. Six GCell columns (65.55, 119.13, 129.96, 140.79, 226.86 and 280.44 um) have no free M7 track under a VDD and VSS strap pair, and nine crossing drivers lie in one of them (``place6744`` at (140.87, 155.39) um among them). A net straightened there would get a column with no track.
+     - major
+     - Open. The column must be moved to the nearest GCell column with free M7 tracks. On top-crossings the three straightened drivers lie in columns with free tracks. A first form of that rule (a column counts as full when straps cover more than half of it or a clock net's vertical M7 guide lies in it), run through the global route on the same tree-stage database together with a 1 um margin at the lane edges for row Z1, moved ``net6750``'s column from 143.07 to 142.50 um, which the helper's track count does not call full, so the rule needs the real track count and was not committed. With the margin the test found 876 lane crossings, and still only these three without M7.
+     - helper-40's strap and track count on the trial's database
+   * - Z3
+     - A driver's column can fall in a clock trunk or spine column (14 crossing drivers lie there, ``ring_addr[137]`` to ``[141]`` among them), which would put a data net beside a trunk, the case of row T1.
+     - minor
+     - Open, with row Z2's column choice.
+     - helper-40's query of the trial's database
+   * - Z4
+     - Nets with a top-level port are never examined, because the test reads instance pins only (59 crossings, the scan ports).
+     - minor
+     - Open.
+     - helper-40's reading of the script
+   * - Z5
+     - Each row of loads gets its own M6 run back to the driver's column, so ``net6749`` and ``net6751`` each carry two parallel M6 runs of about 40 um in the final DEF where one would do.
+     - minor
+     - Accepted for now. The slew of those nets is met with margin (173 to 235 ps on the first route).
+     - 6_final.def of top-crossings
+   * - Z6
+     - A lane pin that is a load outside the driver's column gets an M6 run inside the lane's M6 blockage. The pin stack itself matches what CUGR builds.
+     - minor
+     - Open. No such net was straightened on top-crossings.
+     - helper-40's reading of the script
+   * - Z7
+     - The global route's own slew report still shows the detour (633 to 636 ps on the three nets' loads), because its parasitics are estimated before the guides change. The script's GCell procedure copies the one in the trunk guide script.
+     - minor
+     - Accepted. The first route's extraction gives the figures of the run record.
+     - 5_1_grt.log of top-crossings

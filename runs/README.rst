@@ -539,3 +539,23 @@ without taps. A record of each run sits beside this table.
      - 0 (router), drc pass
      - 5,620.0 (44,127 cells)
      - top_gatepad.rst
+   * - top-crossings-trial
+     - top
+     - straight guides for the lane crossings without M7 written on top-gatepad's tree-stage database, global route and first detailed route, 12 threads, scratch folder: the three west-edge crossings' load slew 173 to 235 ps against 306 to 417 ps
+     - +2.25 (first route, flow)
+     - not kept
+     - -5.71 (first route, flow)
+     - 104 (global route)
+     - 499 (seventh pass of the first detailed route)
+     - not kept
+     - top_crossings.rst
+   * - top-crossings
+     - top
+     - GDS at f01c005's flow, run from the global route on in a copy of top-gatepad's build (12 threads), SIGNOFF PASS (30 checks) and all 27 own targets; not a clean ``make signoff``, no ``--release``
+     - +136.2 (sign-off)
+     - 0
+     - +14.2 (sign-off)
+     - 104 (first global route)
+     - 0 (router), drc pass
+     - 44,120 cells
+     - top_crossings.rst

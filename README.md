@@ -15,8 +15,12 @@ placed eight times, at 1.0 GHz at the slow corner.
 
 Release 1.6 is commit d418d9d (RTL frozen at c9ead74). Its figures come from one uninterrupted
 `make signoff` of that commit in a clean clone with an empty build folder (runs lane-gatepad and
-top-gatepad, records in `runs/`). The later commits change only the records, the notes and the
-README. Release 1.5 was commit 0e80dc6 (top-region), release 1.4 commit a5cdc9a (top-leafvt),
+top-gatepad, records in `runs/`). Commit f01c005, after it, gives the lane crossings that the
+global route leaves without M7 a straight route (row X2). Its flow ran from the global route on in
+a copy of the release build (run top-crossings) and passed the top's sign-off (30 checks) and all
+27 own targets, but no clean `make signoff` or release run has been made at it, so the release
+figures below remain those of d418d9d. The other later commits change only the records, the notes
+and the README. Release 1.5 was commit 0e80dc6 (top-region), release 1.4 commit a5cdc9a (top-leafvt),
 release 1.3 commit cad7411 (top-sonetflops), release 1.2 commit abf3055 (top-flathold), release
 1.1 commit 8bb3755 (top-twins) and release 1.0 commit 4fefef7 (top-ring).
 
@@ -49,8 +53,8 @@ register moved from 357.9 to 334.9 ps.
 - **Closed** (release 1.6 unless a run is named).
   - Specification, interface note and design review (rows R1 to R12, S1 to S4, C1 to C12, F1 to F5,
     G1 to G16, H1 to H5, I1 to I5, J1 to J5, K1 to K8, L1 to L5, M1 to M10, N1 to N7, P1 to P5,
-    Q1 to Q10, V1, W1 to W9, T1 to T9, U1 to U6, X1 to X4 and Y1 to Y7, with the rows still open
-    marked so).
+    Q1 to Q10, V1, W1 to W9, T1 to T9, U1 to U6, X1 to X4, Y1 to Y7 and Z1 to Z7, with the rows
+    still open marked so).
   - Reference model, full RTL of both levels, the twelve-run testbench, and coverage and mutants
     at both levels in CI.
   - Constraints per mode, scan insertion, the lane pin order note (generated, and checked in CI)
@@ -78,10 +82,13 @@ register moved from 357.9 to 334.9 ps.
     branches on the lane views' mean latency, not with the 350 ps limit, and it may leave a lane
     almost one pad early (rows Y2 to Y4). The flat targets check both clock limits after it. Its
     comment gives the tree stage's padding target loosely (row Y6).
-  - Row X2: three lane crossings (`net6749` to `net6751`) run round the die's west edge on M3 and
-    M4, about 316 um for a 120 um span, since the global route no longer cuts the lower layers.
-    The ECO's slew repair buffers them, and every sign-off figure is met. A straight M7 guide for
-    each such crossing would remove the detour at its cause.
+  - Row X2: in release 1.6 three lane crossings (`net6749` to `net6751`) run round the die's
+    west edge on M3 and M4, and the ECO's slew repair buffers them. Commit f01c005 routes them on
+    M7 (load slew 173 to 235 ps against 306 to 417 ps on the first route, run top-crossings), which
+    awaits a clean `make signoff` and a release run. Its fresh review (rows Z1 and Z2) found that
+    the crossing test misses nets to pins on a lane's north face (371 nets, all on M7 today) and
+    that the M7 column may land under a power strap pair. Both are latent on today's routes and
+    open.
   - Rows T3 to T5 list smaller weaknesses of the trunk guides and the ECO, and row U4 notes that
     the trunks' M6 runs along the driver row and the spines' row stay shared.
   - Until release 1.2 the own port register check held every clock to 40 ps, the window at 1 ns,
