@@ -76,7 +76,7 @@ register moved from 357.9 to 334.9 ps.
     tables, drop figures and the comparison of views against flat timing come from top-gatepad and
     lane-gatepad.
   - CI (`bash .ci/run`, `make -j 4 ci`) passed in a clean clone with an empty HOME at d418d9d, the
-    release commit, in 16 minutes.
+    release commit, in 16 minutes, and at f01c005 (15 minutes), which adds the crossing routes.
 - **Open.**
   - The gate pad step of the first ECO round compares a lane's gate branch with the other gate
     branches on the lane views' mean latency, not with the 350 ps limit, and it may leave a lane
