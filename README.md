@@ -26,8 +26,7 @@ release 1.3 commit cad7411 (top-sonetflops), release 1.2 commit abf3055 (top-fla
 
 One `make signoff` gave SIGNOFF PASS at both levels and passed every own script, which is the
 project's definition of signed off. The open items below remain, among them the switch test's
-500 ps, which is met only as the steady phase.
-
+500 ps, which is met only as the steady phase. In that run:
 
 - The lane gives SIGNOFF PASS in fab, sonet and shift at every corner (28 checks), its record
   check included.
