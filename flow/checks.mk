@@ -152,8 +152,12 @@ SWITCH_TIMING_SDF_fast ?= $(SWITCH_TIMING_WORK)/pmon_top_fast.sdf
 SWITCH_TIMING_CORNERS ?= slow fast
 SWITCH_TIMING_CHANGES ?= 100
 SWITCH_TIMING_LIMIT_PS ?= 500
+# Empty: each level's limit is lowered to its steady width when that is shorter. 1: the limit
+# stays at SWITCH_TIMING_LIMIT_PS (check-switch-timing-500, a listed miss).
+SWITCH_TIMING_FIXED_LIMIT ?=
+SWITCH_TIMING_LOG = $(SWITCH_TIMING_WORK)/$(1)$(if $(SWITCH_TIMING_FIXED_LIMIT),_fixed).log
 
-.PHONY: check-switch-timing
+.PHONY: check-switch-timing check-switch-timing-500
 
 $(SWITCH_TIMING_WORK)/pmon_top_%.sdf: $(SWITCH_TIMING_ODB) $(SWITCH_TIMING_SPEF_slow) $(SWITCH_TIMING_SPEF_fast) \
   tests/switch_timing/write_sdf.tcl
@@ -175,18 +179,24 @@ switch_timing_corner = python3 tests/switch_timing/clock_cone.py $(SWITCH_TIMING
   > $(SWITCH_TIMING_WORK)/$(1).compile.log 2>&1 && ! grep -q . $(SWITCH_TIMING_WORK)/$(1).compile.log \
   || { cat $(SWITCH_TIMING_WORK)/$(1).compile.log; false; }; } \
   && { timeout $(SIM_TIMEOUT) vvp -n $(SWITCH_TIMING_WORK)/$(1).vvp +sdf=$(SWITCH_TIMING_WORK)/cone_$(1).sdf \
-  +seed=$(SIM_SEED) +changes=$(SWITCH_TIMING_CHANGES) +limit_ps=$(SWITCH_TIMING_LIMIT_PS) \
-  > $(SWITCH_TIMING_WORK)/$(1).log 2>&1; status=$$?; echo "$(1) corner, exit status $$status:"; \
-  grep -m 20 -E '^(SDF|SWITCH_TIMING_ERROR)' $(SWITCH_TIMING_WORK)/$(1).log; \
-  grep -v -E '^(SDF|SWITCH_TIMING_ERROR)|finish called' $(SWITCH_TIMING_WORK)/$(1).log; \
-  test $$status -eq 0 && ! grep -q '^SDF' $(SWITCH_TIMING_WORK)/$(1).log \
-  && grep -qx 'SWITCH_TIMING PASS' $(SWITCH_TIMING_WORK)/$(1).log; }
+  +seed=$(SIM_SEED) +changes=$(SWITCH_TIMING_CHANGES) +limit_ps=$(SWITCH_TIMING_LIMIT_PS) $(if $(SWITCH_TIMING_FIXED_LIMIT),+fixed_limit) \
+  > $(SWITCH_TIMING_LOG) 2>&1; status=$$?; echo "$(1) corner, exit status $$status:"; \
+  grep -m 20 -E '^(SDF|SWITCH_TIMING_ERROR)' $(SWITCH_TIMING_LOG); \
+  grep -v -E '^(SDF|SWITCH_TIMING_ERROR)|finish called' $(SWITCH_TIMING_LOG); \
+  test $$status -eq 0 && ! grep -q '^SDF' $(SWITCH_TIMING_LOG) \
+  && grep -qx 'SWITCH_TIMING PASS' $(SWITCH_TIMING_LOG); }
 
 check-switch-timing: $(foreach corner,$(SWITCH_TIMING_CORNERS),$(SWITCH_TIMING_SDF_$(corner))) $(SWITCH_TIMING_NETLIST)
 	@mkdir -p $(SWITCH_TIMING_WORK)
 	@failed=""; $(foreach corner,$(SWITCH_TIMING_CORNERS),{ $(call switch_timing_corner,$(corner)); } \
 	  || failed="$$failed $(corner)";) \
 	if [ -n "$$failed" ]; then echo "check-switch-timing: failed at$$failed"; exit 1; fi
+
+# The requirement's reading of the switch test: no clk_lane phase under 500 ps, with the limit
+# never lowered to the steady width. It fails on the steady duty distortion of the clock path and
+# is not part of make signoff (a listed miss in the README).
+check-switch-timing-500:
+	$(MAKE) --no-print-directory check-switch-timing SWITCH_TIMING_FIXED_LIMIT=1
 
 # LANE INPUT SLEW
 # Sign-off reads the lane as its Liberty, which gives its pins no slew limit, so the slew at the

@@ -1,7 +1,12 @@
 # LANE CROSSING GUIDES
 # A signal net with pins on both sides of a lane and no M7 guide has gone round the die's edge on
 # the lower layers. Its guides are replaced by a straight route: a stack at every pin, M6 along
-# each pin's GCell row, and an M7 column at the driver's GCell.
+# each pin's GCell row, and an M7 column at the driver's GCell or the nearest GCell column that
+# can take it. A column can take it when, over the rows that the column spans, it has an M7 track
+# clear of the power straps that no other net's M7 guide uses (review row Z2), and no clock net's
+# M7 guide runs along it (row Z3, the case of row T1). Lane pins lie just inside a lane's edge
+# (0.096 um on the north face), so a pin within one GCell of a lane's edge counts as outside that
+# lane (row Z1). Top-level ports count as pins, an input port being its net's driver (row Z4).
 proc crossing_gcell {lines value} {
   set index 0
   for {set i 0} {$i < [llength $lines]} {incr i} {
@@ -23,9 +28,81 @@ proc crossing_box {xs ys first_x first_y last_x last_y} {
   return [odb::new_Rect [lindex $xs $x0] [lindex $ys $y0] $x_end $y_end]
 }
 
-proc crossing_point {iterm} {
-  set box [$iterm getBBox]
+proc crossing_point {box} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# The x spans of the M7 straps, each widened by the spacing that the layer's spacing table asks of
+# a wire beside it and by half a wire, and every M7 guide as {net x_min x_max y_min y_max clock}
+proc crossing_m7_shapes {m7} {
+  set half [expr {[$m7 getWidth] / 2}]
+  set straps {}
+  set guides {}
+  foreach net [[ord::get_db_block] getNets] {
+    set type [$net getSigType]
+    if {$type in {POWER GROUND}} {
+      foreach swire [$net getSWires] {
+        foreach wire [$swire getWires] {
+          if {![$wire isVia] && [$wire getTechLayer] eq $m7} {
+            set reach [expr {$half + [$m7 getSpacing [$wire getDX] [$wire getDY]]}]
+            lappend straps [list [expr {[$wire xMin] - $reach}] [expr {[$wire xMax] + $reach}]]
+          }
+        }
+      }
+      continue
+    }
+    foreach guide [$net getGuides] {
+      if {[$guide getLayer] ne $m7} continue
+      set box [$guide getBox]
+      lappend guides [list $net [$box xMin] [$box xMax] [$box yMin] [$box yMax] \
+        [expr {$type eq "CLOCK"}]]
+    }
+  }
+  return [list $straps $guides]
+}
+
+# Whether the column's box can take one more vertical M7 route
+proc crossing_column_free {box net tracks straps guides m7} {
+  set clear 0
+  foreach track $tracks {
+    if {$track < [$box xMin] || $track >= [$box xMax]} continue
+    set blocked 0
+    foreach strap $straps {
+      lassign $strap low high
+      if {$track > $low && $track < $high} {
+        set blocked 1
+        break
+      }
+    }
+    if {!$blocked} {
+      incr clear
+    }
+  }
+  set users {}
+  foreach guide $guides {
+    lassign $guide other x0 x1 y0 y1 clock
+    if {$other eq $net || $x1 <= [$box xMin] || $x0 >= [$box xMax] \
+          || $y1 <= [$box yMin] || $y0 >= [$box yMax]} continue
+    if {$clock} {
+      return 0
+    }
+    dict set users $other 1
+  }
+  return [expr {$clear > [dict size $users]}]
+}
+
+proc crossing_column {xs ys column low high net tracks straps guides m7} {
+  set count [llength $xs]
+  for {set step 0} {$step < $count} {incr step} {
+    foreach candidate [lsort -unique [list [expr {$column - $step}] [expr {$column + $step}]]] {
+      if {$candidate < 0 || $candidate >= $count} continue
+      if {[crossing_column_free [crossing_box $xs $ys $candidate $low $candidate $high] $net \
+             $tracks $straps $guides $m7]} {
+        return $candidate
+      }
+    }
+  }
+  utl::error FLW 115 "no GCell column can take the M7 route of lane crossing [$net getName]"
 }
 
 proc straighten_crossings {} {
@@ -37,11 +114,14 @@ proc straighten_crossings {} {
   set layers [lmap name {M1 M2 M3 M4 M5 M6 M7} {$tech findLayer $name}]
   set m6 [$tech findLayer M6]
   set m7 [$tech findLayer M7]
+  set tracks [[$block findTrackGrid $m7] getGridX]
+  set margin [expr {[lindex $ys 1] - [lindex $ys 0]}]
   set lanes {}
   for {set lane 0} {$lane < 8} {incr lane} {
     set box [[$block findInst u_lane$lane] getBBox]
-    lappend lanes [list [$box yMin] [$box yMax]]
+    lappend lanes [list [expr {[$box yMin] + $margin}] [expr {[$box yMax] - $margin}]]
   }
+  set shapes {}
   set crossings 0
   set fixed 0
   foreach net [$block getNets] {
@@ -49,16 +129,22 @@ proc straighten_crossings {} {
     set points {}
     set driver {}
     foreach iterm [$net getITerms] {
-      lappend points [crossing_point $iterm]
+      lappend points [crossing_point [$iterm getBBox]]
       if {[$iterm isOutputSignal]} {
-        set driver [crossing_point $iterm]
+        set driver [lindex $points end]
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      lappend points [crossing_point [$bterm getBBox]]
+      if {[$bterm getIoType] eq "INPUT"} {
+        set driver [lindex $points end]
       }
     }
     if {[llength $points] < 2 || $driver eq {}} continue
+    set ys_of_pins [lmap point $points {lindex $point 1}]
     set crosses 0
     foreach lane $lanes {
       lassign $lane low high
-      set ys_of_pins [lmap point $points {lindex $point 1}]
       if {[tcl::mathfunc::min {*}$ys_of_pins] < $low && [tcl::mathfunc::max {*}$ys_of_pins] > $high} {
         set crosses 1
       }
@@ -67,15 +153,21 @@ proc straighten_crossings {} {
     incr crossings
     if {[lsearch -exact [lmap guide [$net getGuides] {$guide getLayer}] $m7] >= 0} continue
 
+    if {$shapes eq {}} {
+      set shapes [crossing_m7_shapes $m7]
+    }
+    lassign $shapes straps guides
+    set rows [lmap point $points {crossing_gcell $ys [lindex $point 1]}]
+    set low [tcl::mathfunc::min {*}$rows]
+    set high [tcl::mathfunc::max {*}$rows]
+    set column [crossing_column $xs $ys [crossing_gcell $xs [lindex $driver 0]] $low $high \
+      $net $tracks $straps $guides $m7]
     foreach guide [$net getGuides] {
       odb::dbGuide_destroy $guide
     }
-    set column [crossing_gcell $xs [lindex $driver 0]]
-    set rows {}
     foreach point $points {
       set x [crossing_gcell $xs [lindex $point 0]]
       set y [crossing_gcell $ys [lindex $point 1]]
-      lappend rows $y
       for {set index 0} {$index < 6} {incr index} {
         odb::dbGuide_create $net [lindex $layers $index] [lindex $layers [expr {$index + 1}]] \
           [crossing_box $xs $ys $x $y $x $y] 0
@@ -83,11 +175,14 @@ proc straighten_crossings {} {
       odb::dbGuide_create $net $m6 $m7 [crossing_box $xs $ys $x $y $column $y] 0
       odb::dbGuide_create $net $m7 $m7 [crossing_box $xs $ys $column $y $column $y] 0
     }
-    odb::dbGuide_create $net $m7 $m7 [crossing_box $xs $ys $column [tcl::mathfunc::min {*}$rows] \
-      $column [tcl::mathfunc::max {*}$rows]] 0
+    odb::dbGuide_create $net $m7 $m7 [crossing_box $xs $ys $column $low $column $high] 0
+    set box [crossing_box $xs $ys $column $low $column $high]
+    lappend guides [list $net [$box xMin] [$box xMax] [$box yMin] [$box yMax] 0]
+    set shapes [list $straps $guides]
     incr fixed
-    utl::report [format "lane crossing %s: %d pins, M7 column at %.2f um" [$net getName] [llength $points] \
-      [ord::dbu_to_microns [lindex $xs $column]]]
+    utl::report [format "lane crossing %s: %d pins, M7 column at %.2f um (driver's at %.2f um)" \
+      [$net getName] [llength $points] [ord::dbu_to_microns [lindex $xs $column]] \
+      [ord::dbu_to_microns [lindex $xs [crossing_gcell $xs [lindex $driver 0]]]]]
   }
   utl::info FLW 114 "$fixed of $crossings lane crossings had no M7 guide and take a straight route"
 }

@@ -16,9 +16,11 @@ module switch_timing_tb;
   localparam realtime CHANGE_LIMIT = 200000.0;     // select write to new branch enabled
   localparam realtime WATCHDOG = 50000000.0;
   localparam int STEADY_CYCLES = 20;
+  localparam int PRINTED_ERRORS = 1000;             // width errors printed; all are counted
 
   int changes = 100;
   realtime limit_ps = 500.0;
+  bit fixed_limit = 1'b0;        // +fixed_limit: the limit is never lowered to a steady width
   string sdf_file;
   int seed = 1;
 
@@ -82,7 +84,8 @@ module switch_timing_tb;
   // The rise and fall delays of the clock path shift every clk_core phase by the same amount, so the
   // limit of a level is lowered to that level's steady width when it is under 500 ps. The steady
   // widths are taken on every lane before the first change and must add up to the period. Static
-  // timing judges their distortion.
+  // timing judges their distortion. With +fixed_limit the limit stays at limit_ps, which is the
+  // requirement's own reading, and then the steady distortion itself fails.
   bit monitoring = 1'b0;
   bit calibrated = 1'b0;
   realtime last_edge [LANES];
@@ -98,7 +101,7 @@ module switch_timing_tb;
   always @(posedge clk_core) last_core_rise = $realtime;
 
   function automatic realtime level_limit(realtime steady);
-    return (steady < limit_ps ? steady : limit_ps) - 0.01;
+    return (steady < limit_ps && !fixed_limit ? steady : limit_ps) - 0.01;
   endfunction
 
   for (genvar lane = 0; lane < LANES; lane++) begin : monitor
@@ -116,14 +119,16 @@ module switch_timing_tb;
           if (width < shortest_high[lane]) shortest_high[lane] = width;
           if (width < level_limit(steady_high[lane])) begin
             violations++;
-            $display("SWITCH_TIMING_ERROR %0.3f ns: lane %0d clk_lane high for %0.1f ps", $realtime / 1000.0,
+            if (violations <= PRINTED_ERRORS)
+              $display("SWITCH_TIMING_ERROR %0.3f ns: lane %0d clk_lane high for %0.1f ps", $realtime / 1000.0,
                      lane, width);
           end
         end else begin
           if (width < shortest_low[lane]) shortest_low[lane] = width;
           if (width < level_limit(steady_low[lane])) begin
             violations++;
-            $display("SWITCH_TIMING_ERROR %0.3f ns: lane %0d clk_lane low for %0.1f ps", $realtime / 1000.0,
+            if (violations <= PRINTED_ERRORS)
+              $display("SWITCH_TIMING_ERROR %0.3f ns: lane %0d clk_lane low for %0.1f ps", $realtime / 1000.0,
                      lane, width);
           end
           if (core_enabled[lane] && !sonet_enabled[lane]
@@ -169,6 +174,8 @@ module switch_timing_tb;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("changes=%d", changes));
     void'($value$plusargs("limit_ps=%f", limit_ps));
+    fixed_limit = $test$plusargs("fixed_limit");
+    $display("limit %0.1f ps, %0s", limit_ps, fixed_limit ? "fixed" : "lowered to a shorter steady width");
     if (!$value$plusargs("sdf=%s", sdf_file)) $fatal(1, "SWITCH_TIMING_ERROR no +sdf= given");
     $sdf_annotate(sdf_file, dut);
     $display("seed %0d", seed);
