@@ -2,11 +2,13 @@
 # A signal net with pins on both sides of a lane and no M7 guide has gone round the die's edge on
 # the lower layers. Its guides are replaced by a straight route: a stack at every pin, M6 along
 # each pin's GCell row, and an M7 column at the driver's GCell or the nearest GCell column that
-# can take it. A column can take it when, over the rows that the column spans, it has an M7 track
-# clear of the power straps that no other net's M7 guide uses (review row Z2), and no clock net's
-# M7 guide runs along it (row Z3, the case of row T1). Lane pins lie just inside a lane's edge
-# (0.096 um on the north face), so a pin within one GCell of a lane's edge counts as outside that
-# lane (row Z1). Top-level ports count as pins, an input port being its net's driver (row Z4).
+# can take it. A column can take it when, in every row that the column spans, it has more M7
+# tracks clear of the power straps (by the spacing table) than other nets' M7 guides in that row
+# (review rows Z2 and D3), and no long clock guide runs in it or beside it (rows Z3 and D2). Lane
+# pins lie just inside a lane's edge (0.096 um on the north face), so a pin within one GCell of a
+# lane's edge counts as outside that lane (row Z1). The lane blocks M6 over that GCell row, so a
+# lane pin's run takes the first row clear of the lane, reached on M5 (row D1). Top-level ports
+# count as pins, an input port being its net's driver (row Z4).
 proc crossing_gcell {lines value} {
   set index 0
   for {set i 0} {$i < [llength $lines]} {incr i} {
@@ -61,8 +63,11 @@ proc crossing_m7_shapes {m7} {
   return [list $straps $guides]
 }
 
-# Whether the column's box can take one more vertical M7 route
-proc crossing_column_free {box net tracks straps guides m7} {
+# Whether the column's box can take one more vertical M7 route. A clock guide of over 10 um in the
+# column or beside it rules the column out, because the clock's wire can lie on its guide's edge
+# track, one pitch from the next column. Row T1 measured 0.16 fF/um between neighbouring M7
+# tracks, so a shorter run couples under about 1.6 fF.
+proc crossing_column_free {box net tracks straps guides ys} {
   set clear 0
   foreach track $tracks {
     if {$track < [$box xMin] || $track >= [$box xMax]} continue
@@ -78,31 +83,74 @@ proc crossing_column_free {box net tracks straps guides m7} {
       incr clear
     }
   }
+  set width [$box dx]
+  set long_clock [ord::microns_to_dbu 10.0]
   set users {}
   foreach guide $guides {
     lassign $guide other x0 x1 y0 y1 clock
-    if {$other eq $net || $x1 <= [$box xMin] || $x0 >= [$box xMax] \
-          || $y1 <= [$box yMin] || $y0 >= [$box yMax]} continue
-    if {$clock} {
+    if {$other eq $net || $y1 <= [$box yMin] || $y0 >= [$box yMax]} continue
+    if {$clock && $y1 - $y0 > $long_clock} {
+      if {$x1 > [$box xMin] - $width && $x0 < [$box xMax] + $width} {
+        return 0
+      }
+      continue
+    }
+    if {$x1 <= [$box xMin] || $x0 >= [$box xMax]} continue
+    foreach row [crossing_rows $ys [expr {max($y0, [$box yMin])}] [expr {min($y1, [$box yMax])}]] {
+      dict set users $row $other 1
+    }
+  }
+  dict for {row nets} $users {
+    if {[dict size $nets] >= $clear} {
       return 0
     }
-    dict set users $other 1
   }
-  return [expr {$clear > [dict size $users]}]
+  return [expr {$clear > 0}]
 }
 
-proc crossing_column {xs ys column low high net tracks straps guides m7} {
+# The GCell rows that a span from low to high covers
+proc crossing_rows {ys low high} {
+  set rows {}
+  for {set row [crossing_gcell $ys $low]} {$row < [llength $ys] && [lindex $ys $row] < $high} {incr row} {
+    lappend rows $row
+  }
+  return $rows
+}
+
+proc crossing_column {xs ys column low high net tracks straps guides} {
   set count [llength $xs]
   for {set step 0} {$step < $count} {incr step} {
     foreach candidate [lsort -unique [list [expr {$column - $step}] [expr {$column + $step}]]] {
       if {$candidate < 0 || $candidate >= $count} continue
       if {[crossing_column_free [crossing_box $xs $ys $candidate $low $candidate $high] $net \
-             $tracks $straps $guides $m7]} {
+             $tracks $straps $guides $ys]} {
         return $candidate
       }
     }
   }
   utl::error FLW 115 "no GCell column can take the M7 route of lane crossing [$net getName]"
+}
+
+# The GCell row where a pin's M6 run lies, or {} for a lane pin on a lane's west or east face
+proc crossing_run_row {ys iterm y margin} {
+  set row [crossing_gcell $ys $y]
+  if {$iterm eq {} || ![[[$iterm getInst] getMaster] isBlock]} {
+    return $row
+  }
+  set lane [[$iterm getInst] getBBox]
+  if {$y >= [$lane yMax] - $margin} {
+    while {$row < [llength $ys] - 1 && [lindex $ys $row] < [$lane yMax]} {
+      incr row
+    }
+    return $row
+  }
+  if {$y <= [$lane yMin] + $margin} {
+    while {$row > 0 && [lindex $ys [expr {$row + 1}]] > [$lane yMin]} {
+      incr row -1
+    }
+    return $row
+  }
+  return {}
 }
 
 proc straighten_crossings {} {
@@ -112,6 +160,7 @@ proc straighten_crossings {} {
   set xs [$grid getGridX]
   set ys [$grid getGridY]
   set layers [lmap name {M1 M2 M3 M4 M5 M6 M7} {$tech findLayer $name}]
+  set m5 [$tech findLayer M5]
   set m6 [$tech findLayer M6]
   set m7 [$tech findLayer M7]
   set tracks [[$block findTrackGrid $m7] getGridX]
@@ -124,18 +173,21 @@ proc straighten_crossings {} {
   set shapes {}
   set crossings 0
   set fixed 0
+
+  # PINS OF EACH NET
+  # A point is {x y iterm}, with no iterm for a port.
   foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
     set points {}
     set driver {}
     foreach iterm [$net getITerms] {
-      lappend points [crossing_point [$iterm getBBox]]
+      lappend points [list {*}[crossing_point [$iterm getBBox]] $iterm]
       if {[$iterm isOutputSignal]} {
         set driver [lindex $points end]
       }
     }
     foreach bterm [$net getBTerms] {
-      lappend points [crossing_point [$bterm getBBox]]
+      lappend points [list {*}[crossing_point [$bterm getBBox]] {}]
       if {[$bterm getIoType] eq "INPUT"} {
         set driver [lindex $points end]
       }
@@ -153,27 +205,42 @@ proc straighten_crossings {} {
     incr crossings
     if {[lsearch -exact [lmap guide [$net getGuides] {$guide getLayer}] $m7] >= 0} continue
 
+    # COLUMN
+    set rows {}
+    foreach point $points {
+      lassign $point x y iterm
+      lappend rows [crossing_run_row $ys $iterm $y $margin]
+    }
+    if {[lsearch -exact $rows {}] >= 0} {
+      utl::warn FLW 116 "lane crossing [$net getName] has a pin on a lane's west or east face and keeps its guides"
+      continue
+    }
     if {$shapes eq {}} {
       set shapes [crossing_m7_shapes $m7]
     }
     lassign $shapes straps guides
-    set rows [lmap point $points {crossing_gcell $ys [lindex $point 1]}]
     set low [tcl::mathfunc::min {*}$rows]
     set high [tcl::mathfunc::max {*}$rows]
     set column [crossing_column $xs $ys [crossing_gcell $xs [lindex $driver 0]] $low $high \
-      $net $tracks $straps $guides $m7]
+      $net $tracks $straps $guides]
+
+    # GUIDES
     foreach guide [$net getGuides] {
       odb::dbGuide_destroy $guide
     }
-    foreach point $points {
+    foreach point $points row $rows {
       set x [crossing_gcell $xs [lindex $point 0]]
       set y [crossing_gcell $ys [lindex $point 1]]
-      for {set index 0} {$index < 6} {incr index} {
+      set top [expr {$row == $y ? 6 : 4}]
+      for {set index 0} {$index < $top} {incr index} {
         odb::dbGuide_create $net [lindex $layers $index] [lindex $layers [expr {$index + 1}]] \
           [crossing_box $xs $ys $x $y $x $y] 0
       }
-      odb::dbGuide_create $net $m6 $m7 [crossing_box $xs $ys $x $y $column $y] 0
-      odb::dbGuide_create $net $m7 $m7 [crossing_box $xs $ys $column $y $column $y] 0
+      if {$row != $y} {
+        odb::dbGuide_create $net $m5 $m6 [crossing_box $xs $ys $x $y $x $row] 0
+      }
+      odb::dbGuide_create $net $m6 $m7 [crossing_box $xs $ys $x $row $column $row] 0
+      odb::dbGuide_create $net $m7 $m7 [crossing_box $xs $ys $column $row $column $row] 0
     }
     odb::dbGuide_create $net $m7 $m7 [crossing_box $xs $ys $column $low $column $high] 0
     set box [crossing_box $xs $ys $column $low $column $high]
