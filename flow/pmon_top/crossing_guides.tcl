@@ -35,7 +35,9 @@ proc crossing_point {box} {
 }
 
 # The x spans of the M7 straps, each widened by the spacing that the layer's spacing table asks of
-# a wire beside it and by half a wire, and every M7 guide as {net x_min x_max y_min y_max clock}
+# a wire beside it and by half a wire, and every M7 guide as {net x_min x_max y_min y_max clock}.
+# CUGR splits a clock's run at its branch points, so a clock net's guides that touch in one column
+# are joined into one run (row D5).
 proc crossing_m7_shapes {m7} {
   set half [expr {[$m7 getWidth] / 2}]
   set straps {}
@@ -53,11 +55,33 @@ proc crossing_m7_shapes {m7} {
       }
       continue
     }
+    set boxes {}
     foreach guide [$net getGuides] {
       if {[$guide getLayer] ne $m7} continue
       set box [$guide getBox]
-      lappend guides [list $net [$box xMin] [$box xMax] [$box yMin] [$box yMax] \
-        [expr {$type eq "CLOCK"}]]
+      lappend boxes [list [$box xMin] [$box xMax] [$box yMin] [$box yMax]]
+    }
+    if {$type ne "CLOCK"} {
+      foreach box $boxes {
+        lappend guides [list $net {*}$box 0]
+      }
+      continue
+    }
+    set run {}
+    set boxes [lsort -integer -index 1 [lsort -integer -index 2 $boxes]]
+    foreach box [lsort -integer -index 0 $boxes] {
+      if {$run ne {} && [lindex $box 0] == [lindex $run 0] && [lindex $box 1] == [lindex $run 1]
+          && [lindex $box 2] <= [lindex $run 3]} {
+        lset run 3 [expr {max([lindex $run 3], [lindex $box 3])}]
+        continue
+      }
+      if {$run ne {}} {
+        lappend guides [list $net {*}$run 1]
+      }
+      set run $box
+    }
+    if {$run ne {}} {
+      lappend guides [list $net {*}$run 1]
     }
   }
   return [list $straps $guides]
@@ -120,7 +144,7 @@ proc crossing_rows {ys low high} {
 proc crossing_column {xs ys column low high net tracks straps guides} {
   set count [llength $xs]
   for {set step 0} {$step < $count} {incr step} {
-    foreach candidate [lsort -unique [list [expr {$column - $step}] [expr {$column + $step}]]] {
+    foreach candidate [lsort -integer -unique [list [expr {$column - $step}] [expr {$column + $step}]]] {
       if {$candidate < 0 || $candidate >= $count} continue
       if {[crossing_column_free [crossing_box $xs $ys $candidate $low $candidate $high] $net \
              $tracks $straps $guides $ys]} {
@@ -131,10 +155,11 @@ proc crossing_column {xs ys column low high net tracks straps guides} {
   utl::error FLW 115 "no GCell column can take the M7 route of lane crossing [$net getName]"
 }
 
-# The GCell row where a pin's M6 run lies, or {} for a lane pin on a lane's west or east face
+# The GCell row where a pin's M6 run lies, or {} for a lane pin on a lane's west or east face. The
+# SRAMs are blocks too, and their pins take their own row (row D6).
 proc crossing_run_row {ys iterm y margin} {
   set row [crossing_gcell $ys $y]
-  if {$iterm eq {} || ![[[$iterm getInst] getMaster] isBlock]} {
+  if {$iterm eq {} || [[[$iterm getInst] getMaster] getName] ne "pmon_lane"} {
     return $row
   }
   set lane [[$iterm getInst] getBBox]
