@@ -40,7 +40,8 @@ over the lanes alone, and a fresh review of that change gave rows X1 to X4.
 After release 1.5 the first ECO round began to take the pads off a lane's ``clk_core`` gate
 branch when the routed branch lies behind the latest unpadded one, and a fresh review of that
 change gave rows Y1 to Y7. The straight route for lane crossings without M7 that followed
-release 1.6 was reviewed the same way (rows Z1 to Z7).
+release 1.6 was reviewed the same way (rows Z1 to Z7), and so were the fixes of rows Z1 to Z4 that
+followed (rows D1 to D4) and the fixes of those (rows D5 to D9).
 The table keeps the failing case, the
 fix or the reason for none, and the test or run that covers it. A run named
 ``test=...`` is a run of the top-level testbench.
@@ -198,7 +199,7 @@ fix or the reason for none, and the test or run that covers it. A run named
      - ``clk_core`` insertion exceeds 350 ps. The lane tree from ``clk_lane`` takes 131 ps, so the top's share must stay within 219 ps, but the spine, taps and mux gates gave 229 to 249 ps at placement, and padding to the latest branch raised the top's own registers and the lane ``clk_core`` pins to about 380 ps. That leaves 90 ps of the FAB output budget for clock-to-output and the path.
      - major
      - Not fixed in this pass. Balance the top, lane pin and mux flop branches to a fixed target under 350 ps, the lane clock branches against their own limits, and drive the spines from a stronger buffer at the pin in place of the trunk stage.
-     - closed on top-gatepad, the run of release 1.6, where the first ECO round takes lane 4's gate pad off (rows Y1 to Y7). Every ``clk_core`` register lies within 346.6 ps flat (lane 1's latest, 3.4 ps under the limit; lane 4's latest 334.9 ps, the top's own 345.9 ps), and the spread over every register is 39.8 ps. The history follows. Open after three attempts: the double-width lane trunks (top-outline, whose rule never took effect, row T2, so that attempt did not test wider trunks), the SRAM clock twins with the root buffers beside their trunks (top-twins), and a lane tree whose root drives the eight trunk buffers (lane-root-trial, not adopted, no gain at the latest register). On top-sonetflops, the release run of release 1.3, the latest ``clk_core`` register lies at 406.9 ps flat, in counter unit 7 (406.7 ps in lane 3 on top-flathold, 408.7 ps on top-twins, 488.4 ps on top-ring, 398.0 on top-eco2), and the spread over every register is 246.2 ps. The spread comes from the 16 core-side clock mux flops, which are clocked at their gate at 160.6 to 176.8 ps (row F2). Over the other registers it is 72.5 ps. The lane registers (up to 397.7 ps) lie behind the port, trunk, spine, tap, mux gates and the lane's own tree of about 146 ps (the floorplan note, section Clock insertion), and the top's own registers are balanced to them, so 350 ps cannot be met with this structure. The limit stays unmet. The project's pending list cannot carry it, because only 'tool:' rows may be added to that list. The flow since commit b825c28 pads the core-side flops into the other registers' window (rows Q1 to Q10). On its run, top-coreflops, the flops lie at 361.2 to 383.3 ps slow and 229.4 to 241.4 ps fast, and the spread over every register is 80.8 ps slow and 79.8 ps fast, now set by the top's own tree (324.0 to 404.8 ps at the slow corner, 334.4 to 406.9 ps on top-sonetflops). The latest register lies at 404.8 ps. On top-leafvt, the run of release 1.4, the spread over every register is 72.6 ps at the slow corner, within the limit, and the latest register, in counter unit 7, lies at 415.8 ps. The top's own registers came out about 30 ps later in the west than on top-coreflops (353.6 to 415.8 ps), and we did not trace why (run record of top-leafvt). Run top-columns-2 showed a cause of that kind at a larger scale, which may also explain top-leafvt's 30 ps: the global route's capacity cut below M6 pushed the top strip's signal nets onto M6 and M7, and CUGR ran the top tree's upper nets, which route on M6 and M7 only, round them (the top's registers 150 ps behind the tree stage). With the cut gone (commits 0e80dc6 and 6819ab4, rows X1 and X2), on top-region, the run of release 1.5, the top's own registers lie within 348.4 ps, the spread over every register is 46.4 ps, and the latest register, in lane 4, lies at 357.9 ps, 7.9 ps over the limit. Lane 4's gate branch carries the one pad that the tree stage added to it, which routed leaves its clock pin 16.6 to 18.0 ps behind its neighbours'. That pad is LVT, and SLVT would take only 3.6 ps, so the fix is an ECO step that takes it off and routes the net again. A trial of that on the routed database moved lane 4's clock pin 22.7 ps earlier on the flow's extraction, which would leave the latest register at about 349 ps, but the step is not in the flow, and sign-off and flat timing were not run on the trial (run record of top-region).
+     - closed on top-gatepad, the run of release 1.6, where the first ECO round takes lane 4's gate pad off (rows Y1 to Y7), and on top-clearance, the run of release 1.7, where every ``clk_core`` register lies within 346.0 ps flat (lane 1, 4.0 ps under the limit; the top's own within 344.8 ps) and the spread is 39.9 ps. Every ``clk_core`` register lies within 346.6 ps flat (lane 1's latest, 3.4 ps under the limit; lane 4's latest 334.9 ps, the top's own 345.9 ps), and the spread over every register is 39.8 ps. The history follows. Open after three attempts: the double-width lane trunks (top-outline, whose rule never took effect, row T2, so that attempt did not test wider trunks), the SRAM clock twins with the root buffers beside their trunks (top-twins), and a lane tree whose root drives the eight trunk buffers (lane-root-trial, not adopted, no gain at the latest register). On top-sonetflops, the release run of release 1.3, the latest ``clk_core`` register lies at 406.9 ps flat, in counter unit 7 (406.7 ps in lane 3 on top-flathold, 408.7 ps on top-twins, 488.4 ps on top-ring, 398.0 on top-eco2), and the spread over every register is 246.2 ps. The spread comes from the 16 core-side clock mux flops, which are clocked at their gate at 160.6 to 176.8 ps (row F2). Over the other registers it is 72.5 ps. The lane registers (up to 397.7 ps) lie behind the port, trunk, spine, tap, mux gates and the lane's own tree of about 146 ps (the floorplan note, section Clock insertion), and the top's own registers are balanced to them, so 350 ps cannot be met with this structure. The limit stays unmet. The project's pending list cannot carry it, because only 'tool:' rows may be added to that list. The flow since commit b825c28 pads the core-side flops into the other registers' window (rows Q1 to Q10). On its run, top-coreflops, the flops lie at 361.2 to 383.3 ps slow and 229.4 to 241.4 ps fast, and the spread over every register is 80.8 ps slow and 79.8 ps fast, now set by the top's own tree (324.0 to 404.8 ps at the slow corner, 334.4 to 406.9 ps on top-sonetflops). The latest register lies at 404.8 ps. On top-leafvt, the run of release 1.4, the spread over every register is 72.6 ps at the slow corner, within the limit, and the latest register, in counter unit 7, lies at 415.8 ps. The top's own registers came out about 30 ps later in the west than on top-coreflops (353.6 to 415.8 ps), and we did not trace why (run record of top-leafvt). Run top-columns-2 showed a cause of that kind at a larger scale, which may also explain top-leafvt's 30 ps: the global route's capacity cut below M6 pushed the top strip's signal nets onto M6 and M7, and CUGR ran the top tree's upper nets, which route on M6 and M7 only, round them (the top's registers 150 ps behind the tree stage). With the cut gone (commits 0e80dc6 and 6819ab4, rows X1 and X2), on top-region, the run of release 1.5, the top's own registers lie within 348.4 ps, the spread over every register is 46.4 ps, and the latest register, in lane 4, lies at 357.9 ps, 7.9 ps over the limit. Lane 4's gate branch carries the one pad that the tree stage added to it, which routed leaves its clock pin 16.6 to 18.0 ps behind its neighbours'. That pad is LVT, and SLVT would take only 3.6 ps, so the fix is an ECO step that takes it off and routes the net again. A trial of that on the routed database moved lane 4's clock pin 22.7 ps earlier on the flow's extraction, which would leave the latest register at about 349 ps, but the step is not in the flow, and sign-off and flat timing were not run on the trial (run record of top-region).
    * - F2
      - The mux flops were padded to the lane registers, about 166 ps behind their gate (the gate pair and the lane tree), which took about 80 pads and moved the enable change 220 ps into the low phase, leaving 0.04 ps of gating setup at lane 7 on the first global route.
      - minor
@@ -732,7 +733,7 @@ fix or the reason for none, and the test or run that covers it. A run named
    * - X2
      - Without the cut three lane crossings lost their M7 runs. ``net6749`` to ``net6751`` (drivers ``place6750`` to ``place6752`` in the channel between lanes 1 and 2, loads in counter unit 2 at about (100, 232) um) run about 316 um on M4 and M3, down the die's west edge column, where the old cut gave them 119 to 170 um on M7. Their loads are the ten worst slew pins of the global route (627 to 636 ps against 320 ps), and the worst path through them takes 387.8 ps from the lane pin to ``_33068_/Y`` against 124.2 ps. They are the only such nets among 564 signal nets that cross a lane.
      - major
-     - Fixed in commit f01c005, after release 1.6. A lane crossing without an M7 guide after the global route or an ECO round's route gets a straight route with an M7 column at its driver, as the trunks do. On the first route the three nets' load slew fell from 306 to 417 ps to 173 to 235 ps, and run top-crossings passed the top's sign-off and the own targets from the global route on. No clean ``make signoff`` has run at that commit. A fresh review of the change gave rows Z1 to Z7, whose two major rows are latent on top-crossings. Before that fix the ECO's repair took these nets' slew. A die-wide cut of 0.5 (five detours, setup -175.4 ps) and M3 and M5 blocked in the edge columns (overflow 982, hold -132.5 ps) did worse.
+     - Fixed in commit f01c005, after release 1.6. A lane crossing without an M7 guide after the global route or an ECO round's route gets a straight route with an M7 column at its driver, as the trunks do. On the first route the three nets' load slew fell from 306 to 417 ps to 173 to 235 ps, and run top-crossings passed the top's sign-off and the own targets from the global route on. Release 1.7 (commit 3e7c5e3, run top-clearance) carries the change with the fixes of rows Z1 to Z4 and D1 to D7, from one clean ``make signoff``. A fresh review of the change gave rows Z1 to Z7, whose two major rows are latent on top-crossings. Before that fix the ECO's repair took these nets' slew. A die-wide cut of 0.5 (five detours, setup -175.4 ps) and M3 and M5 blocked in the edge columns (overflow 982, hold -132.5 ps) did worse.
      - helper-38's guide analysis of the tree-stage database's global routes
    * - X3
      - The commit message gave overflow as 104 against 211. The 211 is counted against the capacity that the cut left, and the 104 against the full one. Counted against the full capacity on both, the tracks over capacity fall from 152.5 to 117.7.
@@ -782,23 +783,23 @@ fix or the reason for none, and the test or run that covers it. A run named
    * - Z1
      - The crossing test takes a net as crossing lane k only with pins below the lane's lower edge and above its upper edge. Lane pins on a lane's north face lie 0.096 um inside the lane, so a net from below lane k to a pin on its north face is never examined (``ring_ack[2]``, from lane 1's ``ring_out_ack`` at y = 180.53 um to lane 2's ``ring_in_ack`` at y = 154.61 um). Of 379 such nets the test finds 8, and the whole ring daisy chain is missed. All 371 have M7 guides on release 1.6 and on top-crossings.
      - major
-     - Open. The test must count a pin within a GCell of a lane's edge as outside that lane. The change is latent on today's routes, where every missed net has an M7 guide. A global route of the tree-stage database with a 1 um margin found 876 lane crossings against 505, and the same three without M7 (row Z2).
-     - helper-40's queries of the 5_1_grt.odb of top-crossings and top-gatepad
+     - Fixed in commit ba6913d. A pin within one GCell of a lane's edge counts as outside that lane. With ports (row Z4) the test examines 935 lane crossings on top-crossings' tree-stage database and still finds the same three without M7. A lane pin's run then needs a row clear of the lane (row D1).
+     - helper-40's queries of the 5_1_grt.odb of top-crossings and top-gatepad, helper-41's check of every lane pin (no pin on a south face, and the west and east pins at least 1.818 um from a lane's top and bottom edges)
    * - Z2
      - The M7 column is one GCell wide at the driver's column and ignores the power straps. Six GCell columns (65.55, 119.13, 129.96, 140.79, 226.86 and 280.44 um) have no free M7 track under a VDD and VSS strap pair, and nine crossing drivers lie in one of them (``place6744`` at (140.87, 155.39) um among them). A net straightened there would get a column with no track.
      - major
-     - Open. The column must be moved to the nearest GCell column with free M7 tracks. On top-crossings the three straightened drivers lie in columns with free tracks. A first form of that rule (a column counts as full when straps cover more than half of it or a clock net's vertical M7 guide lies in it), run through the global route on the same tree-stage database together with a 1 um margin at the lane edges for row Z1, moved ``net6750``'s column from 143.07 to 142.50 um, which the helper's track count does not call full, so the rule needs the real track count and was not committed. With the margin the test found 876 lane crossings, and still only these three without M7.
-     - helper-40's strap and track count on the trial's database
+     - Fixed in commit ba6913d. The column moves to the nearest one that has an M7 track clear of the straps, each strap widened by the spacing that the spacing table asks beside its width (0.072 um beside a 0.288 um strap) and by half a wire. The six columns above have no such track, and eight more (33.06, 43.89, 54.72, 151.62, 194.37, 205.20, 216.03 and 269.61 um) have none either. Commit 38335a1 counts the other nets' guides row by row (row D3). A first form of the rule, not committed, called a column full when straps covered half of it or any clock guide lay in it, and moved ``net6750`` from 143.07 to 142.50 um.
+     - helper-40's strap and track count on the trial's database, helper-41's independent count, equal on all 495 columns
    * - Z3
      - A driver's column can fall in a clock trunk or spine column (14 crossing drivers lie there, ``ring_addr[137]`` to ``[141]`` among them), which would put a data net beside a trunk, the case of row T1.
      - minor
-     - Open, with row Z2's column choice.
-     - helper-40's query of the trial's database
+     - Fixed in commits 38335a1 and 3e7c5e3 after a first form in ba6913d (rows D2, D3 and D5). A clock guide of over 10 um in a column or beside it rules the column out. On top-crossings' tree-stage database this moves the three straightened nets from beside the top's ``clk_core`` root nets (``clk_core_top_net``, 26.8 um at 141.93 um, and ``clknet_0_clk_core_top_net``, 21.1 um at 144.21 um) to 143.07 and 145.35 um.
+     - helper-40's query of the trial's database, the global route of that database with commit 38335a1
    * - Z4
      - Nets with a top-level port are never examined, because the test reads instance pins only (59 crossings, the scan ports).
      - minor
-     - Open.
-     - helper-40's reading of the script
+     - Fixed in commit ba6913d. Ports count as pins, and an input port drives its net. None of the 59 has a port inside a lane's rows, and every one has an M7 guide today.
+     - helper-41's query of the global route of commit ba6913d
    * - Z5
      - Each row of loads gets its own M6 run back to the driver's column, so ``net6749`` and ``net6751`` each carry two parallel M6 runs of about 40 um in the final DEF where one would do.
      - minor
@@ -814,3 +815,48 @@ fix or the reason for none, and the test or run that covers it. A run named
      - minor
      - Accepted. The first route's extraction gives the figures of the run record.
      - 5_1_grt.log of top-crossings
+   * - D1
+     - A lane pin on a lane's north face lies on M5 just inside the lane, and its GCell row lies mostly or wholly inside the lane, where the lane blocks M6 from 5.752 to 276.128 um. The straight route put the pin's M6 run in that row. In a CUGR rerun in memory on top-crossings' tree-stage database, ``net10055`` (``u_lane3/scan_in[2]`` to ``hold10056/Y``) went round the west edge and got an M6 guide whose nine tracks all lie at or under lane 3's top edge. Per lane 55 to 138 crossings have such a pin, and the part of the pin's row outside the lane is 0 to 360 nm.
+     - major
+     - Fixed in commit 38335a1. A lane pin on a north or south face takes a stack up to M5 in its own GCell, an M5 guide to the first row clear of the lane, and its M6 run there. A pin on a west or east face keeps the net's CUGR guides, with warning FLW-0116. In the rerun ``net10055``'s run lies in the row from 128.82 to 129.39 um, above lane 3's edge at 128.79 um. No net straightened on the flow's own global route has a lane pin, so the flow's guides do not change for this row.
+     - helper-41's probes and in-memory CUGR rerun (not the flow's global route, 479 overflow against 104)
+   * - D2
+     - The clock rule of commit ba6913d rejected only a column that a clock guide overlaps, so a column right beside a trunk passed. On a route of the same trunk guides the ``clk_core`` trunk's wire lies on its guide's last track at 111.104 um, one pitch from the first track of the column at 111.15 um, along up to 128 um.
+     - major
+     - Fixed in commit 38335a1. A clock guide of over 10 um rules out its column and the neighbouring ones.
+     - helper-41's query of a first detailed route with the same trunk guides
+   * - D3
+     - The clock rule of commit ba6913d fired on every M7 guide of a clock net, which the top's tree has all over its area as stubs of two to twelve GCells, and other nets' guides were counted over the whole span instead of per row. In the rerun ``net7010``'s driver column at 134.52 um had nine clear tracks and three users and was rejected for six stubs, and the net went 12 GCells east. A sweep on top-crossings' database moved one driver 19 GCells.
+     - major
+     - Fixed in commit 38335a1. Users are counted row by row, and a clock guide of 10 um or less counts as one user. In the rerun ``net7010`` and ``net10055`` keep their drivers' columns.
+     - helper-41's in-memory rerun and sweep, the same rerun with commit 38335a1
+   * - D4
+     - The strap test ignores a strap's extent in y, and a net without a driver is skipped without being counted. The column search has no distance limit, though its log line names the chosen and the driver's column.
+     - minor
+     - Accepted. Every M7 strap runs from 2.151 to 282.159 um, and no crossing net lacks a driver.
+     - helper-41's query of the global route of commit ba6913d
+   * - D5
+     - The 10 um clock rule of commit 38335a1 measured each guide, but CUGR splits a clock's run at its branch points. ``clknet_1_1__leaf_clk_ring_top_net`` runs 12.54 um unbroken in the column at 135.09 um as guides of 7.98, 2.85 and 2.85 um, so that column and its west neighbour passed. There are 15 such runs over 10 um made only of shorter guides, up to 24 um.
+     - major
+     - Fixed in commit 3e7c5e3. A clock net's guides that touch in one column are joined before the rule measures them. The columns at 134.52 to 135.66 um are now ruled out over rows 226 to 400. No net straightened today spans those rows, and the global route's guides did not change.
+     - helper-42's probes of the global route of commit 38335a1, our probe of the same database with commit 3e7c5e3
+   * - D6
+     - Any block counted as a lane in the run row rule, so a crossing to one of the 24 SRAMs would have warned that a pin lies on a lane's west or east face and kept its detour (4,376 SRAM pins), or moved the run row of 120 SRAM pins.
+     - minor
+     - Fixed in commit 3e7c5e3. Only a pin of a ``pmon_lane`` instance takes a row outside its block. No crossing has an SRAM pin today.
+     - helper-42's query of the global route of commit 38335a1
+   * - D7
+     - The column search sorted its two candidates as text, so from column 100 it tried 101 before 99, against its comment.
+     - minor
+     - Fixed in commit 3e7c5e3. The candidates are sorted as integers.
+     - helper-42's reading and probe
+   * - D8
+     - A lane pin still gets guides from M1 to M4 in its own GCell, 92 to 95% of which lies under the lane's blockage.
+     - minor
+     - Accepted. The guides are unused but harmless, and ``net10055``'s 16 guides form one connected group in the rerun.
+     - helper-42's connectivity check of the in-memory rerun
+   * - D9
+     - The M6 runs are not checked for capacity. The three straightened nets' runs are 44 um long, because the column sits at the driver's x and the loads lie near x = 100 um. In the M6 rows 406 and 408, which have 9 tracks each, other nets' guides reach at most 8 and 9 nets per GCell, and with the runs 11, so 20 GCells in each row exceed the track count where none did.
+     - major
+     - Open. The fault predates the fixes of rows Z1 to Z4 and D1 to D7. A column chosen between the driver and the loads, or runs moved to rows with free M6 tracks, would answer it. The detailed routes of top-crossings and of the release run were made with these runs.
+     - helper-42's M6 guide count on the global route of commit 38335a1

@@ -399,9 +399,12 @@ The gate pads only narrow the spread, so the first ECO round takes a lane's gate
 the routed branch lies behind the latest unpadded gate branch (design review, rows Y1 to Y7). On
 top-gatepad, the run of release 1.6, that moved lane 4's latest register to 334.9 ps. Every
 ``clk_core`` register then lies within 346.6 ps (lane 1), the top's own within 345.9 ps, and the
-spread over every register is 39.8 ps. The margin to the 350 ps limit is 3.4 ps, and the top's
-own registers moved by 2.5 ps between two routes of the same tree, so a later change to the top
-strip's routing can take it.
+spread over every register is 39.8 ps. On top-clearance, the run of release 1.7, whose global
+route gives three lane crossings a straight route on M7 (design review, rows X2, Z1 to Z4 and D1
+to D7), every register lies within 346.0 ps (lane 1), the top's own within 344.8 ps, and the
+spread is 39.9 ps. The margin to the 350 ps limit is 4.0 ps, and the top's own registers moved
+by 2.5 ps between two routes of the same tree, so a later change to the top strip's routing can
+take it.
 
 Channel rows
 ------------

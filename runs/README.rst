@@ -559,3 +559,33 @@ without taps. A record of each run sits beside this table.
      - 0 (router), drc pass
      - 44,120 cells
      - top_crossings.rst
+   * - top-clearance-grt
+     - top
+     - global route only, on top-gatepad's tree-stage database in a scratch folder (12 threads), with the crossing script of ba6913d (``route.guide`` byte-identical to top-crossings') and of 38335a1 and 3e7c5e3 (the three columns one GCell clear of the top's ``clk_core`` root nets)
+     - not kept
+     - not kept
+     - not kept
+     - 104
+     - n/a
+     - not kept
+     - top_clearance.rst
+   * - lane-clearance
+     - lane
+     - GDS at 3e7c5e3 in a clean clone (database byte-identical to lane-gatepad), SIGNOFF PASS in every mode with the record check, ``--release`` run
+     - +37.2 (sign-off)
+     - 0
+     - +7.3 (sign-off)
+     - 0
+     - 0 (router), drc pass
+     - 3,043.7 (19,166 cells)
+     - top_clearance.rst
+   * - top-clearance
+     - top
+     - GDS at 3e7c5e3 from one uninterrupted ``make signoff`` in a clean clone with an empty build folder, SIGNOFF PASS (30 checks, the record check included) and all 27 own targets, then ``--release`` from a second checkout; release 1.7
+     - +136.7 (sign-off)
+     - 0
+     - +14.1 (sign-off)
+     - 104 (first global route)
+     - 0 (router), drc pass
+     - 5,617.7 (44,118 cells)
+     - top_clearance.rst

@@ -9,51 +9,50 @@ configuration, over a daisy-chained register ring. The block is built in ASAP7 w
 OpenROAD-flow-scripts as a top level (`pmon_top`) holding one hardened lane (`pmon_lane`)
 placed eight times, at 1.0 GHz at the slow corner.
 
-![Routed top level on the freeze outline, M3 to M6 (run top-gatepad)](runs/top_gatepad.png)
+![Routed top level on the freeze outline, M3 to M6 (run top-clearance)](runs/top_clearance.png)
 
 ## Status
 
-Release 1.6 is commit d418d9d (RTL frozen at c9ead74). Its figures come from one uninterrupted
-`make signoff` of that commit in a clean clone with an empty build folder (runs lane-gatepad and
-top-gatepad, records in `runs/`). Commit f01c005, after it, gives the lane crossings that the
-global route leaves without M7 a straight route (row X2). Its flow ran from the global route on in
-a copy of the release build (run top-crossings) and passed the top's sign-off (30 checks) and all
-27 own targets, but no clean `make signoff` or release run has been made at it, so the release
-figures below remain those of d418d9d. The other later commits change only the records, the notes
-and the README. Release 1.5 was commit 0e80dc6 (top-region), release 1.4 commit a5cdc9a (top-leafvt),
-release 1.3 commit cad7411 (top-sonetflops), release 1.2 commit abf3055 (top-flathold), release
-1.1 commit 8bb3755 (top-twins) and release 1.0 commit 4fefef7 (top-ring).
+Release 1.7 is commit 3e7c5e3 (RTL frozen at c9ead74). Its figures come from one uninterrupted
+`make signoff` of that commit in a clean clone with an empty build folder (runs lane-clearance and
+top-clearance, records in `runs/`). The later commits change only the records, the notes and the
+README. Release 1.6 was commit d418d9d (top-gatepad), release 1.5 commit 0e80dc6 (top-region),
+release 1.4 commit a5cdc9a (top-leafvt), release 1.3 commit cad7411 (top-sonetflops), release 1.2
+commit abf3055 (top-flathold), release 1.1 commit 8bb3755 (top-twins) and release 1.0 commit
+4fefef7 (top-ring).
 
-One `make signoff` gave SIGNOFF PASS at both levels and passed every own script, which is the
-project's definition of signed off. The open items below remain, among them the switch test's
-500 ps, which is met only as the steady phase. In that run:
+One `make signoff` gave SIGNOFF PASS at both levels and passed every own script that it runs,
+which is the project's definition of signed off. The open items below remain, among them the
+switch test's 500 ps with routed delays, which is met only as the steady phase. In that run:
 
 - The lane gives SIGNOFF PASS in fab, sonet and shift at every corner (28 checks), its record
-  check included.
-- The top gives SIGNOFF PASS (30 checks), its record check included. Setup is met by 136.1 ps and
-  hold by 14.3 ps at the fast corner in every mode.
-- `make targets` meets all 27 of its figures. The latest `clk_core` register lies at 346.6 ps
-  against 350 ps (357.9 ps on release 1.5), the spread over every `clk_core` register is 39.8 ps
-  against 80 ps, and flat timing meets setup and hold in every mode and corner (+100.5 ps and
-  +7.3 ps).
+  check included. Its database is byte-identical to release 1.6's.
+- The top gives SIGNOFF PASS (30 checks), its record check included. Setup is met by 136.7 ps and
+  hold by 14.1 ps at the fast corner in every mode.
+- `make targets` meets all 27 of its figures. The latest `clk_core` register lies at 346.0 ps
+  against 350 ps, the spread over every `clk_core` register is 39.9 ps against 80 ps, and flat
+  timing meets setup and hold in every mode and corner (+100.5 ps and +7.3 ps).
 - The scan flush of all 26 top and 3 lane chains, the four-state runs, the switch test (100
   changes, shortest phase 500 ps), the switch test with routed delays, the reset glitch test and
   the lane input slew check (0 of 1,600 inputs over 320 ps) pass on the final netlists.
 - `signoff run --release` passes at both levels on the same databases (30 checks at the top, 28 in
-  the lane), each run from a checkout of d418d9d with an output folder of its own.
+  the lane), each run from a checkout of 3e7c5e3 with an output folder of its own.
+- `make check-switch-timing-500`, the switch test with routed delays with its limit kept at 500 ps,
+  fails, as listed below.
 
-One change since release 1.5 gave this result (design review, rows Y1 to Y7, and the run record
-of top-gatepad). The tree stage pads the lanes' gate branches to narrow the spread, on its wire
-estimates. On release 1.5 the one such pad, on lane 4, took 23.6 ps routed and made lane 4's
-registers the latest of all. The first ECO round now takes a gate branch's pads off while the
-routed branch lies behind the latest unpadded one, and routes that net again. Lane 4's latest
-register moved from 357.9 to 334.9 ps.
+Release 1.7 adds straight routes for lane crossings that the global route leaves without M7
+(design review, rows X2, Z1 to Z4 and D1 to D7, and the run records of top-crossings and
+top-clearance). Three crossings (`net6749` to `net6751`) had run about 316 um round the die's west
+edge on M3 and M4. They now take an M7 column one GCell clear of the top's `clk_core` root nets,
+and their load slew on the first route is 177 to 242 ps, against 306 to 417 ps in release 1.6.
+Two fresh reviews of the script found faults in its choice of crossings and columns, and all but
+rows D8 and D9 are fixed in the release.
 
-- **Closed** (release 1.6 unless a run is named).
+- **Closed** (release 1.7 unless a run is named).
   - Specification, interface note and design review (rows R1 to R12, S1 to S4, C1 to C12, F1 to F5,
     G1 to G16, H1 to H5, I1 to I5, J1 to J5, K1 to K8, L1 to L5, M1 to M10, N1 to N7, P1 to P5,
-    Q1 to Q10, V1, W1 to W9, T1 to T9, U1 to U6, X1 to X4, Y1 to Y7 and Z1 to Z7, with the rows
-    still open marked so).
+    Q1 to Q10, V1, W1 to W9, T1 to T9, U1 to U6, X1 to X4, Y1 to Y7, Z1 to Z7 and D1 to D9, with
+    the rows still open marked so).
   - Reference model, full RTL of both levels, the twelve-run testbench, and coverage and mutants
     at both levels in CI.
   - Constraints per mode, scan insertion, the lane pin order note (generated, and checked in CI)
@@ -61,19 +60,20 @@ register moved from 357.9 to 334.9 ps.
   - The lane, routed on its freeze outline (277.344 x 22.95 um, 6,365 um2 against the limit of
     6,370 um2) with 614 hold buffers.
   - The top, routed on a die of 282.528 x 282.42 um (79,792 um2 against 79,900 um2). At sign-off it
-    meets setup by 136.1 ps and hold by 14.3 ps in every mode and corner, has no slew or
-    capacitance miss at any pin that carries a limit (the lane pins included), 29.8 ps of
+    meets setup by 136.7 ps and hold by 14.1 ps in every mode and corner, has no slew or
+    capacitance miss at any pin that carries a limit (the lane pins included), 32.0 ps of
     clock-pin slew against 60 ps, and passes routing, LVS, DRC and the IR drop (1.65%).
-  - Review row F1: every `clk_core` register lies within 350 ps flat (346.6 ps at the latest, in
-    lane 1, and 345.9 ps over the top's own registers), and the spread over every register is
-    39.8 ps against 80 ps. The margin to 350 ps is 3.4 ps.
-  - The top's port registers lie within 24.2 ps of the mean arrival on `clk_core` (against 40 ps)
+  - Review row F1: every `clk_core` register lies within 350 ps flat (346.0 ps at the latest, in
+    lane 1, and 344.8 ps over the top's own registers), and the spread over every register is
+    39.9 ps against 80 ps. The margin to 350 ps is 4.0 ps.
+  - Review rows X2, Z1 to Z4 and D1 to D7: lane crossings without M7 take a straight route.
+  - The top's port registers lie within 24.3 ps of the mean arrival on `clk_core` (against 40 ps)
     and 44.7 ps on `clk_sonet` (against 128 ps) in flat timing.
   - Flat timing over both levels meets setup and hold in every mode and corner (+100.5 ps and
     +7.3 ps).
   - `make views` wrote the 22 hand-off files from the same build. The integration notes' clock
-    tables, drop figures and the comparison of views against flat timing come from top-gatepad and
-    lane-gatepad.
+    tables, drop figures and the comparison of views against flat timing come from top-clearance
+    and lane-clearance.
   - CI (`bash .ci/run`, `make -j 4 ci`) passed in a clean clone with an empty HOME at d418d9d, the
     release commit, in 16 minutes, and at f01c005 (15 minutes), which adds the crossing routes.
 - **Open.**
@@ -81,22 +81,27 @@ register moved from 357.9 to 334.9 ps.
     branches on the lane views' mean latency, not with the 350 ps limit, and it may leave a lane
     almost one pad early (rows Y2 to Y4). The flat targets check both clock limits after it. Its
     comment gives the tree stage's padding target loosely (row Y6).
-  - Row X2: in release 1.6 three lane crossings (`net6749` to `net6751`) run round the die's
-    west edge on M3 and M4, and the ECO's slew repair buffers them. Commit f01c005 routes them on
-    M7 (load slew 173 to 235 ps against 306 to 417 ps on the first route, run top-crossings), which
-    awaits a clean `make signoff` and a release run. Its fresh review (rows Z1 and Z2) found that
-    the crossing test misses nets to pins on a lane's north face (371 nets, all on M7 today) and
-    that the M7 column may land under a power strap pair. Both are latent on today's routes and
-    open.
+  - Row D9: the straight routes' M6 runs are not checked for capacity. The three crossings' runs
+    are about 44 um long, because their column lies near the driver and their loads 44 um west,
+    and they take two M6 rows of the global route's guides over their track count. The detailed
+    route and the ECO met every check with them. Row D8 (unused lane pin guides on M1 to M4) is
+    accepted.
+  - Rows D1 and D6 (lane pins and SRAM pins on a straight route) were checked on an in-memory
+    global route and on probes only, because no crossing of the flow's own route has such a pin.
   - Rows T3 to T5 list smaller weaknesses of the trunk guides and the ECO, and row U4 notes that
     the trunks' M6 runs along the driver row and the spines' row stay shared.
   - Until release 1.2 the own port register check held every clock to 40 ps, the window at 1 ns,
     where the plan gives 80% of sign-off's window of 5% of the period. Against 40 ps the lane
     registers on `clk_ring` (80.4 ps flat on top-flathold, 10 ns period) also missed, which the
     README did not list. The check now takes each clock's period from the timing session.
-  - The 500 ps phase limit of the switch test is met only as the steady phase (484.3 ps low at
-    lane 1, slow corner). At 1 GHz both phases reach 500 ps only with equal rise and fall delays
-    from the pin.
+  - The switch test with routed delays meets the 500 ps phase limit only as the steady phase.
+    Its low phase at every lane pin is under 500 ps before any select change (484.4 ps at lane 1,
+    slow corner, and 490.3 ps at the fast corner), because the clock path delays a falling edge
+    more than a rising one. `make check-switch-timing` lowers each level's limit to its steady
+    width and passes, so no change makes a shorter phase. `make check-switch-timing-500` keeps
+    the limit at 500 ps and fails at both corners (a listed miss, not part of `make signoff`).
+    At 1 GHz both phases reach 500 ps only if the path to `clk_lane` delays both edges exactly
+    alike.
   - The counter bit-26 mutant is caught only outside sign-off. As an extra sign-off bench the
     preload run built for coverage but not for the mutant check, whose flattened design has no
     hierarchy for it (the testbench note, section Mutants).
@@ -109,34 +114,35 @@ register moved from 357.9 to 334.9 ps.
     (row V1). Flat timing covers those paths.
   - The leaf step of the vt stage keeps 10 ps under the spread limit as its goal, and at the fast
     corner it cannot reach that goal once its leaves are RVT (row W1). It slows the on-time side
-    of the top's tree, not the late one (row W5). On top-region and top-gatepad it slowed no leaf.
+    of the top's tree, not the late one (row W5). On top-region, top-gatepad and top-clearance it
+    slowed no leaf.
   - Wider lane trunks (120 nm on M5, 160 nm on M6) took 8.7 ps off the lane's tree in a trial and
     were not adopted, because the top's balance would not see them (row U2).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Lane timing, slow corner | 1.0 GHz | setup +37.2 ps, hold +7.3 ps, every mode and corner | lane-gatepad |
-| Top timing (sign-off, top with lane views) | 1.0 GHz | setup +136.1 ps (FAB), +154.0 ps (SONET), +349.7 ps (shift); hold +14.3 ps at the fast corner in every mode | top-gatepad |
-| Flat timing across both levels | 1.0 GHz | setup +100.5 ps, hold +7.3 ps, every mode and corner | top-gatepad, `make targets` |
+| Lane timing, slow corner | 1.0 GHz | setup +37.2 ps, hold +7.3 ps, every mode and corner | lane-clearance |
+| Top timing (sign-off, top with lane views) | 1.0 GHz | setup +136.7 ps (FAB), +140.8 ps (SONET), +353.0 ps (shift); hold +14.1 ps at the fast corner in every mode | top-clearance |
+| Flat timing across both levels | 1.0 GHz | setup +100.5 ps, hold +7.3 ps, every mode and corner | top-clearance, `make targets` |
 | Throughput | 16 bytes per lane cycle per lane | 16.00 | `test=workload`, RTL |
-| Lane latency | at most 10 lane cycles, equal in both modes | 8 in FAB and SONET | `make targets` on lane-gatepad and top-gatepad |
-| Lane cells | about 21,000 | 18,857 synthesized, 19,166 routed (614 hold buffers) | lane-gatepad |
-| Top cells | about 17,000 | 29,457 synthesized, 44,127 routed (11,691 hold buffers from the tree stage and the ECO rounds; lanes and SRAMs apart) | top-gatepad |
-| `clk_lane` insertion and skew in the lane | 600 ps and 100 ps | 143.0 ps mean and 26.3 ps at the slow corner | lane-gatepad |
-| `clk_core` in FAB, every register, top and lanes | 350 ps, spread 80 ps | 346.6 ps at the latest register, in lane 1, 345.9 ps over the top's own registers, spread 39.8 ps | top-gatepad, `make targets` |
-| `clk_sonet` in SONET, every register | 600 ps | 423.7 ps | top-gatepad, `make targets` |
-| Lane-clock insertion and skew from the top's pins | 600 ps and 100 ps | 367.9 ps (lane 4, SONET) and 26.7 ps | top-gatepad, `make targets` |
-| Clock-pin slew | 60 ps (ASAP7) | lane 51.2 ps, top 29.8 ps | lane-gatepad, top-gatepad |
-| Port registers from the mean clock arrival | 5% of the period at sign-off (50 ps at 1 ns); 80% of it in the own flat check (40 ps at 1 ns, 128 ps at 3.215 ns, 400 ps at 10 ns) | sign-off: lane 14.4 ps, top 13.4 ps; flat: lane 9.3 ps against 40 ps, top 24.2 ps against 40 ps (`clk_core`), `clk_sonet` 44.7 ps against 128 ps | lane-gatepad, top-gatepad, `make targets` |
-| SLVT share | at most 35% of cells | lane 14.1%, top 6.3% | `make targets`, top-gatepad |
-| Static IR drop | 3% per rail (1% lane, 2% top) | lane 0.35% (VDD) and 0.29% (VSS), top 1.64% and 1.65%; together 1.99% and 1.94% | lane-gatepad, top-gatepad, `make targets` |
-| Utilization | lane 52%, top 54% | lane 48.1% at floorplan and 49.3% routed, top strip 43.9% at floorplan and 47.7% routed | `make targets`, top-gatepad |
-| Die | square; lane at most 6,370 um2, top at most 79,900 um2 | lane 277.344 x 22.95 um (6,365 um2); top 282.528 x 282.42 um (79,792 um2) | lane-gatepad, top-gatepad |
-| Channels between strips | at most 10 um | 3.0 um | top-gatepad |
-| Switch test | 100 changes, no phase under 500 ps, no counter or mark error | pass, shortest phase 500 ps | `make check-switch` on the routed netlists of lane-gatepad and top-gatepad |
-| Switch test with routed delays | no phase under 500 ps | no phase shorter than the steady one; the steady low phase is 484.3 ps at lane 1, slow corner (missed) | `make check-switch-timing`, top-gatepad |
-| Lane input slew | 320 ps (the lane's input cells, now in its views) | 0 of 1,600 lane inputs over | `make check-lane-slew`, top-gatepad |
-| Coverage | 90% of lines and branches | pass | `signoff` coverage, top-gatepad |
+| Lane latency | at most 10 lane cycles, equal in both modes | 8 in FAB and SONET | `make targets` on lane-clearance and top-clearance |
+| Lane cells | about 21,000 | 18,857 synthesized, 19,166 routed (614 hold buffers) | lane-clearance |
+| Top cells | about 17,000 | 29,457 synthesized, 44,118 routed (11,690 hold buffers from the tree stage and the ECO rounds; lanes and SRAMs apart) | top-clearance |
+| `clk_lane` insertion and skew in the lane | 600 ps and 100 ps | 143.0 ps mean and 26.3 ps at the slow corner | lane-clearance |
+| `clk_core` in FAB, every register, top and lanes | 350 ps, spread 80 ps | 346.0 ps at the latest register, in lane 1, 344.8 ps over the top's own registers, spread 39.9 ps | top-clearance, `make targets` |
+| `clk_sonet` in SONET, every register | 600 ps | 423.0 ps | top-clearance, `make targets` |
+| Lane-clock insertion and skew from the top's pins | 600 ps and 100 ps | 372.7 ps (lane 4, SONET) and 26.7 ps | top-clearance, `make targets` |
+| Clock-pin slew | 60 ps (ASAP7) | lane 51.2 ps, top 32.0 ps | lane-clearance, top-clearance |
+| Port registers from the mean clock arrival | 5% of the period at sign-off (50 ps at 1 ns); 80% of it in the own flat check (40 ps at 1 ns, 128 ps at 3.215 ns, 400 ps at 10 ns) | sign-off: lane 14.4 ps, top 13.6 ps; flat: lane 9.3 ps against 40 ps, top 24.3 ps against 40 ps (`clk_core`), `clk_sonet` 44.7 ps against 128 ps | lane-clearance, top-clearance, `make targets` |
+| SLVT share | at most 35% of cells | lane 14.1%, top 6.3% | `make targets`, top-clearance |
+| Static IR drop | 3% per rail (1% lane, 2% top) | lane 0.35% (VDD) and 0.29% (VSS), top 1.64% and 1.65%; together 1.99% and 1.94% | lane-clearance, top-clearance, `make targets` |
+| Utilization | lane 52%, top 54% | lane 48.1% at floorplan and 49.3% routed, top strip 43.9% at floorplan and 47.7% routed | `make targets`, top-clearance |
+| Die | square; lane at most 6,370 um2, top at most 79,900 um2 | lane 277.344 x 22.95 um (6,365 um2); top 282.528 x 282.42 um (79,792 um2) | lane-clearance, top-clearance |
+| Channels between strips | at most 10 um | 3.0 um | top-clearance |
+| Switch test | 100 changes, no phase under 500 ps, no counter or mark error | pass, shortest phase 500 ps | `make check-switch` on the routed netlists of lane-clearance and top-clearance |
+| Switch test with routed delays | no phase under 500 ps | no phase shorter than the steady one; the steady low phase is 484.4 ps at lane 1, slow corner (missed, `make check-switch-timing-500` fails) | `make check-switch-timing`, top-clearance |
+| Lane input slew | 320 ps (the lane's input cells, now in its views) | 0 of 1,600 lane inputs over | `make check-lane-slew`, top-clearance |
+| Coverage | 90% of lines and branches | pass | `signoff` coverage, top-clearance |
 
 The SRAM figures rest on the kit's typical-only Liberty of the register files, with a 10%
 derate, so every top figure that includes an SRAM path is an estimate.
