@@ -74,8 +74,8 @@ rows D8 and D9 are fixed in the release.
   - `make views` wrote the 22 hand-off files from the same build. The integration notes' clock
     tables, drop figures and the comparison of views against flat timing come from top-clearance
     and lane-clearance.
-  - CI (`bash .ci/run`, `make -j 4 ci`) passed in a clean clone with an empty HOME at d418d9d, the
-    release commit, in 16 minutes, and at f01c005 (15 minutes), which adds the crossing routes.
+  - CI (`bash .ci/run`, `make -j 4 ci`) passed in a clean clone with an empty HOME at b572ba5,
+    which declares release 1.7 on top of the release commit 3e7c5e3, in 15 minutes.
 - **Open.**
   - The gate pad step of the first ECO round compares a lane's gate branch with the other gate
     branches on the lane views' mean latency, not with the 350 ps limit, and it may leave a lane
