@@ -135,7 +135,9 @@ What failed or was not done
 - ``make check-switch-timing-500``, which keeps the 500 ps limit at every phase, fails at both
   corners (10,655 width errors at the slow corner, 10,650 at the fast one). Every one comes from
   the steady distortion (484.4 ps low at lane 1, slow corner), and no phase after a select change
-  is shorter than the steady one.
+  is shorter than the steady one. ``make check-switch-timing`` with ``SIM_SEED`` 2 to 5, run after
+  the release on the same database, also passed, and its shortest phases were the steady ones
+  (484.4 ps low and 514.0 ps high at the slow corner, 490.3 ps and 507.9 ps at the fast one).
 - ``net6751`` has a longer route and more slew on the first route than on top-crossings (242.2
   against 183.3 ps), because its column moved one GCell east of its driver. The ECO's slew repair
   changed as many cells as on top-crossings.
