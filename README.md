@@ -180,6 +180,7 @@ OpenSTA, Verilator, Icarus Verilog, KLayout, Python 3 with pytest, GNU make and 
 | `make pin-order`, `make pin-order-check` | write the lane pin order note from the routed lane, or check that it matches |
 | `make hold-margin` | lane-internal hold slack alone against the top timed flat |
 | `make check-lane-slew` | slew at the lane inputs of the routed top against the lane's 320 ps |
+| `make check-switch-timing`, `make check-switch-timing-500` | the switch test with routed delays, with each phase's limit lowered to its steady width, or kept at 500 ps (a listed miss) |
 | `make integration-clocks INTEGRATION_TOP_RUN=... INTEGRATION_LANE_RUN=...` | the measured clock tables of the integration notes |
 
 `make views` builds the LEF and Liberty of both levels with `make abstract-lane` and
