@@ -529,7 +529,7 @@ fix or the reason for none, and the test or run that covers it. A run named
      - The change does not move the register that the SONET lane port budgets count from. ``at_mean_arrival`` takes the register nearest the mean that the clock reaches on a rising edge, and the mux flops take an inverted clock, so the reference stays with ``u_sonet_watch`` (at the tree stage 464.5 ps slow and 240.3 ps fast, 146.9 ps and 57.6 ps after the mean of 317.6 ps and 182.7 ps). The comments and the floorplan note said that the flops set the mean the ports count from.
      - major
      - The floorplan note and the comments now say that the flops set the mean against which the port registers are held, while the budgets count from the nearest rising-edge register, one of the three ``u_sonet_watch`` registers, which the ECO keeps at most 90 ps behind the lanes at the slow corner. The integration notes give that register's offset from the mean on the final run. The reference itself is not changed.
-     - OpenSTA on the trial tree stage (helper-31), and the integration notes' figures from the release run
+     - OpenSTA on the trial tree stage (a review session), and the integration notes' figures from the release run
    * - P2
      - The flops' pass padded to the latest unpadded branch. Lanes 4 and 5's gate branches had one pad each from the fast-corner pass and are the latest at the slow corner, so they set no target, and their flops ended 31.1 and 36.1 ps ahead of the lanes' registers.
      - major
@@ -548,13 +548,13 @@ fix or the reason for none, and the test or run that covers it. A run named
    * - P5
      - The specification's Targets table held port registers within 40 ps, while the check used 128 ps at 3.215 ns.
      - minor
-     - Fixed in commit 09b7602, before the review, which gives 80% of sign-off's window of 5% of the period as the plan does. The helper read the table as it stood at release 1.2.
+     - Fixed in commit 09b7602, before the review, which gives 80% of sign-off's window of 5% of the period as the plan does. The review read the table as it stood at release 1.2.
      - the specification, section Targets
    * - Q1
      - Padded to 50 ps ahead of the latest branch mean at the slow corner, the core-side mux flops lay at 283.4 to 296.8 ps on the trial tree stage. From the tree stage to the routed top, release 1.3's own registers came 3.4 to 59.7 ps later and the flops' pad chains 5.6 to 7.5 ps, so the routed spread over every ``clk_core`` register would be about 117.0 ps at the slow corner and 97.4 ps at the fast one. The balance report's 62.7 ps was a spread of branch means, not of registers.
      - blocking
      - Fixed in commit 672d996. The flops are padded after the rest of ``clk_core``, at the fast corner, to 15 ps ahead of the latest gate branch. On the trial tree stage they lie at 369.5 to 395.4 ps slow and 202.4 to 213.2 ps fast, inside the window that release 1.3's other registers leave routed (about 327 to 407 ps and 194 to 283 ps). The balance report still gives branch means, and ``make targets`` gives the figure over registers.
-     - OpenSTA on the trial tree stage and on release 1.3's (helper-32), the tree stage log of commit 672d996's trial, and ``make targets`` on the release run of that commit
+     - OpenSTA on the trial tree stage and on release 1.3's (a review session), the tree stage log of commit 672d996's trial, and ``make targets`` on the release run of that commit
    * - Q2
      - A BUFx2 pad chain balanced at the slow corner keeps only 0.42 of its delay at the fast corner, against 0.64 to 0.67 for the rest of the tree, so the flops would stay early at the fast corner.
      - major
@@ -604,7 +604,7 @@ fix or the reason for none, and the test or run that covers it. A run named
      - On top-sonetflops, sign-off (the top with the lane's Liberty views) gave the path from ``scan_in[18]`` into lane 6 25.3 ps more setup slack than flat timing (153.7 against 128.4 ps, FAB, slow). The views' setup arcs leave out the 5% OCV derate inside the lane (14.1 ps on this path) and assume ideal edges at the lane's pins (17.7 ps), and the view gives ``clk_lane`` its late load only (1.4 ps). Flat timing also launches the port from another reference register, because it averages the lanes' registers into the mean arrival (8.0 ps the other way).
      - major
      - Not changed. Flat timing, which ``make signoff`` runs in every mode and corner, times these paths with the derate and the real slews, and it meets setup and hold. Kept on the data ports in the abstract's constraints, the driving cells would put the slew part into the arc (20.25 ps in place of 2.55 ps on this arc). ``write_timing_model`` drops the derate with or without them. The hold arcs, the other lane pins and the fast corner were not traced.
-     - OpenSTA sessions of the lane alone, of the flat design and of the top with the lane's view (helper-33): a copy of the view with the derate, the slews and the clock pin's early load put in gives 120.41 ps, against 120.40 ps flat with sign-off's reference register
+     - OpenSTA sessions of the lane alone, of the flat design and of the top with the lane's view (a review session): a copy of the view with the derate, the slews and the clock pin's early load put in gives 120.41 ps, against 120.40 ps flat with sign-off's reference register
    * - W1
      - The leaf step's fast-corner test read the fast corner's early arrivals, because with both corners in one session the early side of ``pin_latency`` is the fast corner's, while flat timing takes the late arrival at each corner. On top-coreflops the same registers spread 65.9 ps early and 79.8 ps late at the fast corner, so the test never fired (earliest 171.7 ps against 241.5 - 70 = 171.5 ps).
      - major
@@ -634,17 +634,17 @@ fix or the reason for none, and the test or run that covers it. A run named
      - Hold through the slowed registers: 346 endpoints captured by them lose up to 5.88 ps (worst of them 18.97 to 14.07 ps) and setup falls by up to 15.26 ps at 1,336 endpoints launched from them (least 141.1 ps). No hold path from a slowed register into an unslowed one loses slack, and worst hold stays +3.61 ps.
      - fine
      - No change.
-     - helper-35's sessions in FAB and shift with sign-off's constraints and extraction
+     - the review's sessions in FAB and shift with sign-off's constraints and extraction
    * - W7
      - Swapping a clock buffer on the routed database: the BUFx24 SLVT, LVT and RVT cells differ only in the implant layer of their obstruction, so footprint, pins and wires stay and the extraction holds. The worst clock-pin slew behind a slowed leaf rises from 25.9 to 28.6 ps (worst of the top 39.5 ps, limit 60 ps at the typical corner), and 18 SLVT cells fewer.
      - fine
      - No change.
-     - helper-35's reading of the LEF and sessions, top-leafvt-trial
+     - the review's reading of the LEF and sessions, top-leafvt-trial
    * - W8
      - The extra hold buffers on the ring inputs cannot hurt their setup: the least ring-input setup slack is 4,803 ps in the flow and 4,808 ps at sign-off (4,000 ps input delay on a 10 ns clock), against about 30 ps per BUFx2.
      - fine
      - No change.
-     - helper-35's session with the flow constraints
+     - the review's session with the flow constraints
    * - W9
      - The message number FLW 91 of the leaf step was already used by three other flow scripts and is quoted in run records, and its comment gave one step as 5 to 15 ps where the trial gave 4.9 to 5.5 ps and 8.6 to 9.4 ps at the slow corner.
      - minor
@@ -654,7 +654,7 @@ fix or the reason for none, and the test or run that covers it. A run named
      - The three trunk guides share one M7 column, and the router put the trunks of three asynchronous clocks on adjacent M7 tracks (x = 112.720, 112.784 and 112.848 um) for about 125 um. The ``clk_sonet`` trunk has 19.6 fF of its 32.1 fF as coupling to the other two. Beside it the ``clk_ring`` trunk takes 53.0 ps with 161.7 ps of slew, where CUGR's own straight route on top-leafvt-1 gave 27.2 ps and 85.2 ps, so every lane's ring pin comes 31 ps later at the slow corner and 25 ps later at the fast one, and the ``clk_sonet`` lanes 14 to 16 ps later than on top-coreflops. The timer grounds the coupling, so crosstalk between these clocks is in no figure.
      - major
      - Fixed in commit 4e22725. Each trunk takes an M7 column of three GCells between the straps at 109.09 and 119.17 um, clear of the spines' column by a GCell and of each other by at least one (109.44 to 111.15, 115.14 to 116.85 and 117.42 to 119.13 um on top-leafvt's global route). The first form of the fix cut the gap in three and put ``clk_sonet`` on the spines (row U3). The M6 runs along the driver row and the spines' row stay shared (row U4). Run top-columns is the first with the fix.
-     - helper-36's extraction of top-leafvt's first detailed route
+     - the review's extraction of top-leafvt's first detailed route
    * - T2
      - The ``clock_spine`` rule of the top's trunk and spine nets (and the lane's ``lane_trunk`` rule) does not exist as written: ``create_ndr -width {M6:0.064 M7:0.064}`` reads each entry as a layer range, the tree stage logs ODB-1009 ten times, and every routed trunk segment is 32 nm wide with default spacing. The floorplan note said double width and spacing.
      - major
@@ -664,7 +664,7 @@ fix or the reason for none, and the test or run that covers it. A run named
      - The ``clk_core`` and ``clk_ring`` trunk drivers' pins lie under the M6 strap pair at y = 233.60 to 234.27 um, so the router left them on M2, M4 and M5 outside every guide (11.8, 7.3 and 18.7 um of off-guide wire for the three trunks, against 1.3 to 2.3 um on top-coreflops), and the ``clk_ring`` trunk's resistance rose from 2,228 to 2,606 ohm.
      - minor
      - Open. A driver row clear of the straps, or the guide's M6 run moved off the strap pair, would remove the escape.
-     - helper-36's database queries
+     - the review's database queries
    * - T4
      - The trunk guides are laid after the global route's slack report and clock balance report, so ``5_1_grt.log`` describes CUGR's discarded detour (hold -83.90 ps, ``clk_sonet`` lanes at 486.6 ps slow on top-leafvt).
      - minor
@@ -674,7 +674,7 @@ fix or the reason for none, and the test or run that covers it. A run named
      - A trunk net that an ECO round frees (a violation on it, or a resized trunk or spine buffer) is routed again by plain CUGR in ``eco_route.tcl``, which does not lay the straight guides, so the detour could return without a message.
      - minor
      - Open. On top-leafvt no trunk or spine net was named in a violation in the first round, and every trunk kept its 18 guides into the first round's placed database.
-     - helper-36's query of 5_4_eco_1_placed.odb
+     - the review's query of 5_4_eco_1_placed.odb
    * - T6
      - The ECO's ``clk_sonet`` pad step runs before the extraction is read, and it printed the same 151.6 ps and swapped the same seven pads on top-coreflops, top-leafvt-1 and top-leafvt, whose ``clk_sonet`` lanes differ by up to 100 ps.
      - minor
@@ -699,22 +699,22 @@ fix or the reason for none, and the test or run that covers it. A run named
      - The kit's technology LEF restricts wire width by a width table: 24, 120, 216 nm and so on for M5, and 32, 160, 288 nm and so on for M6 and M7. The rewritten rules asked for 48 nm on M5 and 64 nm on M6 and M7. The detailed router does not check the table, but the flow's DRC deck does (M5.W.3, M6.W.3, M7.W.3), and those rules fail sign-off's DRC. Redrawn at the rules' widths, the trunk nets of release 1.4 gave 60 M5.W.3 and 8 M6.W.3 markers in the lane and 94 M6.W.3 and 6 M7.W.3 at the top, none at the drawn width. Long runs pass. The markers lie on pieces shorter than the check window (the spines' stubs to the taps, the trunks' jogs).
      - major
      - Fixed in commit 4e22725 by taking both rules out. The first start of ``make signoff`` of a29bf1d was stopped in the lane's detailed route.
-     - helper-37's DRC deck runs on redrawn copies of release 1.4's trunk nets and on test shapes
+     - the review's DRC deck runs on redrawn copies of release 1.4's trunk nets and on test shapes
    * - U2
      - The tree stage balances on ``estimate_parasitics -placement``, which takes R and C per layer and ignores a net's rule. On the tree-stage database of top-leafvt a double-width rule on the ``clk_sonet`` trunk and north spine left their wire capacitance (27.91 and 18.34 fF) and every branch latency unchanged. Routed wide, those nets would make the lanes earlier than the balance assumed, while the top's own tree stays the same, against 7.4 ps of margin in the ``clk_core`` spread.
      - major
      - Fixed by the removal in row U1. Any later wide-trunk rule needs the balance to take the trunk and spine delays from an extraction or from R and C scaled to the rule.
-     - helper-37's estimate on 4_cts.odb of top-leafvt
+     - the review's estimate on 4_cts.odb of top-leafvt
    * - U3
      - The first form of the column fix cut the strap gap in three. The middle third (113.43 to 115.14 um) lay on the three north spines, which run on M7 at x = 113.81 to 114.06 um from y = 105 to 207.5 um because every tap sits at x = 113.78 to 113.99 um. The ``clk_sonet`` trunk would have run about 100 um beside the ``clk_core`` and ``clk_ring`` spines, which moves row T1's hazard to other nets.
      - major
      - Fixed in commit 4e22725. The columns keep a GCell clear of the taps' column and of each other, and the stage stops (FLW 109) when three such columns do not fit. FLW 109 was seen to stop the script on a gap narrowed by 5 um.
-     - helper-37's queries of top-leafvt's routed database and the trunk guide log
+     - the review's queries of top-leafvt's routed database and the trunk guide log
    * - U4
      - Only the M7 run has a column of its own. The three trunks' M6 guides along the driver row overlap for about 25 um and along the spines' row for up to 8 um, so asynchronous trunks can still take adjacent M6 tracks there.
      - minor
      - Accepted. The driver row lies under the pins and the spines' row holds all six spine buffers, and the shared runs are about a fifth of each trunk. The script's comment says that only the M7 runs are separate.
-     - helper-37's reading of the guides on top-leafvt's global route
+     - the review's reading of the guides on top-leafvt's global route
    * - U5
      - The rules' spacing (48 nm on M5, 64 nm on M6 and M7) lay under the kit's spacing beside a wide wire (72 nm), so the router would have used the table and the read-back checked a value that had no effect.
      - minor
@@ -724,22 +724,22 @@ fix or the reason for none, and the test or run that covers it. A run named
      - Two checks passed without proving the result. The rule read-back proved the rule's contents but not that the routed trunks were wide. The ``clk_sonet`` pad step stops on its fast bound with only a report line, so a route that starts more than about 150 ps behind at the slow corner ends over the 90 ps bound without a warning.
      - minor
      - Fixed in commit 4e22725 for the pad step, which now warns (FLW 110) when it ends over its slow bound. The read-back went with the rules.
-     - helper-37's replay of the pad step on top-leafvt's first route
+     - the review's replay of the pad step on top-leafvt's first route
    * - X1
      - The global route's capacity cut on M2 to M5 was asked for by ``set_global_routing_region_adjustment`` over the lanes and channels only. CUGR reads no region adjustment. With the region over the lanes, over the whole die, over the top strip alone, or with no region, the guide files on top-columns-2's tree-stage database are byte-identical (overflow 104, 311,515 um). The change therefore removed the cut everywhere, and its comment and commit message described a cut that did not exist. Nothing in the stage checked that the cut took effect.
      - major
      - Fixed in commit 6819ab4. The region call is gone and the comment says that M2 to M5 carry no cut. The global route of the same database then writes a byte-identical ``5_1_grt.odb`` and guide file. The ECO rounds read the same script through CUGR, and we did not run them at 6819ab4.
-     - helper-38's global routes of the tree-stage database with five settings, and a route with the corrected script
+     - the review's global routes of the tree-stage database with five settings, and a route with the corrected script
    * - X2
      - Without the cut three lane crossings lost their M7 runs. ``net6749`` to ``net6751`` (drivers ``place6750`` to ``place6752`` in the channel between lanes 1 and 2, loads in counter unit 2 at about (100, 232) um) run about 316 um on M4 and M3, down the die's west edge column, where the old cut gave them 119 to 170 um on M7. Their loads are the ten worst slew pins of the global route (627 to 636 ps against 320 ps), and the worst path through them takes 387.8 ps from the lane pin to ``_33068_/Y`` against 124.2 ps. They are the only such nets among 564 signal nets that cross a lane.
      - major
      - Fixed in commit f01c005, after release 1.6. A lane crossing without an M7 guide after the global route or an ECO round's route gets a straight route with an M7 column at its driver, as the trunks do. On the first route the three nets' load slew fell from 306 to 417 ps to 173 to 235 ps, and run top-crossings passed the top's sign-off and the own targets from the global route on. Release 1.7 (commit 3e7c5e3, run top-clearance) carries the change with the fixes of rows Z1 to Z4 and D1 to D7, from one clean ``make signoff``. A fresh review of the change gave rows Z1 to Z7, whose two major rows are latent on top-crossings. Before that fix the ECO's repair took these nets' slew. A die-wide cut of 0.5 (five detours, setup -175.4 ps) and M3 and M5 blocked in the edge columns (overflow 982, hold -132.5 ps) did worse.
-     - helper-38's guide analysis of the tree-stage database's global routes
+     - the review's guide analysis of the tree-stage database's global routes
    * - X3
      - The commit message gave overflow as 104 against 211. The 211 is counted against the capacity that the cut left, and the 104 against the full one. Counted against the full capacity on both, the tracks over capacity fall from 152.5 to 117.7.
      - minor
      - Fixed in the run record of top-region, which gives both counts.
-     - helper-38's reading of the GCell capacity and usage stored in the database
+     - the review's reading of the GCell capacity and usage stored in the database
    * - X4
      - The region call left 726 ``GRT-0113`` warnings in every global route and ECO round, which buried the other warnings of those logs.
      - minor
@@ -749,32 +749,32 @@ fix or the reason for none, and the test or run that covers it. A run named
      - The first form of the gate pad step (commit 771397e) took the pad off before the round recorded its nets' pin sets. The tap net of lane 4's gate (``clk_core_tap4_net``) then counted as unchanged, so it kept its guides, which covered the gate's input gcell on M6 only, and its extraction from before the edit, which ends at the removed pad's input and leaves ``u_clock_mux4.u_gate_core/A`` without a wire for the round's repair and hold repair.
      - major
      - Fixed in commit d418d9d. The pin sets are taken before the step, and after a removal the round reads the kept extraction, which estimates the changed nets. On top-gatepad the round reads the extraction of 48,266 nets and estimates one, the tap net, which loses its guides and is routed again. The first start of ``make signoff`` of 771397e and its incremental start were stopped before the ECO's route.
-     - helper-39's reading of the step against the first route's guides and SPEF of top-region, and 5_4_eco_1.log of top-gatepad
+     - the review's reading of the step against the first route's guides and SPEF of top-region, and 5_4_eco_1.log of top-gatepad
    * - Y2
      - The step compares a padded gate branch with the latest unpadded gate branch, not with the limit on the latest register (350 ps) or with the spread over every register. With the global route's branch figures of top-region (where the balance's figures for the mux flops and lane pins lie later than the gates), it would take lane 4's pad off without moving the latest register and make lane 4 the earliest branch.
      - minor
      - Accepted for this form. In flat timing of top-region the latest register (``u_lane4/u_analysis.u_crc_terms.open_residue[20]``, 357.9 ps) lies behind lane 4's gate, and the balance's flop figures carry a 25 ps lead that flat timing does not see. The flat targets check both limits after the step, and their result on top-gatepad is in the run record. A form that tests the limit itself would need flat figures in the ECO round.
-     - helper-39's case on 5_1_grt.log of top-region, and flat_fab_slow of top-region
+     - the review's case on 5_1_grt.log of top-region, and flat_fab_slow of top-region
    * - Y3
      - Pads come off until the branch is at or below the reference, with no rounding to the nearest, so a branch can end almost one pad early.
      - minor
      - Accepted. On top-gatepad lane 4's branch lay 8.5 ps behind the reference, and its pad's share was 21.8 ps, so rounding to the nearest would have kept the pad and with it the miss of the 350 ps limit. The spread over every register, which an early branch widens, is checked by the flat targets. On top-gatepad lane 4's earliest register became the earliest of all (306.8 ps, 1.9 ps before the top's own), and the spread fell from 46.4 to 39.8 ps.
-     - helper-39's case, and 5_4_eco_1.log of top-gatepad
+     - the review's case, and 5_4_eco_1.log of top-gatepad
    * - Y4
      - With every gate branch padded there is no reference, and the step did nothing without a warning. It also gives no warning when the reference itself lies over 350 ps.
      - minor
      - The first case warns (FLW 113) since commit d418d9d. The second stays open, because the branch figure uses the lane view's mean register latency and not the latest register, so it cannot be held to 350 ps.
-     - helper-39's reading of the step
+     - the review's reading of the step
    * - Y5
      - The step decides at the slow corner only. Taking a pad off also makes the lane's clock earlier at the fast corner (roughly 10 to 15 ps for a 23.6 ps pad), so the lane's east outputs and ``scan_out`` lose hold margin.
      - minor
      - The round's own hold repair runs after the step on the new extraction (65 endpoints before repair, 3 hold buffers, as on top-region). On top-gatepad hold is met by 14.3 ps at sign-off and by 7.3 ps flat at the fast corner, as on top-region (14.4 and 7.3 ps). We did not list the slack at lane 4's east outputs.
-     - helper-39's reading of the step, and 5_4_eco_1.log of top-gatepad
+     - the review's reading of the step, and 5_4_eco_1.log of top-gatepad
    * - Y6
      - Each pad's share is measured with every pad in place, so for the second pad of a chain and later ones the share is an estimate, and the figure that the report line gives after the removal is not measured again. The step's comment says that the tree stage pads gate branches towards the latest one, while it pads the top, lane pin and gate branches towards the latest of those three kinds.
      - minor
      - Accepted. Only single pads occur on the gate branches in our runs. The comment stays as it is in the release commit, so that the ECO stage's inputs do not change after the release run.
-     - helper-39's reading of the step and of post_cts.tcl
+     - the review's reading of the step and of post_cts.tcl
    * - Y7
      - The kept extraction still carries the coupling capacitors of other nets to the removed pad's output net, and each read of it gives one ``STA-1650`` warning per such capacitor (144 in the first round of top-gatepad). Those couplings are dropped until the round's new route.
      - minor
@@ -784,22 +784,22 @@ fix or the reason for none, and the test or run that covers it. A run named
      - The crossing test takes a net as crossing lane k only with pins below the lane's lower edge and above its upper edge. Lane pins on a lane's north face lie 0.096 um inside the lane, so a net from below lane k to a pin on its north face is never examined (``ring_ack[2]``, from lane 1's ``ring_out_ack`` at y = 180.53 um to lane 2's ``ring_in_ack`` at y = 154.61 um). Of 379 such nets the test finds 8, and the whole ring daisy chain is missed. All 371 have M7 guides on release 1.6 and on top-crossings.
      - major
      - Fixed in commit ba6913d. A pin within one GCell of a lane's edge counts as outside that lane. With ports (row Z4) the test examines 935 lane crossings on top-crossings' tree-stage database and still finds the same three without M7. A lane pin's run then needs a row clear of the lane (row D1).
-     - helper-40's queries of the 5_1_grt.odb of top-crossings and top-gatepad, helper-41's check of every lane pin (no pin on a south face, and the west and east pins at least 1.818 um from a lane's top and bottom edges)
+     - the review's queries of the 5_1_grt.odb of top-crossings and top-gatepad, the review's check of every lane pin (no pin on a south face, and the west and east pins at least 1.818 um from a lane's top and bottom edges)
    * - Z2
      - The M7 column is one GCell wide at the driver's column and ignores the power straps. Six GCell columns (65.55, 119.13, 129.96, 140.79, 226.86 and 280.44 um) have no free M7 track under a VDD and VSS strap pair, and nine crossing drivers lie in one of them (``place6744`` at (140.87, 155.39) um among them). A net straightened there would get a column with no track.
      - major
      - Fixed in commit ba6913d. The column moves to the nearest one that has an M7 track clear of the straps, each strap widened by the spacing that the spacing table asks beside its width (0.072 um beside a 0.288 um strap) and by half a wire. The six columns above have no such track, and eight more (33.06, 43.89, 54.72, 151.62, 194.37, 205.20, 216.03 and 269.61 um) have none either. Commit 38335a1 counts the other nets' guides row by row (row D3). A first form of the rule, not committed, called a column full when straps covered half of it or any clock guide lay in it, and moved ``net6750`` from 143.07 to 142.50 um.
-     - helper-40's strap and track count on the trial's database, helper-41's independent count, equal on all 495 columns
+     - the review's strap and track count on the trial's database, the review's independent count, equal on all 495 columns
    * - Z3
      - A driver's column can fall in a clock trunk or spine column (14 crossing drivers lie there, ``ring_addr[137]`` to ``[141]`` among them), which would put a data net beside a trunk, the case of row T1.
      - minor
      - Fixed in commits 38335a1 and 3e7c5e3 after a first form in ba6913d (rows D2, D3 and D5). A clock guide of over 10 um in a column or beside it rules the column out. On top-crossings' tree-stage database this moves the three straightened nets from beside the top's ``clk_core`` root nets (``clk_core_top_net``, 26.8 um at 141.93 um, and ``clknet_0_clk_core_top_net``, 21.1 um at 144.21 um) to 143.07 and 145.35 um.
-     - helper-40's query of the trial's database, the global route of that database with commit 38335a1
+     - the review's query of the trial's database, the global route of that database with commit 38335a1
    * - Z4
      - Nets with a top-level port are never examined, because the test reads instance pins only (59 crossings, the scan ports).
      - minor
      - Fixed in commit ba6913d. Ports count as pins, and an input port drives its net. None of the 59 has a port inside a lane's rows, and every one has an M7 guide today.
-     - helper-41's query of the global route of commit ba6913d
+     - the review's query of the global route of commit ba6913d
    * - Z5
      - Each row of loads gets its own M6 run back to the driver's column, so ``net6749`` and ``net6751`` each carry two parallel M6 runs of about 40 um in the final DEF where one would do.
      - minor
@@ -809,7 +809,7 @@ fix or the reason for none, and the test or run that covers it. A run named
      - A lane pin that is a load outside the driver's column gets an M6 run inside the lane's M6 blockage. The pin stack itself matches what CUGR builds.
      - minor
      - Open. No such net was straightened on top-crossings.
-     - helper-40's reading of the script
+     - the review's reading of the script
    * - Z7
      - The global route's own slew report still shows the detour (633 to 636 ps on the three nets' loads), because its parasitics are estimated before the guides change. The script's GCell procedure copies the one in the trunk guide script.
      - minor
@@ -819,44 +819,44 @@ fix or the reason for none, and the test or run that covers it. A run named
      - A lane pin on a lane's north face lies on M5 just inside the lane, and its GCell row lies mostly or wholly inside the lane, where the lane blocks M6 from 5.752 to 276.128 um. The straight route put the pin's M6 run in that row. In a CUGR rerun in memory on top-crossings' tree-stage database, ``net10055`` (``u_lane3/scan_in[2]`` to ``hold10056/Y``) went round the west edge and got an M6 guide whose nine tracks all lie at or under lane 3's top edge. Per lane 55 to 138 crossings have such a pin, and the part of the pin's row outside the lane is 0 to 360 nm.
      - major
      - Fixed in commit 38335a1. A lane pin on a north or south face takes a stack up to M5 in its own GCell, an M5 guide to the first row clear of the lane, and its M6 run there. A pin on a west or east face keeps the net's CUGR guides, with warning FLW-0116. In the rerun ``net10055``'s run lies in the row from 128.82 to 129.39 um, above lane 3's edge at 128.79 um. No net straightened on the flow's own global route has a lane pin, so the flow's guides do not change for this row.
-     - helper-41's probes and in-memory CUGR rerun (not the flow's global route, 479 overflow against 104)
+     - the review's probes and in-memory CUGR rerun (not the flow's global route, 479 overflow against 104)
    * - D2
      - The clock rule of commit ba6913d rejected only a column that a clock guide overlaps, so a column right beside a trunk passed. On a route of the same trunk guides the ``clk_core`` trunk's wire lies on its guide's last track at 111.104 um, one pitch from the first track of the column at 111.15 um, along up to 128 um.
      - major
      - Fixed in commit 38335a1. A clock guide of over 10 um rules out its column and the neighbouring ones.
-     - helper-41's query of a first detailed route with the same trunk guides
+     - the review's query of a first detailed route with the same trunk guides
    * - D3
      - The clock rule of commit ba6913d fired on every M7 guide of a clock net, which the top's tree has all over its area as stubs of two to twelve GCells, and other nets' guides were counted over the whole span instead of per row. In the rerun ``net7010``'s driver column at 134.52 um had nine clear tracks and three users and was rejected for six stubs, and the net went 12 GCells east. A sweep on top-crossings' database moved one driver 19 GCells.
      - major
      - Fixed in commit 38335a1. Users are counted row by row, and a clock guide of 10 um or less counts as one user. In the rerun ``net7010`` and ``net10055`` keep their drivers' columns.
-     - helper-41's in-memory rerun and sweep, the same rerun with commit 38335a1
+     - the review's in-memory rerun and sweep, the same rerun with commit 38335a1
    * - D4
      - The strap test ignores a strap's extent in y, and a net without a driver is skipped without being counted. The column search has no distance limit, though its log line names the chosen and the driver's column.
      - minor
      - Accepted. Every M7 strap runs from 2.151 to 282.159 um, and no crossing net lacks a driver.
-     - helper-41's query of the global route of commit ba6913d
+     - the review's query of the global route of commit ba6913d
    * - D5
      - The 10 um clock rule of commit 38335a1 measured each guide, but CUGR splits a clock's run at its branch points. ``clknet_1_1__leaf_clk_ring_top_net`` runs 12.54 um unbroken in the column at 135.09 um as guides of 7.98, 2.85 and 2.85 um, so that column and its west neighbour passed. There are 15 such runs over 10 um made only of shorter guides, up to 24 um.
      - major
      - Fixed in commit 3e7c5e3. A clock net's guides that touch in one column are joined before the rule measures them. The columns at 134.52 to 135.66 um are now ruled out over rows 226 to 400. No net straightened today spans those rows, and the global route's guides did not change.
-     - helper-42's probes of the global route of commit 38335a1, our probe of the same database with commit 3e7c5e3
+     - the review's probes of the global route of commit 38335a1, our probe of the same database with commit 3e7c5e3
    * - D6
      - Any block counted as a lane in the run row rule, so a crossing to one of the 24 SRAMs would have warned that a pin lies on a lane's west or east face and kept its detour (4,376 SRAM pins), or moved the run row of 120 SRAM pins.
      - minor
      - Fixed in commit 3e7c5e3. Only a pin of a ``pmon_lane`` instance takes a row outside its block. No crossing has an SRAM pin today.
-     - helper-42's query of the global route of commit 38335a1
+     - the review's query of the global route of commit 38335a1
    * - D7
      - The column search sorted its two candidates as text, so from column 100 it tried 101 before 99, against its comment.
      - minor
      - Fixed in commit 3e7c5e3. The candidates are sorted as integers.
-     - helper-42's reading and probe
+     - the review's reading and probe
    * - D8
      - A lane pin still gets guides from M1 to M4 in its own GCell, 92 to 95% of which lies under the lane's blockage.
      - minor
      - Accepted. The guides are unused but harmless, and ``net10055``'s 16 guides form one connected group in the rerun.
-     - helper-42's connectivity check of the in-memory rerun
+     - the review's connectivity check of the in-memory rerun
    * - D9
      - The M6 runs are not checked for capacity. The three straightened nets' runs are 44 um long, because the column sits at the driver's x and the loads lie near x = 100 um. In the M6 rows 406 and 408, which have 9 tracks each, other nets' guides reach at most 8 and 9 nets per GCell, and with the runs 11, so 20 GCells in each row exceed the track count where none did.
      - major
      - Open. The fault predates the fixes of rows Z1 to Z4 and D1 to D7. A column chosen between the driver and the loads, or runs moved to rows with free M6 tracks, would answer it. The detailed routes of top-crossings and of the release run were made with these runs.
-     - helper-42's M6 guide count on the global route of commit 38335a1
+     - the review's M6 guide count on the global route of commit 38335a1
