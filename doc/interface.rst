@@ -267,6 +267,7 @@ Addresses: ``addr[15:12]`` is 0 for the top's station and ``8 + k`` for lane
 ``k``. ``addr[11:0]`` is the register number. A station owns every register
 number of its station: a read of an unlisted number returns 0, and a write to
 it or to a read-only register is ignored, in both cases with ``ack`` set.
+Bits outside a register's fields read 0 and are ignored on a write.
 
 Top registers
 ~~~~~~~~~~~~~
@@ -323,6 +324,13 @@ Top registers
      -
      - counter bits 63 to 32 (octet counters read 0 above bit 45)
 
+``CLOCK_STATUS`` and busy pass two ``clk_ring`` flops, so a read shows a change
+at most 3 ``clk_ring`` cycles after it. Bit 16 is set at most 20 ``clk_core``
+cycles after the last rising edge of ``clk_sonet`` and cleared at most 4
+``clk_core`` cycles after its first. Busy is set at most 4 ``clk_core`` cycles
+after ``rst_core_n`` falls and cleared at most 67 ``clk_core`` cycles after it
+rises.
+
 Counter banks and indices:
 
 .. list-table::
@@ -348,7 +356,9 @@ Counter banks and indices:
 A counter wraps at its width. A read of an index that no record can reach
 returns that word of the SRAM, which is zero after the clear. Bank 3, and bank 2
 at an index of 32 or more, hold no counter and read 0. While ``ready`` is low,
-``COUNTER_LOW`` and ``COUNTER_HIGH`` read 0.
+``COUNTER_LOW`` and ``COUNTER_HIGH`` read 0. ``rst_ring_n`` abandons a pending
+counter read and clears ready, and ``COUNTER_ADDR`` keeps its value. Power-on
+acts as ``rst_ring_n``, so ready is 0 until the first read is answered.
 
 Lane registers
 ~~~~~~~~~~~~~~
@@ -399,11 +409,14 @@ Lane registers
      - 0
      - the snapshot
 
-Runt and drop counters are 32 bits and wrap. A snapshot of a channel number
+Runt and drop counters are 32 bits and wrap. A runt is counted at most 8 lane
+cycles after the word that closes it was sampled. A snapshot of a channel number
 from ``CHANNELS`` to 14 reads 0. The count is taken on the lane's clock between
 the ack of the ``SNAP_SELECT`` write and the rise of ready, which comes within
-200 ns while the lane clock runs. ``rst_ring_n`` abandons a pending snapshot and
-clears ready, and ``SNAP_SELECT`` and ``SNAP_DATA`` keep their values.
+200 ns while the lane clock runs and the lane is out of reset. A request that
+meets a lane reset is answered within 200 ns of the lane's release, with the
+count taken after it. ``rst_ring_n`` abandons a pending snapshot and clears
+ready, and ``SNAP_SELECT`` and ``SNAP_DATA`` keep their values.
 
 Where requests meet
 -------------------

@@ -200,7 +200,11 @@ toggle flop are reset only at power-on, and the detector powers up in the
 stopped state, so a lane clock cannot stick high through power-on on a board
 whose ``clk_sonet`` is idle. Note that a ``clk_sonet`` that stops for longer
 than 16 ns and restarts inside the detector's latency can give one short pulse
-on SONET lanes, which must then be reset.
+on SONET lanes, which must then be reset. After a longer stop the SONET
+branches come back once the detector sees ``clk_sonet`` run, and the SONET lanes
+continue where they stopped, open frames included. The first three rising
+edges of ``clk_sonet`` after the restart do not reach those lanes, so words
+sent on them are not sampled.
 
 The mode SDCs hold only the dead branch's enable at 0: FAB holds the SONET
 branch, SONET the core branch, and shift sets ``test_mode`` and ``scan_en``. No
@@ -263,7 +267,10 @@ running. That covers two synchronizer flops in every clock (30 ns on
 fields (100 ns), the record FIFO's handshake between its two sides, and a
 counter read that was requested just before ``rst_ring_n`` and is answered
 just after the station leaves reset (up to 274 ns with 12 channels). Power-on
-needs all four resets asserted together for the same 300 ns.
+needs all four resets asserted together for the same 300 ns. All four resets
+are asserted together only for a power-on, for at least 300 ns. While two
+resets are asserted, a third is asserted no sooner than 10 ns after the fourth
+is released.
 
 The top does not pass ``rst_sonet_n`` to a lane pin directly. For each lane a
 flop on ``clk_ring`` is set while the synchronized ``rst_sonet_n`` is asserted

@@ -124,9 +124,10 @@ The three nets on the first detailed route, with its extraction at the slow corn
      - 484.6 ps (lane 1)
      - 484.4 ps (lane 1)
 
-The scan flush (3 lane and 26 top chains), the four-state runs, the switch test, the switch test
-with routed delays, the reset glitch test and the lane input slew check (0 of 1,600 inputs over
-320 ps) passed in the same ``make signoff``. ``make views`` wrote the 22 hand-off files from the
+The scan flush (3 lane and 26 top chains) and the switch test on the final netlists, the switch
+test with routed delays (with each limit lowered to the steady phase), the lane input slew check
+(0 of 1,600 inputs over 320 ps), and the four-state runs and the reset glitch test on the RTL
+passed in the same ``make signoff``. ``make views`` wrote the 22 hand-off files from the
 same build afterwards.
 
 What failed or was not done

@@ -88,7 +88,7 @@ scheme = "reset"
 from = ["rst_core_n", "rst_lane_n", "rst_ring_n", "rst_sonet_n"]
 to = ["u_sonet_watch.u_reset_sync_power_core.stage1", "u_sonet_watch.u_reset_sync_power_sonet.stage1",
       "u_station.u_reset_sync_power.stage1"]
-reason = "power-on is the four pins asserted together, synchronized into clk_core and clk_sonet for the clock-stop detector and into clk_ring for the station"
+reason = "power-on is the four pins asserted together, synchronized into clk_core and clk_sonet for the clock-stop detector and into clk_ring for the station. Each domain decides alone, which the reset limit of the specification (section Resets) makes safe. All four are asserted together only for a power-on, for at least 300 ns, and while two are asserted a third is asserted no sooner than 10 ns after the fourth is released."
 
 [[crossing]]
 scheme = "reset"
