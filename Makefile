@@ -139,8 +139,11 @@ top-clock-netlist:
 	  opt_clean -purge; \
 	  write_verilog -noattr -noexpr $(TOP_CHECK_NETLIST)"
 
+LANE_LAYOUT_CHECK := env CHECK_STAGE=layout CHECK_FLOORPLAN_ODB=$(LANE_RESULTS)/2_floorplan.odb \
+  CHECK_PENDING=$(CURDIR)/signoff/pending
+
 check-lane: top-clock-netlist
-	env CHECK_STAGE=layout CHECK_ODB=$(LANE_RESULTS)/3_place.odb PIN_ORDER=$(CURDIR)/doc/pin_order.rst \
+	$(LANE_LAYOUT_CHECK) CHECK_ODB=$(LANE_RESULTS)/3_place.odb PIN_ORDER=$(CURDIR)/doc/pin_order.rst \
 	  CHECK_WRITE_LEF=$(LANE_LEF) $(LANE_CHECK) RUN_LOG_NAME_STEM=check_layout
 	for mode in $(LANE_MODES); do \
 	  env CHECK_STAGE=constraints CHECK_MODE=$$mode CHECK_ODB=$(LANE_RESULTS)/3_place.odb \
@@ -162,19 +165,30 @@ check-lane-faults:
 	mkdir -p $(LANE_FAULTS)
 	sed 's/in_data\[0:63\]/in_data[TMP]/; s/in_data\[64:127\]/in_data[0:63]/; s/in_data\[TMP\]/in_data[64:127]/' \
 	  doc/pin_order.rst > $(LANE_FAULTS)/pin_order_swapped.rst
-	! env CHECK_STAGE=layout CHECK_ODB=$(LANE_RESULTS)/3_place.odb PIN_ORDER=$(LANE_FAULTS)/pin_order_swapped.rst \
+	! $(LANE_LAYOUT_CHECK) CHECK_ODB=$(LANE_RESULTS)/3_place.odb PIN_ORDER=$(LANE_FAULTS)/pin_order_swapped.rst \
 	  $(LANE_CHECK) RUN_LOG_NAME_STEM=fault_pin_order
 	sed 's/``ring_in_addr\[0:15\]`` interleaved with ``ring_out_addr\[0:15\]``/``ring_out_addr[0:15]`` interleaved with ``ring_in_addr[0:15]``/' \
 	  doc/pin_order.rst > $(LANE_FAULTS)/pin_order_ring.rst
 	! cmp -s doc/pin_order.rst $(LANE_FAULTS)/pin_order_ring.rst
-	! env CHECK_STAGE=layout CHECK_ODB=$(LANE_RESULTS)/3_place.odb PIN_ORDER=$(LANE_FAULTS)/pin_order_ring.rst \
+	! $(LANE_LAYOUT_CHECK) CHECK_ODB=$(LANE_RESULTS)/3_place.odb PIN_ORDER=$(LANE_FAULTS)/pin_order_ring.rst \
 	  $(LANE_CHECK) RUN_LOG_NAME_STEM=fault_pin_order_ring
 	echo 'read_db $(LANE_RESULTS)/3_place.odb; \
 	  foreach iterm [[lindex [[ord::get_db_block] getInsts] 0] getITerms] { if {[$$iterm getSigType] eq "POWER"} { $$iterm disconnect } }; \
 	  write_db $(LANE_FAULTS)/floating_supply.odb' > $(LANE_FAULTS)/floating_supply.tcl
 	openroad -no_splash -exit $(LANE_FAULTS)/floating_supply.tcl
-	! env CHECK_STAGE=layout CHECK_ODB=$(LANE_FAULTS)/floating_supply.odb PIN_ORDER=$(CURDIR)/doc/pin_order.rst \
+	! $(LANE_LAYOUT_CHECK) CHECK_ODB=$(LANE_FAULTS)/floating_supply.odb PIN_ORDER=$(CURDIR)/doc/pin_order.rst \
 	  $(LANE_CHECK) RUN_LOG_NAME_STEM=fault_supply
+	echo 'read_db $(LANE_RESULTS)/2_floorplan.odb; \
+	  set count 0; \
+	  foreach inst [[ord::get_db_block] getInsts] { \
+	    if {[[$$inst getMaster] getType] eq "CORE" && [incr count] % 5 == 0} { odb::dbInst_destroy $$inst } }; \
+	  write_db $(LANE_FAULTS)/sparse_floorplan.odb' > $(LANE_FAULTS)/sparse_floorplan.tcl
+	openroad -no_splash -exit $(LANE_FAULTS)/sparse_floorplan.tcl
+	: > $(LANE_FAULTS)/pending_empty
+	! env CHECK_STAGE=layout CHECK_FLOORPLAN_ODB=$(LANE_FAULTS)/sparse_floorplan.odb CHECK_PENDING=$(LANE_FAULTS)/pending_empty \
+	  CHECK_ODB=$(LANE_RESULTS)/3_place.odb PIN_ORDER=$(CURDIR)/doc/pin_order.rst \
+	  $(LANE_CHECK) RUN_LOG_NAME_STEM=fault_utilization
+	grep "FAIL utilization at the floorplan" $(LANE_WORK)/logs/asap7/pmon_lane/base/fault_utilization.log
 	sed 's/rec_ready/rec_redy/' constraints/pmon_lane/fab.sdc > $(LANE_FAULTS)/fab_misspelled.sdc
 	! env CHECK_STAGE=constraints CHECK_MODE=fab CHECK_ODB=$(LANE_RESULTS)/3_place.odb \
 	  CHECK_SDC=$(LANE_FAULTS)/fab_misspelled.sdc $(LANE_CHECK) RUN_LOG_NAME_STEM=fault_constraint

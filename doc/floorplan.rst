@@ -10,7 +10,8 @@ holds the lane's clock mux.
 The outline was fixed at RTL freeze from the routed areas of the first full pass (runs
 lane-signoff and top-spine): 52% in the lane and 54% in the top strip, with the channels and edge
 columns kept. The specification's limits hold the lane die to at most 6,370 um2 and the top die to
-at most 79,900 um2. The die is square.
+at most 79,900 um2. The die is square. With the cells of the release the two strips fall short of
+the 52% and 54% design point, a miss that the specification lists (section Targets).
 
 .. list-table:: Regions
    :header-rows: 1
@@ -80,8 +81,10 @@ rail vias that would stick out of the die and turns the rail ends into M1 and M2
 The floorplanner snaps the core to whole sites and rows, so one row is the smallest margin at
 the north and south edges.
 
-The lane is placed at a density of 0.62. The floorplan check allows a placed utilization of up
-to 60% of the core, which leaves room for the clock tree and the hold buffers.
+The lane is placed at a density of 0.62. The floorplan check holds the placed density to at most
+60% of the core, which leaves room for the clock tree and the hold buffers, and the utilization
+at the floorplan to its design point. It reports the design point's miss as such while the
+pending list of sign-off carries it, and fails otherwise.
 
 Pins
 ~~~~

@@ -227,14 +227,15 @@ continue across the change, and no word is lost. The other lanes are not
 affected. The enables change only while their own clock is low, so no high
 pulse is cut. The switch test checks in a netlist simulation that no lane clock
 high or low time falls under 500 ps. The switch timing test repeats this with
-the routed delays, where the clock path from the pin to each lane delays a
-falling edge more than a rising one. On top-spine the steady low phase of
-``clk_core`` at the lane pins was 483.0 ps at the slow corner and 486.8 ps at
-the fast one, so that test takes the steady phase as its limit where it is
-under 500 ps, and the 500 ps figure itself is not met at the lane pins. The
-high and low times of a 1 GHz clock add up to 1000 ps, so both reach 500 ps
-only where the path from the pin delays a rising and a falling edge exactly
-alike.
+the routed delays, and there the 500 ps figure is not met. The clock path from
+the pin to each lane delays a falling edge more than a rising one, so the
+steady low phase of ``clk_core`` at the lane pins is under 500 ps before any
+change (484.4 ps at the slow corner and 490.3 ps at the fast one, both at lane
+1 on top-clearance). The high and low times of a 1 GHz clock add up to
+1000 ps, so both reach 500 ps only where the path from the pin delays a rising
+and a falling edge exactly alike. The miss stands in the sign-off pending
+list. A second run of the same test takes each steady phase as the limit of
+its level and shows that no change makes a phase shorter than the steady one.
 
 Resets
 ------
@@ -399,9 +400,9 @@ after the sign-off runs of the lane and the top.
    * - Lane latency, west pins to east pins
      - at most 10 lane cycles, the same in FAB and SONET
    * - ``clk_core`` skew and insertion
-     - 80 ps and 350 ps
+     - skew at most 80 ps, insertion 350 ps to match the neighbours
    * - Skew and insertion of each lane clock
-     - 100 ps and 600 ps
+     - skew at most 100 ps, insertion 600 ps to match the neighbours in FAB and SONET
    * - Every register on ``clk_core`` in FAB, top and lanes together, slow corner
      - insertion at most 350 ps, spread at most 80 ps
    * - Every register on ``clk_sonet`` in SONET, top and lanes together, slow corner
@@ -411,7 +412,7 @@ after the sign-off runs of the lane and the top.
    * - SLVT cells of each level
      - at most 35% of its logic cells
    * - Utilization of the lane strip and of the top strip at the floorplan
-     - at most 52% and 54%
+     - 52% and 54%, each within one point below
    * - Height of each channel between strips
      - at most 10 um
    * - Static IR drop of each rail, top and lane added
@@ -443,7 +444,16 @@ figures are read as follows.
   own netlist, with each level's extracted parasitics, and with the clocks
   propagated from the top's pins. Insertion is the late latency of a
   register's active edge, 5% derate included, and skew is the spread of those
-  latencies over the registers of one tree. The ``clk_core`` tree holds the
+  latencies over the registers of one tree. A tree's insertion is that of its
+  latest register. At the slow corner it must match the neighbours' trees, so
+  it lies at its figure or at most one skew figure under it (``clk_core`` in
+  every mode, each lane clock in FAB and SONET). At the fast corner and for the
+  lane clocks in shift the figure is a ceiling. The lane clocks miss this
+  target, because they are built to the ``clk_core`` insertion. In FAB a lane
+  clock is ``clk_core``, and every register of a clock is balanced to one
+  insertion for the top's port reference, so 600 ps in FAB would put the lane
+  registers about 250 ps behind the top's ``clk_core`` registers. The miss
+  stands in the sign-off pending list. The ``clk_core`` tree holds the
   top's ``clk_core`` registers and those on each lane's ``clk_core`` pin. A
   lane clock holds the registers on that lane's ``clk_lane`` pin. Register
   files count as macros, not registers.
@@ -453,14 +463,18 @@ figures are read as follows.
   alone. For the top it is taken over the top's own registers, as in the top's
   sign-off run, and the port registers include the lane registers that the
   top's ports reach in flat timing.
-- Utilization is judged as the floorplan sizes the strips: the logic cells of
-  the floorplan database, after the scan swap and before placement, plus the
-  macros, over the region's area. Taps and fill are left out. The lane strip
-  is the lane's core. The top strip starts one lane pitch above the bottom of
-  lane 0 and ends at the top edge of the die. The routed utilization of every
-  region (cells and taps over its area) is reported beside it without a
-  limit, and so are the channels, the west and east columns and the margin
-  under lane 7.
+- Utilization is a design point, not a ceiling. It is judged as the
+  floorplan sizes the strips: the logic cells of the floorplan database, after
+  the scan swap and before placement, plus the macros, over the region's area.
+  Taps and fill are left out. The lane strip is the lane's core. The top strip
+  starts one lane pitch above the bottom of lane 0 and ends at the top edge of
+  the die. The routed utilization of every region (cells and taps over its
+  area) is reported beside it without a limit, and so are the channels, the
+  west and east columns and the margin under lane 7. The release misses the
+  design point (48.1% in the lane strip and 43.9% in the top strip, release
+  1.7), because the outline was fixed at RTL freeze from the routed areas of
+  lane-signoff and top-spine, which held more cells than the release. The miss
+  stands in the sign-off pending list.
 - The IR drop of a rail is the sum of the static drops that the two levels'
   whole sign-off runs report for it.
 - Flat slack is read with the top's mode SDC. In FAB and shift a lane clock is

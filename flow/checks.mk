@@ -152,8 +152,8 @@ SWITCH_TIMING_SDF_fast ?= $(SWITCH_TIMING_WORK)/pmon_top_fast.sdf
 SWITCH_TIMING_CORNERS ?= slow fast
 SWITCH_TIMING_CHANGES ?= 100
 SWITCH_TIMING_LIMIT_PS ?= 500
-# Empty: each level's limit is lowered to its steady width when that is shorter. 1: the limit
-# stays at SWITCH_TIMING_LIMIT_PS (check-switch-timing-500, a listed miss).
+# Empty: each level's limit is lowered to its steady width when that is shorter, which checks that
+# a change makes no phase shorter than the steady one. 1: the limit stays at SWITCH_TIMING_LIMIT_PS.
 SWITCH_TIMING_FIXED_LIMIT ?=
 SWITCH_TIMING_LOG = $(SWITCH_TIMING_WORK)/$(1)$(if $(SWITCH_TIMING_FIXED_LIMIT),_fixed).log
 
@@ -192,9 +192,8 @@ check-switch-timing: $(foreach corner,$(SWITCH_TIMING_CORNERS),$(SWITCH_TIMING_S
 	  || failed="$$failed $(corner)";) \
 	if [ -n "$$failed" ]; then echo "check-switch-timing: failed at$$failed"; exit 1; fi
 
-# The requirement's reading of the switch test: no clk_lane phase under 500 ps, with the limit
-# never lowered to the steady width. It fails on the steady duty distortion of the clock path and
-# is not part of make signoff (a listed miss in the README).
+# The switch test's own limit: no clk_lane phase under 500 ps, steady phases included. It fails on
+# the duty distortion of the clock path and stands in signoff/pending.
 check-switch-timing-500:
 	$(MAKE) --no-print-directory check-switch-timing SWITCH_TIMING_FIXED_LIMIT=1
 

@@ -19,6 +19,7 @@ signoff:
 	$(MAKE) --no-print-directory check-xprop || status=1; \
 	$(MAKE) --no-print-directory check-switch || status=1; \
 	$(MAKE) --no-print-directory check-switch-timing || status=1; \
+	$(MAKE) --no-print-directory check-switch-timing-500 || status=1; \
 	$(MAKE) --no-print-directory check-reset-glitch || status=1; \
 	$(MAKE) --no-print-directory check-lane-slew || status=1; \
 	exit $$status

@@ -28,6 +28,9 @@ proc microns {dbu} {
 set lane_width 277.344
 set lane_rows 83
 set placed_utilization_max 0.60
+set floorplan_utilization 52.0
+set floorplan_utilization_band 1.0
+set floorplan_utilization_key targets-utilization
 set slvt_share_max 0.35
 set lane_layers {M1 M2 M3 M4 M5 M6}
 set side_layer M4
@@ -170,6 +173,69 @@ proc is_bterm {object} {
   return [string match *dbBTerm* $object]
 }
 
+# PENDING LIST
+# A miss that stands in the sign-off pending list is reported and does not fail the check.
+proc pending_row {key} {
+  set path $::env(CHECK_PENDING)
+  if {![file exists $path]} {
+    fail "no pending list $path"
+    return ""
+  }
+  set channel [open $path]
+  set text [read $channel]
+  close $channel
+  foreach line [split $text "\n"] {
+    if {[lindex [split [string trim $line]] 0] eq $key} {
+      return [string trim $line]
+    }
+  }
+  return ""
+}
+
+# UTILIZATION AT THE FLOORPLAN
+# Logic cells of the floorplan database, after the scan swap and before placement, over the core.
+# Taps and fill hold no logic.
+proc check_floorplan_utilization {} {
+  global floorplan_utilization floorplan_utilization_band floorplan_utilization_key
+  set path $::env(CHECK_FLOORPLAN_ODB)
+  if {![file exists $path]} {
+    fail "no floorplan database $path"
+    return
+  }
+  set database [odb::dbDatabase_create]
+  odb::read_db $database $path
+  set block [[$database getChip] getBlock]
+  set core [$block getCoreArea]
+  set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
+  set cell_area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set type [$master getType]
+    if {![string match CORE* $type] || $type in {CORE_WELLTAP CORE_SPACER CORE_ANTENNACELL}} continue
+    if {[string match FILLER* [$master getName]]} continue
+    set cell_area [expr {$cell_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+  }
+  odb::dbDatabase_destroy $database
+  if {$cell_area == 0.0} {
+    fail "floorplan database $path holds no logic cell"
+    return
+  }
+  set utilization [expr {100.0 * $cell_area / $core_area}]
+  set low [expr {$floorplan_utilization - $floorplan_utilization_band}]
+  set text [format "utilization at the floorplan %.1f%%, design point %.0f%% (%.1f to %.1f%%)" \
+    $utilization $floorplan_utilization $low $floorplan_utilization]
+  if {$utilization >= $low && $utilization <= $floorplan_utilization} {
+    pass $text
+    return
+  }
+  set row [pending_row $floorplan_utilization_key]
+  if {$row eq ""} {
+    fail "$text, and no '$floorplan_utilization_key' row in the pending list"
+  } else {
+    puts "miss $text, listed as '$floorplan_utilization_key' in the pending list"
+  }
+}
+
 # LAYOUT
 proc check_layout {} {
   global lane_width lane_rows placed_utilization_max slvt_share_max lane_layers side_layer north_layer supply_layer
@@ -230,10 +296,11 @@ proc check_layout {} {
   }
   set utilization [expr {$cell_area / $core_area}]
   if {$utilization > $placed_utilization_max} {
-    fail [format "strip utilization %.1f%% over %.0f%%" [expr {100 * $utilization}] [expr {100 * $placed_utilization_max}]]
+    fail [format "placed density %.1f%% over %.0f%%" [expr {100 * $utilization}] [expr {100 * $placed_utilization_max}]]
   } else {
-    pass [format "strip utilization %.1f%% (%.0f of %.0f um2)" [expr {100 * $utilization}] $cell_area $core_area]
+    pass [format "placed density %.1f%% (%.0f of %.0f um2)" [expr {100 * $utilization}] $cell_area $core_area]
   }
+  check_floorplan_utilization
 
   # Keep-outs
   if {$unplaced} {

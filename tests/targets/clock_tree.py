@@ -6,8 +6,12 @@ import sys
 from netlist import CannotRun
 from results import Figures, append_rows, dump_label, lane_owner, read_dump
 
+# The insertion of a tree is that of its latest register. At the slow corner it must match the
+# neighbours' trees, so it lies at the figure or at most one skew figure under it (clk_core in every
+# mode, each lane clock in FAB and SONET). Elsewhere the figure is a ceiling.
 CORE_SKEW, CORE_INSERTION = 80.0, 350.0
 LANE_SKEW, LANE_INSERTION = 100.0, 600.0
+MATCHED_MODES = ("fab", "sonet")
 # Every register of a clock, top and lanes together, at the slow corner: insertion and spread
 EVERY_REGISTER = {"clk_core": (350.0, 80.0), "clk_sonet": (600.0, None)}
 MODES = ("fab", "sonet", "shift")
@@ -68,13 +72,21 @@ def measure(flat, domains, mode, corner, figures):
     skew, latest, pin = spread(core)
     print(f"  {where}: clk_core, {len(core)} registers, skew {skew:.1f} ps, insertion {latest:.1f} ps at {pin}")
     figures.at_most("clk_core skew", CORE_SKEW, skew, "ps", where)
-    figures.at_most("clk_core insertion", CORE_INSERTION, latest, "ps", where)
+    if corner == "slow":
+        figures.near("clk_core insertion, slow corner", CORE_INSERTION, CORE_SKEW, latest, "ps", where)
+    else:
+        figures.at_most("clk_core insertion, fast corner", CORE_INSERTION, latest, "ps", where)
 
     for lane, arrivals in sorted(lanes.items()):
         skew, latest, pin = spread(arrivals)
         print(f"  {where}: lane {lane} clock, {len(arrivals)} registers, skew {skew:.1f} ps, insertion {latest:.1f} ps at {pin}")
         figures.at_most("lane clock skew", LANE_SKEW, skew, "ps", f"lane {lane}, {where}")
-        figures.at_most("lane clock insertion", LANE_INSERTION, latest, "ps", f"lane {lane}, {where}")
+        if corner == "slow" and mode in MATCHED_MODES:
+            figures.near("lane clock insertion, FAB and SONET, slow corner", LANE_INSERTION, LANE_SKEW, latest, "ps",
+                         f"lane {lane}, {where}")
+        else:
+            figures.at_most("lane clock insertion, shift and fast corner", LANE_INSERTION, latest, "ps",
+                            f"lane {lane}, {where}")
 
     # Every register of the mode's lane clock, top and lanes alike, at the slow corner.
     if corner == "slow" and mode in ("fab", "sonet"):

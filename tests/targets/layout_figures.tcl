@@ -4,7 +4,9 @@ set failures {}
 
 # LIMITS
 set slvt_share_max 35.0
-set utilization_max [dict create lane 52.0 top 54.0]
+# Utilization is a design point, not a ceiling, so the floorplan must come within one point below it.
+set utilization [dict create lane 52.0 top 54.0]
+set utilization_band 1.0
 set channel_max 10.0
 
 proc row {figure limit value verdict} {
@@ -20,6 +22,19 @@ proc at_most {figure limit value unit text} {
   } else {
     row $figure "at most $limit $unit" $shown FAIL
     lappend failures "$figure [format %.2f $value] $unit over $limit"
+  }
+}
+
+proc near {figure target band value unit} {
+  global failures
+  set low [expr {$target - $band}]
+  set shown "[format %.1f $value] $unit"
+  set limit "$target $unit ([format %.1f $low] to [format %.1f $target])"
+  if {$value >= $low && $value <= $target} {
+    row $figure $limit $shown pass
+  } else {
+    row $figure $limit $shown FAIL
+    lappend failures "$figure [format %.2f $value] $unit outside [format %.1f $low] to [format %.1f $target]"
   }
 }
 
@@ -109,8 +124,8 @@ if {[catch {
   if {$level eq "lane"} {
     # LANE STRIP
     set strip [box_area [$core xMin] [$core yMin] [$core xMax] [$core yMax]]
-    at_most "utilization at floorplan, lane strip" [dict get $utilization_max lane] \
-      [expr {100.0 * [sized_area $::env(TARGETS_FLOORPLAN_ODB)] / $strip}] % ""
+    near "utilization at floorplan, lane strip" [dict get $utilization lane] $utilization_band \
+      [expr {100.0 * [sized_area $::env(TARGETS_FLOORPLAN_ODB)] / $strip}] %
     set used 0.0
     foreach inst [$block getInsts] {
       if {![is_fill [$inst getMaster]]} {
@@ -195,8 +210,8 @@ if {[catch {
     dict for {name share} $shares {
       puts [format "  %-24s %8.1f um2 %6.1f%%" $name [box_area {*}[dict get $regions $name]] $share]
     }
-    at_most "utilization at floorplan, top strip" [dict get $utilization_max top] \
-      [expr {100.0 * [sized_area $::env(TARGETS_FLOORPLAN_ODB)] / [box_area {*}[dict get $regions "top strip"]]}] % ""
+    near "utilization at floorplan, top strip" [dict get $utilization top] $utilization_band \
+      [expr {100.0 * [sized_area $::env(TARGETS_FLOORPLAN_ODB)] / [box_area {*}[dict get $regions "top strip"]]}] %
     reported "utilization routed, top strip" [dict get $shares "top strip"]
     set channels [lmap name [dict keys $shares] {expr {[string match channel* $name] ? [dict get $shares $name] : [continue]}}]
     row "utilization routed, channels" reported \

@@ -100,6 +100,12 @@ class Figures:
         self._add(figure, limit_text, value, value <= limit, f"{value:.{digits}f} {unit} against {limit:g} {unit}",
                   where, value / limit)
 
+    def near(self, figure, target, band, value, unit, where, digits=1):
+        """A value to match, which may lie at the target or up to band under it."""
+        low = target - band
+        self._add(figure, f"{target:g} {unit}, {low:g} to {target:g} {unit}", value, low <= value <= target,
+                  f"{value:.{digits}f} {unit}", where, max(value - target, low - value))
+
     def at_least(self, figure, limit, value, unit, where, digits=1):
         self._add(figure, f"at least {limit:g} {unit}", value, value >= limit, f"{value:.{digits}f} {unit}", where, -value)
 
