@@ -41,7 +41,8 @@ After release 1.5 the first ECO round began to take the pads off a lane's ``clk_
 branch when the routed branch lies behind the latest unpadded one, and a fresh review of that
 change gave rows Y1 to Y7. The straight route for lane crossings without M7 that followed
 release 1.6 was reviewed the same way (rows Z1 to Z7), and so were the fixes of rows Z1 to Z4 that
-followed (rows D1 to D4) and the fixes of those (rows D5 to D9).
+followed (rows D1 to D4) and the fixes of those (rows D5 to D9). A reading of the Targets table,
+``make targets`` and the own checks against the requirements gave rows A1 to A5.
 The table keeps the failing case, the
 fix or the reason for none, and the test or run that covers it. A run named
 ``test=...`` is a run of the top-level testbench.
@@ -98,7 +99,7 @@ fix or the reason for none, and the test or run that covers it. A run named
    * - R9
      - Read as values to match, the insertion targets put lane and top registers 250 ps apart, which broke the top's port reference.
      - serious
-     - The targets are limits. Every register of a clock is balanced to one insertion of at most 330 ps.
+     - Every register of a clock is balanced to one insertion. The targets were read as limits until row A3, which reads them as values to match again, so the lane clocks miss them.
      - the insertion and skew script on the routed design, every mode and level
    * - R10
      - Sign-off holds port registers within 50 ps of the mean at 1 ns, which a tree meeting 100 ps of skew could miss.
@@ -860,3 +861,28 @@ fix or the reason for none, and the test or run that covers it. A run named
      - major
      - Open. The fault predates the fixes of rows Z1 to Z4 and D1 to D7. A column chosen between the driver and the loads, or runs moved to rows with free M6 tracks, would answer it. The detailed routes of top-crossings and of the release run were made with these runs.
      - the review's M6 guide count on the global route of commit 38335a1
+   * - A1
+     - The requirements give utilization as a design point, 52% in the lane and 54% at the top. The Targets table read it as a ceiling, so ``make targets`` passed the strips at 48.1% and 43.9% at the floorplan, and a strip at 30% would also have passed.
+     - serious
+     - ``make targets`` holds each strip at the floorplan at its figure or at most one point under it and fails on the release. The miss stands in the pending list (``targets-utilization``), because the outline was fixed at RTL freeze from the routed areas of lane-signoff and top-spine, which held more cells than the release.
+     - ``make targets`` on the databases of release 1.7, rebuilt in a clean clone at 9d0e147
+   * - A2
+     - The switch test allows no lane clock high or low time under 500 ps. ``make signoff`` ran the switch test with routed delays only with each limit lowered to the steady phase, and the pending list was empty.
+     - serious
+     - ``make signoff`` also runs ``make check-switch-timing-500``, which fails on the steady low phase (484.4 ps at the slow corner, 490.3 ps at the fast one, lane 1) and stands in the pending list. The lowered run stays as the check that a change makes no phase shorter than the steady one.
+     - ``make signoff`` of 00b2a80 in a clean clone (runs lane-recheck and top-recheck)
+   * - A3
+     - The requirements give the insertion as 350 ps on ``clk_core`` and 600 ps on the lane clocks in both modes, to match the neighbours. Row R9 read both as ceilings, so an insertion of 0 ps would have passed, and the lane clocks at 332.8 to 346.0 ps in FAB and 354.4 to 372.7 ps in SONET (slow corner) were reported as met.
+     - serious
+     - At the slow corner ``make targets`` holds each tree's insertion at its figure or at most one skew figure under it. ``clk_core`` meets it (344.8 ps at the slow corner). The lane clocks miss it and stand in the pending list (``targets-insertion``). They are built to the ``clk_core`` insertion, because in FAB a lane clock is ``clk_core`` and every register of a clock is balanced to one insertion for the top's port reference (row R9), so 500 to 600 ps in FAB would put the lane registers 150 to 250 ps behind the top's ``clk_core`` registers.
+     - ``make targets`` on the databases of release 1.7, rebuilt in a clean clone at 9d0e147
+   * - A4
+     - The floorplan check in CI held the placed lane to at most 60% of its core and nothing else, so it passed the lane far under its design point.
+     - minor
+     - The check also holds the lane's utilization at the floorplan to 51% to 52%. Outside that band it fails unless the pending list carries ``targets-utilization``, and then it reports the miss. The 60% ceiling stays as the placed density that leaves room for the clock tree and hold buffers. The top's floorplan is not built in CI, so only ``make targets`` checks its strip.
+     - ``make ci`` (the lane's layout check), and the fault case of ``make check-lane-faults`` with a floorplan database that lost every fifth cell and an empty pending list
+   * - A5
+     - The top's floorplan script stops only when a square die would hold the top strip's first synthesis at over 55%.
+     - minor
+     - Accepted. The guard checks that the die's derivation leaves room, and it does not judge the design point, which ``make targets`` checks on the floorplan database.
+     - reading of the floorplan script

@@ -444,19 +444,20 @@ figures are read as follows.
   own netlist, with each level's extracted parasitics, and with the clocks
   propagated from the top's pins. Insertion is the late latency of a
   register's active edge, 5% derate included, and skew is the spread of those
-  latencies over the registers of one tree. A tree's insertion is that of its
-  latest register. At the slow corner it must match the neighbours' trees, so
-  it lies at its figure or at most one skew figure under it (``clk_core`` in
-  every mode, each lane clock in FAB and SONET). At the fast corner and for the
-  lane clocks in shift the figure is a ceiling. The lane clocks miss this
-  target, because they are built to the ``clk_core`` insertion. In FAB a lane
-  clock is ``clk_core``, and every register of a clock is balanced to one
-  insertion for the top's port reference, so 600 ps in FAB would put the lane
-  registers about 250 ps behind the top's ``clk_core`` registers. The miss
-  stands in the sign-off pending list. The ``clk_core`` tree holds the
+  latencies over the registers of one tree. The ``clk_core`` tree holds the
   top's ``clk_core`` registers and those on each lane's ``clk_core`` pin. A
   lane clock holds the registers on that lane's ``clk_lane`` pin. Register
   files count as macros, not registers.
+- A tree's insertion is that of its latest register. At the slow corner it
+  must match the neighbours' trees, so it lies at its figure or at most one
+  skew figure under it (``clk_core`` in every mode, each lane clock in FAB and
+  SONET). At the fast corner and for the lane clocks in shift the figure is a
+  ceiling. The lane clocks miss this target, because they are built to the
+  ``clk_core`` insertion. In FAB a lane clock is ``clk_core``, and every
+  register of a clock is balanced to one insertion for the top's port
+  reference, so 500 to 600 ps in FAB would put the lane registers 150 to
+  250 ps behind the top's ``clk_core`` registers. The miss stands in the
+  sign-off pending list.
 - Port registers capture from a data input or launch to an output. Clock
   inputs, resets and the static test inputs are left out. For the lane the
   mean is taken over all lane registers of the clock, with the lane timed
