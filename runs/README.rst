@@ -581,7 +581,7 @@ without taps. A record of each run sits beside this table.
      - top_clearance.rst
    * - top-clearance
      - top
-     - GDS at 3e7c5e3 from one uninterrupted ``make signoff`` in a clean clone with an empty build folder, SIGNOFF PASS (30 checks, the record check included) and all 27 own targets, then ``--release`` from a second checkout; release 1.7
+     - GDS at 3e7c5e3 from one uninterrupted ``make signoff`` in a clean clone with an empty build folder, SIGNOFF PASS (30 checks, the record check included) and all 27 own targets as the checks then read them (three missed under the checks of 00b2a80, see top-recheck), then ``--release`` from a second checkout; release 1.7
      - +136.7 (sign-off)
      - 0
      - +14.1 (sign-off)
@@ -589,3 +589,23 @@ without taps. A record of each run sits beside this table.
      - 0 (router), drc pass
      - 5,617.7 (44,118 cells)
      - top_clearance.rst
+   * - lane-recheck
+     - lane
+     - GDS at 00b2a80 from one uninterrupted ``make signoff`` in a clean clone with an empty build folder, database byte-identical to lane-clearance's rebuild at 9d0e147, SIGNOFF PASS with the record check
+     - +37.2 (sign-off)
+     - 0
+     - +7.3 (sign-off)
+     - 0
+     - 0 (router), drc pass
+     - 3,043.7 (19,166 cells)
+     - top_recheck.rst
+   * - top-recheck
+     - top
+     - GDS at 00b2a80 from the same ``make signoff``, database byte-identical to top-clearance's rebuild at 9d0e147, SIGNOFF PASS with the record check; ``make signoff`` exits 1 on the three listed misses only (``make targets``, 3 of 29 figures, and ``make check-switch-timing-500``)
+     - +136.7 (sign-off)
+     - 0
+     - +14.1 (sign-off)
+     - 104 (first global route)
+     - 0 (router), drc pass
+     - 5,617.7 (44,118 cells)
+     - top_recheck.rst

@@ -13,32 +13,44 @@ placed eight times, at 1.0 GHz at the slow corner.
 
 ## Status
 
+The design is not signed off. Both levels give SIGNOFF PASS, but three targets of the
+requirements are missed. Each stands in the sign-off pending list (`signoff/pending`) with its
+figure and cause, and `make signoff` fails on them until they are met.
+
+| Pending row | Target | Measured | Cause |
+|---|---|---|---|
+| `check-switch-timing-500` | switch test with routed delays: no lane clock high or low time under 500 ps | low phase 484.4 ps at the slow corner and 490.3 ps at the fast corner (lane 1), before any select change | the clock path from the pin to `clk_lane` delays a falling edge more than a rising one |
+| `targets-utilization` | utilization 52% in the lane and 54% at the top, at most one point under | 48.1% in the lane strip and 43.9% in the top strip at the floorplan | the outline was fixed at RTL freeze from the routed areas of lane-signoff and top-spine, which held more cells than the release |
+| `targets-insertion` | insertion of the lane clocks 600 ps in FAB and SONET, at most 100 ps under, to match the neighbours | 332.8 to 346.0 ps in FAB and 354.4 to 372.7 ps in SONET at the slow corner (latest register of each lane) | the lane clocks are built to the `clk_core` insertion, because in FAB a lane clock is `clk_core` and every register of a clock is balanced to one insertion for the top's port reference (design review, rows R9 and A3) |
+
 Release 1.7 is commit 3e7c5e3 (RTL frozen at c9ead74). Its figures come from one uninterrupted
 `make signoff` of that commit in a clean clone with an empty build folder (runs lane-clearance and
-top-clearance, records in `runs/`). The later commits change only the records, the notes and the
-README. Release 1.6 was commit d418d9d (top-gatepad), release 1.5 commit 0e80dc6 (top-region),
+top-clearance, records in `runs/`). The checks that hold the three targets above came after it.
+`make signoff` of 00b2a80 in a clean clone with an empty build folder (runs lane-recheck and
+top-recheck) rebuilt the same databases, gave SIGNOFF PASS at both levels with their record checks,
+and failed on exactly these three. Release 1.6 was commit d418d9d (top-gatepad), release 1.5 commit 0e80dc6 (top-region),
 release 1.4 commit a5cdc9a (top-leafvt), release 1.3 commit cad7411 (top-sonetflops), release 1.2
 commit abf3055 (top-flathold), release 1.1 commit 8bb3755 (top-twins) and release 1.0 commit
 4fefef7 (top-ring).
 
-One `make signoff` gave SIGNOFF PASS at both levels and passed every own script that it runs,
-which is the project's definition of signed off. The open items below remain, among them the
-switch test's 500 ps with routed delays, which is met only as the steady phase. In that run:
+On the databases of release 1.7:
 
 - The lane gives SIGNOFF PASS in fab, sonet and shift at every corner (28 checks), its record
-  check included. Its database is byte-identical to release 1.6's.
+  check included.
 - The top gives SIGNOFF PASS (30 checks), its record check included. Setup is met by 136.7 ps and
   hold by 14.1 ps at the fast corner in every mode.
-- `make targets` meets all 27 of its figures. The latest `clk_core` register lies at 346.0 ps
-  against 350 ps, the spread over every `clk_core` register is 39.9 ps against 80 ps, and flat
-  timing meets setup and hold in every mode and corner (+100.5 ps and +7.3 ps).
-- The scan flush of all 26 top and 3 lane chains, the four-state runs, the switch test (100
-  changes, shortest phase 500 ps), the switch test with routed delays, the reset glitch test and
-  the lane input slew check (0 of 1,600 inputs over 320 ps) pass on the final netlists.
-- `signoff run --release` passes at both levels on the same databases (30 checks at the top, 28 in
-  the lane), each run from a checkout of 3e7c5e3 with an output folder of its own.
-- `make check-switch-timing-500`, the switch test with routed delays with its limit kept at 500 ps,
-  fails, as listed below.
+- `make targets` meets 26 of its 29 figures and misses the utilization of both strips and the
+  insertion of the lane clocks. The `clk_core` tree's insertion is 344.8 ps at the slow corner,
+  within the 270 to 350 ps that matching 350 ps allows. Every `clk_core` register lies within
+  346.0 ps, the spread over them is 39.9 ps against 80 ps, and flat timing meets setup and hold
+  in every mode and corner (+100.5 ps and +7.3 ps).
+- The scan flush of all 26 top and 3 lane chains and the switch test (100 changes, shortest phase
+  500 ps) pass on the final netlists. The switch test with routed delays makes no phase shorter
+  than the steady one, and the lane input slew check passes (0 of 1,600 inputs over 320 ps). The
+  four-state runs and the reset glitch test pass on the RTL.
+- `make check-switch-timing-500` fails at both corners on the steady low phase.
+- `signoff run --release` passes at both levels (30 checks at the top, 28 in the lane), each run
+  from a checkout of 3e7c5e3 with an output folder of its own.
 
 Release 1.7 adds straight routes for lane crossings that the global route leaves without M7
 (design review, rows X2, Z1 to Z4 and D1 to D7, and the run records of top-crossings and
@@ -51,8 +63,8 @@ rows D8 and D9 are fixed in the release.
 - **Closed** (release 1.7 unless a run is named).
   - Specification, interface note and design review (rows R1 to R12, S1 to S4, C1 to C12, F1 to F5,
     G1 to G16, H1 to H5, I1 to I5, J1 to J5, K1 to K8, L1 to L5, M1 to M10, N1 to N7, P1 to P5,
-    Q1 to Q10, V1, W1 to W9, T1 to T9, U1 to U6, X1 to X4, Y1 to Y7, Z1 to Z7 and D1 to D9, with
-    the rows still open marked so).
+    Q1 to Q10, V1, W1 to W9, T1 to T9, U1 to U6, X1 to X4, Y1 to Y7, Z1 to Z7, D1 to D9 and A1
+    to A5, with the rows still open marked so).
   - Reference model, full RTL of both levels, the twelve-run testbench, and coverage and mutants
     at both levels in CI.
   - Constraints per mode, scan insertion, the lane pin order note (generated, and checked in CI)
@@ -74,8 +86,8 @@ rows D8 and D9 are fixed in the release.
   - `make views` wrote the 22 hand-off files from the same build. The integration notes' clock
     tables, drop figures and the comparison of views against flat timing come from top-clearance
     and lane-clearance.
-  - CI (`bash .ci/run`, `make -j 4 ci`) passed in a clean clone with an empty HOME at b572ba5,
-    which declares release 1.7 on top of the release commit 3e7c5e3, in 15 minutes.
+  - CI (`bash .ci/run`, `make -j 4 ci`) passed in a clean clone with an empty HOME at 69e1156, in
+    17 minutes. Its floorplan check reports the lane's utilization miss as listed.
 - **Open.**
   - The gate pad step of the first ECO round compares a lane's gate branch with the other gate
     branches on the lane views' mean latency, not with the 350 ps limit, and it may leave a lane
@@ -94,14 +106,8 @@ rows D8 and D9 are fixed in the release.
     where the plan gives 80% of sign-off's window of 5% of the period. Against 40 ps the lane
     registers on `clk_ring` (80.4 ps flat on top-flathold, 10 ns period) also missed, which the
     README did not list. The check now takes each clock's period from the timing session.
-  - The switch test with routed delays meets the 500 ps phase limit only as the steady phase.
-    Its low phase at every lane pin is under 500 ps before any select change (484.4 ps at lane 1,
-    slow corner, and 490.3 ps at the fast corner), because the clock path delays a falling edge
-    more than a rising one. `make check-switch-timing` lowers each level's limit to its steady
-    width and passes, so no change makes a shorter phase. `make check-switch-timing-500` keeps
-    the limit at 500 ps and fails at both corners (a listed miss, not part of `make signoff`).
-    At 1 GHz both phases reach 500 ps only if the path to `clk_lane` delays both edges exactly
-    alike.
+  - The three targets of the pending list above. The utilization needs a new outline and a new
+    layout of both levels, and the other two need a change of the clock path.
   - The counter bit-26 mutant is caught only outside sign-off. As an extra sign-off bench the
     preload run built for coverage but not for the mutant check, whose flattened design has no
     hierarchy for it (the testbench note, section Mutants).
@@ -128,19 +134,22 @@ rows D8 and D9 are fixed in the release.
 | Lane latency | at most 10 lane cycles, equal in both modes | 8 in FAB and SONET | `make targets` on lane-clearance and top-clearance |
 | Lane cells | about 21,000 | 18,857 synthesized, 19,166 routed (614 hold buffers) | lane-clearance |
 | Top cells | about 17,000 | 29,457 synthesized, 44,118 routed (11,690 hold buffers from the tree stage and the ECO rounds; lanes and SRAMs apart) | top-clearance |
-| `clk_lane` insertion and skew in the lane | 600 ps and 100 ps | 143.0 ps mean and 26.3 ps at the slow corner | lane-clearance |
-| `clk_core` in FAB, every register, top and lanes | 350 ps, spread 80 ps | 346.0 ps at the latest register, in lane 1, 344.8 ps over the top's own registers, spread 39.9 ps | top-clearance, `make targets` |
-| `clk_sonet` in SONET, every register | 600 ps | 423.0 ps | top-clearance, `make targets` |
-| Lane-clock insertion and skew from the top's pins | 600 ps and 100 ps | 372.7 ps (lane 4, SONET) and 26.7 ps | top-clearance, `make targets` |
+| `clk_lane` skew in the lane | 100 ps | 26.3 ps at the slow corner (insertion 143.0 ps mean from the lane's pin) | lane-clearance |
+| `clk_core` insertion from the top's pin, slow corner | 350 ps to match the neighbours (270 to 350 ps) | 344.8 ps | top-clearance, `make targets` |
+| `clk_core` skew | 80 ps | 39.9 ps | top-clearance, `make targets` |
+| `clk_core` in FAB, every register, top and lanes | at most 350 ps, spread 80 ps (own, for the port reference) | 346.0 ps at the latest register, in lane 1, spread 39.9 ps | top-clearance, `make targets` |
+| `clk_sonet` in SONET, every register | at most 600 ps (own) | 423.0 ps | top-clearance, `make targets` |
+| Lane-clock insertion from the top's pins, slow corner | 600 ps to match the neighbours in FAB and SONET (500 to 600 ps) | missed: 332.8 to 346.0 ps in FAB, 354.4 to 372.7 ps in SONET | top-clearance, `make targets` |
+| Lane-clock skew from the top's pins | 100 ps | 26.7 ps | top-clearance, `make targets` |
 | Clock-pin slew | 60 ps (ASAP7) | lane 51.2 ps, top 32.0 ps | lane-clearance, top-clearance |
 | Port registers from the mean clock arrival | 5% of the period at sign-off (50 ps at 1 ns); 80% of it in the own flat check (40 ps at 1 ns, 128 ps at 3.215 ns, 400 ps at 10 ns) | sign-off: lane 14.4 ps, top 13.6 ps; flat: lane 9.3 ps against 40 ps, top 24.3 ps against 40 ps (`clk_core`), `clk_sonet` 44.7 ps against 128 ps | lane-clearance, top-clearance, `make targets` |
 | SLVT share | at most 35% of cells | lane 14.1%, top 6.3% | `make targets`, top-clearance |
 | Static IR drop | 3% per rail (1% lane, 2% top) | lane 0.35% (VDD) and 0.29% (VSS), top 1.64% and 1.65%; together 1.99% and 1.94% | lane-clearance, top-clearance, `make targets` |
-| Utilization | lane 52%, top 54% | lane 48.1% at floorplan and 49.3% routed, top strip 43.9% at floorplan and 47.7% routed | `make targets`, top-clearance |
+| Utilization at the floorplan | lane 52%, top 54%, at most one point under | missed: lane 48.1%, top strip 43.9% (routed 49.3% and 47.7%) | `make targets`, top-clearance |
 | Die | square; lane at most 6,370 um2, top at most 79,900 um2 | lane 277.344 x 22.95 um (6,365 um2); top 282.528 x 282.42 um (79,792 um2) | lane-clearance, top-clearance |
 | Channels between strips | at most 10 um | 3.0 um | top-clearance |
 | Switch test | 100 changes, no phase under 500 ps, no counter or mark error | pass, shortest phase 500 ps | `make check-switch` on the routed netlists of lane-clearance and top-clearance |
-| Switch test with routed delays | no phase under 500 ps | no phase shorter than the steady one; the steady low phase is 484.4 ps at lane 1, slow corner (missed, `make check-switch-timing-500` fails) | `make check-switch-timing`, top-clearance |
+| Switch test with routed delays | no phase under 500 ps | missed: steady low phase 484.4 ps at the slow corner and 490.3 ps at the fast corner (lane 1), and no phase after a change shorter than the steady one | `make check-switch-timing-500`, `make check-switch-timing`, top-clearance |
 | Lane input slew | 320 ps (the lane's input cells, now in its views) | 0 of 1,600 lane inputs over | `make check-lane-slew`, top-clearance |
 | Coverage | 90% of lines and branches | pass | `signoff` coverage, top-clearance |
 
@@ -180,7 +189,7 @@ OpenSTA, Verilator, Icarus Verilog, KLayout, Python 3 with pytest, GNU make and 
 | `make pin-order`, `make pin-order-check` | write the lane pin order note from the routed lane, or check that it matches |
 | `make hold-margin` | lane-internal hold slack alone against the top timed flat |
 | `make check-lane-slew` | slew at the lane inputs of the routed top against the lane's 320 ps |
-| `make check-switch-timing`, `make check-switch-timing-500` | the switch test with routed delays, with each phase's limit lowered to its steady width, or kept at 500 ps (a listed miss) |
+| `make check-switch-timing`, `make check-switch-timing-500` | the switch test with routed delays, with each phase's limit lowered to its steady width, or kept at 500 ps (in the pending list), both run by `make signoff` |
 | `make integration-clocks INTEGRATION_TOP_RUN=... INTEGRATION_LANE_RUN=...` | the measured clock tables of the integration notes |
 
 `make views` builds the LEF and Liberty of both levels with `make abstract-lane` and
